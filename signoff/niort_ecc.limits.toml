@@ -112,3 +112,12 @@ max    = 2.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max    = 10
+
+# ----------------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ----------------------------------------------------------------------------
+
+# Die 177.444 x 90.720 um, from 52% utilization at the first floorplan
+[[goal]]
+figure = "die_area_um2"
+max    = 16098
