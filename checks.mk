@@ -39,7 +39,8 @@ check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --config flow/config.mk --def $(BUILD)/placed.def \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage placed
 
-# The same check on a copy with one SRAM unmirrored must fail.
+# The same check must fail on a copy with one SRAM unmirrored, and on one
+# with the die one site wider.
 check-floorplan-fault: $(BUILD)/placed.def
 	mkdir -p $(CHECKS_DIR)
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/flipped_sram.def
@@ -47,6 +48,11 @@ check-floorplan-fault: $(BUILD)/placed.def
 	! python3 scripts/check_floorplan.py --config flow/config.mk --def $(CHECKS_DIR)/flipped_sram.def \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage placed > $(CHECKS_DIR)/flipped_sram.log
 	grep -q "FAIL u_sram_0 mirrored" $(CHECKS_DIR)/flipped_sram.log
+	cp $(BUILD)/placed.def $(CHECKS_DIR)/shifted_outline.def
+	python3 tests/faults/shift_outline.py $(CHECKS_DIR)/shifted_outline.def
+	! python3 scripts/check_floorplan.py --config flow/config.mk --def $(CHECKS_DIR)/shifted_outline.def \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage placed > $(CHECKS_DIR)/shifted_outline.log
+	grep -q "FAIL die outline is the frozen" $(CHECKS_DIR)/shifted_outline.log
 
 check-gating: $(SYNTH_NETLIST)
 	python3 scripts/clock_gating.py $(SYNTH_NETLIST)

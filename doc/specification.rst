@@ -414,6 +414,13 @@ with the RTL. The frozen core is 173.124 x 86.400 um (14,958 um2), and the die,
 with a margin of 2.16 um on each side, is 177.444 x 90.720 um. At 52% the core
 holds 7,780 um2, of which 5,440 um2 are standard cells.
 
+From the freeze on, these numbers are fixed settings of the floorplan stage
+(CORE_WIDTH, CORE_HEIGHT and CORE_MARGIN), and the floorplan no longer moves
+with synthesis. A later netlist changes the utilization instead, which the
+floorplan stage prints. The floorplan check holds every placed and routed
+layout to this die and core to the nanometre, and the sign-off limits bound the
+die area at 16,098 um2.
+
 11.2 Keep-out
 ~~~~~~~~~~~~~
 

@@ -39,8 +39,10 @@ export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF* FAx1*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
+# Outline frozen with the RTL. The core was sized once from the synthesized
+# cells and SRAMs at 52% utilization and 2:1, and no longer follows synthesis.
+export CORE_WIDTH        = 173.124
+export CORE_HEIGHT       = 86.400
 export CORE_MARGIN       = 2.16
 
 export KEEPOUT_WIDTH     = 0.2

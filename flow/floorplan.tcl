@@ -27,7 +27,7 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Core sized from the synthesized cells and the SRAMs
+# Fixed core, with the utilization that it gives the synthesized cells
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,18 +39,24 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
-set core_height [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin      $::env(CORE_MARGIN)
 set core_left   $margin
 set core_bottom $margin
 set core_right  [expr {$margin + $core_width}]
 set core_top    [expr {$margin + $core_height}]
 
-puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+foreach {name value step} [list width $core_width $site_width height $core_height $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "core $name $value um is not a multiple of $step um"
+    }
+}
+
+puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \

@@ -15,6 +15,8 @@ import sys
 
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
+DIE_UM = (0.0, 0.0, 177.444, 90.720)
+CORE_UM = (2.16, 2.16, 175.284, 88.560)
 START_UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 1.5
 KEEPOUT_WIDTH = 0.2
@@ -244,8 +246,9 @@ def main():
                 if match:
                     settings[match.group(1)] = match.group(2)
         failures.check(settings.get("MAX_ROUTING_LAYER") == SIGNAL_LAYERS[-1], "signal routing ends at M7 in the settings")
-        failures.check(settings.get("CORE_UTILIZATION") == f"{START_UTILIZATION_PCT:g}", "starting utilization 52% in the settings")
-        failures.check(float(settings.get("CORE_ASPECT_RATIO", 0)) == 1.0 / ASPECT, "core aspect 2:1 in the settings")
+        outline = [float(settings.get(name, "nan")) for name in ("CORE_MARGIN", "CORE_WIDTH", "CORE_HEIGHT")]
+        failures.check(outline == [CORE_UM[0], CORE_UM[2] - CORE_UM[0], CORE_UM[3] - CORE_UM[1]],
+                       "fixed core outline in the settings ({} margin, {} x {} um)".format(*outline))
         failures.check(float(settings.get("KEEPOUT_WIDTH", 0)) == KEEPOUT_WIDTH and
                        float(settings.get("KEEPOUT_HEIGHT", 0)) == KEEPOUT_HEIGHT, "keep-out size in the settings")
 
@@ -259,7 +262,11 @@ def main():
     core[3] = max(r[1] for r in rows) + pitch
     width = (core[2] - core[0]) / units
     height = (core[3] - core[1]) / units
-    print(f"core {width:.2f} x {height:.2f} um, die {(die[2]-die[0])/units:.2f} x {(die[3]-die[1])/units:.2f} um")
+    print(f"core {width:.3f} x {height:.3f} um, die {(die[2]-die[0])/units:.3f} x {(die[3]-die[1])/units:.3f} um")
+    failures.check(die == [round(v * units) for v in DIE_UM],
+                   "die outline is the frozen " + " ".join(f"{v:.3f}" for v in DIE_UM) + " um")
+    failures.check(core == [round(v * units) for v in CORE_UM],
+                   "core rows fill the frozen " + " ".join(f"{v:.3f}" for v in CORE_UM) + " um")
     failures.check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE, f"core aspect {width / height:.3f} is 2:1")
 
     # Utilization
