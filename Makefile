@@ -191,8 +191,9 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS passes options such as --record or --release to the command.
 signoff: $(FINAL).def $(FINAL).gds
-	signoff run signoff/$(DESIGN_NAME).toml; status=$$?; \
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
