@@ -63,7 +63,8 @@
       "+test=write",
       "+test=resets",
       "+test=axi",
-      "+test=counters"
+      "+test=counters",
+      "+test=saturate"
     ],
     "timescale": "1ns/1ps"
   },

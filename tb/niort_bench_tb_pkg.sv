@@ -2187,6 +2187,129 @@ package niort_bench_tb_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // test=saturate
+    // ------------------------------------------------------------------------
+
+    int        saturate_device;
+    int        saturate_lines;
+    phy_line_t corrected_pool [32];
+    phy_line_t poisoned_pool [32];
+
+    // Lines of the two pools in turn, corrected first, one every two cycles
+    // with channel B skew cycles behind channel A. The counters are read
+    // over AXI4-Lite during the stream and the model bounds each value.
+    task saturate_pairs(int pairs, int skew);
+      longint start;
+
+      start = (busy_until_a > busy_until_b) ? busy_until_a : busy_until_b;
+      if (start < cycle) start = cycle;
+      start += 4;
+      for (int i = 0; i < 2 * pairs; i++) begin
+        phy_line_t words;
+        longint    at;
+
+        words = (i % 2 == 0) ? corrected_pool[(i / 2) % 32] : poisoned_pool[(i / 2) % 32];
+        at    = start + 2 * i;
+        schedule_line(saturate_lines % 64, words, (skew < 0) ? at - skew : at, (skew > 0) ? at + skew : at);
+        saturate_lines++;
+        if (i % 2048 == 100) begin
+          void'(axi_post(0, 12'h040 + 4 * saturate_device, '0));
+          void'(axi_post(0, 12'h00C, '0));
+        end
+        if (i % 64 == 63) wait_until(start + 2 * (i - 32));
+      end
+    endtask
+
+    // Counters, status and interrupt once the lines have landed
+    task saturate_close(string name, int device_count, int uncorrectable_count, logic [6:0] status);
+      wait_quiet();
+      expect_register(12'h040 + 4 * saturate_device, device_count, {name, ", device count"});
+      expect_register(12'h00C, uncorrectable_count, {name, ", uncorrectable count"});
+      expect_register(12'h004, status, {name, ", status"});
+      if (reg_seen.irq !== (status != 0)) bench_fail($sformatf("%s: reg_irq %b, status 0x%02h", name, reg_seen.irq, status));
+    endtask
+
+    // One device counter and the uncorrectable counter to 0xFFFF and past
+    // it at full load, then each cleared alone and counting again
+    task test_saturate();
+      host_line_t  data;
+      bit          corrected;
+      bit          poisoned;
+      int          device;
+      int          done;
+      int          skews [] = '{1, 0, -1, 2, -3, 5, -17, 40};
+
+      saturate_device = 11;
+      saturate_lines  = 0;
+
+      // Corrected lines hit some or all codewords, poisoned lines two devices
+      for (int i = 0; i < 32; i++) begin
+        logic [63:0] pattern;
+        int          first_device;
+        int          second_device;
+
+        pattern = random64();
+        if (i % 2 == 1) begin
+          for (int k = 0; k < 8; k++) if (chance(60)) pattern[8 * k +: 8] = 8'h00;
+        end
+        if (pattern == 0) pattern[15:8] = 8'hA5;
+        corrected_pool[i] = niort_codec::flip_device(fresh_words(), saturate_device, pattern);
+        first_device  = (i % 4 == 0) ? saturate_device : random_range(0, 19);
+        second_device = (first_device + random_range(1, 19)) % 20;
+        poisoned_pool[i] = niort_codec::flip_device(niort_codec::flip_device(fresh_words(), first_device,
+                                                    random64() | 64'h1), second_device, random64() | 64'h1);
+
+        niort_codec::decode_line(corrected_pool[i], data, corrected, poisoned, device);
+        if (!corrected || device != saturate_device) bench_fail($sformatf("bench: pool line %0d is not corrected", i));
+        niort_codec::decode_line(poisoned_pool[i], data, corrected, poisoned, device);
+        if (!poisoned) bench_fail($sformatf("bench: pool line %0d is not poisoned", i));
+      end
+
+      write_register(12'h008, 32'h03);
+
+      // One event short of the maximum, a skew per block
+      done = 0;
+      foreach (skews[i]) begin
+        int pairs;
+
+        pairs = (i < skews.size() - 1) ? 8192 : 'hFFFE - done;
+        saturate_pairs(pairs, skews[i]);
+        done += pairs;
+        saturate_close($sformatf("%0d lines of each kind", done), done, done, 7'h03);
+      end
+      expect_register(12'h010, 0, "below the maximum, protocol count");
+
+      // The last event to the maximum, with status cleared before it
+      write_register(12'h004, 32'h03);
+      saturate_close("status cleared", 'hFFFE, 'hFFFE, 7'h00);
+      saturate_pairs(1, 1);
+      saturate_close("at the maximum", 'hFFFF, 'hFFFF, 7'h03);
+
+      // Further events: the counters hold, status and log still follow
+      write_register(12'h004, 32'h03);
+      saturate_pairs(64, 3);
+      saturate_close("64 lines of each kind past the maximum", 'hFFFF, 'hFFFF, 7'h03);
+      expect_register(12'h014, {1'b1, 18'd0, 5'(saturate_device), 2'd0, 6'((saturate_lines - 2) % 64)},
+                      "past the maximum, last corrected");
+      expect_register(12'h018, {1'b1, 25'd0, 6'((saturate_lines - 1) % 64)}, "past the maximum, last poisoned");
+      expect_register(12'h010, 0, "past the maximum, protocol count");
+      for (int d = 0; d < 20; d++) begin
+        if (d != saturate_device) expect_register(12'h040 + 4 * d, 0, "past the maximum, other device count");
+      end
+
+      // Each counter cleared alone by a write of any data, then counting
+      write_register(12'h040 + 4 * saturate_device, 32'hFFFF_FFFF);
+      write_register(12'h004, 32'h03);
+      saturate_close("device count cleared", 0, 'hFFFF, 7'h00);
+      saturate_pairs(3, 1);
+      saturate_close("device count cleared, 3 lines of each kind", 3, 'hFFFF, 7'h03);
+      write_register(12'h00C, 32'h0000_FFFF);
+      saturate_close("uncorrectable count cleared", 3, 0, 7'h03);
+      saturate_pairs(5, 0);
+      saturate_close("both cleared, 5 more lines of each kind", 8, 5, 7'h03);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -2233,6 +2356,7 @@ package niort_bench_tb_pkg;
       case (test_name)
         "workload": watchdog_cycles = 16000;
         "axi":      watchdog_cycles = 30000;
+        "saturate": watchdog_cycles = 300000;
         "random":   watchdog_cycles = 30000;
         default: ;
       endcase
@@ -2255,6 +2379,7 @@ package niort_bench_tb_pkg;
         "resets":   test_resets();
         "axi":      test_axi();
         "counters": test_counters();
+        "saturate": test_saturate();
         default: begin
           bench_fail($sformatf("unknown test %s", test_name));
         end
