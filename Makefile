@@ -27,7 +27,7 @@ floorplan: $(BUILD)/scan_swap.odb
 place:     $(BUILD)/placed.def $(BUILD)/placed.png
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/routed.odb
-final:     $(FINAL).def $(FINAL).png
+final:     $(FINAL).def $(FINAL).png $(FINAL)_units.png
 gds:       $(FINAL).gds
 
 handoff:   lef liberty netlist spef sdc
@@ -100,6 +100,9 @@ $(BUILD)/final.sha256: FORCE | $(BUILD)/routed.odb
 $(BUILD)/final_picture.sha256: FORCE | $(FINAL).def
 	$(call stamp,$(FINAL).def flow/final_picture.tcl,)
 
+$(BUILD)/unit_picture.sha256: FORCE | $(FINAL).def
+	$(call stamp,$(FINAL).def flow/unit_picture.py,SC_LEF ADDITIONAL_LEFS)
+
 $(BUILD)/gds.sha256: FORCE | $(FINAL).def
 	$(call stamp,$(FINAL).def,$(GDS_SETTINGS))
 
@@ -144,6 +147,11 @@ $(FINAL).def: $(BUILD)/final.sha256
 
 $(FINAL).png: $(BUILD)/final_picture.sha256
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_picture.tcl 2>&1 | tee $(BUILD)/final_picture.log
+
+# Cells colored by unit, for the README
+$(FINAL)_units.png: $(BUILD)/unit_picture.sha256
+	python3 flow/unit_picture.py --def $(FINAL).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) --output $@ \
+	    2>&1 | tee $(BUILD)/unit_picture.log; test $${PIPESTATUS[0]} -eq 0
 
 # The technology file's LEF paths count from the DEF's folder, so a run-time
 # copy names them in full; without them the GDS loses its vias.

@@ -1,0 +1,416 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# unit_picture.py: final layout picture with cells colored by unit
+# ----------------------------------------------------------------------------
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# ----------------------------------------------------------------------------
+# Classes and colors
+# ----------------------------------------------------------------------------
+
+UNITS = [
+    ("u_ingress",  "ingress",    0xff8c1a),
+    ("u_align",    "alignment",  0xffe135),
+    ("u_syndrome", "syndrome",   0x3cc84b),
+    ("u_locate",   "locator",    0x2ee6e6),
+    ("u_correct",  "correction", 0x4a7dff),
+    ("u_return",   "return",     0xc080ff),
+    ("u_encode",   "encoder",    0xff3c50),
+    ("u_regs",     "registers",  0xff9ed2),
+]
+CLOCK_TREE = "clock tree"
+PHYSICAL = "fill and taps"
+OTHER = "other"
+NEUTRAL_COLORS = {CLOCK_TREE: 0x9a9a9a, PHYSICAL: 0x262626, OTHER: 0xffffff}
+PHYSICAL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
+
+SRAM_NAME = re.compile(r"^u_align\.u_sram_(\d+)\.u_macro$")
+
+# ----------------------------------------------------------------------------
+# LEF and DEF reading
+# ----------------------------------------------------------------------------
+
+
+def read_lef(paths):
+    sizes = {}
+    outputs = collections.defaultdict(set)
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[macro].add(pin)
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    if not sizes:
+        sys.exit("no MACRO with a SIZE in the LEF files")
+    return sizes, outputs
+
+
+def read_def(path):
+    die = None
+    units = None
+    components = {}
+    pins = {}
+    keepouts = []
+    nets = []
+    section = None
+    record = []
+
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+
+            if section is None:
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    die = [int(words[i]) for i in (2, 3, 6, 7)]
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and words[1] == section:
+                section = None
+                continue
+
+            # Wiring lines after the first are skipped
+            if words[0] == "-":
+                record = words
+            elif words[0] != "NEW":
+                record.extend(words)
+            if words[-1] != ";":
+                continue
+
+            if section == "NETS":
+                nets.append(read_net(record))
+            elif section == "COMPONENTS":
+                place = placement(record)
+                components[record[1]] = (record[2], int(record[place + 2]), int(record[place + 3]), record[place + 5])
+            elif section == "PINS" and "POWER" not in record and "GROUND" not in record:
+                place = placement(record)
+                pins[record[1]] = (int(record[place + 2]), int(record[place + 3]))
+            elif section == "BLOCKAGES" and record[1] == "PLACEMENT":
+                keepouts.append([int(record[i]) for i in (4, 5, 8, 9)])
+
+    if die is None or units is None or not components or not nets:
+        sys.exit(f"{path}: no DIEAREA, UNITS, COMPONENTS or NETS")
+    if section is not None:
+        sys.exit(f"{path}: section {section} has no END")
+    return units, die, components, pins, keepouts, nets
+
+
+def placement(words):
+    for i, word in enumerate(words):
+        if word in ("PLACED", "FIXED"):
+            return i
+    sys.exit(f"{words[1]}: not placed")
+
+
+def read_net(words):
+    use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+    end = words.index("+") if "+" in words else len(words)
+    connections = []
+    for i in range(2, end):
+        if words[i] == "(":
+            if words[i + 3] != ")":
+                raise ValueError(f"net {words[1]}: unread connection {' '.join(words[i:i + 4])}")
+            connections.append((words[i + 1], words[i + 2]))
+    return words[1], use, connections
+
+
+# ----------------------------------------------------------------------------
+# Unit assignment
+# ----------------------------------------------------------------------------
+
+# A cell named under a unit instance (u_syndrome.value_q) belongs to that
+# unit. Any other logic cell takes the unit of the nearest named cells in its
+# output cone. The search runs breadth-first from the named cells back through
+# the signal nets, and a cell reached by several units at the same level takes
+# the unit of most of the loads that reached it. Cells whose output cone reaches
+# no named cell, such as output port buffers, then take the unit of their
+# input cone in the same way. Unnamed cells that drive a clock net form the
+# clock tree, and fill, decap and tap cells a class of their own. A logic cell
+# that neither search reaches is counted as other.
+
+
+def spread(labels, neighbours, frontier, rank):
+    reached = 0
+    while frontier:
+        votes = collections.defaultdict(collections.Counter)
+        for cell in frontier:
+            for other in neighbours[cell]:
+                if other not in labels:
+                    votes[other][labels[cell]] += 1
+        found = {cell: max(count, key=lambda unit: (count[unit], -rank[unit])) for cell, count in votes.items()}
+        labels.update(found)
+        reached += len(found)
+        frontier = list(found)
+    return reached
+
+
+def assign_units(components, nets, outputs):
+    unit_names = {prefix: name for prefix, name, color in UNITS}
+    rank = {name: i for i, (prefix, name, color) in enumerate(UNITS)}
+    labels = {}
+    fixed = {}
+    logic = set()
+
+    for cell, (master, x, y, orient) in components.items():
+        prefix = cell.split(".", 1)[0]
+        if master.startswith(PHYSICAL_MASTERS):
+            fixed[cell] = PHYSICAL
+        elif prefix in unit_names and "." in cell:
+            labels[cell] = unit_names[prefix]
+        else:
+            logic.add(cell)
+    named = len(labels)
+
+    # Signal graph, both directions
+    fanout = collections.defaultdict(set)
+    fanin = collections.defaultdict(set)
+    for name, use, connections in nets:
+        drivers = []
+        sinks = []
+        for cell, pin in connections:
+            if cell == "PIN":
+                continue
+            if cell not in components:
+                sys.exit(f"net {name}: no component {cell}")
+            if pin in outputs[components[cell][0]]:
+                drivers.append(cell)
+            else:
+                sinks.append(cell)
+        if use == "CLOCK":
+            for cell in drivers:
+                if cell in logic:
+                    fixed[cell] = CLOCK_TREE
+                    logic.discard(cell)
+            continue
+        for driver in drivers:
+            fanout[driver].update(sinks)
+            for sink in sinks:
+                fanin[sink].add(driver)
+
+    # Fixed classes are never reached by the spread
+    for cell in fixed:
+        labels[cell] = fixed[cell]
+    by_output = spread(labels, fanin, [cell for cell in labels if cell not in fixed], rank)
+    by_input = spread(labels, fanout, [cell for cell in labels if cell not in fixed], rank)
+    for cell in logic:
+        labels.setdefault(cell, OTHER)
+
+    print(f"named {named}, by output cone {by_output}, by input cone {by_input}")
+    return labels
+
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+PIN_GROUPS = [
+    (r"phy_[ab]_rd_", "PHY read"),
+    (r"phy_[ab]_wr_", "PHY write"),
+    (r"host_rd_", "host read return"),
+    (r"host_wr_", "host write"),
+    (r"axi_|reg_irq", "AXI4-Lite"),
+    (r"clk$|reg_clk$|rst_n$|reg_rst_n$", "clocks, resets"),
+    (r"scan_", "scan"),
+]
+
+
+def pin_groups(pins, die):
+    groups = collections.defaultdict(list)
+    for name, (x, y) in pins.items():
+        label = next((label for pattern, label in PIN_GROUPS if re.match(pattern, name)), re.sub(r"\[\d+\]$", "", name))
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        groups[(label, min(distances, key=distances.get))].append((x, y))
+    return groups
+
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+
+def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("picture")
+    styles = []
+
+    def layer(color, fill=0, frame=None, width=0):
+        index = layout.layer(len(styles) + 1, 0)
+        styles.append((len(styles) + 1, color, fill, color if frame is None else frame, width))
+        return top.shapes(index)
+
+    def text(shapes, string, x, y, halign=db.HAlign.HAlignCenter, valign=db.VAlign.VAlignCenter):
+        label = db.Text(string, db.Trans(int(x), int(y)))
+        label.halign = halign
+        label.valign = valign
+        shapes.insert(label)
+
+    # Cells by class, fill and taps at the bottom
+    names = [PHYSICAL] + [name for prefix, name, color in UNITS] + [CLOCK_TREE, OTHER]
+    colors = dict(NEUTRAL_COLORS, **{name: color for prefix, name, color in UNITS})
+    cell_layers = {name: layer(colors[name]) for name in names}
+    srams = {}
+    for cell, (master, x, y, orient) in components.items():
+        cell_width, cell_height = (round(size * units) for size in sizes[master])
+        if orient in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        box = db.Box(x, y, x + cell_width, y + cell_height)
+        match = SRAM_NAME.match(cell)
+        if match:
+            srams[int(match.group(1))] = box
+        else:
+            cell_layers[labels[cell]].insert(box)
+    if sorted(srams) != list(range(10)):
+        sys.exit(f"expected SRAMs u_sram_0 to u_sram_9, found {sorted(srams)}")
+
+    sram_layer = layer(colors["alignment"], fill=5, frame=0xffffff, width=1)
+    outline_layer = layer(0x707070, fill=1)
+    keepout_layer = layer(0xffffff, fill=1, width=2)
+    pin_layer = layer(0xd0d0d0)
+    text_layer = layer(0xffffff, fill=1)
+
+    for index, box in srams.items():
+        sram_layer.insert(box)
+        text(text_layer, str(index), box.center().x, box.center().y)
+    outline_layer.insert(db.Box(*die))
+    if not keepouts:
+        sys.exit("no placement blockage for the monitor keep-out")
+    for box in keepouts:
+        keepout_layer.insert(db.Box(*box))
+        text(text_layer, "monitor keep-out", (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    # Pins as ticks outside the die edge, one label per group and side
+    tick = 1.2 * units
+    gap = 0.6 * units
+    half = 0.04 * units
+    side_labels = collections.defaultdict(list)
+    for (label, side), points in pin_groups(pins, die).items():
+        for x, y in points:
+            if side == "north":
+                pin_layer.insert(db.Box(x - half, die[3], x + half, die[3] + tick))
+            elif side == "south":
+                pin_layer.insert(db.Box(x - half, die[1] - tick, x + half, die[1]))
+            elif side == "east":
+                pin_layer.insert(db.Box(die[2], y - half, die[2] + tick, y + half))
+            else:
+                pin_layer.insert(db.Box(die[0] - tick, y - half, die[0], y + half))
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        middle_x = (min(xs) + max(xs)) / 2
+        middle_y = (min(ys) + max(ys)) / 2
+        if side == "north":
+            text(text_layer, label, middle_x, die[3] + tick + gap, valign=db.VAlign.VAlignBottom)
+        elif side == "south":
+            text(text_layer, label, middle_x, die[1] - tick - gap, valign=db.VAlign.VAlignTop)
+        else:
+            side_labels[side].append([middle_y, label])
+
+    # Labels of groups close together on the east or west edge are moved apart
+    spacing = 3.5 * units
+    for side, entries in side_labels.items():
+        entries.sort()
+        for below, above in zip(entries, entries[1:]):
+            above[0] = max(above[0], below[0] + spacing)
+        for y, label in entries:
+            if side == "east":
+                text(text_layer, label, die[2] + tick + gap, y, halign=db.HAlign.HAlignLeft)
+            else:
+                text(text_layer, label, die[0] - tick - gap, y, halign=db.HAlign.HAlignRight)
+
+    # Legend below the die, the read path in order on the first line
+    entries = [[name for prefix, name, color in UNITS[:6]],
+               [name for prefix, name, color in UNITS[6:]] + [CLOCK_TREE, PHYSICAL, OTHER, "SRAM (alignment)"]]
+    swatch = 3 * units
+    step = (die[2] - die[0]) / 6
+    for row, line in enumerate(entries):
+        y = die[1] - 9 * units - row * 5 * units
+        for column, name in enumerate(line):
+            x = die[0] + column * step
+            shapes = sram_layer if name.startswith("SRAM") else cell_layers[name]
+            shapes.insert(db.Box(int(x), int(y - swatch / 2), int(x + swatch), int(y + swatch / 2)))
+            text(text_layer, name, x + swatch + gap, y, halign=db.HAlign.HAlignLeft)
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-font", "0")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for number, color, fill, frame, line_width in styles:
+        style = lay.LayerPropertiesNode()
+        style.source = f"{number}/0@1"
+        style.fill_color = color
+        style.frame_color = frame
+        style.dither_pattern = fill
+        style.width = line_width
+        view.insert_layer(view.end_layers(), style)
+    view.max_hier()
+
+    area = db.DBox(die[0] / units - 3, die[1] / units - 21, die[2] / units + 30, die[3] / units + 6)
+    height = round(width * area.height() / area.width())
+    view.save_image_with_options(path, width, height, 0, 1, 0, area, False)
+    return height
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--width", type=int, default=960)
+    args = parser.parse_args()
+
+    # A failed run must not leave an older picture in place
+    if os.path.exists(args.output):
+        os.remove(args.output)
+
+    sizes, outputs = read_lef(args.lef)
+    units, die, components, pins, keepouts, nets = read_def(args.def_file)
+    missing = sorted({master for master, x, y, orient in components.values() if master not in sizes})
+    if missing:
+        sys.exit(f"masters not in the LEF files: {' '.join(missing)}")
+    labels = assign_units(components, nets, outputs)
+
+    counts = collections.Counter("SRAM" if SRAM_NAME.match(cell) else labels[cell] for cell in components)
+    names = [name for prefix, name, color in UNITS] + [CLOCK_TREE, PHYSICAL, OTHER, "SRAM"]
+    for name in names:
+        print(f"{name:<16} {counts[name]:>7}")
+
+    height = draw(args.output, args.width, units, die, components, sizes, labels, pins, keepouts)
+    print(f"wrote {args.output}, {args.width} x {height} pixels")
+
+
+if __name__ == "__main__":
+    main()
