@@ -122,3 +122,31 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 .DEFAULT_GOAL := place
+
+# ----------------------------------------------------------------------------
+# Path reports on the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: report-hold report-paths
+
+REPORT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# The sign-off run's extraction of a corner where there is one, else the flow's
+REPORT_SPEF = $(firstword $(wildcard build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef) $(FINAL).spef)
+
+# Hold buffers by the class of endpoint they serve, at FF
+report-hold: $(FINAL).def
+	@mkdir -p $(REPORTS_DIR)
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
+	  REPORT_SDC=constraints/func.sdc HOLD_OUT=$(REPORTS_DIR)/hold_buffers.txt \
+	  $(OPENROAD) scripts/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.txt 2>&1
+	sed -n '/^Class/,$$p' $(REPORTS_DIR)/hold_classes.txt
+
+# Worst register and SRAM paths, setup at SS and hold at FF
+report-paths: $(FINAL).def
+	@mkdir -p $(REPORTS_DIR)
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,SS) \
+	  REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/worst_paths.tcl > $(REPORTS_DIR)/worst_paths_ss.txt 2>&1
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
+	  REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/worst_paths.tcl > $(REPORTS_DIR)/worst_paths_ff.txt 2>&1
+	sed -n '/^Worst slack of each SRAM/,$$p' $(REPORTS_DIR)/worst_paths_ss.txt $(REPORTS_DIR)/worst_paths_ff.txt
