@@ -178,3 +178,40 @@ changed for each.
        an integration requirement.
      - Cross-clock uncertainty in the constraints (27 + 20 ps setup, 8 + 20 ps
        hold) and the sign-off slack check, ``runs/006_second_signoff.rst``
+
+--------------------------------
+3 Findings of the layout closure
+--------------------------------
+
+Reading the signed-off layout against the specification found the cases
+listed below. Each changed the specification, the sign-off configuration or
+the hand-off views, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The specification planned each SRAM clock 40 ps ahead of its driving
+       registers, while the built tree gives 30.6 to 60.8 ps, so the document
+       and the layout disagreed.
+     - low
+     - A tolerance of 25 to 65 ps, derived from the SRAM path slacks (41.5 ps
+       of setup at SS into the write port of SRAM 2, 16.0 ps of hold at FF into
+       SRAM 5), stated in section 12.4 of the specification.
+     - Final clock report and ``make report-paths``, ``runs/009_outline_closure.rst``
+   * - L2
+     - The static IR drop was judged at the average power of the whole workload
+       run, idle and quarter load included, where an SRAM draws 1.35 mW. The
+       limit takes each SRAM at 2 mW at full rate, so the 0.68% figure
+       understated the drop.
+     - medium
+     - Power and IR drop are judged in the workload's full-load window (68.8 mW
+       at TT, 3.19 mW an SRAM as estimated from its typical view). The drop is
+       1.64% on VSS and 1.49% on VDD, under the 3% limit.
+     - Sign-off power and ir checks, ``runs/010_release.rst``

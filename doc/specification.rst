@@ -466,6 +466,15 @@ West                  write input registers (north), encoder, write output regis
                       AXI4-Lite pins on M6 and M7
 ====================  ================================================================
 
+The placer works without fences, so the units settle along their nets rather
+than in these regions. The README picture of the final layout (run 9) colors
+each cell by unit. It shows the read path running from the south edge through
+the SRAM rows to the north edge as planned, but the register file lies in the
+north-east beside its AXI4-Lite pins on the east edge, and the syndrome trees
+and locators of codewords 0 and 1 lie west of the keep-out (about 900 syndrome
+and 3,000 locator cells). Timing closed with this placement, so no fence was
+added.
+
 11.4 SRAM rows
 ~~~~~~~~~~~~~~
 
@@ -483,9 +492,8 @@ with 6.0 um pin channels and 5.4 um between the two rows.
 
 The RTL instantiates the wrapper's clock gate for each SRAM port clock, and layout
 swaps these 20 gates for a larger clock-gate cell to drive the SRAM clock pins.
-The SRAM clocks are hung on the register tree 19 to 55 ps ahead of the registers
-that drive them (16 of the 20 between 30 and 42 ps), against the planned 40 ps of
-section 12.4.
+The SRAM clocks are hung on the register tree ahead of the registers that drive
+them, at the lead that section 12.4 specifies.
 
 11.5 Pins
 ~~~~~~~~~
@@ -580,10 +588,32 @@ becomes 27 + 20 = 47 ps for setup and 8 + 20 = 28 ps for hold.
 
 Each SRAM input needs 50 ps of hold, which on this kit costs about five hold
 buffers an input, in channels of about 6 um. The SRAM clock pins are therefore
-planned 40 ps ahead of the registers that drive them, on the ``clk`` tree (the
-lead as built is given in section 11.4). That covers most of the hold
-requirement, costs the paths into the SRAM 40 ps of setup, and gives the
-SRAM-to-align path the same 40 ps. That path is
-estimated at about 240 ps with a 10% derate on the typical-only SRAM view. The
-syndrome trees are about seven XOR levels, estimated at about 550 ps at SS, and
-fit one stage.
+placed ahead of the registers that drive them, on the ``clk`` tree. The clock
+tree script aims at a lead of 40 ps, and every SRAM port clock must lead the
+mean late arrival at SS of its driving registers by 25 to 65 ps. The lead
+covers most of the hold requirement, costs the paths into the SRAM the same
+time of setup, and gives it to the paths out of the SRAM. The syndrome trees
+are about seven XOR levels, estimated at about 550 ps at SS, and fit one stage.
+
+The tolerance comes from the SRAM path slacks of the final layout (run 9),
+listed below with the leads of the final clock report. A lead costs the paths
+into its port the same time of setup. The least setup slack into any SRAM is
+41.5 ps at SS, on a write data pin of SRAM 2 whose clock leads by 30.6 ps, so
+every port would still meet setup at a lead of about 70 ps. The least hold
+slack at an SRAM input is 16.0 ps at FF, on SRAM 5 whose write clock leads by
+36.8 ps, so a lead down to about 25 ps holds with the hold buffers in place.
+The paths out of the SRAMs have 434 ps or more of setup slack at SS and do not
+bound the lead.
+
+=====================  ==============  ==============  ==================  ==================
+SRAM ports             Lead (ps)       Setup into      Setup out of        Hold into SRAM
+                                       SRAM, SS (ps)   SRAM, SS (ps)       at FF (ps)
+=====================  ==============  ==============  ==================  ==================
+0 to 4 (group 0)       30.6 to 60.8    41.5 to 83.1    443.9 to 511.0      17.5 to 25.0
+5 to 9 (group 1)       36.0 to 44.9    194.9 to 233.9  434.1 to 520.7      16.0 to 29.5
+=====================  ==============  ==============  ==================  ==================
+
+The clock tree script aims each SRAM clock gate at 40 ps from the delays that
+it estimates once the tree is built. The routed leads of run 9 differ from
+that aim by up to 21 ps (the read clock of SRAM 2), and all twenty lie within
+the tolerance, 19 of them between 30.6 and 44.9 ps.
