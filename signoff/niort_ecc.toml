@@ -41,6 +41,18 @@ stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power and static IR drop are judged in the workload's full-load window,
+# where each SRAM draws more than the 2 mW that the IR limit assumes. Over
+# the whole run, idle and quarter load included, an SRAM averages 1.35 mW.
+[power]
+workload = "test=workload"
+from_ns  = "full_from_ns"
+to_ns    = "full_to_ns"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
