@@ -2,157 +2,426 @@
 .. integration.rst: Niort-ECC notes for controller integration
 .. ----------------------------------------------------------------------------
 
-==============================
+===========================
 Niort-ECC integration notes
-==============================
+===========================
 
--------------------
-1 Block and views
--------------------
+--------
+1 Block
+--------
 
-``niort_ecc`` is a flat ASAP7 block, one instance per lockstep pair of DDR5
-channels, with the PHY ports on the south edge, the host ports on the north edge,
-and the AXI4-Lite port, clocks, resets and scan on the east edge. The pins, the
-outline and the monitor keep-out are given in the specification, section 11, and
-the ports and protocols in ``doc/interface.rst``.
+``niort_ecc`` is the chipkill ECC codec of one lockstep pair of DDR5 channels,
+hardened as one flat ASAP7 block at 1.125 GHz with ten ``fakeregfile_64x64``
+SRAMs. The PHY ports are on the south edge, the host ports on the north edge,
+and the AXI4-Lite port, clocks, resets, interrupt and scan on the east edge. The
+ports and protocols are specified in the *Niort-ECC interface* document, which
+also gives the read-return, replay and interrupt rules that the controller must
+follow (sections 3, 4, 7 and 8).
 
-The views are built by make from a clean checkout. ``make handoff`` runs
-``make lef liberty netlist spef sdc`` and writes the hand-off views into
-``build/niort_ecc/handoff/``. ``make gds`` writes the GDS into
-``build/niort_ecc/final/``. The views are listed below.
+The figures in these notes come from sign-off run 7 (commit 45c3a8e), or were
+read from or computed on the final layout of run 8, whose DEF is byte for byte
+that of run 7. All coordinates are in um from the lower left corner of the die.
 
-=======  =================  ===============================  ================================
-View     Target             Files in build/niort_ecc/        Content
-=======  =================  ===============================  ================================
-GDS      ``make gds``       ``final/niort_ecc.gds``          merged layout of the block
-LEF      ``make lef``       ``handoff/niort_ecc.lef``        abstract with pins, obstructions
-                                                             and supply pins on M9
-Liberty  ``make liberty``   ``handoff/niort_ecc_ss.lib``,    timing model at SS (0.63 V,
-                            ``handoff/niort_ecc_ff.lib``     100 C) and at FF
-Netlist  ``make netlist``   ``handoff/niort_ecc.v``          final Verilog netlist, scan
-                                                             chains included
-SPEF     ``make spef``      ``handoff/niort_ecc_ss.spef``,   extracted parasitics of the
-                            ``handoff/niort_ecc_ff.spef``    routed block, per corner
-SDC      ``make sdc``       ``handoff/func.sdc``,            constraints for the ``func``
-                            ``handoff/shift.sdc``            and ``shift`` modes
-=======  =================  ===============================  ================================
+The outline is fixed and is listed below.
 
-Each Liberty view is written in its own session with only that corner's
-libraries loaded, from a copy of the constraints without ``set_driving_cell``.
-A driving cell in the constraints would be counted into every timing arc of the
-view.
+==============  ==========================================
+Item            Value
+==============  ==========================================
+Die             177.444 x 90.720 um (16,097.7 um2)
+Core            173.124 x 86.400 um (14,957.9 um2)
+Core origin     (2.160, 2.160), a 2.16 um margin on each side
+Rows            0.270 um high, on a 0.054 um site
+==============  ==========================================
 
-The idle, 25%-load and full-load power reports are handed over with the
-testbench activity that produced them.
+-------
+2 Pins
+-------
 
-----------
-2 Clocks
-----------
+Every signal pin is a 24 x 84 nm rectangle at the die edge, on M5 on the north
+and south edges and on M4 on the east edge. The pins of each interface are
+listed below as placed in the final DEF. Positions are pin centres, x on the
+north and south edges and y on the east edge.
 
-``clk`` runs at 889 ps and ``reg_clk`` at 1,778 ps. ``reg_clk`` must be divided
-by two from the source of ``clk`` outside the block, with its rising edges on
-every other rising edge of ``clk``. The block times the two clocks as synchronous
-and moves events between them without synchronizers, so this relation must be
-kept.
+========================  =====  ======  =====  ================  ===================================
+Interface                 Pins   Side    Layer  Range (um)        Order from west (or south)
+========================  =====  ======  =====  ================  ===================================
+PHY write, A and B          644  south   M5     x 2.220-59.820    ``phy_a_wr_valid``, ``phy_a_wr_first``,
+                                                                  ``phy_b_wr_valid``, ``phy_b_wr_first``,
+                                                                  then codeword fields 0 to 3
+PHY read, A and B           656  south   M5     x 59.964-175.212  fields 0 and 1, then A valid, first
+                                                                  and tag bits 0 to 5, B valid, first
+                                                                  and tag bits 0 to 5 (x 115.020-117.516),
+                                                                  then fields 2 and 3
+Host write                  515  north   M5     x 2.220-59.820    ``host_wr_valid``, ``host_wr_ready``,
+                                                                  ``host_wr_last``, then data bits 0 to
+                                                                  511
+Host read return            523  north   M5     x 59.964-175.164  data bits 0 to 255, then valid, ready,
+                                                                  tag bits 0 to 5, last, poison, replay
+                                                                  (x 115.404-117.468), then bits 256
+                                                                  to 511
+AXI4-Lite                   102  east    M4     y 0.780-88.332    pin placer order (table below)
+Clocks                        2  east    M4     y 57.996-58.092   ``clk``, then ``reg_clk``, adjacent
+Resets                        2  east    M4     y 70.476-82.956   ``reg_rst_n``, then ``rst_n``
+Interrupt                     1  east    M4     y 62.508          ``reg_irq``
+Scan                         33  east    M4     y 54.156-89.868   pin placer order (table below)
+========================  =====  ======  =====  ================  ===================================
 
-The arrival times of ``clk`` and ``reg_clk`` at the block's clock ports may differ
-by at most 20 ps, in either direction, at every corner. The block's constraints
-add these 20 ps to the setup and hold uncertainty of its cross-clock paths. A
-larger difference can make cross-domain hold fail in the chip even though the
-block is clean at sign-off.
+On the north and south edges the data pins are grouped in codeword fields, so
+that each field of the PHY pins lies directly below the host pins that carry the
+same codewords. Within a field the PHY pins hold channel A's 80 bits and then
+channel B's, and the host pins hold 128 bits, each with its lowest bit at the
+west end. The fields are listed below, with the stretch of edge that holds both
+the PHY and the host pins of each.
 
-----------
-3 Resets
-----------
+=====  ==========  ==========  =========  ===================  ===================
+Field  PHY bits    Host bits   Codewords  Write stretch (um)   Read stretch (um)
+=====  ==========  ==========  =========  ===================  ===================
+0      0 to 79     0 to 127    0 and 4    x 2.556-16.524       x 59.964-88.620
+1      80 to 159   128 to 255  1 and 5    x 16.620-30.972      x 88.812-115.212
+2      160 to 239  256 to 383  2 and 6    x 31.068-45.420      x 117.660-146.364
+3      240 to 319  384 to 511  3 and 7    x 45.468-59.820      x 146.508-175.212
+=====  ==========  ==========  =========  ===================  ===================
 
-Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
-``reg_rst_n`` to ``reg_clk``, and both clocks must run while a reset is asserted.
-Each reset is registered inside the block, so the internal reset is active from
-the cycle after the first edge that samples the port low. The first cycle after
-each reset is specified in ``doc/interface.rst``, section 6.
+Neighbouring pins are 48 to 96 nm apart (90 nm on average) among the PHY write
+pins, 144 to 192 nm among the PHY read pins, 96 to 144 nm among the host write
+pins and 192 to 240 nm among the host read pins.
 
-``rst_n`` must be held low for longer than the longest read round trip of the
-controller. Halves of reads issued before the reset then arrive while it is
-asserted and are discarded, and no stale half can pair with a new one. Reads in
-flight at a core reset get no response, so the controller drops its outstanding
-reads at a core reset. A core reset alone keeps the register file, so the device
-counters survive it.
+The east pins were placed by the pin placer within the edge and are not in bit
+order. Their groups are listed below from south to north.
 
-``reg_rst_n`` clears the counters, status, log and interrupt enables, and should
-be used only when that history may be lost. The read and write paths keep running
-during it. The AXI4-Lite master is expected to be reset with it, because a
-transfer accepted at the reset edge gets no response.
+===================================================  =====  ==================================
+Pins                                                 Count  Range, y (um)
+===================================================  =====  ==================================
+``axi_wdata[20:10]``                                    11  0.780-1.740
+``axi_r*``                                              36  50.508-61.644, mixed with the
+                                                            scan and clock pins
+``scan_en``                                              1  54.156
+``scan_out[15:0]``                                      16  55.020-56.556
+``clk``, ``reg_clk``                                     2  57.996, 58.092
+``axi_ar*``                                             14  59.532-62.124
+``reg_irq``                                              1  62.508
+``axi_aw*``                                             14  62.700-67.116
+``axi_wdata[6:0]``, ``axi_wvalid``, ``axi_wready``       9  64.428-67.308
+``axi_b*``                                               4  66.060-68.940
+``reg_rst_n``                                            1  70.476
+``rst_n``                                                1  82.956
+``axi_wdata[31:21]``, ``axi_wdata[9:7]``                14  87.084-88.332
+``scan_in[15:0]``                                       16  88.428-89.868
+===================================================  =====  ==================================
+
+The block reads only ``axi_wdata[6:0]``, because its widest writable registers
+hold seven bits. The other 25 write data pins have no load inside the block and
+sit at the two ends of the edge.
+
+------------------
+3 Monitor keep-out
+------------------
+
+The keep-out for the chip's process and thermal monitor is placed as listed
+below.
+
+================  ==================  ==================
+Item              Die (um)            Core (um)
+================  ==================  ==================
+x                 42.552 to 77.166    40.392 to 75.006
+y                 28.080 to 62.640    25.920 to 60.480
+Size              34.614 x 34.560     8.0% of the core
+Centre            (59.859, 45.360)    W/3 and H/2
+================  ==================  ==================
+
+The block has a placement blockage and routing blockages on M1 to M5 over the
+keep-out, and its rows stop at the keep-out's edges. The final layout therefore
+has no cell, rail, strap or wire on M1 to M5 inside it. The block's own signals
+cross it on M6 and M7 (490 M6 and 482 M7 wire segments), and its M6, M8 and M9
+supply straps run through it. The top may use M1 to M5 inside the keep-out for
+the monitor and its wiring.
+
+Note that the abstract LEF obstructs M1 to M9 over the whole outline, the
+keep-out included. A top that places the monitor in the keep-out needs an
+abstract with M1 to M5 open there.
+
+---------------------------
+4 Supplies and power grid
+---------------------------
+
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. The grid
+runs from rails on M1 and M2 through straps on M5, M6 and M8 to straps on M9,
+which are the block's supply pins. Its layers are listed below, with the centre
+line of the first strap of each net and the pitch between straps of one net.
+
+=========  ==========  ==========  ==========  ======================  ==============================
+Layer      Direction   Width (um)  Pitch (um)  First VSS / VDD (um)    Use
+=========  ==========  ==========  ==========  ======================  ==============================
+M1, M2     horizontal  0.018       0.540       on the row edges        cell rails
+M5         vertical    0.120       5.400       x 2.460 / 2.652         core straps, none in the
+                                                                       keep-out
+M5         vertical    0.120       2.160       over each SRAM          SRAM straps, joined to the
+                                                                       SRAM's M4 supply pins
+M6         horizontal  0.288       5.400       y 2.673 / 3.057         core straps
+M8         horizontal  1.600       10.800      y 4.160 / 9.560         core straps
+M9         vertical    1.600       10.800      x 4.160 / 7.360         supply pins
+=========  ==========  ==========  ==========  ======================  ==============================
+
+Each net has 16 M9 straps, which run from y = 2.151 to 88.569 um. The VSS straps
+are centred at x = 4.160 + 10.8k um and the VDD straps at x = 7.360 + 10.8k um,
+for k = 0 to 15, so the last ones lie at 166.160 and 169.360 um. The top
+connects its grid to these M9 straps. The block uses M1 to M7 for its signals and
+M8 and M9 for its grid, so the top routes no wire across it.
+
+---------
+5 Clocks
+---------
+
+5.1 Clocks and modes
+~~~~~~~~~~~~~~~~~~~~
+
+The clocks and modes of the block are listed below.
+
+==========  ==========================================================================
+Name        Value
+==========  ==========================================================================
+clk         889 ps (1.125 GHz), core clock
+reg_clk     1,778 ps (562.5 MHz), ``clk``'s source divided by two, rising edges
+            on every other rising edge of ``clk``
+func        both clocks at speed, ``scan_en`` held at 0
+shift       both clocks at 5,000 ps (200 MHz), ``scan_en`` held at 1
+==========  ==========================================================================
+
+``reg_clk`` must be divided by two from the source of ``clk`` outside the block,
+with both rising together. The block times the two as synchronous clocks and
+passes events between them without synchronizers, so this relation must hold in
+the chip. In the ``func`` mode ``scan_en`` must be held at 0, because it drives
+the test enable of every clock gate. Scan chains 0 to 14 hold ``clk`` flops and
+chain 15 holds ``reg_clk`` flops. The chains are stitched in layout, so their
+order is that of the hand-off netlist.
+
+5.2 Arrival at the clock ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rising edges of ``clk`` and ``reg_clk`` may arrive at the block's clock
+ports at most 20 ps apart, in either direction, at every corner. The block's
+constraints add these 20 ps to the uncertainty of every path between the two
+clocks, which becomes 47 ps for setup and 28 ps for hold. A larger difference
+can fail hold between the domains in the chip although the block is clean at
+sign-off. The two clock pins sit 96 nm apart on the east edge to help the top
+meet this.
+
+5.3 Insertion delay
+~~~~~~~~~~~~~~~~~~~
+
+The insertion delays from the clock ports to the block's registers and SRAM
+clock pins are listed below. They were computed on the final layout of run 8
+with its extracted parasitics, one corner a session, with the functional
+constraints and propagated clocks. The SS corner is 0.63 V and 100 C, the FF
+corner 0.77 V and 0 C. Each figure is the midpoint of the early and late arrival
+of the rising edge, which differ by the 5% derates. Clock gates are part of the
+tree and are not counted as sinks.
+
+=======  =====================  ======  ======  ======  ======  ======  ======  ======
+Clock    Sinks                  Count   SS      SS      SS      FF      FF      FF
+                                        mean    least   most    mean    least   most
+=======  =====================  ======  ======  ======  ======  ======  ======  ======
+clk      registers              8,522   257.1   240.6   277.6   153.4   141.8   164.9
+reg_clk  registers                486   281.2   278.1   285.0   165.8   163.7   167.8
+clk      SRAM ``rclk``,            20   232.1   214.8   239.2   139.4   125.8   147.5
+         ``wclk``
+=======  =====================  ======  ======  ======  ======  ======  ======  ======
+
+All delays are in ps. The SRAM clock pins are placed on the ``clk`` tree ahead of
+the registers to cover the SRAM's input hold (block specification, section
+12.4). The figures include the ``BUFx4_ASAP7_75t_L`` that the constraints put on
+each clock port. Without it they are lower by 10.3 ps on ``clk`` and 4.5 ps on
+``reg_clk`` at SS, and by about 5.0 ps and 2.3 ps at FF.
+
+---------
+6 Resets
+---------
+
+The two resets are listed below with what each does alone.
+
+==========  ========  ========================  ===================================================
+Port        Clock     Kind                      Effect alone
+==========  ========  ========================  ===================================================
+rst_n       clk       active low, synchronous   clears the read and write paths, tag table, return
+                                                queue, replay list and the ``clk``-side event
+                                                registers. Reads in flight get no response, and
+                                                ``host_wr_ready`` is low. The register file and
+                                                its counters are kept.
+reg_rst_n   reg_clk   active low, synchronous   clears the register file (counters, status, log,
+                                                interrupt enables and AXI4-Lite state). The AXI4-Lite
+                                                readies are low, and the read and write paths keep
+                                                running.
+==========  ========  ========================  ===================================================
+
+Each reset port is sampled by its own clock into two flops at the boundary, one
+for the control state and one for the output ports. No ASAP7 scan flop has an
+asynchronous reset, so both clocks must run while a reset is asserted. The
+internal reset is active from the cycle after the first edge that samples the
+port low up to the edge that samples it high again. The behaviour of every port
+around each reset, and the first access after it, are given in the interface
+document, section 6.
+
+Because a core reset drops the reads in flight without a response, the
+controller must drop its outstanding reads with it. ``rst_n`` must also be held
+low for longer than the longest read round trip of the PHY. Every half of a read
+issued before the reset then arrives while the reset is active and is discarded,
+instead of being taken as the first half of a new line with its tag.
+
+``reg_rst_n`` clears the device history and should be used only when that
+history may be lost. The AXI4-Lite master should be reset with it, because a
+transfer taken at the reset edge gets no response.
 
 At power-up ``phy_a_wr_valid`` and ``phy_b_wr_valid`` are defined only from the
-second edge after the reset edge (``doc/interface.rst``, section 5.3). The PHY
-must not act on its write ports in the two cycles that follow the reset edge of
-the power-up reset.
+second edge after the reset edge (interface document, section 5.3). The PHY must
+ignore its write ports in the two cycles that follow the reset edge of the
+power-up reset.
 
-------------------------
-4 Read-return port
-------------------------
+---------------
+7 Port budgets
+---------------
 
-The PHY cannot be stalled, so ``host_rd_ready`` must stay high while reads are
-outstanding. The only exception is the stall allowance of 3 beats: stall cycles
-(``host_rd_valid`` high, ``host_rd_ready`` low) may add up to 3, counted from the
-last time the return queue was empty. At full load the queue empties only when
-the load falls below one line every two cycles, so the allowance is effectively
-3 stall cycles per busy period. A stall beyond the allowance costs one line,
-which comes back as a replay response. The read latency of 7 cycles holds with
-``host_rd_ready`` high.
+The external delays of the ``func`` mode are listed below by interface. Each
+value is the ``-max`` delay outside the block, and every ``-min`` delay is 0.
+Every input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_L``, and
+every output drives the load in the last column.
 
----------------------
-5 Replay and poison
----------------------
+=====================  =================================  =======  ==========  ==========  =========
+Interface              Ports                              Clock    Input (ps)  Output      Load (fF)
+                                                                               (ps)
+=====================  =================================  =======  ==========  ==========  =========
+PHY read               ``phy_a_rd_*``, ``phy_b_rd_*``     clk      400
+PHY write              ``phy_a_wr_*``, ``phy_b_wr_*``     clk                  400         5
+Host read return       ``host_rd_*``                      clk      490         490         10
+Host write             ``host_wr_*``                      clk      490         490         10
+AXI4-Lite              ``axi_*``                          reg_clk  890         890         10
+Core reset             ``rst_n``                          clk      444.5
+Register reset         ``reg_rst_n``                      reg_clk  889
+Interrupt              ``reg_irq``                        reg_clk              889         10
+Scan chains 0 to 14    ``scan_in``, ``scan_out`` [14:0]   clk      444.5       444.5       10
+Scan chain 15          ``scan_in[15]``, ``scan_out[15]``  reg_clk  889         889         10
+=====================  =================================  =======  ==========  ==========  =========
 
-A response with ``host_rd_replay`` = 1 is one beat with zero data. It means that
-the line is not returned, because the return queue overflowed, a half arrived
-broken, or the line met another line or half in the alignment buffer. The data in
-memory is not known to be bad, so the controller issues the read again, with the
-same tag or another one, once the replay beat has been accepted. Replay responses
-are sent only in gaps of the decoded traffic, so at full load they wait until the
-load drops, and the controller's read timeout must allow for that. A tag is left
-without a response only when the PHY loses both cycles of a half, or loses two
-cycles in a row in the pattern given in ``doc/interface.rst``, section 3.5. The
-read timeout and a core reset recover from that case. Every replay cause also
-counts as a protocol error in PROTOCOL_COUNT and sets its STATUS bit.
+``scan_en`` is held at 0 in the ``func`` mode and has no budget there. In the
+``shift`` mode every port has 2,500 ps on its clock at the 5,000 ps period, and
+every output drives 10 fF.
 
-A response with ``host_rd_poison`` = 1 carries an uncorrectable line, returned as
-received, and is handed to the requester as poisoned data. It is not read again.
+The project's constraints count these delays from the mean arrival of the clock
+at the block's registers (section 5.3), through a reference pin on the register
+nearest that mean. A PHY read input must therefore be stable at the port 400 ps
+after the clock edge reaches the block's registers, which at SS is 400 + 257.1
+ps after the edge at the ``clk`` port.
 
--------------
-6 Interrupt
--------------
+The hand-off constraints of section 11 stand alone and count from the clock edge
+at the clock port. They carry the same budgets with the insertion delay folded
+in. Each ``-max`` value adds the mean SS insertion delay of its clock, and each
+``-min`` value is the mean FF insertion delay.
 
-``reg_irq`` is an active-high level on ``reg_clk``. It is high while any STATUS
-bit is set whose IRQ_ENABLE bit is set (``doc/interface.rst``, section 7).
-The handler reads STATUS, the counters and the log registers, and then clears the
-STATUS bits it has handled by writing ones to them. A bit set again at the edge of
-the clear stays set, so no event is lost. The per-device counters are the
-platform's view of device health (specification, section 1).
+-----------------
+8 Static IR drop
+-----------------
 
---------
-7 Scan
---------
+The specification's limit is a static drop of 3% of the supply per rail. The
+block's drop and the chip grid's drop add, so the limit is shared between the
+levels. The block's own worst drop, from its M9 supply pins to its cells, was
+computed in sign-off run 7 at the TT supply of 0.70 V and is listed below with
+what it leaves to the levels above.
 
-Scan uses ``scan_en`` and 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``.
-Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``reg_clk`` flops, so no
-chain crosses a clock domain. In the ``shift`` mode both clocks run at 5 ns
-(200 MHz) with ``scan_en`` held at 1, and every port has 2.5 ns of external delay.
-In the ``func`` mode ``scan_en`` must be held at 0, because it drives the test
-enable of every clock gate. The chains are stitched in layout, so the chain order
-is that of the final netlist.
+=====  ==========  ============  ======================  =======================
+Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
+=====  ==========  ============  ======================  =======================
+VDD    4.35        0.62          (174.636, 3.510)        2.38% (16.7 mV)
+VSS    4.76        0.68          (42.390, 88.020)        2.32% (16.2 mV)
+=====  ==========  ============  ======================  =======================
 
----------------------
-8 Power and supply
----------------------
+The chip grid, down to the block's M9 straps, may therefore drop at most 2.38%
+on VDD and 2.32% on VSS at that load.
 
-The supply pins are on M9, and the block routes signals on M1 to M7. Its static
-IR-drop limit of 3% per rail is counted from the block's supply pins, so the drop of
-the chip grid adds to it.
+The drop was computed with each rail fed at its 16 M9 supply straps as ideal
+sources, and with each instance drawing its average power over the whole
+workload run of the testbench at TT (29.85 mW in all). The SRAM currents come
+from the kit's typical-only SRAM Liberty, at 1.35 mW a macro averaged over the
+run, so they are estimates. Note that this average is below the full-load window
+of section 9 (37.6 mW of standard cells and an estimated 31.8 mW of SRAMs), and
+below the 2 mW a macro of the block specification, section 11.6. No drop at full
+load has been computed.
 
-The power figures cover idle, 25% load and full load. The standard-cell figures
-come from testbench activity. The SRAM model of the kit is abstract and
-typical-only, so any figure that includes SRAM power is an estimate. The SRAM
-power is taken from the kit's Liberty, as derived in the specification, section
-11.6.
+---------
+9 Power
+---------
+
+The power figures are listed below. All are at TT (0.70 V, 25 C) with the
+parasitics of the final layout, from testbench activity of the workload run
+(``test=workload``) simulated without cell delays, so glitch power is not
+included. SRAM power comes from the kit's typical-only Liberty and is an
+estimate.
+
+==========================  =======================  ==========  ==========  =============  =====
+Figure                      Window (ns)              Standard    SRAMs       Share of full  Run
+                                                     cells (mW)  (mW)        load (limit)
+==========================  =======================  ==========  ==========  =============  =====
+Sign-off, whole run         0 to 9,497               16.38       13.46                      7
+Full load                   26.7 to 3,041.3          37.63       31.84       100%           7, 8
+25% load                    3,067.9 to 6,077.2       11.61       8.93        30.9% (40%)    7, 8
+Idle                        6,096.8 to 9,119.4       2.07        1.29        5.5% (15%)     7, 8
+==========================  =======================  ==========  ==========  =============  =====
+
+The sign-off figure is 29.85 mW in all, cells and SRAMs, averaged over the whole
+run. The three windows are measured by ``scripts/power_windows.sh`` on the final
+netlist and parasitics, with the same figures in runs 7 and 8. The windows are
+the times that the testbench prints for its three phases. In the full-load phase
+1,700 lines are read and 1,700 written, one every two cycles in each direction,
+and in the 25% phase 425 lines, one every eight cycles. One line in 32 carries a
+single-device error. Each of these windows opens once the first line of its
+phase has been returned and written, and closes three cycles after the last line
+of the phase has started at the ports. The idle window is 3,400 cycles with both
+clocks running and no traffic, taken once the block has gone quiet.
+
+-------------------------------
+10 Estimates from the SRAM view
+-------------------------------
+
+The kit's ``fakeregfile_64x64`` has an abstract LEF and a typical-only Liberty,
+and no layout. The results that rest on it are listed below, and all are
+estimates.
+
+===========================  ==================================================================
+Result                       How the SRAM view enters
+===========================  ==================================================================
+Timing of the SRAM paths     typical arcs at SS and FF, derated by 10% each way (0.90 early,
+                             1.10 late)
+Power (section 9)            SRAM energy per clock edge from the typical Liberty
+Static IR drop (section 8)   SRAM currents from the same power
+GDS                          the SRAM is an empty cell
+===========================  ==================================================================
+
+-----------------
+11 Hand-off files
+-----------------
+
+``make handoff`` builds the hand-off set from the final layout into
+``build/niort_ecc/handoff/``. The files are listed below.
+
+==============================================  ==================================================
+File                                            Content
+==============================================  ==================================================
+``niort_ecc.gds``                               merged GDS of the block, with the SRAMs as empty
+                                                cells
+``niort_ecc.lef``                               abstract with the signal pins, the M9 supply pins
+                                                and obstructions of M1 to M9 over the outline
+``niort_ecc_ss.lib``, ``niort_ecc_ff.lib``      timing models at SS (0.63 V, 100 C) and FF
+                                                (0.77 V, 0 C)
+``niort_ecc.v``                                 final netlist with the scan chains, without
+                                                tap, fill and decap cells
+``niort_ecc_ss.spef``, ``niort_ecc_ff.spef``    extracted parasitics of the routed block
+``func.sdc``, ``shift.sdc``                     standalone constraints of the two modes,
+                                                counted from the clock ports (section 7)
+``clock_insertion.txt``                         insertion delays of section 5.3
+``power_full.txt``, ``power_full.vcd``          full-load power report and its activity
+``power_quarter.txt``, ``power_quarter.vcd``    25%-load power report and its activity
+``power_idle.txt``, ``power_idle.vcd``          idle power report and its activity
+``manifest.txt``                                list of the hand-off files
+==============================================  ==================================================
+
+Each timing model is written in its own session with only that corner's
+libraries loaded, and from constraints without ``set_driving_cell``, which the
+model would otherwise count into every arc.
