@@ -16,7 +16,7 @@ niort_ecc,excepted_endpoints,0
 niort_ecc,exceptions,2
 niort_ecc,hold_slack_ns,0.002706
 niort_ecc,period_ns,0.889
-niort_ecc,power_mw,29.8452
+niort_ecc,power_mw,68.8348
 niort_ecc,read_cycles_per_line_x_codewords,8
 niort_ecc,setup_slack_ns,0.022037
 niort_ecc,synth_cells,36203
