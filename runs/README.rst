@@ -22,6 +22,7 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 6      ``006_second_signoff.rst``                 sign-off     +21.0    0        +5.1 FF   0         0      36,183 / 6,927 um2
 7      ``007_signoff_pass.rst``                   sign-off     +22.0    0        +2.7 FF   0         0      45,809 / 6,924 um2
 8      ``008_clean_rebuild.rst``                  sign-off     +22.0    0        +2.7 FF   0         0      45,809 / 6,924 um2
+9      ``009_outline_closure.rst``                sign-off     +22.0    0        +2.7 FF   0         0      45,809 / 6,924 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
