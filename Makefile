@@ -17,7 +17,7 @@ export RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load
 OPENROAD             = openroad -threads $(THREADS) -no_splash -exit
 
 .PHONY: synth floorplan place cts route final gds early signoff FORCE
-.PHONY: handoff lef liberty netlist spef sdc
+.PHONY: handoff lef liberty netlist spef sdc gds-copy power manifest
 
 FINAL   = $(BUILD)/final/$(DESIGN_NAME)
 HANDOFF = $(BUILD)/handoff
@@ -30,12 +30,14 @@ route:     $(BUILD)/routed.odb
 final:     $(FINAL).def $(FINAL).png $(FINAL)_units.png
 gds:       $(FINAL).gds
 
-handoff:   lef liberty netlist spef sdc
+handoff:   lef liberty netlist spef sdc gds-copy power manifest
 lef:       $(HANDOFF)/$(DESIGN_NAME).lef
 liberty:   $(HANDOFF)/$(DESIGN_NAME)_ss.lib $(HANDOFF)/$(DESIGN_NAME)_ff.lib
 netlist:   $(HANDOFF)/$(DESIGN_NAME).v
 spef:      $(HANDOFF)/$(DESIGN_NAME)_ss.spef $(HANDOFF)/$(DESIGN_NAME)_ff.spef
-sdc:       $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+sdc:       $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/clock_insertion.txt
+gds-copy:  $(HANDOFF)/$(DESIGN_NAME).gds
+power:     $(HANDOFF)/power_full.rpt $(HANDOFF)/power_quarter.rpt $(HANDOFF)/power_idle.rpt
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def
@@ -107,7 +109,7 @@ $(BUILD)/gds.sha256: FORCE | $(FINAL).def
 	$(call stamp,$(FINAL).def,$(GDS_SETTINGS))
 
 $(BUILD)/abstract.sha256: FORCE | $(FINAL).def
-	$(call stamp,$(FINAL).odb flow/abstract.tcl,)
+	$(call stamp,$(FINAL).odb $(FINAL).def flow/abstract.tcl scripts/abstract_keepout.py,)
 
 .PRECIOUS: $(BUILD)/views_%.sha256
 $(BUILD)/views_%.sha256: FORCE | $(FINAL).def
@@ -178,22 +180,91 @@ VIEW_LIBS_ff = $(FAST_LIB_FILES)
 $(BUILD)/views.sdc: $(SDC_FILE)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(BUILD)/views_%.sha256 $(BUILD)/views.sdc
+# One explicit pair a corner: make runs a pattern rule's pair again whenever
+# the stamp's recipe has run and both files are asked for.
+define write_views
 	@mkdir -p $(HANDOFF)
-	LIB_FILES="$(VIEW_LIBS_$*)" SDC_FILE=$(BUILD)/views.sdc VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
-	    $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+	LIB_FILES="$(VIEW_LIBS_$(1))" SDC_FILE=$(BUILD)/views.sdc VIEW_CORNER=$(1) HANDOFF_DIR=$(HANDOFF) \
+	    $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views_$(1).log; test $${PIPESTATUS[0]} -eq 0
+endef
 
+$(HANDOFF)/$(DESIGN_NAME)_ss.lib $(HANDOFF)/$(DESIGN_NAME)_ss.spef &: $(BUILD)/views_ss.sha256 $(BUILD)/views.sdc
+	$(call write_views,ss)
+
+$(HANDOFF)/$(DESIGN_NAME)_ff.lib $(HANDOFF)/$(DESIGN_NAME)_ff.spef &: $(BUILD)/views_ff.sha256 $(BUILD)/views.sdc
+	$(call write_views,ff)
+
+# The abstract obstructs every layer over the whole outline. The keep-out is
+# then opened on the layers that the block leaves free there, so that the top
+# can place the monitor in it.
 $(HANDOFF)/$(DESIGN_NAME).lef: $(BUILD)/abstract.sha256
 	@mkdir -p $(HANDOFF)
 	HANDOFF_DIR=$(HANDOFF) $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/abstract_keepout.py --def $(FINAL).def $@ || { rm -f $@; exit 1; }
 
 $(HANDOFF)/$(DESIGN_NAME).v: $(FINAL).def
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL).v $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+$(HANDOFF)/$(DESIGN_NAME).gds: $(FINAL).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# Standalone constraints. A mode's port delays count from the clock arrival
+# at a reference register, which is recorded once a mode and corner and
+# then added to each delay. The arrival is taken from the final DEF in
+# OpenROAD, as sign-off times it, because the router picks another
+# reference register and removes clock pessimism from the output paths.
+SDC_RECORDS   = $(BUILD)/handoff_sdc
+HANDOFF_MODES = func shift
+SIGNOFF_SDC   = /opt/signoff/sdc.tcl
+RECORD_MODE   = $(firstword $(subst _, ,$(1)))
+RECORD_CORNER = $(lastword $(subst _, ,$(1)))
+
+.PRECIOUS: $(SDC_RECORDS)/%.sha256 $(SDC_RECORDS)/%.txt
+$(SDC_RECORDS)/%.sha256: FORCE | $(FINAL).def
+	$(call stamp,$(FINAL).def $(FINAL).spef constraints/$(call RECORD_MODE,$*).sdc $(SIGNOFF_SDC) \
+	             scripts/load_final.tcl scripts/handoff_open.tcl scripts/handoff_sdc.tcl,VIEW_LIBS_$(call RECORD_CORNER,$*) \
+	             TECH_LEF SC_LEF ADDITIONAL_LEFS)
+
+$(SDC_RECORDS)/%.txt: $(SDC_RECORDS)/%.sha256
+	REPORT_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" REPORT_LIBS="$(VIEW_LIBS_$(call RECORD_CORNER,$*))" \
+	REPORT_DEF=$(FINAL).def REPORT_SPEF=$(FINAL).spef REPORT_SDC=constraints/$(call RECORD_MODE,$*).sdc HANDOFF_RECORD=$@ \
+	    $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(SDC_RECORDS)/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF)/%.sdc: constraints/%.sdc $(SDC_RECORDS)/%_ss.txt $(SDC_RECORDS)/%_ff.txt scripts/handoff_sdc_write.tcl
+	@mkdir -p $(HANDOFF)
+	tclsh scripts/handoff_sdc_write.tcl sdc $< $(SDC_RECORDS)/$*_ss.txt $(SDC_RECORDS)/$*_ff.txt $@
+
+$(HANDOFF)/clock_insertion.txt: $(foreach mode,$(HANDOFF_MODES),$(SDC_RECORDS)/$(mode)_ss.txt $(SDC_RECORDS)/$(mode)_ff.txt) \
+                                scripts/handoff_sdc_write.tcl
+	@mkdir -p $(HANDOFF)
+	tclsh scripts/handoff_sdc_write.tcl insertion $@ \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(mode):$(corner):$(SDC_RECORDS)/$(mode)_$(corner).txt))
+
+# Workload power of the final netlist in three windows, with their activity
+POWER_DIR    = $(BUILD)/power
+POWER_CORNER = TT
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(BUILD)/power.sha256: FORCE | $(FINAL).def $(CELL_MODELS)
+	$(call stamp,$(FINAL).v $(FINAL).spef $(BENCH_FILES) tb/icg_cell_model.sv tb/fakeregfile_64x64.sv $(CELL_MODELS) \
+	             scripts/power_windows.sh scripts/power_windows.tcl constraints/func.sdc,POWER_CORNER)
+
+# A missed power target (exit 1) is still handed off; the reports carry the
+# FAIL line.
+$(POWER_DIR)/power.log: $(BUILD)/power.sha256
+	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef -c $(POWER_CORNER) -w $(POWER_DIR) $(FINAL).v; \
+	[ $$? -le 1 ] || { rm -f $@; exit 1; }
+
+POWER_FILES = $(foreach window,full quarter idle,$(HANDOFF)/power_$(window).rpt $(HANDOFF)/power_$(window).vcd.gz)
+
+$(POWER_FILES) &: $(POWER_DIR)/power.log scripts/handoff_power.sh
+	scripts/handoff_power.sh -p $(POWER_DIR) -o $(HANDOFF) -c $(POWER_CORNER) -n $(FINAL).v -s $(FINAL).spef
+
+# Rewritten on every run, after the views, so that it names the commit
+manifest: lef liberty netlist spef sdc gds-copy power
+	scripts/handoff_manifest.sh -d $(DESIGN_NAME) $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off

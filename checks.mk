@@ -71,7 +71,7 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 
 FINAL_CHECKS = check-final-floorplan check-final-gating check-final-vt check-final-reset \
-               check-final-scan check-final-power
+               check-final-scan check-final-power check-handoff-sdc
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -102,6 +102,20 @@ check-final-scan: $(FINAL).def $(CELL_MODELS)
 
 check-final-power: $(FINAL).def $(CELL_MODELS)
 	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef -w $(CHECKS_DIR)/power $(FINAL).v
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+
+# The standalone constraints must time every port as the mode's own do,
+# setup at SS and hold at FF, within 1 ps. HANDOFF_SDC_DIR can name a
+# folder of altered copies to see the check fail.
+.PHONY: check-handoff-sdc
+
+HANDOFF_SDC_DIR = $(HANDOFF)
+
+check-handoff-sdc: $(FINAL).def $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/shift.sdc
+	scripts/handoff_sdc_check.sh -d $(HANDOFF_SDC_DIR) -w $(CHECKS_DIR)/handoff_sdc $(HANDOFF_MODES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
