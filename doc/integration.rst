@@ -136,9 +136,9 @@ cross it on M6 and M7 (490 M6 and 482 M7 wire segments), and its M6, M8 and M9
 supply straps run through it. The top may use M1 to M5 inside the keep-out for
 the monitor and its wiring.
 
-Note that the abstract LEF obstructs M1 to M9 over the whole outline, the
-keep-out included. A top that places the monitor in the keep-out needs an
-abstract with M1 to M5 open there.
+The abstract LEF obstructs M1 to M9 and the cells' implant layers (LVTN,
+LVTP) over the whole outline, except over the keep-out, where M1 to M5 and the
+implant layers are left open for the monitor.
 
 ---------------------------
 4 Supplies and power grid
@@ -307,43 +307,60 @@ every output drives 10 fF.
 
 The project's constraints count these delays from the mean arrival of the clock
 at the block's registers (section 5.3), through a reference pin on the register
-nearest that mean. A PHY read input must therefore be stable at the port 400 ps
-after the clock edge reaches the block's registers, which at SS is 400 + 257.1
-ps after the edge at the ``clk`` port.
+nearest that mean. The timer then takes that register's late arrival for setup
+and its early arrival for hold. In the ``func`` mode at SS the ``clk`` reference
+register's late arrival is 278.9 ps, so a PHY read input must be stable at the
+port 400 + 278.9 = 678.9 ps after the edge at the ``clk`` port.
 
 The hand-off constraints of section 11 stand alone and count from the clock edge
-at the clock port. They carry the same budgets with the insertion delay folded
-in. Each ``-max`` value adds the mean SS insertion delay of its clock, and each
-``-min`` value is the mean FF insertion delay.
+at the clock port, with these arrivals folded in. An input's ``-max`` delay is
+its budget plus the reference register's late arrival at SS, and its ``-min``
+delay the budget plus the early arrival at FF. Outputs take the arrival off
+instead. The arrivals of each mode, clock and corner are listed in
+``clock_insertion.txt`` and in each file's header, and are given below for the
+``func`` mode.
+
+=======  ================  ================  ================
+Clock    Mean at SS (ps)   Late at SS (ps)   Early at FF (ps)
+=======  ================  ================  ================
+clk      257.2             278.9             141.7
+reg_clk  281.2             302.3             154.0
+=======  ================  ================  ================
+
+Timed with the hand-off constraints, every port's setup slack at SS and hold
+slack at FF equals the one with the project's constraints within 1 ps, which
+``make check-handoff-sdc`` checks. Hold at SS and setup at FF are not matched,
+because the insertion delay differs between the corners.
 
 -----------------
 8 Static IR drop
 -----------------
 
-The specification's limit is a static drop of 3% of the supply per rail. The
-block's drop and the chip grid's drop add, so the limit is shared between the
-levels. The block's own worst drop, from its M9 supply pins to its cells, was
-computed in sign-off run 7 at the TT supply of 0.70 V and is listed below with
-what it leaves to the levels above.
+The specification's limit is a static drop of 3% of the supply per rail, with
+each SRAM taken at 2 mW at full rate. The block's drop and the chip grid's drop
+add, so the limit is shared between the levels. The block's own worst drop, from
+its M9 supply pins to its cells, was computed by the sign-off IR check at the
+TT supply of 0.70 V in the workload's full-load window, in a run of the power
+and IR checks alone on the final layout of run 9 (commit a2d9687). It is listed
+below with what it leaves to the levels above.
 
 =====  ==========  ============  ======================  =======================
 Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
 =====  ==========  ============  ======================  =======================
-VDD    4.35        0.62          (174.636, 3.510)        2.38% (16.7 mV)
-VSS    4.76        0.68          (42.390, 88.020)        2.32% (16.2 mV)
+VDD    10.4        1.49          (174.636, 3.510)        1.51% (10.6 mV)
+VSS    11.5        1.64          (42.390, 88.020)        1.36% (9.5 mV)
 =====  ==========  ============  ======================  =======================
 
-The chip grid, down to the block's M9 straps, may therefore drop at most 2.38%
-on VDD and 2.32% on VSS at that load.
+The chip grid, down to the block's M9 straps, may therefore drop at most 1.51%
+on VDD and 1.36% on VSS at full load.
 
 The drop was computed with each rail fed at its 16 M9 supply straps as ideal
-sources, and with each instance drawing its average power over the whole
-workload run of the testbench at TT (29.85 mW in all). The SRAM currents come
-from the kit's typical-only SRAM Liberty, at 1.35 mW a macro averaged over the
-run, so they are estimates. Note that this average is below the full-load window
-of section 9 (37.6 mW of standard cells and an estimated 31.8 mW of SRAMs), and
-below the 2 mW a macro of the block specification, section 11.6. No drop at full
-load has been computed.
+sources, and with each instance drawing its average power over the full-load
+window of the workload (26.7 to 3,041.3 ns, 68.8 mW in all at TT). The SRAM
+currents come from the kit's typical-only SRAM Liberty, at 3.19 mW a macro in
+that window, above the 2 mW of the limit, so they are estimates. Sign-off run
+7 judged the drop at the average over the whole run, idle and 25% load
+included, and gave 0.68%.
 
 ---------
 9 Power
@@ -359,16 +376,21 @@ estimate.
 Figure                      Window (ns)              Standard    SRAMs       Share of full  Run
                                                      cells (mW)  (mW)        load (limit)
 ==========================  =======================  ==========  ==========  =============  =====
-Sign-off, whole run         0 to 9,497               16.38       13.46                      7
-Full load                   26.7 to 3,041.3          37.63       31.84       100%           7, 8
-25% load                    3,067.9 to 6,077.2       11.61       8.93        30.9% (40%)    7, 8
-Idle                        6,096.8 to 9,119.4       2.07        1.29        5.5% (15%)     7, 8
+Sign-off, full load         26.7 to 3,041.3          36.95       31.89                      9
+Full load                   26.7 to 3,041.3          37.63       31.84       100%           7 to 9
+25% load                    3,067.9 to 6,077.2       11.61       8.93        30.9% (40%)    7 to 9
+Idle                        6,096.8 to 9,119.4       2.07        1.29        5.5% (15%)     7 to 9
 ==========================  =======================  ==========  ==========  =============  =====
 
-The sign-off figure is 29.85 mW in all, cells and SRAMs, averaged over the whole
-run. The three windows are measured by ``scripts/power_windows.sh`` on the final
-netlist and parasitics, with the same figures in runs 7 and 8. The windows are
-the times that the testbench prints for its three phases. In the full-load phase
+The sign-off figure is 68.8 mW in all, cells and SRAMs, from the sign-off power
+check in the full-load window, run alone on the final layout of run 9 (commit
+a2d9687). Over the whole run it was 29.85 mW (run 7). The three windows are
+measured by ``scripts/power_windows.sh`` on the final netlist and parasitics,
+with the same figures in runs 7 to 9, and ``make handoff`` writes them with
+their activity as ``power_full.rpt``, ``power_quarter.rpt`` and
+``power_idle.rpt``. The sign-off check and the script differ by 0.7 mW on
+the full-load cells. The windows are the times that the testbench prints for
+its three phases. In the full-load phase
 1,700 lines are read and 1,700 written, one every two cycles in each direction,
 and in the 25% phase 425 lines, one every eight cycles. One line in 32 carries a
 single-device error. Each of these windows opens once the first line of its
@@ -401,26 +423,28 @@ GDS                          the SRAM is an empty cell
 ``make handoff`` builds the hand-off set from the final layout into
 ``build/niort_ecc/handoff/``. The files are listed below.
 
-==============================================  ==================================================
-File                                            Content
-==============================================  ==================================================
-``niort_ecc.gds``                               merged GDS of the block, with the SRAMs as empty
-                                                cells
-``niort_ecc.lef``                               abstract with the signal pins, the M9 supply pins
-                                                and obstructions of M1 to M9 over the outline
-``niort_ecc_ss.lib``, ``niort_ecc_ff.lib``      timing models at SS (0.63 V, 100 C) and FF
-                                                (0.77 V, 0 C)
-``niort_ecc.v``                                 final netlist with the scan chains, without
-                                                tap, fill and decap cells
-``niort_ecc_ss.spef``, ``niort_ecc_ff.spef``    extracted parasitics of the routed block
-``func.sdc``, ``shift.sdc``                     standalone constraints of the two modes,
-                                                counted from the clock ports (section 7)
-``clock_insertion.txt``                         insertion delays of section 5.3
-``power_full.txt``, ``power_full.vcd``          full-load power report and its activity
-``power_quarter.txt``, ``power_quarter.vcd``    25%-load power report and its activity
-``power_idle.txt``, ``power_idle.vcd``          idle power report and its activity
-``manifest.txt``                                list of the hand-off files
-==============================================  ==================================================
+===============================================  ==================================================
+File                                             Content
+===============================================  ==================================================
+``niort_ecc.gds``                                merged GDS of the block, with the SRAMs as empty
+                                                 cells
+``niort_ecc.lef``                                abstract with the signal pins, the M9 supply pins
+                                                 and obstructions of M1 to M9 over the outline,
+                                                 open on M1 to M5 over the keep-out
+``niort_ecc_ss.lib``, ``niort_ecc_ff.lib``       timing models at SS (0.63 V, 100 C) and FF
+                                                 (0.77 V, 0 C)
+``niort_ecc.v``                                  final netlist with the scan chains, without
+                                                 tap, fill and decap cells
+``niort_ecc_ss.spef``, ``niort_ecc_ff.spef``     extracted parasitics of the routed block
+``func.sdc``, ``shift.sdc``                      standalone constraints of the two modes,
+                                                 counted from the clock ports (section 7)
+``clock_insertion.txt``                          insertion delays of section 5.3
+``power_full.rpt``, ``power_full.vcd.gz``        full-load power report and its activity
+``power_quarter.rpt``, ``power_quarter.vcd.gz``  25%-load power report and its activity
+``power_idle.rpt``, ``power_idle.vcd.gz``        idle power report and its activity
+``manifest.txt``                                 every file with its size, SHA-256 and content,
+                                                 and the commit it was built from
+===============================================  ==================================================
 
 Each timing model is written in its own session with only that corner's
 libraries loaded, and from constraints without ``set_driving_cell``, which the
