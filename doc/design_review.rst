@@ -183,8 +183,8 @@ changed for each.
 3 Findings of the layout closure
 --------------------------------
 
-Reading the signed-off layout against the specification found the cases
-listed below. Each changed the specification, the sign-off configuration or
+Reading the signed-off layout and its hand-off views against the
+specification found the cases listed below. Each changed the specification, the sign-off configuration or
 the hand-off views, not the RTL.
 
 .. list-table::
@@ -215,3 +215,10 @@ the hand-off views, not the RTL.
        at TT, 3.19 mW an SRAM as estimated from its typical view). The drop is
        1.64% on VSS and 1.49% on VDD, under the 3% limit.
      - Sign-off power and ir checks, ``runs/010_release.rst``
+   * - L3
+     - The abstract LEF obstructed every layer over the whole outline, so a top
+       could not place the monitor in the keep-out that the block leaves free.
+     - medium
+     - The hand-off abstract opens M1 to M5 and the implant layers over the
+       keep-out, taken from the final DEF's blockages.
+     - ``make handoff``, ``runs/010_release.rst``

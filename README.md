@@ -8,44 +8,21 @@ at one line every two cycles in each direction. It is hardened as one flat
 ASAP7 block, `niort_ecc`, at 1.125 GHz, with ten 64x64 two-port SRAMs as the
 alignment buffer.
 
-![Layout of niort_ecc](doc/niort_ecc.png)
+![Final layout of niort_ecc, cells colored by unit](doc/niort_ecc.png)
 
-## Status
-
-The design is signed off on its frozen outline. A clean checkout of commit
-aa76d5e ran `make signoff` (run 9,
-[runs/009_outline_closure.rst](runs/009_outline_closure.rst)): SIGNOFF PASS
-with 27 checks passed, the die-area goal of 16,098 um2 judged, and all six
-own checks passed. Its final DEF equals that of runs 7 and 8, so the figures
-below, which come from run 7 at commit 45c3a8e, stand for it. The RTL is
-frozen as of commit 45c3a8e, and the outline is a fixed setting of the
-floorplan stage.
-
-Still open or weak, and listed here rather than in `signoff/pending`
-because nothing fails:
-
-- SRAM timing, power and IR drop rest on the kit's abstract, typical-only
-  SRAM view (10% derate), so those figures are estimates.
-- The sign-off DRC deck runs on 36 of the die's 180 windows per draw. Draws
-  with further seeds on the final layout are recorded in run 9; the windows
-  that they have not reached are listed there.
-- The static IR drop of run 7 (0.68%) was taken at the whole run's average
-  power. Sign-off now judges power and IR drop in the full-load window, where
-  a sign-off run of the power and IR checks alone gave 1.64% (limit 3%).
-- Hold margin at FF is thin (+2.7 ps, on scan-chain links), while 4,313 hold
-  buffers serve paths with a median of 12 to 38 ps of hold slack per class
-  (run 9, section 3): the flow over-repairs hold.
-- The bench drives the protocol-error counter, the uncorrectable counter and
-  the corrected-error counter of device 11 to saturation and past it
-  (`+test=saturate`). The other 19 device counters are instances of the same
-  counter module and reach only 520 in `+test=counters`.
-- The equivalence proof in CI holds `scan_en` at 0; shift mode is covered by
-  the scan shift simulation and the shift-mode timing only.
+The picture shows the final layout with each placed cell colored by its unit
+(written by `flow/unit_picture.py`). Read data enters from the PHY pins on the
+south edge, passes the ingress registers, the two rows of SRAM pairs and the
+syndrome, locator and correction logic, and leaves through the return queue
+at the host pins on the north edge. The write path and encoder take the west
+strip, beside the monitor keep-out.
 
 ## Targets and results
 
-Each figure comes from run 7 at commit 45c3a8e: the sign-off command's
-report, or the own check named in the last column.
+Each figure comes from the release run, run 10 at commit 8e5a19e
+([runs/010_release.rst](runs/010_release.rst)): the sign-off command's report,
+or the own check named in the last column. Figures that include the SRAMs
+rest on the kit's typical-only SRAM view and are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -58,21 +35,73 @@ report, or the own check named in the last column.
 | Read latency | 10 cycles | 7 cycles | bench workload |
 | Codewords per cycle | 2 to 4 | 4 | bench workload |
 | Placed cells | about 50,000 (estimate) | 45,809 (36,183 logic cells) | sign-off placement |
+| Die area (frozen outline) | 16,098 um2 | 16,098 um2, die 177.444 x 90.720 um | sign-off goals |
 | Starting utilization | 52% | 52.6% (62.6% after routing) | `scripts/check_floorplan.py` |
 | Outline | 2:1 | core 173.124 x 86.400 um | `scripts/check_floorplan.py` |
 | Keep-out: no cells, no signal wire below M6 | 0 | 0 cells, 0 wire segments | `scripts/check_floorplan.py` |
 | Signal layers | M1 to M7 | M2 to M7 used | sign-off routing |
-| Static IR drop per rail | 3% | 0.68% | sign-off ir (SRAM as estimate) |
+| Static IR drop per rail, full load, SRAM at 2 mW or more | 3% | 1.64% (VSS), 1.49% (VDD), estimate | sign-off ir |
 | SLVT share of cells | 35% | 0% | `scripts/vt_mix.py` |
 | Flops behind clock gates | 90% | 98.6% | `scripts/clock_gating.py` |
 | Idle power, standard cells | 15% of full load | 5.5% (2.07 of 37.6 mW, TT) | `scripts/power_windows.sh` |
-| 25% load power, standard cells | 40% of full load | 30.9% | `scripts/power_windows.sh` |
-| Workload power, cells and SRAMs | none | 29.8 mW (SRAM part an estimate) | sign-off power |
+| 25% load power, standard cells | 40% of full load | 30.9% (11.6 of 37.6 mW, TT) | `scripts/power_windows.sh` |
+| Full-load power, cells and SRAMs | none | 68.8 mW at TT, SRAMs 31.9 mW (estimate) | sign-off power |
 | Lines and branches covered | 90% | 100% and 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
 | DRC, LVS, routing | no violation | 0, clean, 0 | sign-off drc, lvs, routing |
 | No control output unknown after reset | 0 | 0 | `scripts/reset_check.sh` |
 | Scan chains | 16, full scan | 16 chains of 486 to 569 flops shift | `scripts/scan_shift.sh` |
+| Hand-off constraints time as the project's | 1 ps | 0.001 ps at most, every port | `scripts/handoff_sdc_check.sh` |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It was signed off at commit 8e5a19e, and the
+commits after it add only the record of that run, this README, the run table
+and the review table. It contains the frozen RTL
+(last RTL change 6c494cb), its testbench, reference model and vectors, the
+constraints of both modes, the synthesis, scan, floorplan, power grid,
+placement, clock tree, routing and view scripts, the sign-off configuration
+with the locked limits, and the documents in `doc/`. A clean checkout of that
+commit ran `make signoff` with eight threads: SIGNOFF PASS under `--release`
+with every check passed, and all seven own checks passed. `make handoff` then
+built the hand-off set from the same checkout.
+
+To rebuild the release and its hand-off set from a clean checkout:
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+The hand-off set lands in `build/niort_ecc/handoff/`: merged GDS, abstract
+LEF, Liberty at SS and FF, the final netlist, SPEF at SS and FF, standalone
+constraints of both modes, the clock insertion delays, the idle, 25% and
+full-load power reports with the VCD of each window, and a manifest with each
+file's hash and the commit. [doc/integration.rst](doc/integration.rst) is the
+integration team's guide to it.
+
+Estimates: the SRAM is the kit's `fakeregfile_64x64`, with an abstract LEF, a
+typical-only Liberty and no layout. Every figure that includes SRAM timing
+(timed with a 10% derate), SRAM power or the SRAM currents of the IR drop is
+an estimate, and the SRAMs are empty cells in the GDS.
+
+Open or weak, and listed here rather than in `signoff/pending` because
+nothing fails:
+
+- The sign-off DRC deck checks 36 of the die's 180 windows per draw. Fifteen
+  draws on the final layout passed and reached 164 windows; the 16 that no
+  draw reached lie mostly over the keep-out and the SRAMs
+  ([run 9](runs/009_outline_closure.rst), section 4).
+- Hold margin at FF is thin (+2.7 ps, on scan-chain links), while the
+  4,313 hold buffers serve paths with a median hold slack of 12 to 38 ps per
+  class: the flow over-repairs hold (run 9, section 3).
+- The bench drives the protocol-error counter, the uncorrectable counter and
+  the corrected-error counter of device 11 to saturation and past it
+  (`+test=saturate`). The other 19 device counters are instances of the same
+  counter module and reach only 520 in `+test=counters`.
+- The equivalence proof in CI holds `scan_en` at 0; shift mode is covered by
+  the scan shift simulation and the shift-mode timing only.
+- The hand-off constraints match the project's setup at SS and hold at FF;
+  hold at SS and setup at FF differ by the corners' insertion delays.
+- No STATUS bit flags a saturated counter; software sees 0xFFFF.
 
 ## Layout
 
@@ -82,10 +111,11 @@ report, or the own check named in the last column.
 | `tb/` | self-checking testbench, SRAM model, check benches |
 | `model/` | Python reference model and vector generator |
 | `tests/cases/` | generated test vectors |
+| `tests/faults/` | deliberate faults that the own checks must catch |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and view scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, view and picture scripts |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
-| `scripts/` | own checks for targets that sign-off does not measure |
+| `scripts/` | own checks, reports and hand-off scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and records |
@@ -94,12 +124,13 @@ report, or the own check named in the last column.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD and KLayout for pictures and the GDS merge, and Python 3. Outputs go
-to `build/`.
+OpenROAD and KLayout for pictures, reports and the GDS merge, and Python 3.
+Outputs go to `build/`.
 
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model tests, bench and mutants, flow to placement, early sign-off, floorplan and scan checks, equivalence |
 | `make synth floorplan place cts route final gds` | the layout stages, each restarted only when its inputs change |
-| `make handoff` | abstract LEF, Liberty (SS, FF), netlist, SPEF and SDC in `build/niort_ecc/handoff/` |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the own checks |
+| `make handoff` | the hand-off set in `build/niort_ecc/handoff/` |
+| `make report-hold report-paths` | hold buffers by endpoint class and the worst SRAM paths |
