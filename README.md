@@ -102,6 +102,9 @@ nothing fails:
 - The hand-off constraints match the project's setup at SS and hold at FF;
   hold at SS and setup at FF differ by the corners' insertion delays.
 - No STATUS bit flags a saturated counter; software sees 0xFFFF.
+- The placement stage stops on an unconstrained endpoint, an unclocked
+  register or a loop, but an SDC name that matches nothing fails CI only in
+  its early sign-off step, not in the flow itself.
 
 ## Layout
 
