@@ -85,7 +85,8 @@ $(BUILD)/picture.sha256: FORCE | $(BUILD)/placed.def
 	$(call stamp,$(BUILD)/placed.def flow/picture.tcl,)
 
 $(BUILD)/place.sha256: FORCE | $(BUILD)/scan_swap.odb
-	$(call stamp,$(BUILD)/scan_swap.odb flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_nets.tcl $(SDC_FILE),$(PLACE_SETTINGS))
+	$(call stamp,$(BUILD)/scan_swap.odb flow/open.tcl flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
+	             flow/scan_nets.tcl $(SDC_FILE),$(PLACE_SETTINGS))
 
 $(BUILD)/cts.sha256: FORCE | $(BUILD)/placed.def
 	$(call stamp,$(BUILD)/placed.odb flow/open.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_report.tcl \

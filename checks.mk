@@ -6,7 +6,8 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 CHECKS_DIR     = build/checks
 SCAN_NETLIST   = $(BUILD)/placed.v
 
-.PHONY: test-model function check-floorplan check-floorplan-fault check-gating check-vt check-reset-rtl check-scan ci
+.PHONY: test-model function check-floorplan check-floorplan-fault check-spares check-spares-fault check-gating check-vt \
+        check-reset-rtl check-scan ci
 
 # ----------------------------------------------------------------------------
 # Placed netlist, for equivalence and the scan shift
@@ -54,6 +55,19 @@ check-floorplan-fault: $(BUILD)/placed.def
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage placed > $(CHECKS_DIR)/shifted_outline.log
 	grep -q "FAIL die outline is the frozen" $(CHECKS_DIR)/shifted_outline.log
 
+check-spares: $(BUILD)/placed.def
+	python3 scripts/check_spares.py --def $(BUILD)/placed.def --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# The same check must fail on a copy without the spare sets of the
+# north-east sixth of the core.
+check-spares-fault: $(BUILD)/placed.def
+	mkdir -p $(CHECKS_DIR)
+	cp $(BUILD)/placed.def $(CHECKS_DIR)/removed_spares.def
+	python3 tests/faults/remove_spares.py $(CHECKS_DIR)/removed_spares.def
+	! python3 scripts/check_spares.py --def $(CHECKS_DIR)/removed_spares.def \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(CHECKS_DIR)/removed_spares.log
+	grep -q "FAIL every core point within .* um of a spare set" $(CHECKS_DIR)/removed_spares.log
+
 check-gating: $(SYNTH_NETLIST)
 	python3 scripts/clock_gating.py $(SYNTH_NETLIST)
 
@@ -70,7 +84,7 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 # The same targets on the final layout, after sign-off
 # ----------------------------------------------------------------------------
 
-FINAL_CHECKS = check-final-floorplan check-final-gating check-final-vt check-final-reset \
+FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
                check-final-scan check-final-power check-handoff-sdc
 
 .PHONY: own-checks $(FINAL_CHECKS)
@@ -87,6 +101,9 @@ own-checks:
 check-final-floorplan: $(FINAL).def
 	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FINAL).def \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage routed
+
+check-final-spares: $(FINAL).def
+	python3 scripts/check_spares.py --def $(FINAL).def --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 check-final-gating: $(FINAL).def
 	python3 scripts/clock_gating.py $(FINAL).v
@@ -123,7 +140,8 @@ check-handoff-sdc: $(FINAL).def $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/s
 
 # Each step runs even when an earlier one failed, and the closing line counts
 # them. The flow goes through placement; equivalence proves its netlist.
-CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-gating check-vt check-reset-rtl check-scan equiv
+CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
+           check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -14,6 +14,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $::env(RESULTS_DIR)/global_place.odb
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Added ahead of the stitching, so that the spare flops join the chains
+source flow/spare_cells.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
