@@ -16,7 +16,7 @@ export RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load
 
 OPENROAD             = openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: synth floorplan place cts route final gds early signoff FORCE
+.PHONY: synth floorplan place cts route eco final gds early signoff FORCE
 .PHONY: handoff lef liberty netlist spef sdc gds-copy power manifest
 
 FINAL   = $(BUILD)/final/$(DESIGN_NAME)
@@ -27,6 +27,7 @@ floorplan: $(BUILD)/scan_swap.odb
 place:     $(BUILD)/placed.def $(BUILD)/placed.png
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/routed.odb
+eco:       $(BUILD)/eco.odb
 final:     $(FINAL).def $(FINAL).png $(FINAL)_units.png
 gds:       $(FINAL).gds
 
@@ -62,9 +63,12 @@ FLOORPLAN_SETTINGS = LIB_FILES CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_WIDTH 
 PDN_SETTINGS       = MACRO_HALO_X MACRO_HALO_Y
 PLACE_SETTINGS     = LIB_FILES DONT_USE_CELLS PLACE_DENSITY
 CTS_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW \
-                     CTS_DELAY_BUF SRAM_CLOCK_LEAD SRAM_GATE_CELL HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+                     CTS_DELAY_BUF SRAM_CLOCK_LEAD SRAM_GATE_CELL HOLD_BUF_CELLS SETUP_SLACK_MARGIN \
+                     PORT_HOLD_MARGIN PORT_SETUP_MARGIN
 ROUTE_SETTINGS     = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_SLACK_LIMIT FILL_CELLS
+ECO_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_ECO_FLOOR \
+                     HOLD_TRIM_GUARD MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS
 FINAL_SETTINGS     = LIB_FILES FAST_LIB_FILES PHYSICAL_CELLS
 GDS_SETTINGS       = KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF SC_LEF ADDITIONAL_LEFS
 VIEW_SETTINGS      = LIB_FILES FAST_LIB_FILES
@@ -90,14 +94,17 @@ $(BUILD)/place.sha256: FORCE | $(BUILD)/scan_swap.odb
 
 $(BUILD)/cts.sha256: FORCE | $(BUILD)/placed.def
 	$(call stamp,$(BUILD)/placed.odb flow/open.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
-	             flow/scan_reorder.tcl flow/scan_nets.tcl flow/stage_report.tcl $(SDC_FILE),$(CTS_SETTINGS))
+	             flow/scan_reorder.tcl flow/scan_nets.tcl flow/port_hold.tcl flow/stage_report.tcl $(SDC_FILE),$(CTS_SETTINGS))
 
 $(BUILD)/route.sha256: FORCE | $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb flow/open.tcl flow/route.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
 	             flow/stage_report.tcl $(SDC_FILE),$(ROUTE_SETTINGS))
 
-$(BUILD)/final.sha256: FORCE | $(BUILD)/routed.odb
-	$(call stamp,$(BUILD)/routed.odb flow/open.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
+$(BUILD)/eco.sha256: FORCE | $(BUILD)/routed.odb
+	$(call stamp,$(BUILD)/routed.odb flow/open.tcl flow/hold_eco.tcl flow/hold_cells.tcl $(SDC_FILE),$(ECO_SETTINGS))
+
+$(BUILD)/final.sha256: FORCE | $(BUILD)/eco.odb
+	$(call stamp,$(BUILD)/eco.odb flow/open.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
 	             flow/stage_report.tcl $(SDC_FILE),$(FINAL_SETTINGS))
 
 $(BUILD)/final_picture.sha256: FORCE | $(FINAL).def
@@ -144,6 +151,9 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 
 $(BUILD)/routed.odb: $(BUILD)/route.sha256
 	$(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sha256
+	$(PNR) flow/hold_eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FINAL).def: $(BUILD)/final.sha256
 	$(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0

@@ -93,12 +93,17 @@ export CTS_DELAY_BUF     = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_LEAD   = 40
 export SRAM_GATE_CELL    = ICGx8DC_ASAP7_75t_L
 
-# Hold at the input ports costs about 50 ps at FF, on top of the buffer
-# that each port has. The HB delay cells, which the *xp* pattern bars,
-# give that delay in less area than chains of buffers.
+# Hold at the input ports costs 20 to 40 ps at FF. The HB delay cells,
+# which the *xp* pattern bars, give that delay in less area than chains of
+# buffers, and serve as the input port buffers too.
 export HOLD_BUF_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 5
+
+# Input port buffers are sized up to the delay cell that gives this hold
+# slack on placement parasitics, unless setup would keep less than
+# PORT_SETUP_MARGIN. The host_rd_ready path had 22 ps at SS in release 1.0.
+export PORT_HOLD_MARGIN   = 5
+export PORT_SETUP_MARGIN  = 60
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -108,6 +113,16 @@ export ROUTING_ADJUSTMENT = 0.25
 
 # Largest miss, setup or hold in ps, at which detailed routing goes on
 export ROUTE_SLACK_LIMIT  = 10
+
+# Hold is repaired on global routes only as far as the check above needs,
+# with 5 ps to spare. The post-route stage repairs the rest on the routed
+# layout's own extraction, which on release 1.0 read hold at most 2.7 ps
+# above sign-off over the endpoints near zero, so its floor is 2.7 + 2.7 ps.
+# With 3 ps, rerouting the trimmed delay cells' nets left endpoints below
+# the floor; with 8 ps none.
+export HOLD_SLACK_MARGIN  = -5
+export HOLD_ECO_FLOOR     = 5.5
+export HOLD_TRIM_GUARD    = 8
 
 export FILL_CELLS         = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                             DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

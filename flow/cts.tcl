@@ -111,15 +111,19 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-unset_dont_use $::env(HOLD_BUF_CELLS)
-
 # Setup repair retunes the tree, so the SRAM gates are hung again on the
-# tree it leaves, ahead of hold repair.
+# tree it leaves. Hold is repaired later, at global route and on the routed
+# layout. Repaired here as well, a third of the endpoints near zero slipped
+# by global route and took a second cell there.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set tree_nets [ungated_tree_nets clk]
 hang_sram_gates 2
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The port delays' reference register was picked on the tree before setup
+# repair, which left it 16 ps late at SS. It is picked again for the sizing.
+read_sdc $::env(SDC_FILE)
+source flow/port_hold.tcl
 
 detailed_placement
 check_placement -verbose

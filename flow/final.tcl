@@ -2,7 +2,7 @@
 # final.tcl: final database, netlist and routed timing
 # ----------------------------------------------------------------------------
 
-set stage_input routed
+set stage_input eco
 set corners     {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl

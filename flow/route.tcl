@@ -8,8 +8,6 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source flow/stage_report.tcl
 
-unset_dont_use $::env(HOLD_BUF_CELLS)
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -27,7 +25,12 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 # New and moved cells get their routes again at the end of the session.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# The delay cells serve hold alone. Open to setup repair, they became the
+# buffers of half the output ports after the clock tree.
+unset_dont_use $::env(HOLD_BUF_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 detailed_placement
 check_placement -verbose
