@@ -182,3 +182,45 @@ report-paths: $(FINAL).def
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
 	  REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/worst_paths.tcl > $(REPORTS_DIR)/worst_paths_ff.txt 2>&1
 	sed -n '/^Worst slack of each SRAM/,$$p' $(REPORTS_DIR)/worst_paths_ss.txt $(REPORTS_DIR)/worst_paths_ff.txt
+
+# ----------------------------------------------------------------------------
+# Hold slack at the repair stages against sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: report-hold-gap
+
+HOLD_GAP_DIR      = $(REPORTS_DIR)/hold_gap
+HOLD_GAP_SPEF     = build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef
+HOLD_GAP_LIBS_SS  = $(LIB_FILES)
+HOLD_GAP_LIBS_FF  = $(FAST_LIB_FILES)
+
+# The global route, both corners in one session, as its repair saw them
+define hold_gap_stage
+	SDC_FILE=constraints/$(2).sdc HOLD_GAP_STAGE=$(1) HOLD_GAP_OUT=$(HOLD_GAP_DIR)/$(1)_$(2).txt \
+	  $(PNR) scripts/hold_gap.tcl > $(HOLD_GAP_DIR)/$(1)_$(2).log 2>&1
+	grep '^hold_gap:' $(HOLD_GAP_DIR)/$(1)_$(2).log
+
+endef
+
+# The final layout with a given extraction, one corner a session
+define hold_gap_final
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(HOLD_GAP_LIBS_$(1))" REPORT_DEF=$(FINAL).def \
+	  REPORT_SPEF=$(4) REPORT_SDC=constraints/$(2).sdc HOLD_GAP_STAGE=$(3) HOLD_GAP_CORNER=$(1) \
+	  HOLD_GAP_OUT=$(HOLD_GAP_DIR)/$(3)_$(1)_$(2).txt \
+	  $(OPENROAD) scripts/hold_gap.tcl > $(HOLD_GAP_DIR)/$(3)_$(1)_$(2).log 2>&1
+	grep '^hold_gap:' $(HOLD_GAP_DIR)/$(3)_$(1)_$(2).log
+
+endef
+
+# Mode func only: with the kit's clock gate model, the timer passes no clock
+# through a gate held open, so that shift mode times almost no register.
+# Reads the saved databases as they stand and never rebuilds them, so a
+# missing one fails the session.
+report-hold-gap: THREADS = 4
+report-hold-gap:
+	@mkdir -p $(HOLD_GAP_DIR)
+	rm -f $(HOLD_GAP_DIR)/*.txt
+	$(call hold_gap_stage,global_route,func)
+	$(foreach corner,FF SS,$(call hold_gap_final,$(corner),func,extracted,$(FINAL).spef))
+	$(foreach corner,FF SS,$(call hold_gap_final,$(corner),func,final,$(call HOLD_GAP_SPEF,$(corner))))
+	python3 scripts/hold_gap.py $(HOLD_GAP_DIR) --output $(REPORTS_DIR)/hold_gap.txt
