@@ -260,7 +260,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 $(BUILD)/power.sha256: FORCE | $(FINAL).def $(CELL_MODELS)
 	$(call stamp,$(FINAL).v $(FINAL).spef $(BENCH_FILES) tb/icg_cell_model.sv tb/fakeregfile_64x64.sv $(CELL_MODELS) \
-	             scripts/power_windows.sh scripts/power_windows.tcl constraints/func.sdc,POWER_CORNER)
+	             scripts/power_windows.sh scripts/power_windows.tcl scripts/cell_classes.tcl constraints/func.sdc,POWER_CORNER)
 
 # A missed power target (exit 1) is still handed off; the reports carry the
 # FAIL line.

@@ -156,10 +156,10 @@ ci:
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
-# Path reports on the final layout
+# Reports on the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: report-hold report-paths
+.PHONY: report-hold report-figures report-paths
 
 REPORT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
@@ -173,6 +173,18 @@ report-hold: $(FINAL).def
 	  REPORT_SDC=constraints/func.sdc HOLD_OUT=$(REPORTS_DIR)/hold_buffers.txt \
 	  $(OPENROAD) scripts/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.txt 2>&1
 	sed -n '/^Class/,$$p' $(REPORTS_DIR)/hold_classes.txt
+
+# Cell counts and areas, wire length and hold repair by endpoint class at FF.
+# The old report is removed first, so that a failed run leaves none.
+report-figures: $(FINAL).def
+	@mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/layout_figures.txt
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
+	  REPORT_SDC=constraints/func.sdc SIGNOFF_REPORT=build/signoff/$(DESIGN_NAME)/report.json \
+	  FIGURES_OUT=$(REPORTS_DIR)/layout_figures.txt \
+	  $(OPENROAD) scripts/layout_figures.tcl > $(REPORTS_DIR)/layout_figures.log 2>&1 \
+	  || { tail -20 $(REPORTS_DIR)/layout_figures.log; exit 1; }
+	cat $(REPORTS_DIR)/layout_figures.txt
 
 # Worst register and SRAM paths, setup at SS and hold at FF
 report-paths: $(FINAL).def

@@ -34,72 +34,10 @@ foreach clock {clk reg_clk} {
 # Worst hold path through each hold buffer
 # ----------------------------------------------------------------------------
 
-set buffers {}
-foreach inst [get_cells hold*] {
-    lappend buffers [get_full_name $inst]
-}
+# Sets buffers, assigned, endpoints and searched
+source [file join [file dirname [info script]] hold_paths.tcl]
 if {![llength $buffers]} {
     error "no hold buffers found"
-}
-
-proc path_class {path} {
-    set start [get_full_name [get_property $path startpoint]]
-    set end_pin [get_property $path endpoint]
-    set end [get_full_name $end_pin]
-    if {[string first / $start] < 0} {
-        return input_port
-    }
-    if {[string first / $end] < 0} {
-        return output_port
-    }
-    if {[get_property [get_cells -of_objects $end_pin] ref_name] eq "fakeregfile_64x64"} {
-        return sram_pin
-    }
-    if {[get_full_name [get_property $path startpoint_clock]] ne [get_full_name [get_property $path endpoint_clock]]} {
-        return cross_clock
-    }
-    if {[get_property $end_pin lib_pin_name] eq "SI"} {
-        return scan_chain
-    }
-    return internal
-}
-
-# The worst hold path of every endpoint reached through a hold buffer is
-# found in one search, and each hold buffer on it takes that path's class.
-# Buffers on no such path are searched one at a time.
-set inputs {}
-foreach name $buffers {
-    lappend inputs [lindex [get_pins -of_objects [get_cells $name] -filter "direction == input"] 0]
-}
-set assigned {}
-set endpoints {}
-proc take_path {path} {
-    global assigned endpoints
-    set class [path_class $path]
-    set end [get_full_name [get_property $path endpoint]]
-    dict set endpoints $class $end [get_full_name [get_property $path endpoint_clock]]
-    set record [list $class [get_full_name [get_property $path startpoint]] $end [get_property $path slack]]
-    foreach point [get_property $path points] {
-        set instance [file dirname [get_full_name [get_property $point pin]]]
-        if {[string match hold* $instance] && ![dict exists $assigned $instance]} {
-            dict set assigned $instance $record
-        }
-    }
-}
-foreach path [find_timing_paths -through $inputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
-    take_path $path
-}
-set searched 0
-foreach name $buffers input $inputs {
-    if {[dict exists $assigned $name]} continue
-    incr searched
-    set paths [find_timing_paths -through $input -path_delay min -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths]} {
-        take_path [lindex $paths 0]
-    }
-    if {![dict exists $assigned $name]} {
-        dict set assigned $name [list unconstrained - - 0]
-    }
 }
 puts "hold buffers searched one at a time: $searched"
 

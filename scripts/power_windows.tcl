@@ -4,9 +4,10 @@
 
 package require json
 
-set idle_limit_pct    15.0
-set quarter_limit_pct 40.0
-set min_annotated_pct 95.0
+set idle_limit_pct     15.0
+set quarter_limit_pct  40.0
+set min_annotated_pct  95.0
+set split_tolerance_mw 0.01
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(POWER_CORNER)
@@ -49,7 +50,7 @@ if {$::env(POWER_SPEF) ne ""} {
 # Standard cells are the total less the Macro and Pad groups, so the SRAM
 # macros are left out.
 proc window_power {name} {
-    global windows min_annotated_pct
+    global windows min_annotated_pct split_tolerance_mw cell_classes class_cells split
     read_vcd -scope $::env(POWER_SCOPE) $windows/$name.vcd
 
     report_activity_annotation > $windows/$name.annotation.txt
@@ -83,10 +84,31 @@ proc window_power {name} {
     puts [format "window %-8s %9.4f mW standard cells, %9.4f mW macros, %.1f%% of %d pins annotated" \
               $name [expr {1e3 * $watts}] [expr {1e3 * [dict get $groups Macro total]}] \
               $annotated_pct $pins]
+
+    # Split by cell class, which must add up to the same total. The
+    # timer's instance_power gives internal, switching, leakage and total
+    # power of one instance, as report_power sums them.
+    set scene [sta::cmd_scene]
+    set sum 0.0
+    foreach class $cell_classes {
+        set class_watts 0.0
+        foreach cell [dict get $class_cells $class] {
+            set class_watts [expr {$class_watts + [lindex [sta::instance_power $cell $scene] 3]}]
+        }
+        dict set split $name $class [expr {1e3 * $class_watts}]
+        set sum [expr {$sum + $class_watts}]
+        puts [format "split %s %s %.4f" $name $class [expr {1e3 * $class_watts}]]
+    }
+    if {abs(1e3 * ($sum - $watts)) > $split_tolerance_mw} {
+        error [format "%s: the classes add up to %.4f mW, the standard cells to %.4f mW" \
+                   $name [expr {1e3 * $sum}] [expr {1e3 * $watts}]]
+    }
     return [expr {1e3 * $watts}]
 }
 
+# Cell classes first, for the split of every window
 if {[catch {
+    source [file join [file dirname [info script]] cell_classes.tcl]
     set full    [window_power full]
     set quarter [window_power quarter]
     set idle    [window_power idle]
@@ -107,6 +129,11 @@ puts [format "FIGURE power_quarter_mw %.4f" $quarter]
 puts [format "FIGURE power_idle_mw %.4f" $idle]
 puts [format "FIGURE quarter_over_full_pct %.1f" $quarter_pct]
 puts [format "FIGURE idle_over_full_pct %.1f" $idle_pct]
+foreach window {full quarter idle} {
+    foreach class $cell_classes {
+        puts [format "FIGURE power_%s_%s_mw %.4f" $window $class [dict get $split $window $class]]
+    }
+}
 
 set failed 0
 if {$quarter_pct > $quarter_limit_pct} {
