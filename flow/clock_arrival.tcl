@@ -131,23 +131,22 @@ proc box_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Tree net whose nearest pin sees the clock closest to the wanted time; a
-# far net pays 0.2 ps a micron.
-proc nearest_tree_net {nets inst want} {
-    set best 1e12
-    set chosen ""
+# Tree nets whose nearest pins see the clock closest to the wanted time,
+# best first; a far net pays 0.2 ps a micron.
+proc ranked_tree_nets {nets inst want count {clock clk}} {
+    set ranked {}
     foreach net $nets {
         lassign [net_distance $net $inst] distance pin
         if {$pin eq "" || $distance > 80} continue
         set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-        set cost [expr {abs([pin_arrival $name] - $want) + 0.2 * $distance}]
-        if {$cost < $best} {
-            set best $cost
-            set chosen $net
-        }
+        lappend ranked [list [expr {abs([pin_arrival $name $clock] - $want) + 0.2 * $distance}] $net]
     }
-    if {$chosen eq ""} {
+    if {![llength $ranked]} {
         error "no clock tree net near [$inst getName]"
     }
-    return $chosen
+    return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc nearest_tree_net {nets inst want {clock clk}} {
+    return [lindex [ranked_tree_nets $nets $inst $want 1 $clock] 0]
 }

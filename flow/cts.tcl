@@ -28,6 +28,22 @@ if {[llength $sram_gates] != 20} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops off the tree
+# ----------------------------------------------------------------------------
+
+# On the clock roots, the 32 spare flops scattered over the core took tree
+# buffers of their own: 708 buffers against 644 without spares. They are
+# taken off for the build and hung on existing tree nets near them
+# afterwards, which left 560.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_flop$} [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    lappend spare_flops [list $inst [[lindex [[$pin getNet] getBTerms] 0] getName]]
+    $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
@@ -36,7 +52,10 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUF) \
     -buf_list $::env(CTS_BUF_LIST) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
 estimate_parasitics -placement
 
@@ -52,6 +71,21 @@ source flow/clock_arrival.tcl
 set core_arrival [mean_arrival [register_clock_pins clk] clk]
 set steps [delay_clock reg_clk $core_arrival $::env(CTS_DELAY_BUF)]
 puts [format "reg_clk: %d delay buffers, clk registers at %.1f ps" $steps $core_arrival]
+
+# ----------------------------------------------------------------------------
+# Spare flops on the tree
+# ----------------------------------------------------------------------------
+
+# Each spare flop goes on the nearby ungated net of its clock whose pins see
+# the clock closest to the mean register arrival.
+set spare_nets [dict create clk [ungated_tree_nets clk] reg_clk [ungated_tree_nets reg_clk]]
+foreach spare $spare_flops {
+    lassign $spare inst clock
+    set net [nearest_tree_net [dict get $spare_nets $clock] $inst $core_arrival $clock]
+    [$inst findITerm CLK] connect $net
+}
+estimate_parasitics -placement
+puts "spare flops: [llength $spare_flops] hung on the trees"
 
 # ----------------------------------------------------------------------------
 # SRAM clock gates on the register tree
@@ -95,6 +129,39 @@ proc hang_sram_gates {rounds} {
 
 hang_sram_gates 3
 
+# The gate's own delay depends on the net it hangs on, so the rounds above
+# can leave a gate far from the lead (-6 to 47 ps on one tree). The last
+# placement of each gate is picked among the best candidate nets by the lead
+# that it actually gives, in two passes, because gates that share a trunk
+# net load it for each other.
+proc settle_sram_gates {count} {
+    global block sram_gates tree_nets gate_delay
+    foreach name $sram_gates {
+        set gate      [$block findInst $name]
+        set sram      [sram_of_gate $gate]
+        set pin       "[$sram getName]/[gate_kind $gate]clk"
+        set registers [mean_arrival [driving_registers $sram [gate_kind $gate]]]
+        set want      [expr {$registers - $::env(SRAM_CLOCK_LEAD) - [dict get $gate_delay $name]}]
+        set clock_pin [$gate findITerm CLK]
+        set best      {}
+        foreach net [ranked_tree_nets $tree_nets $gate $want $count] {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            set lead [expr {$registers - [pin_arrival $pin]}]
+            set miss [expr {abs($lead - $::env(SRAM_CLOCK_LEAD))}]
+            if {![llength $best] || $miss < [lindex $best 0]} {
+                set best [list $miss $net $lead]
+            }
+        }
+        lassign $best miss net lead
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts [format "%s: lead %.1f ps on %s" $name $lead [$net getName]]
+    }
+    estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
@@ -119,6 +186,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set tree_nets [ungated_tree_nets clk]
 hang_sram_gates 2
+settle_sram_gates 16
+settle_sram_gates 16
 
 # The port delays' reference register was picked on the tree before setup
 # repair, which left it 16 ps late at SS. It is picked again for the sizing.
