@@ -123,12 +123,13 @@ export ROUTE_SLACK_LIMIT  = 10
 
 # Hold is repaired on global routes only as far as the check above needs,
 # with 5 ps to spare. The post-route stage repairs the rest on the routed
-# layout's own extraction, which on release 1.0 read hold at most 2.7 ps
-# above sign-off over the endpoints near zero, so its floor is 2.7 + 2.7 ps.
-# With 3 ps, rerouting the trimmed delay cells' nets left endpoints below
-# the floor; with 8 ps none.
+# layout's own extraction. Over the endpoints near zero, the final layout's
+# extraction read hold up to 3.3 ps above sign-off, and the stage's own
+# extraction read up to 0.8 ps above the final one, so the floor is
+# 2.7 + 3.3 + 1 ps. With a trim guard of 3 ps, rerouting the trimmed delay
+# cells' nets left endpoints below the floor; with 8 ps none.
 export HOLD_SLACK_MARGIN  = -5
-export HOLD_ECO_FLOOR     = 5.5
+export HOLD_ECO_FLOOR     = 7
 export HOLD_TRIM_GUARD    = 8
 
 export FILL_CELLS         = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \

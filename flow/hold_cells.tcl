@@ -37,11 +37,10 @@ proc trim_delay_cells {floor} {
     return $trimmed
 }
 
-
 # An endpoint still below the floor gets one delay cell ahead of its pin,
-# the smallest that lifts it to the floor. The timer's own hold repair
-# re-estimates the parasitics it reads and added about 950 cells for 4
-# endpoints below the floor.
+# the smallest that lifts it to the floor. The timer's own hold repair, run
+# here on the extracted parasitics, added about 950 cells for 4 endpoints
+# below the floor.
 proc mend_endpoints {floor} {
     set masters {}
     foreach name $::env(HOLD_BUF_CELLS) {
