@@ -28,8 +28,9 @@ UNITS = [
 ]
 CLOCK_TREE = "clock tree"
 PHYSICAL = "fill and taps"
+SPARE = "spare cells"
 OTHER = "other"
-NEUTRAL_COLORS = {CLOCK_TREE: 0x9a9a9a, PHYSICAL: 0x262626, OTHER: 0xffffff}
+NEUTRAL_COLORS = {CLOCK_TREE: 0x9a9a9a, PHYSICAL: 0x262626, SPARE: 0xff00ff, OTHER: 0xffffff}
 PHYSICAL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 
 SRAM_NAME = re.compile(r"^u_align\.u_sram_(\d+)\.u_macro$")
@@ -182,6 +183,8 @@ def assign_units(components, nets, outputs):
         prefix = cell.split(".", 1)[0]
         if master.startswith(PHYSICAL_MASTERS):
             fixed[cell] = PHYSICAL
+        elif cell.startswith("spare_"):
+            fixed[cell] = SPARE
         elif prefix in unit_names and "." in cell:
             labels[cell] = unit_names[prefix]
         else:
@@ -273,7 +276,7 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
         shapes.insert(label)
 
     # Cells by class, fill and taps at the bottom
-    names = [PHYSICAL] + [name for prefix, name, color in UNITS] + [CLOCK_TREE, OTHER]
+    names = [PHYSICAL] + [name for prefix, name, color in UNITS] + [CLOCK_TREE, SPARE, OTHER]
     colors = dict(NEUTRAL_COLORS, **{name: color for prefix, name, color in UNITS})
     cell_layers = {name: layer(colors[name]) for name in names}
     srams = {}
@@ -346,7 +349,8 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
 
     # Legend below the die, the read path in order on the first line
     entries = [[name for prefix, name, color in UNITS[:6]],
-               [name for prefix, name, color in UNITS[6:]] + [CLOCK_TREE, PHYSICAL, OTHER, "SRAM (alignment)"]]
+               [name for prefix, name, color in UNITS[6:]] + [CLOCK_TREE, PHYSICAL, SPARE],
+               [OTHER, "SRAM (alignment)"]]
     swatch = 3 * units
     step = (die[2] - die[0]) / 6
     for row, line in enumerate(entries):
@@ -404,7 +408,7 @@ def main():
     labels = assign_units(components, nets, outputs)
 
     counts = collections.Counter("SRAM" if SRAM_NAME.match(cell) else labels[cell] for cell in components)
-    names = [name for prefix, name, color in UNITS] + [CLOCK_TREE, PHYSICAL, OTHER, "SRAM"]
+    names = [name for prefix, name, color in UNITS] + [CLOCK_TREE, PHYSICAL, SPARE, OTHER, "SRAM"]
     for name in names:
         print(f"{name:<16} {counts[name]:>7}")
 
