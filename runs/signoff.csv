@@ -9,16 +9,16 @@ niort_ecc,bench_quarter_to_ns,6077.2
 niort_ecc,bench_read_cycles_per_line,2
 niort_ecc,bench_read_latency_cycles,7
 niort_ecc,bench_write_cycles_per_line,2
-niort_ecc,cell_area_um2,6923.71
+niort_ecc,cell_area_um2,6780.18
 niort_ecc,core_area_um2,14957.9
 niort_ecc,die_area_um2,16097.7
 niort_ecc,excepted_endpoints,0
 niort_ecc,exceptions,2
-niort_ecc,hold_slack_ns,0.002706
+niort_ecc,hold_slack_ns,0.003574
 niort_ecc,period_ns,0.889
-niort_ecc,power_mw,68.8348
+niort_ecc,power_mw,68.0428
 niort_ecc,read_cycles_per_line_x_codewords,8
-niort_ecc,setup_slack_ns,0.022037
+niort_ecc,setup_slack_ns,0.034234
 niort_ecc,synth_cells,36203
-niort_ecc,timed_endpoints,40412
-niort_ecc,wire_length_um,354488
+niort_ecc,timed_endpoints,40476
+niort_ecc,wire_length_um,350434
