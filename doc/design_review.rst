@@ -222,3 +222,163 @@ the hand-off views, not the RTL.
      - The hand-off abstract opens M1 to M5 and the implant layers over the
        keep-out, taken from the final DEF's blockages.
      - ``make handoff``, ``runs/010_release.rst``
+
+--------------------------------
+4 Review of the release 1.1 plan
+--------------------------------
+
+The plan for release 1.1 (hold-repair area and power taken back from the same
+RTL and outline, and spare cells for metal-only changes) was reviewed against
+the requirements and the measured state of release 1.0, with the same method
+as section 1. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Spare flops left out of the chains fail the floorplan check's rule
+       that every scan flop is on a chain and the scan shift check (9,008 of
+       9,040 flops on chains), and a spare flop taken into use later would be
+       an unscanned working flop.
+     - high
+     - Spare flops are stitched into the chains with D tied, the ``clk``
+       spares in chains 0 to 14 and the ``reg_clk`` spares in chain 15, which
+       keeps the chains within one flop of each other (570 and 490).
+     - Scan shift and floorplan checks on the final layout, ``runs/012_release.rst``
+   * - P2
+     - Hold had no floor. In release 1.0 the +2.7 ps FF link had no hold
+       cell and came out below the repair's 5 ps margin, so a margin set from
+       the typical repair-to-sign-off gap would put such links below zero.
+     - high
+     - Worst hold at FF and SS in both modes stays at or above +2.7 ps. The
+       post-route floor of 7 ps is set from the least gap between the routed
+       extraction and sign-off over the endpoints near zero (-3.3 ps), plus
+       1 ps between the stage's extraction and the final one. The SRAM lead is
+       derived again without the cells on the SRAM pins (35 to 65 ps on the
+       write ports).
+     - Sign-off slack of the release run and the gap report,
+       ``runs/011_hold_recovery.rst``, ``runs/012_release.rst``
+   * - P3
+     - Moving the ingress clocks earlier runs into the sign-off window for
+       port registers around the mean arrival and into the SRAM write pins
+       (16.0 ps of FF hold at SRAM 5).
+     - high
+     - Any clock move stays within that window less the present port skew,
+       with no offset entry. The input class is handled on the data side. A
+       trial move of the input port gates was dropped (section 5, H5).
+     - Sign-off clocks check and the SRAM lead table,
+       ``runs/011_hold_recovery.rst``
+   * - P4
+     - The power split came from the sign-off check (36.9 mW) and the target
+       from the own check (37.63 mW), whose 0.73 mW difference is most of a 3%
+       cut.
+     - medium
+     - One tool, the own power check, gives baseline, split and target, with
+       the target at 2%. The sign-off figures are shown beside it.
+     - Own power check of 1.0 and 1.1, ``runs/011_hold_recovery.rst``
+   * - P5
+     - Moving hold repair after routing leaves hold unrepaired at global
+       route, where the flow stops past a 10 ps miss, so that check would
+       have to be loosened.
+     - medium
+     - A hold repair stays ahead of detailed routing, with a margin of -5 ps,
+       5 ps inside the unchanged 10 ps check. After routing only what the
+       extracted parasitics show below the floor is repaired, in its own
+       stage (``flow/hold_eco.tcl``).
+     - Global-route report and the post-route stage,
+       ``runs/011_hold_recovery.rst``
+
+------------------------------------
+5 Findings of the release 1.1 work
+------------------------------------
+
+Measuring the release 1.0 layout and the trial layouts of release 1.1 found
+the cases below. Each changed the layout scripts, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Scan chains stitched by location before the clock tree joined flops of
+       different leaves in most links, and 1,839 of those links took a hold
+       cell. Links within one leaf held 11 ps or more without one.
+     - medium
+     - The chains are cut again from whole clock leaves once the tree is
+       built, in arrival bins from the latest to the earliest.
+     - Hold classes of ``runs/011_hold_recovery.rst`` (71 scan cells)
+   * - H2
+     - Hold repaired after the clock tree on placement parasitics and again
+       at global route put a second cell on about a third of the endpoints
+       near zero, which had slipped between the two stages.
+     - medium
+     - No hold repair after the clock tree. The input port buffers are sized
+       for hold there instead.
+     - ``runs/011_hold_recovery.rst``
+   * - H3
+     - With the delay cells open to setup repair, 644 output port buffers
+       became HB1 delay cells.
+     - low
+     - The delay cells are opened for hold repair only.
+     - Port buffer table of ``make report-figures``
+   * - H4
+     - The timer's own hold repair, run on the routed database with the
+       extracted parasitics read, added about 950 cells for 4 endpoints below
+       the floor.
+     - medium
+     - The post-route stage gives each endpoint below the floor one delay cell
+       of the smallest size that lifts it, checked on the extraction.
+     - ``flow/hold_eco.tcl`` log of ``runs/012_release.rst``
+   * - H5
+     - Hanging the input port registers' clock gates on earlier tree nets
+       took 30 to 55% of the input hold cells away, but cost the gate enables
+       about 25 ps of setup (worst 18.3 ps at SS on the flow's extraction) and
+       spread the registers' arrivals at SS from 5 ps to 13 and 33 ps.
+     - medium
+     - Not adopted. The input class is handled by sizing the port buffers.
+     - Trials v1 and v2 of ``runs/011_hold_recovery.rst``
+   * - H6
+     - The clock tree stage picked the port delays' reference register
+       before setup repair retuned the tree, which left it about 16 ps late at
+       SS, so the port sizing read input hold a few ps off.
+     - low
+     - The constraints are read again after setup repair, ahead of the port
+       sizing.
+     - ``flow/cts.tcl``
+   * - H7
+     - With the kit's clock gate model the timer passes no clock through a
+       gate held open, so the project's own scripts time almost no register
+       in mode ``shift`` (the hold gap report, and the shift half of the
+       hand-off constraint check). Sign-off times them with its own copy of
+       the model.
+     - medium
+     - The hold gap report runs in mode ``func`` only. The hand-off check's
+       shift half is listed as weak in the README.
+     - ``make report-hold-gap``
+   * - H8
+     - The 32 spare flops, left on the clock roots for the tree builder, took
+       tree buffers of their own (708 against 644 without spares), and the
+       standard cells drew 37.79 mW at full load, 0.4% above release 1.0.
+     - medium
+     - The spare flops are taken off the roots for the build and hung on
+       nearby ungated tree nets afterwards. The tree builder also clusters up
+       to 40 sinks within 60 um. The trees then hold 527 buffers.
+     - Own power check, ``runs/011_hold_recovery.rst``
+   * - H9
+     - On the new trees the SRAM gate hang left leads of -6 to 47 ps, because
+       a gate's own delay changes with the net it hangs on.
+     - medium
+     - Each gate's last net is picked among its 16 best candidates by the
+       lead it actually gives, in two passes.
+     - Final clock report (leads 33.1 to 51.7 ps), ``runs/011_hold_recovery.rst``

@@ -18,9 +18,9 @@ ports and protocols are specified in the *Niort-ECC interface* document, which
 also gives the read-return, replay and interrupt rules that the controller must
 follow (sections 3, 4, 7 and 8).
 
-The figures in these notes come from sign-off run 7 (commit 45c3a8e), or were
-read from or computed on the final layout of run 8, whose DEF is byte for byte
-that of run 7. All coordinates are in um from the lower left corner of the die.
+The figures in these notes come from sign-off run 11 (commit 03eded3) of
+release 1.1, or were read from or computed on its final layout. All
+coordinates are in um from the lower left corner of the die.
 
 The outline is fixed and is listed below.
 
@@ -210,7 +210,7 @@ meet this.
 ~~~~~~~~~~~~~~~~~~~
 
 The insertion delays from the clock ports to the block's registers and SRAM
-clock pins are listed below. They were computed on the final layout of run 8
+clock pins are listed below. They were computed on the final layout of run 11
 with its extracted parasitics, one corner a session, with the functional
 constraints and propagated clocks. The SS corner is 0.63 V and 100 C, the FF
 corner 0.77 V and 0 C. Each figure is the midpoint of the early and late arrival
@@ -221,17 +221,18 @@ tree and are not counted as sinks.
 Clock    Sinks                  Count   SS      SS      SS      FF      FF      FF
                                         mean    least   most    mean    least   most
 =======  =====================  ======  ======  ======  ======  ======  ======  ======
-clk      registers              8,522   257.1   240.6   277.6   153.4   141.8   164.9
-reg_clk  registers                486   281.2   278.1   285.0   165.8   163.7   167.8
-clk      SRAM ``rclk``,            20   232.1   214.8   239.2   139.4   125.8   147.5
+clk      registers              8,550   236.2   218.5   255.1   142.0   130.4   155.0
+reg_clk  registers                490   252.8   228.2   257.8   148.8   135.0   151.7
+clk      SRAM ``rclk``,            20   198.1   187.5   205.4   122.4   114.2   128.4
          ``wclk``
 =======  =====================  ======  ======  ======  ======  ======  ======  ======
 
 All delays are in ps. The SRAM clock pins are placed on the ``clk`` tree ahead of
 the registers to cover the SRAM's input hold (block specification, section
 12.4). The figures include the ``BUFx4_ASAP7_75t_L`` that the constraints put on
-each clock port. Without it they are lower by 10.3 ps on ``clk`` and 4.5 ps on
-``reg_clk`` at SS, and by about 5.0 ps and 2.3 ps at FF.
+each clock port. On the release 1.0 layout they were lower without it by 10.3 ps
+on ``clk`` and 4.5 ps on ``reg_clk`` at SS, and by about 5.0 ps and 2.3 ps at
+FF; this was not measured again on release 1.1.
 
 ---------
 6 Resets
@@ -309,8 +310,8 @@ The project's constraints count these delays from the mean arrival of the clock
 at the block's registers (section 5.3), through a reference pin on the register
 nearest that mean. The timer then takes that register's late arrival for setup
 and its early arrival for hold. In the ``func`` mode at SS the ``clk`` reference
-register's late arrival is 278.9 ps, so a PHY read input must be stable at the
-port 400 + 278.9 = 678.9 ps after the edge at the ``clk`` port.
+register's late arrival is 258.9 ps, so a PHY read input must be stable at the
+port 400 + 258.9 = 658.9 ps after the edge at the ``clk`` port.
 
 The hand-off constraints of section 11 stand alone and count from the clock edge
 at the clock port, with these arrivals folded in. An input's ``-max`` delay is
@@ -323,8 +324,8 @@ instead. The arrivals of each mode, clock and corner are listed in
 =======  ================  ================  ================
 Clock    Mean at SS (ps)   Late at SS (ps)   Early at FF (ps)
 =======  ================  ================  ================
-clk      257.2             278.9             141.7
-reg_clk  281.2             302.3             154.0
+clk      235.6             258.9             128.9
+reg_clk  254.1             274.3             138.1
 =======  ================  ================  ================
 
 Timed with the hand-off constraints, every port's setup slack at SS and hold
@@ -340,27 +341,26 @@ The specification's limit is a static drop of 3% of the supply per rail, with
 each SRAM taken at 2 mW at full rate. The block's drop and the chip grid's drop
 add, so the limit is shared between the levels. The block's own worst drop, from
 its M9 supply pins to its cells, was computed by the sign-off IR check at the
-TT supply of 0.70 V in the workload's full-load window, in a run of the power
-and IR checks alone on the final layout of run 9 (commit a2d9687). It is listed
-below with what it leaves to the levels above.
+TT supply of 0.70 V in the workload's full-load window, in run 11 (commit
+03eded3). It is listed below with what it leaves to the levels above.
 
 =====  ==========  ============  ======================  =======================
 Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
 =====  ==========  ============  ======================  =======================
-VDD    10.4        1.49          (174.636, 3.510)        1.51% (10.6 mV)
-VSS    11.5        1.64          (42.390, 88.020)        1.36% (9.5 mV)
+VDD    14.8        2.12          (139.320, 26.190)       0.88% (6.2 mV)
+VSS    12.5        1.79          (139.320, 25.920)       1.21% (8.5 mV)
 =====  ==========  ============  ======================  =======================
 
-The chip grid, down to the block's M9 straps, may therefore drop at most 1.51%
-on VDD and 1.36% on VSS at full load.
+The chip grid, down to the block's M9 straps, may therefore drop at most 0.88%
+on VDD and 1.21% on VSS at full load. The worst place on both rails is the
+clock trunk buffer ``clkbuf_3_4__f_clk``, which drives several SRAM clock
+gates. Release 1.0 left 1.51% and 1.36%.
 
 The drop was computed with each rail fed at its 16 M9 supply straps as ideal
 sources, and with each instance drawing its average power over the full-load
-window of the workload (26.7 to 3,041.3 ns, 68.8 mW in all at TT). The SRAM
+window of the workload (26.7 to 3,041.3 ns, 68.0 mW in all at TT). The SRAM
 currents come from the kit's typical-only SRAM Liberty, at 3.19 mW a macro in
-that window, above the 2 mW of the limit, so they are estimates. Sign-off run
-7 judged the drop at the average over the whole run, idle and 25% load
-included, and gave 0.68%.
+that window, above the 2 mW of the limit, so they are estimates.
 
 ---------
 9 Power
@@ -376,20 +376,19 @@ estimate.
 Figure                      Window (ns)              Standard    SRAMs       Share of full  Run
                                                      cells (mW)  (mW)        load (limit)
 ==========================  =======================  ==========  ==========  =============  =====
-Sign-off, full load         26.7 to 3,041.3          36.95       31.89                      9
-Full load                   26.7 to 3,041.3          37.63       31.84       100%           7 to 9
-25% load                    3,067.9 to 6,077.2       11.61       8.93        30.9% (40%)    7 to 9
-Idle                        6,096.8 to 9,119.4       2.07        1.29        5.5% (15%)     7 to 9
+Sign-off, full load         26.7 to 3,041.3          36.16       31.89                      11
+Full load                   26.7 to 3,041.3          36.78       31.84       100%           11
+25% load                    3,067.9 to 6,077.2       11.25       8.93        30.6% (40%)    11
+Idle                        6,096.8 to 9,119.4       1.87        1.29        5.1% (15%)     11
 ==========================  =======================  ==========  ==========  =============  =====
 
-The sign-off figure is 68.8 mW in all, cells and SRAMs, from the sign-off power
-check in the full-load window, run alone on the final layout of run 9 (commit
-a2d9687). Over the whole run it was 29.85 mW (run 7). The three windows are
-measured by ``scripts/power_windows.sh`` on the final netlist and parasitics,
-with the same figures in runs 7 to 9, and ``make handoff`` writes them with
-their activity as ``power_full.rpt``, ``power_quarter.rpt`` and
-``power_idle.rpt``. The sign-off check and the script differ by 0.7 mW on
-the full-load cells. The windows are the times that the testbench prints for
+The sign-off figure is 68.0 mW in all, cells and SRAMs, from the sign-off power
+check in the full-load window of run 11 (commit 03eded3). The three windows
+are measured by ``scripts/power_windows.sh`` on the final netlist and
+parasitics, and ``make handoff`` writes them with their activity as
+``power_full.rpt``, ``power_quarter.rpt`` and ``power_idle.rpt``. The sign-off
+check and the script differ by 0.6 mW on the full-load cells. Release 1.0
+drew 37.63 mW of standard cells at full load by the same script. The windows are the times that the testbench prints for
 its three phases. In the full-load phase
 1,700 lines are read and 1,700 written, one every two cycles in each direction,
 and in the 25% phase 425 lines, one every eight cycles. One line in 32 carries a
@@ -449,3 +448,65 @@ File                                             Content
 Each timing model is written in its own session with only that corner's
 libraries loaded, and from constraints without ``set_driving_cell``, which the
 model would otherwise count into every arc.
+
+----------------
+12 Spare cells
+----------------
+
+The block carries 488 spare cells in 32 sets, for fixes in metal only. Every
+set holds two INVx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AO22x1
+(the 2:1 multiplexer, with an inverter on its select), AO21x1, OA21x2, two
+BUFx2, one TIELOx1 that ties every input of the set, and one SDFHx1 scan flop;
+every fourth set also holds an ICGx2. Instances are named
+``spare_NN_KIND`` (for example ``spare_07_nand2``, ``spare_07_flop``), and the
+set's tie net is ``spare_NN_low``. Outputs are open.
+
+The sets are listed below with their place in die coordinates (the cells of a
+set lie within 1.4 um of it) and the clock of their flop. A spare flop sits on
+its clock tree as a leaf and in a scan chain with D tied low, so it is clocked
+and scanned before a fix uses it. To use a spare gate, its inputs are taken off
+the tie net and its output joined to the fix. A spare clock gate has its clock
+input tied, so a fix that uses one must time its branch again.
+
+==========  ========  ========  =========  ===========
+Set         x (um)    y (um)    Flop on    Clock gate
+==========  ========  ========  =========  ===========
+spare_00       14.53     12.96  clk        yes
+spare_01       39.26     12.96  clk
+spare_02       63.99     12.96  clk
+spare_03       88.72     12.96  clk
+spare_04      113.45     12.96  clk        yes
+spare_05      138.19     12.96  clk
+spare_06      162.92     12.96  clk
+spare_07       14.53     34.56  clk
+spare_08       39.26     34.56  clk        yes
+spare_09       63.99     27.54  clk
+spare_10       88.72     42.66  clk
+spare_11      111.72     34.56  clk
+spare_12      138.73     34.56  clk        yes
+spare_13      162.92     42.66  clk
+spare_14       14.53     56.16  clk
+spare_15       39.26     56.16  clk
+spare_16       63.99     62.91  clk        yes
+spare_17       88.72     56.16  clk
+spare_18      119.56     56.16  clk
+spare_19      130.95     56.16  clk
+spare_20      162.92     56.16  clk        yes
+spare_21       14.53     77.76  clk
+spare_22       39.26     77.76  clk
+spare_23       63.99     77.76  clk
+spare_24       88.72     77.76  clk        yes
+spare_25      113.45     77.76  clk
+spare_26      138.19     77.76  clk
+spare_27      162.92     77.76  clk
+spare_28      160.94     52.38  reg_clk    yes
+spare_29      165.83     61.56  reg_clk
+spare_30      163.13     45.63  reg_clk
+spare_31      165.97     66.96  reg_clk
+==========  ========  ========  =========  ===========
+
+Sets 0 to 27 form a grid of 7 columns and 4 bands. Where a grid point falls on
+the keep-out, an SRAM or a short row, the set moves to the nearest row of 10 um
+or more. Sets 28 to 31 lie beside the register file and its counters. Every
+point of the core outside the keep-out and the SRAMs lies within 20 um of a
+set (16.9 um at worst).

@@ -358,7 +358,10 @@ shift        mode        both clocks at 5 ns (200 MHz), ``scan_en`` held at 1
 ===========  ==========  ======================================================
 
 The two clocks are timed together as synchronous clocks, and the ``reg_clk`` tree
-is balanced to the ``clk`` tree to keep hold repair down. Each reset port is
+is balanced to the ``clk`` tree to keep hold repair down. The tree builder
+clusters up to 40 sinks within 60 um, so that the 32 to 64 flops behind a
+clock gate take one or two leaf buffers, which keeps the clock tree's power
+down. Each reset port is
 registered at the boundary into two flops. The first copy (``core_reset``,
 ``reg_reset``) is the internal active-high reset and reaches control state only
 (valids, the tag table, queues, counters and state machines), not the datapath
@@ -369,10 +372,16 @@ reset. The ready outputs come from the second copy and registered state, so no
 path runs from a reset port to an output port.
 
 Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, with
-``scan_en`` on the test enable of every clock gate. Chains 0 to 14 hold ``clk``
-flops (about 670 each) and chain 15 holds the ``reg_clk`` flops (about 500), so no
-chain crosses a domain. The chains are stitched in layout after the first global
-placement. In the RTL ``scan_in`` is unread and ``scan_out`` is 0.
+``scan_en`` on the test enable of every clock gate. Chains 0 to 14 hold the
+``clk`` flops (570 each, the spare flops of section 11.7 included) and chain 15
+holds the ``reg_clk`` flops (490), so no chain crosses a domain. The chains are
+stitched in layout after the first global placement, and cut again once the
+clock trees are built. Each chain then takes whole clock leaves from one strip
+of the core, west to east, and within a chain the leaves run in 10 ps bins of
+their FF arrival, from the latest bin to the earliest. A link within a leaf
+has no skew, and a link between leaves captures at most one bin later than it
+launches, so few scan links need a hold cell. No chain ends on a synchronizer,
+since the block has none. In the RTL ``scan_in`` is unread and ``scan_out`` is 0.
 
 -----------------------------------------
 10 Clock gating, threshold voltage, power
@@ -493,7 +502,9 @@ with 6.0 um pin channels and 5.4 um between the two rows.
 The RTL instantiates the wrapper's clock gate for each SRAM port clock, and layout
 swaps these 20 gates for a larger clock-gate cell to drive the SRAM clock pins.
 The SRAM clocks are hung on the register tree ahead of the registers that drive
-them, at the lead that section 12.4 specifies.
+them, at the lead that section 12.4 specifies. A gate's own delay changes with
+the net it hangs on, so each gate's last net is picked among its best
+candidates by the lead that it gives.
 
 11.5 Pins
 ~~~~~~~~~
@@ -538,6 +549,47 @@ mW, so the analysis covers the requirement with margin, and the straps over the
 SRAM row are sized for the Liberty figure. No separate macro power is added in the
 sign-off limits, because it would count the SRAM power twice. The SRAM model is
 abstract and typical-only, so all SRAM-based power figures are estimates.
+
+11.7 Spare cells
+~~~~~~~~~~~~~~~~
+
+Spare cells in the base layers let a later fix be made in metal only. They are
+about 1% of the placed cells, in 32 sets. Each set holds the cells listed
+below on its own tie-low cell, which ties every spare input of the set. Outputs
+are left open. The kit has no 2:1 multiplexer, so an AO22 with one of the set's
+inverters on the select serves as one.
+
+======================  ==================  ====================
+Kind                    Cell                Per set
+======================  ==================  ====================
+Inverter                INVx2               2
+NAND2, NOR2             NAND2x1, NOR2x1     1 each
+AND2, OR2               AND2x2, OR2x2       1 each
+XOR2, XNOR2             XOR2x1, XNOR2x1     1 each
+2:1 multiplexer         AO22x1              1
+AO21, OA21              AO21x1, OA21x2      1 each
+Buffer                  BUFx2               2
+Tie-low                 TIELOx1             1
+Clock gate              ICGx2               1 in every fourth set
+Scan flop               SDFHx1              1
+======================  ==================  ====================
+
+28 sets lie on an even grid of 7 columns and 4 bands over the core, on rows of
+10 um or more, so that none sits in an SRAM pin channel. Two more sets lie
+beside the register file and two beside its counters, where fixes to the
+register map are most likely. Every point of the core outside the keep-out and
+the SRAMs lies within 20 um of a set.
+
+The spare flops of the grid sets are clocked by ``clk`` and those beside the
+register file by ``reg_clk``. They are kept out of the tree build, because
+the tree builder gave the scattered spares buffers of their own, and are then
+hung on the nearby ungated net of their clock whose arrival is closest to the
+registers' mean. They are stitched into the scan chains with D tied low, which
+keeps full scan and means that a flop taken into use later is scanned already.
+The 28 ``clk`` spares bring the ``clk`` flops to 8,550, 570 a chain. The spare
+gates and tie cells are excluded from resizing and removal. The spare clock
+gates have their clock input tied, so a fix that uses one must time its clock
+branch again.
 
 -------------------------------
 12 Timing budgets and margins
@@ -589,31 +641,65 @@ becomes 27 + 20 = 47 ps for setup and 8 + 20 = 28 ps for hold.
 Each SRAM input needs 50 ps of hold, which on this kit costs about five hold
 buffers an input, in channels of about 6 um. The SRAM clock pins are therefore
 placed ahead of the registers that drive them, on the ``clk`` tree. The clock
-tree script aims at a lead of 40 ps, and every SRAM port clock must lead the
-mean late arrival at SS of its driving registers by 25 to 65 ps. The lead
-covers most of the hold requirement, costs the paths into the SRAM the same
-time of setup, and gives it to the paths out of the SRAM. The syndrome trees
-are about seven XOR levels, estimated at about 550 ps at SS, and fit one stage.
+tree script aims at a lead of 40 ps over the mean late arrival at SS of the
+driving registers. Every write port clock must lead by 35 to 65 ps, and every
+read port clock by 25 to 65 ps. The lead covers most of the hold requirement,
+costs the paths into the SRAM the same time of setup, and gives it to the paths
+out of the SRAM. The syndrome trees are about seven XOR levels, estimated at
+about 550 ps at SS, and fit one stage.
 
-The tolerance comes from the SRAM path slacks of the final layout (run 9),
-listed below with the leads of the final clock report. A lead costs the paths
-into its port the same time of setup. The least setup slack into any SRAM is
-41.5 ps at SS, on a write data pin of SRAM 2 whose clock leads by 30.6 ps, so
-every port would still meet setup at a lead of about 70 ps. The least hold
-slack at an SRAM input is 16.0 ps at FF, on SRAM 5 whose write clock leads by
-36.8 ps, so a lead down to about 25 ps holds with the hold buffers in place.
-The paths out of the SRAMs have 434 ps or more of setup slack at SS and do not
-bound the lead.
+The tolerance comes from the SRAM path slacks of the final layout (run 11),
+listed below with the leads of the final clock report. Only 35 hold cells
+remain on the SRAM pins, so the hold side rests on the lead alone. The least
+setup slack into any SRAM is 65.1 ps at SS, on the write port of SRAM 1 whose
+clock leads by 49.2 ps, so every port would still meet setup at a lead of
+about 110 ps. The least hold slack at an SRAM input is 12.9 ps at FF, on the
+write port of SRAM 9 whose clock leads by 45.8 ps, so a write port holds down
+to a lead of about 33 ps. The inputs of the read ports hold 162 ps or more and
+set no lower bound. The paths out of the SRAMs have 456 ps or more of setup
+slack at SS and do not bound the lead.
 
-=====================  ==============  ==============  ==================  ==================
-SRAM ports             Lead (ps)       Setup into      Setup out of        Hold into SRAM
-                                       SRAM, SS (ps)   SRAM, SS (ps)       at FF (ps)
-=====================  ==============  ==============  ==================  ==================
-0 to 4 (group 0)       30.6 to 60.8    41.5 to 83.1    443.9 to 511.0      17.5 to 25.0
-5 to 9 (group 1)       36.0 to 44.9    194.9 to 233.9  434.1 to 520.7      16.0 to 29.5
-=====================  ==============  ==============  ==================  ==================
+=====================  ===============  ==============  ==============  ==================  ==============
+SRAM ports             Write lead (ps)  Read lead (ps)  Setup into      Setup out of        Hold into SRAM
+                                                        SRAM, SS (ps)   SRAM, SS (ps)       at FF (ps)
+=====================  ===============  ==============  ==============  ==================  ==============
+0 to 4 (group 0)       38.2 to 49.2     33.1 to 45.9    65.1 to 108.2   456.8 to 524.0      15.8 to 30.4
+5 to 9 (group 1)       40.1 to 51.0     35.4 to 51.7    219.4 to 233.0  479.9 to 513.6      12.9 to 30.1
+=====================  ===============  ==============  ==============  ==================  ==============
 
-The clock tree script aims each SRAM clock gate at 40 ps from the delays that
-it estimates once the tree is built. The routed leads of run 9 differ from
-that aim by up to 21 ps (the read clock of SRAM 2), and all twenty lie within
-the tolerance, 19 of them between 30.6 and 44.9 ps.
+The clock tree script settles each SRAM clock gate on the tree net that gives
+the lead closest to 40 ps, from the delays that it estimates once the tree is
+built. The routed leads of run 11 differ from that aim by up to 11.7 ps (the
+read clock of SRAM 5), and all twenty lie within the tolerance.
+
+12.5 Hold repair
+~~~~~~~~~~~~~~~~
+
+Hold at FF is met with delay cells (HB1 to HB4, about 12, 18, 25 and 32 ps at
+FF on a light load). Three classes of endpoint need them.
+
+- Input port registers. A port's minimum delay is 0 ps from the mean clock
+  arrival, and the register sees its own clock late by the 5% derate and by
+  its place in the tree, so its path needs 20 to 40 ps of delay at FF. Each
+  input port buffer is therefore a delay cell, the smallest that meets hold
+  after the clock tree, and hold repair adds cells only where even the
+  slowest one falls short. A buffer that would leave less than 60 ps of setup
+  slack keeps its size.
+- Scan links between clock leaves. The chain order of section 9 keeps most
+  links within one leaf.
+- Register-to-register paths across clock gates, and the SRAM inputs (section
+  12.4).
+
+Hold is repaired twice. At global route the margin is -5 ps, only what the
+check before detailed routing needs (no endpoint below -10 ps), with 5 ps to
+spare. On the routed layout the flow extracts the parasitics again, gives
+each endpoint below the floor one delay cell of the smallest size that lifts
+it, and trims every delay cell to the smallest that keeps 8 ps above that
+floor.
+The floor is 7 ps. Over the endpoints within -5 to 15 ps of zero, the routed
+extraction read hold at most 2.7 ps above sign-off on release 1.0 and at most
+3.3 ps above it on the first layout of release 1.1, and the stage's own
+extraction read at most 0.8 ps above the final one, so an endpoint at 7 ps
+comes out at 2.7 + 1 ps or more at sign-off. With a trim guard of 3 ps,
+rerouting the trimmed cells' nets left endpoints below the floor, and with 8
+ps none.

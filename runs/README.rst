@@ -24,12 +24,14 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 8      ``008_clean_rebuild.rst``                  sign-off     +22.0    0        +2.7 FF   0         0      45,809 / 6,924 um2
 9      ``009_outline_closure.rst``                sign-off     +22.0    0        +2.7 FF   0         0      45,809 / 6,924 um2
 10     ``010_release.rst``                        release      +22.0    0        +2.7 FF   0         0      45,809 / 6,924 um2
+11     ``011_hold_recovery.rst``                  sign-off     +34.2    0        +3.6 FF   0         0      43,114 / 6,780 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
 ties aside) with the cell area it reports, and run 7 adds every placed cell.
 The RTL is frozen as it stands at commit 45c3a8e, the commit of run 7 (its
 last RTL change is 6c494cb). From run 9 on, the die and core outline are
-fixed settings of the floorplan stage. Run 10 is release 1.0, tagged
-``v1.0``. A later RTL change needs a reason from a report, a review or a
+fixed settings of the floorplan stage. Run 10 is release 1.0 (commit
+65b3170). Run 11 takes the hold repair's area and power back and adds spare
+cells, from the same RTL and outline. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded here.
