@@ -14,7 +14,8 @@ placed cells, while every class of them held 12 to 38 ps of median hold
 slack against the block's worst +2.7 ps (run 9, section 3). This run takes
 that area and power back from the same RTL, constraints and outline, and
 puts spare cells into the base layers. The trials of section 3 were judged
-at global route and on the final layout, each from the committed placement.
+at global route and on the final layout, from the placement of release 1.0
+(trials t and v) or the placement with spare cells (trials w and x).
 The figures of section 4 come from a fresh clone of commit 03eded3, beside
 the locked limits, with an empty build folder and an empty home folder,
 which ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in 59 minutes,
@@ -50,7 +51,7 @@ each repair stage against sign-off (``make report-hold-gap``).
 Scan links (1,899 cells). The chains were stitched by location before the
 clock tree, so most links joined flops of different clock leaves. Links
 within one leaf held 11.4 ps or more of hold at FF without a cell, while 762
-links across leaves stood below 2.7 ps. The chains are now cut again once
+links across leaves would have stood below 2.7 ps without theirs. The chains are now cut again once
 the trees are built, from whole leaves, and within a chain the leaves run in
 10 ps arrival bins from the latest to the earliest
 (``flow/scan_reorder.tcl``).
