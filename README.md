@@ -22,7 +22,9 @@ path and encoder take the west strip, beside the monitor keep-out.
 Each figure comes from run 11 at commit 03eded3
 ([runs/011_hold_recovery.rst](runs/011_hold_recovery.rst)), a fresh clone
 that ran `make signoff` with `--record`: the sign-off command's report, or
-the own check named in the last column. Figures that include the SRAMs rest
+the own check named in the last column. The release run, run 12 at commit
+6d01773 ([runs/012_release.rst](runs/012_release.rst)), rebuilt the same
+final DEF and passed under `--release`. Figures that include the SRAMs rest
 on the kit's typical-only SRAM view and are estimates.
 
 | Target | Limit | Result | Source |
@@ -95,7 +97,9 @@ the full table).
 | Setup at SS, hold at FF | +22.0, +2.7 ps | +34.2, +3.6 ps |
 | Static IR drop, worst rail | 1.64% | 2.12% |
 
-Release 1.0 is commit 65b3170 (signed off at 8e5a19e, run 10). To rebuild it
+Release 1.1 was signed off at commit 6d01773 (run 12), and the commits after
+it change only the documents and the run records. Release 1.0 is commit
+65b3170 (signed off at 8e5a19e, run 10). To rebuild it
 and its hand-off set, check out that commit into a fresh clone and run the
 same commands as below. The `v1.0` tag did not come through the landing of
 that release, so the commit is named here.
