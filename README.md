@@ -98,7 +98,8 @@ the full table).
 | Static IR drop, worst rail | 1.64% | 2.12% |
 
 Release 1.1 was signed off at commit 6d01773 (run 12), and the commits after
-it change only the documents and the run records. Release 1.0 is commit
+it change only the documents and the run records. It is tagged `v1.1`; should
+the tag not come through, the commit names it. Release 1.0 is commit
 65b3170 (signed off at 8e5a19e, run 10). To rebuild it
 and its hand-off set, check out that commit into a fresh clone and run the
 same commands as below. The `v1.0` tag did not come through the landing of
