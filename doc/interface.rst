@@ -430,9 +430,10 @@ The registers are listed below. They are 32 bits wide at byte addresses, and
 =========================  ====================  =================  ===============================
 Address                    Name                  Access             Content
 =========================  ====================  =================  ===============================
-0x000                      ID                    RO                 0x4E450001
-0x004                      STATUS                W1C                sticky bits 6:0, listed below
-0x008                      IRQ_ENABLE            RW                 bits 6:0 enable the STATUS
+0x000                      ID                    RO                 0x4E450002: bits 31:16 0x4E45,
+                                                                    bits 15:0 revision 2
+0x004                      STATUS                W1C                sticky bits 7:0, listed below
+0x008                      IRQ_ENABLE            RW                 bits 7:0 enable the STATUS
                                                                     bits of the same number
 0x00C                      UNCORRECTABLE_COUNT   RO, write clears   bits 15:0, poisoned lines,
                                                                     saturating
@@ -448,8 +449,13 @@ Address                    Name                  Access             Content
 =========================  ====================  =================  ===============================
 
 The DEVICE_COUNT registers lie at 0x040 to 0x08C. A write to a counter clears it
-whatever the data. The STATUS bits are listed below. Bits 2 to 6 are protocol
-errors, and each such error also adds one to PROTOCOL_COUNT.
+whatever the data. Write data above bit 7 is ignored, and IRQ_ENABLE reads back
+bits 7:0 as written. The revision in ID is 2 for release 1.2, which adds STATUS
+bit 7 and IRQ_ENABLE bit 7. Releases 1.0 and 1.1 read 0x4E450001 and have
+neither bit (both read 0 there).
+
+The STATUS bits are listed below. Bits 2 to 6 are protocol errors, and each such
+error also adds one to PROTOCOL_COUNT.
 
 ===  =============  ====================================================================
 Bit  Name           Set by
@@ -462,10 +468,27 @@ Bit  Name           Set by
                     line that completes too close to a decoded line
 5    OVERFLOW       a line not admitted to the return queue
 6    WRITE_FRAMING  a host write beat out of frame
+7    SATURATED      a counter step that would carry one of the 22 counters past 0xFFFF
 ===  =============  ====================================================================
 
-``reg_irq`` is the registered OR of (STATUS and IRQ_ENABLE), so it follows a change
-of either register by one ``reg_clk`` cycle.
+The 22 counters are DEVICE_COUNT[0] to DEVICE_COUNT[19], UNCORRECTABLE_COUNT
+and PROTOCOL_COUNT. SATURATED is set at the ``reg_clk`` edge at which one of them
+takes a step that would carry it past 0xFFFF, so its count is a lower bound from
+then on. The step is the number of events counted at that edge: one line for a
+device or the uncorrectable counter, and 1 to 16 protocol errors for
+PROTOCOL_COUNT. A step that ends exactly at 0xFFFF does not set the bit; the next
+step into a counter at 0xFFFF does. A counter cleared by a write at the edge of
+its step starts from 0, so the step cannot carry it past 0xFFFF and the bit is
+not set by it. SATURATED is sticky and cleared by writing 1, like bits 0 to 6.
+
+``reg_irq`` is the registered OR of (STATUS and IRQ_ENABLE) over bits 7:0, so it
+follows a change of either register by one ``reg_clk`` cycle.
+
+A driver written for release 1.1 that writes ones into the upper bits of
+IRQ_ENABLE (0xFFFFFFFF, say) enables SATURATED too. If it clears STATUS with
+0x7F, ``reg_irq`` stays high once a counter has saturated, because bit 7 is never
+cleared. Such a driver must write IRQ_ENABLE with bit 7 at 0, or clear STATUS
+with 0xFF.
 
 -------------------------
 8 AXI4-Lite behaviour
@@ -512,7 +535,14 @@ addresses, are listed below.
    * - Read of a counter or STATUS at the edge at which an event arrives
      - The read returns the value before the event.
    * - STATUS write-1-to-clear of a bit at the edge at which the same bit is set
-     - The bit stays set.
+     - The bit stays set. For SATURATED: a write of 1 to bit 7 at the edge of a
+       step that carries a counter past 0xFFFF leaves bit 7 set.
+   * - Counter at 0xFFFF cleared by a write at the edge at which it takes a step
+     - The counter ends at the step, and SATURATED is not set by it.
+   * - Register reset (``reg_rst_n``) with SATURATED or IRQ_ENABLE bit 7 set
+     - Both bits are cleared, with the rest of STATUS and IRQ_ENABLE.
+   * - Core reset (``rst_n``) alone with SATURATED or IRQ_ENABLE bit 7 set
+     - Both bits keep their values.
    * - Write to ID, LAST_CORRECTED or LAST_POISONED
      - Ignored, response OKAY.
    * - Unmapped address, or ``addr[1:0]`` not 0
