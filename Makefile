@@ -8,6 +8,7 @@ include tools/tools.mk
 SHELL = /bin/bash
 
 BUILD                = build/$(DESIGN_NAME)
+SIGNOFF_NAME         = $(DESIGN_NAME)
 export RESULTS_DIR   = $(BUILD)
 export REPORTS_DIR   = $(BUILD)/reports
 export SYNTH_DIR     = $(BUILD)/synth
@@ -265,7 +266,8 @@ $(BUILD)/power.sha256: FORCE | $(FINAL).def $(CELL_MODELS)
 # A missed power target (exit 1) is still handed off; the reports carry the
 # FAIL line.
 $(POWER_DIR)/power.log: $(BUILD)/power.sha256
-	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef -c $(POWER_CORNER) -w $(POWER_DIR) $(FINAL).v; \
+	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef -c $(POWER_CORNER) $(addprefix -b ,$(BENCH_FILES)) -w $(POWER_DIR) \
+	  $(FINAL).v; \
 	[ $$? -le 1 ] || { rm -f $@; exit 1; }
 
 POWER_FILES = $(foreach window,full quarter idle,$(HANDOFF)/power_$(window).rpt $(HANDOFF)/power_$(window).vcd.gz)
@@ -288,3 +290,4 @@ signoff: $(FINAL).def $(FINAL).gds
 	exit $$status
 
 include checks.mk
+include eco.mk

@@ -118,7 +118,7 @@ check-final-scan: $(FINAL).def $(CELL_MODELS)
 	scripts/scan_shift.sh -m $(CELL_MODELS) -w $(CHECKS_DIR)/scan_final $(FINAL).v
 
 check-final-power: $(FINAL).def $(CELL_MODELS)
-	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef -w $(CHECKS_DIR)/power $(FINAL).v
+	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) -w $(CHECKS_DIR)/power $(FINAL).v
 
 # ----------------------------------------------------------------------------
 # Hand-off constraints
@@ -164,7 +164,7 @@ ci:
 REPORT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # The sign-off run's extraction of a corner where there is one, else the flow's
-REPORT_SPEF = $(firstword $(wildcard build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef) $(FINAL).spef)
+REPORT_SPEF = $(firstword $(wildcard build/signoff/$(SIGNOFF_NAME)/parasitics/$(1).spef) $(FINAL).spef)
 
 # Hold buffers by the class of endpoint they serve, at FF
 report-hold: $(FINAL).def
@@ -180,7 +180,7 @@ report-figures: $(FINAL).def
 	@mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/layout_figures.txt
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
-	  REPORT_SDC=constraints/func.sdc SIGNOFF_REPORT=build/signoff/$(DESIGN_NAME)/report.json \
+	  REPORT_SDC=constraints/func.sdc SIGNOFF_REPORT=build/signoff/$(SIGNOFF_NAME)/report.json \
 	  FIGURES_OUT=$(REPORTS_DIR)/layout_figures.txt \
 	  $(OPENROAD) scripts/layout_figures.tcl > $(REPORTS_DIR)/layout_figures.log 2>&1 \
 	  || { tail -20 $(REPORTS_DIR)/layout_figures.log; exit 1; }
@@ -202,7 +202,7 @@ report-paths: $(FINAL).def
 .PHONY: report-hold-gap
 
 HOLD_GAP_DIR      = $(REPORTS_DIR)/hold_gap
-HOLD_GAP_SPEF     = build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef
+HOLD_GAP_SPEF     = build/signoff/$(SIGNOFF_NAME)/parasitics/$(1).spef
 HOLD_GAP_LIBS_SS  = $(LIB_FILES)
 HOLD_GAP_LIBS_FF  = $(FAST_LIB_FILES)
 

@@ -703,3 +703,95 @@ extraction read at most 0.8 ps above the final one, so an endpoint at 7 ps
 comes out at 2.7 + 1 ps or more at sign-off. With a trim guard of 3 ps,
 rerouting the trimmed cells' nets left endpoints below the floor, and with 8
 ps none.
+
+------------------------------------------------
+13 Release 1.2: saturation flag in metal only
+------------------------------------------------
+
+13.1 Function
+~~~~~~~~~~~~~
+
+Release 1.2 adds STATUS bit 7 (SATURATED), IRQ_ENABLE bit 7 and ID revision 2,
+as the interface specifies in its sections 7 and 8.2. It is carried as a change
+in metal only on the layout of release 1.1. The RTL and scripts of release 1.1
+stay as they are and rebuild that layout; the RTL change is a patch that is
+applied to a copy. The patched RTL gives each counter a ``carry`` output, the
+carry out of bit 15 of the sum that the counter already forms (``sum[16]``),
+and STATUS bit 7 takes the OR of the 22 carries. A counter that a write clears
+at the edge of its step adds the step to 0, so its carry is 0, which gives the
+specified outcome of that collision without further logic.
+
+13.2 Why it is built this way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is built from the spare cells of section 11.7 by rewiring alone,
+so every signal that release 1.1 already computes is reused rather than
+rebuilt. The reused nets (taps) are found in the release 1.1 netlist by
+their function: every register output is set from biased random values, the
+netlist is evaluated, and a net is taken only where it matches the wanted
+function on all 16,384 samples. The equivalence check of the patched netlist
+then proves the choice. The taps are listed below.
+
+=============================  ==========================================================
+Tap                            Function in release 1.1
+=============================  ==========================================================
+22 counter carries             the select that holds each counter at 0xFFFF, which is
+                               the carry out of bit 15 after the clear
+``reg_reset``, its inverse     registered register reset
+STATUS write strobe (inverse)  write of STATUS taking effect at this edge
+IRQ_ENABLE write strobe        write of IRQ_ENABLE taking effect, and its inverse
+``w_accept``                   W channel transfer, the enable of the write data gate
+read address decode            address bits 11:6 zero, bits 1:0 zero, and the inverted
+                               decodes of bits 5:2 for words 1 and 2
+ID read select                 read address equal to 0x000
+OR of (STATUS and IRQ_ENABLE)  inverted, ahead of the ``reg_irq`` register
+=============================  ==========================================================
+
+The design choices follow from the spares and the taps.
+
+- The carries. Each counter's saturation select exists in release 1.1, so
+  the flag costs one two-input gate a counter for the OR. Recomputing a carry
+  from the count would cost about 17 gates a counter. No device counter steps
+  together with another, because a window holds one verdict for one device,
+  so XOR gates serve as ORs between device carries.
+- The write-data bit. Release 1.1 keeps seven bits of write data behind a
+  clock gate enabled by ``w_accept``. Bit 7 takes a spare scan flop on an
+  ungated ``reg_clk`` leaf, with an AO22 that recirculates its value when no
+  W transfer takes place, so the clock tree and the chains keep their cells
+  and sinks. ``axi_wdata[7]``, which release 1.1 leaves unread, gets a spare
+  buffer as its port buffer.
+- The revision. ID bit 0 is cleared and bit 1 set when ID is read, with one
+  OR gate each on the ID read select, ahead of the read data registers. Bit
+  0's register is fed by an inverter, so the OR goes ahead of that inverter.
+- The read data. STATUS and IRQ_ENABLE bit 7 join read data bit 7 at the D
+  pin of its register, through the decode of words 1 and 2 built from the
+  address taps. Nothing inside the read multiplexer of release 1.1 changes.
+- The interrupt. The register ahead of ``reg_irq`` takes the NOR of
+  ``reg_reset`` and the inverted OR of the enabled STATUS bits. An OA21 adds
+  bit 7 to that inverted OR.
+
+13.3 Cells
+~~~~~~~~~~
+
+The patch takes 39 spare gates and 3 spare flops from 7 sets, listed below by
+kind. Sets 28 to 31 lie beside the register file and sets 13, 20 and 27 on the
+grid beside them. The integration notes list each cell with its function.
+
+========  ====  ====  ====  ====  ====  ====  ====  =====
+Kind      13    20    27    28    29    30    31    Total
+========  ====  ====  ====  ====  ====  ====  ====  =====
+XOR2      1     1     1     1     1     1     1     7
+OR2       1     1     1     1     1     1     1     7
+AO21      1     1           1     1     1     1     6
+AO22      1     1     1     1     1     1     1     7
+NOR2            1           1     1     1     1     5
+OA21            1           1                       2
+AND2                              1                 1
+INV                                           2     2
+BUF                   1                       1     2
+SDFH                        1     1           1     3
+========  ====  ====  ====  ====  ====  ====  ====  =====
+
+The OR of the carries takes 21 gates, the write-data bit 4 and its port 1
+buffer more, IRQ_ENABLE bit 7 two, STATUS bit 7 three, the interrupt one,
+read data bit 7 five and the revision two.

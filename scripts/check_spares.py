@@ -357,31 +357,46 @@ def run(args):
     failures.check(not unpowered,
                    f"spares on VDD and VSS ({len(unpowered)} not{': ' + ', '.join(unpowered[:3]) if unpowered else ''})")
 
-    # Spare gates: inputs tied, outputs open
-    loose = []
-    loaded = []
+    # Spares in use: a gate whose output drives a load, a flop whose D is not
+    # tied. Only the free ones count as spares from here on.
+    used = {}
     for name, (master, _, _) in sorted(spares.items()):
         kind = kind_of(master)
-        if kind in (None, "scan flop"):
+        if kind == "scan flop":
+            if not netlist.tied(name, "D"):
+                used[name] = kind
+        elif kind not in (None, "tie"):
+            outputs = [pin for pin, entry in masters[master]["pins"].items()
+                       if entry["direction"] == "OUTPUT" and entry["use"] not in ("POWER", "GROUND")]
+            if any(pin_net.get((name, pin)) and len(net_pins[pin_net[(name, pin)]]) > 1 for pin in outputs):
+                used[name] = kind
+    free = Counter(kind_of(master) for name, (master, _, _) in spares.items() if name not in used)
+    print(f"{'kind':<12} {'free':>5} {'used':>5}")
+    for kind, _ in KINDS:
+        print(f"{kind:<12} {free[kind]:5d} {kinds[kind] - free[kind]:5d}")
+    for name in sorted(used):
+        print(f"in use: {name} ({used[name]})")
+
+    # Free spare gates: inputs tied, outputs open
+    loose = []
+    for name, (master, _, _) in sorted(spares.items()):
+        kind = kind_of(master)
+        if kind in (None, "scan flop") or name in used:
             continue
         for pin, entry in masters[master]["pins"].items():
             if entry["use"] in ("POWER", "GROUND"):
                 continue
             if entry["direction"] == "INPUT" and not netlist.tied(name, pin):
                 loose.append(f"{name}/{pin}")
-            if entry["direction"] == "OUTPUT" and kind != "tie":
-                net = pin_net.get((name, pin))
-                if net and len(net_pins[net]) > 1:
-                    loaded.append(f"{name}/{pin}")
-    failures.check(not loose, f"spare gate inputs tied ({len(loose)} loose{': ' + ', '.join(loose[:3]) if loose else ''})")
-    failures.check(not loaded, f"spare gate outputs unloaded ({len(loaded)} loaded{': ' + ', '.join(loaded[:3]) if loaded else ''})")
+    failures.check(not loose, f"free spare gate inputs tied, used ones have a load "
+                              f"({len(loose)} loose{': ' + ', '.join(loose[:3]) if loose else ''})")
 
     # Spare flops: tied, clocked and chained
     flops = sorted(name for name, (master, _, _) in spares.items() if kind_of(master) == "scan flop")
     clocks = Counter()
     untied, unclocked, unchained = [], [], []
     for name in flops:
-        if not netlist.tied(name, "D"):
+        if name not in used and not netlist.tied(name, "D"):
             untied.append(name)
         clock = netlist.clock_port(name)
         if clock is None:
@@ -394,7 +409,7 @@ def run(args):
                 len(netlist.scan_successor(scan_out)) != 1:
             unchained.append(name)
     print("spare flops by clock: " + ", ".join(f"{clock} {clocks[clock]}" for clock in CLOCKS))
-    failures.check(not untied, f"spare flop D tied ({len(untied)} not{': ' + ', '.join(untied[:3]) if untied else ''})")
+    failures.check(not untied, f"free spare flop D tied ({len(untied)} not{': ' + ', '.join(untied[:3]) if untied else ''})")
     failures.check(not unclocked,
                    f"spare flops clocked from clk or reg_clk ({len(unclocked)} not{': ' + ', '.join(unclocked[:3]) if unclocked else ''})")
     failures.check(not unchained,
@@ -408,8 +423,11 @@ def run(args):
             width, height = masters[master]["size"]
             macros.append((x, y, x + width, y + height))
     core = Core(rows, blockages, macros)
+    # A set counts while it has a free gate
+    free_sets = {SPARE.match(name).group(1) for name, (master, _, _) in spares.items()
+                 if name not in used and kind_of(master) not in (None, "tie", "scan flop")}
     centres = {index: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-               for index, points in sets.items()}
+               for index, points in sets.items() if index in free_sets}
     worst = (0.0, None, None)
     far = []
     points = 0
@@ -429,6 +447,39 @@ def run(args):
     failures.check(not far, f"every core point within {REACH_UM} um of a spare set "
                             f"({len(far)} farther, worst {worst[0]:.1f} um at ({worst[1][0]:.1f}, {worst[1][1]:.1f}))")
     text_map(core, centres, far)
+
+    # Reach of each kind of free gate, and the core points that lost it
+    if used:
+        places = defaultdict(lambda: {"free": [], "all": []})
+        for name, (master, x, y) in spares.items():
+            kind = kind_of(master)
+            if kind in (None, "tie"):
+                continue
+            width, height = masters[master]["size"]
+            centre = (x + width / 2, y + height / 2)
+            places[kind]["all"].append(centre)
+            if name not in used:
+                places[kind]["free"].append(centre)
+        grid = list(core.points(GRID_UM * 2))
+        print(f"reach of each kind over {len(grid)} points on a {GRID_UM * 2} um grid:")
+        for kind, _ in KINDS:
+            if kind not in places:
+                continue
+            lost = []
+            worst = 0.0
+            for x, y in grid:
+                now = min((math.hypot(x - px, y - py) for px, py in places[kind]["free"]), default=math.inf)
+                before = min(math.hypot(x - px, y - py) for px, py in places[kind]["all"])
+                worst = max(worst, now)
+                if now > REACH_UM >= before:
+                    lost.append((x, y))
+            line = f"  {kind:<12} worst {worst:5.1f} um"
+            if lost:
+                xs = [p[0] for p in lost]
+                ys = [p[1] for p in lost]
+                line += (f", lost within {REACH_UM:.0f} um at {len(lost)} points in "
+                         f"x {min(xs):.0f} to {max(xs):.0f}, y {min(ys):.0f} to {max(ys):.0f} um")
+            print(line)
 
     print(f"{failures.passed} passed, {len(failures.items)} failed")
     return 1 if failures.items else 0

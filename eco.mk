@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# eco.mk: release 1.2, the saturation flag as a metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The base layout is release 1.1, rebuilt from the frozen RTL and scripts.
+# The ECO build keeps the base build's layout of folders, so that the final,
+# hand-off and own-check rules run on it with BUILD pointed there.
+ECO_NAME     = $(DESIGN_NAME)_eco
+ECO_BUILD    = build/$(ECO_NAME)
+ECO_SRC      = $(ECO_BUILD)/src
+ECO_SYNTH    = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+ECO_BASE     = build/$(DESIGN_NAME)/final/$(DESIGN_NAME)
+ECO_FINAL    = $(ECO_BUILD)/final/$(DESIGN_NAME)
+ECO_PATCHES  = eco/rtl.patch eco/tb.patch
+ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH    = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_BASE_DEF_SHA256 = 9ec0837778c2a9b5
+
+# Make run again on the ECO build. The routed ECO database is made here,
+# so the base rules must not try to rebuild it.
+ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) \
+               BENCH_FILES="$(ECO_BENCH)" -o $(ECO_BUILD)/eco.odb
+
+.PHONY: eco-src eco-synth eco-taps eco-patch eco-route eco eco-final eco-signoff eco-handoff eco-own-checks
+
+eco-src:    $(ECO_SRC)/patched.sha256
+eco-synth:  $(ECO_SYNTH)
+eco-taps:   $(ECO_BUILD)/taps.tsv
+eco-patch:  $(ECO_BUILD)/patched.def
+eco-route:  $(ECO_BUILD)/routed.def
+eco:        $(ECO_BUILD)/eco.odb
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# A copy of rtl/ and tb/ with the patches applied; the frozen files stay
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES),)
+
+$(ECO_SRC)/patched.sha256: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cat $(ECO_RTL) $(ECO_BENCH) | sha256sum > $@
+
+# ----------------------------------------------------------------------------
+# Patched RTL, synthesized again for the equivalence checks
+# ----------------------------------------------------------------------------
+
+$(ECO_BUILD)/synth/inputs.sha256: FORCE | $(ECO_SRC)/patched.sha256
+	$(call stamp,$(ECO_SRC)/patched.sha256 $(SYNTH_SCRIPT) $(SDC_FILE),$(SYNTH_SETTINGS))
+
+$(ECO_SYNTH): $(ECO_BUILD)/synth/inputs.sha256
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_BUILD)/synth $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(ECO_BUILD)/synth/synth.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Patch on the routed database of release 1.1
+# ----------------------------------------------------------------------------
+
+# The base must be the layout of release 1.1 itself
+$(ECO_BUILD)/base.sha256: FORCE | $(ECO_BASE).def
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_BASE).def | cut -c1-16 | grep -qx $(ECO_BASE_DEF_SHA256) \
+	  || { echo "base DEF is not release 1.1's ($(ECO_BASE_DEF_SHA256)...)"; exit 1; }
+	$(call stamp,$(ECO_BASE).def $(ECO_BASE).v,)
+
+# Nets found by function; the committed table must match the rebuilt one
+TAP_LIBS = $(foreach group,SIMPLE_LVT_TT_nldm_211120.lib.gz INVBUF_LVT_TT_nldm_220122.lib.gz AO_LVT_TT_nldm_211120.lib.gz \
+             OA_LVT_TT_nldm_211120.lib.gz SEQ_LVT_TT_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+
+$(ECO_BUILD)/taps.tsv: $(ECO_BUILD)/base.sha256 eco/find_taps.py eco/netlist_sim.py
+	PYTHONDONTWRITEBYTECODE=1 python3 eco/find_taps.py --netlist $(ECO_BASE).v --lib $(TAP_LIBS) --output $@
+	diff eco/taps.tsv $@
+
+$(ECO_BUILD)/patch.sha256: FORCE | $(ECO_BUILD)/taps.tsv
+	$(call stamp,$(ECO_BUILD)/base.sha256 $(ECO_BUILD)/taps.tsv flow/eco_saturate.tcl,LIB_FILES PHYSICAL_CELLS)
+
+$(ECO_BUILD)/patched.def: $(ECO_BUILD)/patch.sha256
+	ECO_BASE_ODB=$(ECO_BASE).odb ECO_TAPS=$(ECO_BUILD)/taps.tsv ECO_DIR=$(ECO_BUILD) \
+	  $(PNR) flow/eco_saturate.tcl 2>&1 | tee $(ECO_BUILD)/patch.log; test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of the rewired netlist before routing, by the sign-off checks
+eco-equiv: $(ECO_BUILD)/patched.def $(ECO_SYNTH) $(ECO_SRC)/patched.sha256
+	signoff run signoff/$(ECO_NAME).toml --only equiv,rtl -D layout=$(ECO_BUILD)/patched.def --out build/signoff/$(ECO_NAME)_patched
