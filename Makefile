@@ -17,7 +17,7 @@ export RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load
 
 OPENROAD             = openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: synth floorplan place cts route eco final gds early signoff FORCE
+.PHONY: synth floorplan place cts route eco final gds early signoff signoff-base FORCE
 .PHONY: handoff lef liberty netlist spef sdc gds-copy power manifest
 
 FINAL   = $(BUILD)/final/$(DESIGN_NAME)
@@ -284,7 +284,13 @@ manifest: lef liberty netlist spef sdc gds-copy power
 # ----------------------------------------------------------------------------
 
 # SIGNOFF_ARGS passes options such as --record or --release to the command.
+# The release is the ECO of eco.mk: the base layout of release 1.1 is
+# rebuilt, the ECO is made on it, and the ECO is signed off. signoff-base
+# signs off the base layout alone.
 signoff: $(FINAL).def $(FINAL).gds
+	$(MAKE) --no-print-directory eco-signoff
+
+signoff-base: $(FINAL).def $(FINAL).gds
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -118,7 +118,8 @@ check-final-scan: $(FINAL).def $(CELL_MODELS)
 	scripts/scan_shift.sh -m $(CELL_MODELS) -w $(CHECKS_DIR)/scan_final $(FINAL).v
 
 check-final-power: $(FINAL).def $(CELL_MODELS)
-	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) -w $(CHECKS_DIR)/power $(FINAL).v
+	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
+	  $(if $(POWER_REFERENCE_MW),-r $(POWER_REFERENCE_MW)) -w $(CHECKS_DIR)/power $(FINAL).v
 
 # ----------------------------------------------------------------------------
 # Hand-off constraints
@@ -141,7 +142,7 @@ check-handoff-sdc: $(FINAL).def $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/s
 # Each step runs even when an earlier one failed, and the closing line counts
 # them. The flow goes through placement; equivalence proves its netlist.
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
-           check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv
+           check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv eco-function
 
 ci:
 	@passed=0; failed=0; failures=""; \

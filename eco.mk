@@ -18,17 +18,19 @@ ECO_BASE_DEF_SHA256 = 9ec0837778c2a9b5
 
 # Make run again on the ECO build. The routed ECO database is made here,
 # so the base rules must not try to rebuild it.
-ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) \
-               BENCH_FILES="$(ECO_BENCH)" -o $(ECO_BUILD)/eco.odb
+# Full-load power of release 1.1 (run 11), which the ECO must keep within 1%
+ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) CHECKS_DIR=$(ECO_BUILD)/checks \
+               BENCH_FILES="$(ECO_BENCH)" POWER_REFERENCE_MW=36.78 -o $(ECO_BUILD)/eco.odb
 
-.PHONY: eco-src eco-synth eco-taps eco-patch eco-route eco eco-final eco-signoff eco-handoff eco-own-checks
+.PHONY: eco-src eco-synth eco-taps eco-patch eco-route eco-layout eco-equiv eco-final eco-signoff eco-handoff eco-own-checks \
+        eco-function
 
 eco-src:    $(ECO_SRC)/patched.sha256
 eco-synth:  $(ECO_SYNTH)
 eco-taps:   $(ECO_BUILD)/taps.tsv
 eco-patch:  $(ECO_BUILD)/patched.def
 eco-route:  $(ECO_BUILD)/routed.def
-eco:        $(ECO_BUILD)/eco.odb
+eco-layout: $(ECO_BUILD)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -44,6 +46,10 @@ $(ECO_SRC)/patched.sha256: $(ECO_SRC)/inputs.sha256
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	cat $(ECO_RTL) $(ECO_BENCH) | sha256sum > $@
+
+# The patched design and bench, as CI runs them beside the base's
+eco-function: $(ECO_SRC)/patched.sha256
+	signoff run signoff/$(ECO_NAME).toml --only design,bench --out build/signoff/$(ECO_NAME)_function
 
 # ----------------------------------------------------------------------------
 # Patched RTL, synthesized again for the equivalence checks
@@ -85,3 +91,41 @@ $(ECO_BUILD)/patched.def: $(ECO_BUILD)/patch.sha256
 # Equivalence of the rewired netlist before routing, by the sign-off checks
 eco-equiv: $(ECO_BUILD)/patched.def $(ECO_SYNTH) $(ECO_SRC)/patched.sha256
 	signoff run signoff/$(ECO_NAME).toml --only equiv,rtl -D layout=$(ECO_BUILD)/patched.def --out build/signoff/$(ECO_NAME)_patched
+
+# ----------------------------------------------------------------------------
+# Routing of the patch nets alone
+# ----------------------------------------------------------------------------
+
+ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT
+
+$(ECO_BUILD)/route.sha256: FORCE | $(ECO_BUILD)/patched.def
+	$(call stamp,$(ECO_BUILD)/patched.def $(ECO_BUILD)/patch_nets.txt flow/eco_route.tcl scripts/eco_splice.py,$(ECO_ROUTE_SETTINGS))
+
+$(ECO_BUILD)/routed.def: $(ECO_BUILD)/route.sha256
+	ECO_PATCHED_DEF=$(ECO_BUILD)/patched.def ECO_ROUTE_NETS=$(ECO_BUILD)/patch_nets.txt ECO_ROUTE_DIR=$(ECO_BUILD)/route \
+	  $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/eco_splice.py --patched $(ECO_BUILD)/patched.def --routed $(ECO_BUILD)/route/routed_nets.def \
+	  --nets $(ECO_BUILD)/patch_nets.txt --output $@
+	python3 scripts/eco_route_check.py --base $(ECO_BASE).def --eco $@ --nets $(ECO_BUILD)/patch_nets.txt
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/routed.def flow/eco_load.tcl
+	ECO_ROUTED_DEF=$< RESULTS_DIR=$(ECO_BUILD) $(PNR) flow/eco_load.tcl 2>&1 | tee $(ECO_BUILD)/load.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Final layout, sign-off and hand-off of the ECO
+# ----------------------------------------------------------------------------
+
+eco-final: $(ECO_BUILD)/eco.odb
+	$(ECO_MAKE) final gds
+
+eco-signoff: eco-final eco-src $(ECO_SYNTH)
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
+	$(ECO_MAKE) own-checks || status=1; \
+	exit $$status
+
+eco-own-checks: eco-final
+	$(ECO_MAKE) own-checks
+
+eco-handoff: eco-final
+	$(ECO_MAKE) handoff

@@ -510,3 +510,84 @@ the keep-out, an SRAM or a short row, the set moves to the nearest row of 10 um
 or more. Sets 28 to 31 lie beside the register file and its counters. Every
 point of the core outside the keep-out and the SRAMs lies within 20 um of a
 set (16.9 um at worst).
+
+12.1 Spares taken by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes the 42 spare cells below into use (specification, section
+13). Each keeps its place; its inputs left the tie net and its output drives
+the net named. The three flops stay in their scan chains and on their clock
+nets.
+
+==================  ======  ========================  ===========================================
+Instance            Kind    Output net                Function
+==================  ======  ========================  ===========================================
+spare_13_xor2       XOR2    eco_carry_t1              carries of DEVICE_COUNT 16 and 17
+spare_13_or2        OR2     eco_carry_t2              and of 18
+spare_13_ao21       AO21    eco_carry_t6              and of 10
+spare_13_mux2       AO22    eco_carry_t7              carries of the south counters
+spare_20_xor2       XOR2    eco_carry_t17             carries of DEVICE_COUNT 0, 1, 11 and 12
+spare_20_or2        OR2     eco_carry_t18             and of the two other counters
+spare_20_ao21       AO21    eco_carry_t19             and of the north counters
+spare_20_mux2       AO22    eco_carry_any             OR of the 22 carries
+spare_20_nor2       NOR2    eco_status7_clear         write of 1 to STATUS bit 7
+spare_20_oa21       OA21    eco_irq_any_n             enabled STATUS bits all clear, bit 7 included
+spare_27_xor2       XOR2    eco_carry_t12             carries of DEVICE_COUNT 2 and 4
+spare_27_mux2       AO22    eco_carry_t15             and of 3 and 5
+spare_27_or2        OR2     eco_carry_t16             and of 6 and 7
+spare_27_buf0       BUF     eco_wdata7_port           port buffer of ``axi_wdata[7]``
+spare_28_xor2       XOR2    eco_carry_t8              carries of DEVICE_COUNT 8 and 9
+spare_28_mux2       AO22    eco_carry_t20             and of the south counters
+spare_28_nor2       NOR2    eco_status7_keep          STATUS bit 7 held
+spare_28_oa21       OA21    eco_status7_next          next STATUS bit 7
+spare_28_flop       SDFH    (QN)                      STATUS bit 7
+spare_28_ao21       AO21    eco_rdata7_next           read data bit 7
+spare_28_or2        OR2     eco_rdata1_next           read data bit 1, ID revision
+spare_29_xor2       XOR2    eco_carry_t9              carries of DEVICE_COUNT 0 and 1
+spare_29_ao21       AO21    eco_carry_t10             carries of UNCORRECTABLE and PROTOCOL
+spare_29_nor2       NOR2    eco_enable7_hold          IRQ_ENABLE bit 7 held
+spare_29_mux2       AO22    eco_enable7_next          next IRQ_ENABLE bit 7
+spare_29_flop       SDFH    (QN)                      IRQ_ENABLE bit 7
+spare_29_and2       AND2    eco_read_low_word         read address of words 0 to 15
+spare_29_or2        OR2     eco_read_bit7             STATUS or IRQ_ENABLE bit 7 read
+spare_30_xor2       XOR2    eco_carry_t3              carries of DEVICE_COUNT 13 and 14
+spare_30_ao21       AO21    eco_carry_t4              carries of 15 and 19
+spare_30_mux2       AO22    eco_carry_t5              and of 13 and 14
+spare_30_nor2       NOR2    eco_read_status7          STATUS bit 7 read
+spare_30_or2        OR2     eco_rdata0_not_id         read data bit 0, ID revision
+spare_31_xor2       XOR2    eco_carry_t11             carries of DEVICE_COUNT 11 and 12
+spare_31_ao21       AO21    eco_carry_t13             carries of 3 and 5
+spare_31_or2        OR2     eco_carry_t14             carries of 6 and 7
+spare_31_inv0       INV     eco_write_data7           write data bit 7
+spare_31_inv1       INV     eco_write_accept_n        no W transfer
+spare_31_buf0       BUF     eco_wdata7                ``axi_wdata[7]`` to its register
+spare_31_mux2       AO22    eco_write_data7_next      next write data bit 7
+spare_31_flop       SDFH    (QN)                      write data bit 7
+spare_31_nor2       NOR2    eco_read_enable7          IRQ_ENABLE bit 7 read
+==================  ======  ========================  ===========================================
+
+The free spares left are listed below by kind, over the whole die and in the
+seven sets that release 1.2 used.
+
+============  =====  ==========================================
+Kind          Free   In sets 13, 20 and 27 to 31
+============  =====  ==========================================
+INV           62     12 (all but two in set 31)
+NAND2         32     7
+NOR2          27     2 (sets 13, 27)
+AND2          31     6 (all but set 29)
+OR2           25     0
+XOR2          25     0
+XNOR2         32     7
+AO22          25     0
+AO21          26     1 (set 27)
+OA21          30     5 (sets 13, 27, 29, 30, 31)
+BUF           62     12 (all but buf0 of sets 27 and 31)
+ICG           8      2 (sets 20, 28; clock input tied)
+SDFH          29     4 (sets 13, 20 and 27 on ``clk``, 30 on ``reg_clk``)
+============  =====  ==========================================
+
+OR2, XOR2 and AO22 are gone from the north-east. The spare check gives each
+kind's reach over the core and lists the area where a kind is no longer within
+20 um (section 12.2 of the run record of release 1.2 has its output).
+

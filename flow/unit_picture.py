@@ -29,8 +29,11 @@ UNITS = [
 CLOCK_TREE = "clock tree"
 PHYSICAL = "fill and taps"
 SPARE = "spare cells"
+USED_SPARE = "spares in use"
 OTHER = "other"
-NEUTRAL_COLORS = {CLOCK_TREE: 0x9a9a9a, PHYSICAL: 0x262626, SPARE: 0xff00ff, OTHER: 0xffffff}
+NEUTRAL_COLORS = {CLOCK_TREE: 0x9a9a9a, PHYSICAL: 0x262626, SPARE: 0xff00ff, USED_SPARE: 0x00ff00, OTHER: 0xffffff}
+USED_MARK_UM = 0.8
+TIE_NET = re.compile(r"^spare_\d+_low$")
 PHYSICAL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 
 SRAM_NAME = re.compile(r"^u_align\.u_sram_(\d+)\.u_macro$")
@@ -179,12 +182,20 @@ def assign_units(components, nets, outputs):
     fixed = {}
     logic = set()
 
+    # A spare is in use once its output has a load, or a flop's D its own net
+    used = set()
+    for name, use, connections in nets:
+        for cell, pin in connections:
+            if cell.startswith("spare_") and ((pin == "Y" and len(connections) > 1) or
+                                              (pin == "D" and not TIE_NET.match(name))):
+                used.add(cell)
+
     for cell, (master, x, y, orient) in components.items():
         prefix = cell.split(".", 1)[0]
         if master.startswith(PHYSICAL_MASTERS):
             fixed[cell] = PHYSICAL
         elif cell.startswith("spare_"):
-            fixed[cell] = SPARE
+            fixed[cell] = USED_SPARE if cell in used else SPARE
         elif prefix in unit_names and "." in cell:
             labels[cell] = unit_names[prefix]
         else:
@@ -276,7 +287,7 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
         shapes.insert(label)
 
     # Cells by class, fill and taps at the bottom
-    names = [PHYSICAL] + [name for prefix, name, color in UNITS] + [CLOCK_TREE, SPARE, OTHER]
+    names = [PHYSICAL] + [name for prefix, name, color in UNITS] + [CLOCK_TREE, SPARE, OTHER, USED_SPARE]
     colors = dict(NEUTRAL_COLORS, **{name: color for prefix, name, color in UNITS})
     cell_layers = {name: layer(colors[name]) for name in names}
     srams = {}
@@ -288,6 +299,8 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
         match = SRAM_NAME.match(cell)
         if match:
             srams[int(match.group(1))] = box
+        elif labels[cell] == USED_SPARE:
+            cell_layers[USED_SPARE].insert(box.enlarged(round(USED_MARK_UM * units)))
         else:
             cell_layers[labels[cell]].insert(box)
     if sorted(srams) != list(range(10)):
@@ -350,7 +363,7 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
     # Legend below the die, the read path in order on the first line
     entries = [[name for prefix, name, color in UNITS[:6]],
                [name for prefix, name, color in UNITS[6:]] + [CLOCK_TREE, PHYSICAL, SPARE],
-               [OTHER, "SRAM (alignment)"]]
+               [OTHER] + ([USED_SPARE] if not cell_layers[USED_SPARE].is_empty() else []) + ["SRAM (alignment)"]]
     swatch = 3 * units
     step = (die[2] - die[0]) / 6
     for row, line in enumerate(entries):

@@ -7,7 +7,7 @@ set -uo pipefail
 
 usage() {
     echo "usage: SIM='simulator command' $0 -m CELL_MODELS [-s SPEF] [-c TT|SS]" \
-         "[-b BENCH_FILE].. [-w WORK_DIR] NETLIST" >&2
+         "[-b BENCH_FILE].. [-r REFERENCE_MW [-t PERCENT]] [-w WORK_DIR] NETLIST" >&2
     exit 2
 }
 
@@ -16,14 +16,18 @@ models=""
 spef=""
 corner=TT
 bench=()
+reference=""
+tolerance=1
 work="$root/build/checks/power"
 
-while getopts "m:s:c:b:w:" option; do
+while getopts "m:s:c:b:r:t:w:" option; do
     case $option in
         m) models=$OPTARG ;;
         s) spef=$OPTARG ;;
         c) corner=$OPTARG ;;
         b) bench+=("$(readlink -f "$OPTARG")") ;;
+        r) reference=$OPTARG ;;
+        t) tolerance=$OPTARG ;;
         w) work=$OPTARG ;;
         *) usage ;;
     esac
@@ -252,6 +256,8 @@ POWER_SDC="$root/constraints/func.sdc" \
 POWER_CORNER=$corner \
 POWER_WINDOWS="$work" \
 POWER_SCOPE=$scope \
+POWER_REFERENCE_MW=$reference \
+POWER_REFERENCE_PCT=$tolerance \
     ${OPENROAD:-openroad} -no_splash -no_init -threads 4 -exit "$root/scripts/power_windows.tcl" \
     > "$work/power.log" 2>&1
 status=$?

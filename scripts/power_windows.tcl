@@ -147,4 +147,18 @@ if {$idle_pct > $idle_limit_pct} {
 if {!$failed} {
     puts [format "PASS quarter load %.1f%%, idle %.1f%% of full (%s corner)" $quarter_pct $idle_pct $corner]
 }
+
+# Full load against a reference layout's, where one is given
+if {[info exists ::env(POWER_REFERENCE_MW)] && $::env(POWER_REFERENCE_MW) ne ""} {
+    set reference $::env(POWER_REFERENCE_MW)
+    set tolerance $::env(POWER_REFERENCE_PCT)
+    set change    [expr {100.0 * ($full - $reference) / $reference}]
+    puts [format "FIGURE power_full_change_pct %.2f" $change]
+    if {abs($change) > $tolerance} {
+        puts [format "FAIL full load %.2f mW, %+.2f%% from %.2f mW, beyond %.1f%%" $full $change $reference $tolerance]
+        set failed 1
+    } else {
+        puts [format "PASS full load %.2f mW, %+.2f%% from %.2f mW, within %.1f%%" $full $change $reference $tolerance]
+    }
+}
 exit $failed
