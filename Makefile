@@ -8,6 +8,7 @@ include tools/tools.mk
 SHELL = /bin/bash
 
 BUILD                = build/$(DESIGN_NAME)
+ECO_BUILD            = build/$(DESIGN_NAME)_eco
 SIGNOFF_NAME         = $(DESIGN_NAME)
 export RESULTS_DIR   = $(BUILD)
 export REPORTS_DIR   = $(BUILD)/reports
@@ -74,8 +75,12 @@ FINAL_SETTINGS     = LIB_FILES FAST_LIB_FILES PHYSICAL_CELLS
 GDS_SETTINGS       = KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF SC_LEF ADDITIONAL_LEFS
 VIEW_SETTINGS      = LIB_FILES FAST_LIB_FILES
 
+# The ECO's build (eco.mk) makes its own netlist and routed database, so
+# these two stages exist only in the base build.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE),$(SYNTH_SETTINGS))
+endif
 
 $(BUILD)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
 	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(SDC_FILE),$(FLOORPLAN_SETTINGS))
@@ -101,8 +106,10 @@ $(BUILD)/route.sha256: FORCE | $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb flow/open.tcl flow/route.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
 	             flow/stage_report.tcl $(SDC_FILE),$(ROUTE_SETTINGS))
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/eco.sha256: FORCE | $(BUILD)/routed.odb
 	$(call stamp,$(BUILD)/routed.odb flow/open.tcl flow/hold_eco.tcl flow/hold_cells.tcl $(SDC_FILE),$(ECO_SETTINGS))
+endif
 
 $(BUILD)/final.sha256: FORCE | $(BUILD)/eco.odb
 	$(call stamp,$(BUILD)/eco.odb flow/open.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
@@ -128,8 +135,10 @@ $(BUILD)/views_%.sha256: FORCE | $(FINAL).def
 # Stages
 # ----------------------------------------------------------------------------
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha256
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -153,8 +162,10 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 $(BUILD)/routed.odb: $(BUILD)/route.sha256
 	$(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	$(PNR) flow/hold_eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 $(FINAL).def: $(BUILD)/final.sha256
 	$(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0

@@ -6,21 +6,21 @@
 # The ECO build keeps the base build's layout of folders, so that the final,
 # hand-off and own-check rules run on it with BUILD pointed there.
 ECO_NAME     = $(DESIGN_NAME)_eco
-ECO_BUILD    = build/$(ECO_NAME)
 ECO_SRC      = $(ECO_BUILD)/src
 ECO_SYNTH    = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
 ECO_BASE     = build/$(DESIGN_NAME)/final/$(DESIGN_NAME)
 ECO_FINAL    = $(ECO_BUILD)/final/$(DESIGN_NAME)
 ECO_PATCHES  = eco/rtl.patch eco/tb.patch
+ECO_TB_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH    = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_BENCH    = $(addprefix $(ECO_SRC)/,$(ECO_TB_FILES))
 ECO_BASE_DEF_SHA256 = 9ec0837778c2a9b5
 
-# Make run again on the ECO build. The routed ECO database is made here,
-# so the base rules must not try to rebuild it.
-# Full-load power of release 1.1 (run 11), which the ECO must keep within 1%
+# Make run again on the ECO build (ECO_BUILD is set in the Makefile, whose
+# synthesis and routing stages stay out of that build). Full-load power of
+# release 1.1 (run 11) is the ECO's reference, to be kept within 1%.
 ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) CHECKS_DIR=$(ECO_BUILD)/checks \
-               BENCH_FILES="$(ECO_BENCH)" POWER_REFERENCE_MW=36.78 -o $(ECO_BUILD)/eco.odb
+               BENCH_FILES="$(ECO_BENCH)" POWER_REFERENCE_MW=36.78
 
 .PHONY: eco-src eco-synth eco-taps eco-patch eco-route eco-layout eco-equiv eco-final eco-signoff eco-handoff eco-own-checks \
         eco-function
@@ -38,7 +38,7 @@ eco-layout: $(ECO_BUILD)/eco.odb
 
 # A copy of rtl/ and tb/ with the patches applied; the frozen files stay
 $(ECO_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES),)
+	$(call stamp,$(RTL_FILES) $(ECO_TB_FILES) $(ECO_PATCHES),)
 
 $(ECO_SRC)/patched.sha256: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
@@ -96,19 +96,26 @@ eco-equiv: $(ECO_BUILD)/patched.def $(ECO_SYNTH) $(ECO_SRC)/patched.sha256
 # Routing of the patch nets alone
 # ----------------------------------------------------------------------------
 
-ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT
+ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-$(ECO_BUILD)/route.sha256: FORCE | $(ECO_BUILD)/patched.def
-	$(call stamp,$(ECO_BUILD)/patched.def $(ECO_BUILD)/patch_nets.txt flow/eco_route.tcl scripts/eco_splice.py,$(ECO_ROUTE_SETTINGS))
+# Every other net is held as special wiring while the patch nets are routed,
+# and only their new wiring is spliced into the patched DEF.
+$(ECO_BUILD)/eco_route.sha256: FORCE | $(ECO_BUILD)/patched.def
+	$(call stamp,$(ECO_BUILD)/patched.def $(ECO_BUILD)/patch_nets.txt flow/eco_route.tcl scripts/eco_splice.py \
+	             scripts/eco_route_check.py scripts/def_nets.py,$(ECO_ROUTE_SETTINGS))
 
-$(ECO_BUILD)/routed.def: $(ECO_BUILD)/route.sha256
-	ECO_PATCHED_DEF=$(ECO_BUILD)/patched.def ECO_ROUTE_NETS=$(ECO_BUILD)/patch_nets.txt ECO_ROUTE_DIR=$(ECO_BUILD)/route \
-	  $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
-	python3 scripts/eco_splice.py --patched $(ECO_BUILD)/patched.def --routed $(ECO_BUILD)/route/routed_nets.def \
-	  --nets $(ECO_BUILD)/patch_nets.txt --output $@
-	python3 scripts/eco_route_check.py --base $(ECO_BASE).def --eco $@ --nets $(ECO_BUILD)/patch_nets.txt
+$(ECO_BUILD)/routed.def: $(ECO_BUILD)/eco_route.sha256
+	@mkdir -p $(ECO_BUILD)/eco_route
+	ECO_DEF=$(ECO_BUILD)/patched.def ECO_NETS=$(ECO_BUILD)/patch_nets.txt ECO_ROUTED_DEF=$(ECO_BUILD)/eco_route/routed.def \
+	ECO_THREADS=$(THREADS) $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/eco_route.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/eco_splice.py --patched $(ECO_BUILD)/patched.def --routed $(ECO_BUILD)/eco_route/routed.def \
+	  --nets $(ECO_BUILD)/patch_nets.txt --output $@.new
+	python3 scripts/eco_route_check.py --base $(ECO_BASE).def --eco $@.new --nets $(ECO_BUILD)/patch_nets.txt \
+	  | tee $(ECO_BUILD)/route_check.txt; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/routed.def flow/eco_load.tcl
+	@mkdir -p $(ECO_BUILD)/reports
 	ECO_ROUTED_DEF=$< RESULTS_DIR=$(ECO_BUILD) $(PNR) flow/eco_load.tcl 2>&1 | tee $(ECO_BUILD)/load.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
