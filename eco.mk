@@ -136,3 +136,41 @@ eco-own-checks: eco-final
 
 eco-handoff: eco-final
 	$(ECO_MAKE) handoff
+
+# Worst paths through the spares in use, setup at SS and hold at FF, on the
+# sign-off run's extraction
+.PHONY: eco-report-paths
+
+ECO_REPORTS = $(ECO_BUILD)/reports
+
+eco-report-paths: eco-final
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(ECO_FINAL).def \
+	  REPORT_SPEF=build/signoff/$(ECO_NAME)/parasitics/SS.spef REPORT_SDC=constraints/func.sdc ECO_PATH_DELAY=max \
+	  $(OPENROAD) scripts/eco_paths.tcl > $(ECO_REPORTS)/eco_paths_ss.txt 2>&1 || { tail $(ECO_REPORTS)/eco_paths_ss.txt; exit 1; }
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(ECO_FINAL).def \
+	  REPORT_SPEF=build/signoff/$(ECO_NAME)/parasitics/FF.spef REPORT_SDC=constraints/func.sdc ECO_PATH_DELAY=min \
+	  $(OPENROAD) scripts/eco_paths.tcl > $(ECO_REPORTS)/eco_paths_ff.txt 2>&1 || { tail $(ECO_REPORTS)/eco_paths_ff.txt; exit 1; }
+	sed -n '/^Worst .* slack through/,$$p' $(ECO_REPORTS)/eco_paths_ss.txt $(ECO_REPORTS)/eco_paths_ff.txt
+
+# Hold slack of every endpoint on the ECO layout against release 1.1, both
+# with the flow's own extraction of the final layout, a corner a session
+.PHONY: eco-report-hold-moved
+
+ECO_HOLD_DIR = $(ECO_REPORTS)/hold_moved
+
+define eco_hold_table
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(HOLD_GAP_LIBS_$(2))" REPORT_DEF=$(1).def REPORT_SPEF=$(1).spef \
+	  REPORT_SDC=constraints/func.sdc HOLD_GAP_STAGE=final HOLD_GAP_CORNER=$(2) HOLD_GAP_OUT=$(ECO_HOLD_DIR)/$(3)_$(2).txt \
+	  $(OPENROAD) scripts/hold_gap.tcl > $(ECO_HOLD_DIR)/$(3)_$(2).log 2>&1 || { tail $(ECO_HOLD_DIR)/$(3)_$(2).log; exit 1; }
+
+endef
+
+eco-report-hold-moved: THREADS = 4
+eco-report-hold-moved: eco-final
+	@mkdir -p $(ECO_HOLD_DIR)
+	rm -f $(ECO_HOLD_DIR)/*.txt
+	$(foreach corner,FF SS,$(call eco_hold_table,$(ECO_BASE),$(corner),base)$(call eco_hold_table,$(ECO_FINAL),$(corner),eco))
+	set -o pipefail; for corner in FF SS; do \
+	  python3 scripts/hold_moved.py --base $(ECO_HOLD_DIR)/base_$$corner.txt --changed $(ECO_HOLD_DIR)/eco_$$corner.txt \
+	    --corner $$corner || exit 1; \
+	done | tee $(ECO_REPORTS)/hold_moved.txt
