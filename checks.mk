@@ -59,7 +59,8 @@ check-spares: $(BUILD)/placed.def
 	python3 scripts/check_spares.py --def $(BUILD)/placed.def --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # The same check must fail on a copy without the spare sets of the
-# north-east sixth of the core.
+# north-east sixth of the core, and on one with a spare input off its tie
+# net while its output stays open.
 check-spares-fault: $(BUILD)/placed.def
 	mkdir -p $(CHECKS_DIR)
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/removed_spares.def
@@ -67,6 +68,11 @@ check-spares-fault: $(BUILD)/placed.def
 	! python3 scripts/check_spares.py --def $(CHECKS_DIR)/removed_spares.def \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(CHECKS_DIR)/removed_spares.log
 	grep -q "FAIL every core point within .* um of a spare set" $(CHECKS_DIR)/removed_spares.log
+	cp $(BUILD)/placed.def $(CHECKS_DIR)/loose_spare.def
+	python3 tests/faults/loose_spare.py $(CHECKS_DIR)/loose_spare.def
+	! python3 scripts/check_spares.py --def $(CHECKS_DIR)/loose_spare.def \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(CHECKS_DIR)/loose_spare.log
+	grep -q "FAIL free spare gate inputs tied" $(CHECKS_DIR)/loose_spare.log
 
 check-gating: $(SYNTH_NETLIST)
 	python3 scripts/clock_gating.py $(SYNTH_NETLIST)
