@@ -96,7 +96,10 @@ eco-equiv: $(ECO_BUILD)/patched.def $(ECO_SYNTH) $(ECO_SRC)/patched.sha256
 # Routing of the patch nets alone
 # ----------------------------------------------------------------------------
 
-ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# The patch nets stay below M7, where release 1.1 has one segment of a tap
+# net and no other patch wiring.
+ECO_TOP_LAYER      = M6
+ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER ECO_TOP_LAYER
 
 # Every other net is held as special wiring while the patch nets are routed,
 # and only their new wiring is spliced into the patched DEF.
@@ -107,7 +110,7 @@ $(ECO_BUILD)/eco_route.sha256: FORCE | $(ECO_BUILD)/patched.def
 $(ECO_BUILD)/routed.def: $(ECO_BUILD)/eco_route.sha256
 	@mkdir -p $(ECO_BUILD)/eco_route
 	ECO_DEF=$(ECO_BUILD)/patched.def ECO_NETS=$(ECO_BUILD)/patch_nets.txt ECO_ROUTED_DEF=$(ECO_BUILD)/eco_route/routed.def \
-	ECO_THREADS=$(THREADS) $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/eco_route.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_THREADS=$(THREADS) MAX_ROUTING_LAYER=$(ECO_TOP_LAYER) $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/eco_route.log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/eco_splice.py --patched $(ECO_BUILD)/patched.def --routed $(ECO_BUILD)/eco_route/routed.def \
 	  --nets $(ECO_BUILD)/patch_nets.txt --output $@.new
 	python3 scripts/eco_route_check.py --base $(ECO_BASE).def --eco $@.new --nets $(ECO_BUILD)/patch_nets.txt \

@@ -729,8 +729,12 @@ so every signal that release 1.1 already computes is reused rather than
 rebuilt. The reused nets (taps) are found in the release 1.1 netlist by
 their function: every register output is set from biased random values, the
 netlist is evaluated, and a net is taken only where it matches the wanted
-function on all 16,384 samples. The equivalence check of the patched netlist
-then proves the choice. The taps are listed below.
+function on every sample of four draws of 16,384. Where several nets match,
+the one with the most loads is taken, which is the select or decode that the
+logic of release 1.1 itself uses. The smaller nets that match are partial
+terms, and some of them differed from the function in one sample of 10,000
+of a further draw. The equivalence check of the patched netlist then proves
+the choice. The taps are listed below.
 
 =============================  ==========================================================
 Tap                            Function in release 1.1
@@ -795,3 +799,31 @@ SDFH                        1     1           1     3
 The OR of the carries takes 21 gates, the write-data bit 4 and its port 1
 buffer more, IRQ_ENABLE bit 7 two, STATUS bit 7 three, the interrupt one,
 read data bit 7 five and the revision two.
+
+13.4 Routing
+~~~~~~~~~~~~
+
+Only the 87 nets whose pins change are routed: the 39 new nets, the 41 nets of
+release 1.1 that gain or lose a pin, and the 7 tie nets of the sets used. Every
+other net keeps its wiring of release 1.1 exactly, because a normal
+incremental route also moves neighbouring nets and clock trunks, and 1,752
+endpoints of release 1.1 lie within 15 ps of hold at FF. In the routing
+session the held nets are turned into special wiring with their shapes and
+vias as they are, so that the router treats them as fixed. The new wiring is
+then put into the patched layout, and a check compares every other net's
+wiring with release 1.1.
+
+The patch nets are routed on M2 to M6, so that no new wiring reaches M7.
+One tap net of release 1.1 (the carry of DEVICE_COUNT[16]) had a segment on
+M7 and two V6 cuts, which its new route no longer needs, so M7 and V6 still
+differ from release 1.1 by that removal.
+
+13.5 Hold of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell may be added, so hold on the new paths is met by the spares and their
+places alone. The input path from ``axi_wdata[7]`` runs through two spare
+buffers, in set 27 next to the pin and in set 31 next to the register, and an
+AO22, which gives it about 40 ps at FF against the 20 to 40 ps that an input
+port register needs (section 12.5). The register paths of the patch pass two
+to four gates between registers on ungated ``reg_clk`` leaves.

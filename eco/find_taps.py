@@ -7,9 +7,12 @@
 Every register output and input port is set from biased random values, the
 gates are evaluated bit-parallel, and each net's response is compared with
 the response of the wanted function, computed from the same register values.
-A net is taken only if it matches on every sample; among several, the one
-with the largest fanout is taken. The equivalence check of the patched
-netlist proves the choice.
+A net is taken only if it matches on every sample of four independent
+draws. Among several, the one with the most loads is taken: that is the
+select or decode that the release 1.1 logic itself uses. The smaller nets
+that match are partial terms, and some of them differed from the function
+in one sample of 10,000 of a further draw. The equivalence check of the
+patched netlist proves the choice.
 """
 
 import argparse
@@ -20,6 +23,7 @@ import sys
 from netlist_sim import Netlist
 
 SAMPLES = 16384
+SEEDS = [7, 11, 13, 17]
 DEVICES = 20
 MAPPED_WORDS = list(range(7)) + [0x10 + device for device in range(DEVICES)]
 
@@ -108,22 +112,8 @@ def draw(generator):
     return values, wanted
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
-
-    netlist = Netlist(arguments.netlist, arguments.lib)
-    generator = random.Random(7)
-
-    # Register output nets by register name (flops have QN only)
-    inverted = {}
-    for master, name, pins in netlist.instances:
-        if master.startswith("SDF") and "QN" in pins:
-            inverted[re.sub(r"\$_.*$", "", name)] = pins["QN"]
-
+def match_draw(netlist, inverted, generator):
+    """Nets that match each wanted function on every sample of one draw"""
     lanes = {}
     responses = {}
     for lane in range(SAMPLES):
@@ -159,18 +149,40 @@ def main():
     by_response = {}
     for net, response in nets.items():
         if net in netlist.driver and netlist.loads.get(net):
-            by_response.setdefault(response, []).append(net)
+            by_response.setdefault(response, set()).add(net)
+    found = {}
+    for name, response in responses.items():
+        constant = response in (0, mask)
+        found[name] = set() if constant else by_response.get(response, set())
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    netlist = Netlist(arguments.netlist, arguments.lib)
+
+    # Register output nets by register name (flops have QN only)
+    inverted = {}
+    for master, name, pins in netlist.instances:
+        if master.startswith("SDF") and "QN" in pins:
+            inverted[re.sub(r"\$_.*$", "", name)] = pins["QN"]
+
+    matches = None
+    for seed in SEEDS:
+        found = match_draw(netlist, inverted, random.Random(seed))
+        matches = found if matches is None else {name: matches[name] & nets for name, nets in found.items()}
 
     rows = []
     failed = []
-    for name in sorted(responses):
-        response = responses[name]
-        if response in (0, mask):
-            failed.append(f"{name}: constant over the samples")
-            continue
-        candidates = by_response.get(response, [])
+    for name in sorted(matches):
+        candidates = matches[name]
         if not candidates:
-            failed.append(f"{name}: no net")
+            failed.append(f"{name}: no net matches every draw")
             continue
         best = sorted(candidates, key=lambda net: (-len(netlist.loads[net]), net))[0]
         instance, pin = netlist.driver[best]
