@@ -10,8 +10,9 @@ import sys
 
 import klayout.db as db
 
-# Wiring and cut layers of the kit, which every drawn window holds
-LAYERS = [(19, 0), (20, 0), (21, 0), (25, 0), (30, 0), (35, 0), (40, 0), (45, 0), (50, 0)]
+# Cut layers from V1 up. A window layout keeps every cell of the die, whose
+# shapes end at V0, but only the wiring inside the window.
+LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 
 
 def window_of(path, die, columns, rows):
@@ -24,7 +25,7 @@ def window_of(path, die, columns, rows):
         if index is not None:
             shapes += db.Region(layout.top_cell().begin_shapes_rec(index))
     if shapes.is_empty():
-        raise ValueError(f"{path}: no wiring shapes")
+        raise ValueError(f"{path}: no via shapes")
     box = shapes.bbox().to_dtype(layout.dbu)
     width = die[0] / columns
     height = die[1] / rows
