@@ -382,3 +382,115 @@ the cases below. Each changed the layout scripts, not the RTL.
      - Each gate's last net is picked among its 16 best candidates by the
        lead it actually gives, in two passes.
      - Final clock report (leads 33.1 to 51.7 ps), ``runs/011_hold_recovery.rst``
+
+--------------------------------
+6 Review of the release 1.2 plan
+--------------------------------
+
+The plan for release 1.2 (a counter saturation flag in STATUS, its interrupt
+enable and a new ID revision, carried as a metal-only change on the spare
+cells of release 1.1) was read against the requirements and the register
+file, spare cells and figures of release 1.1. Its findings are listed below,
+each with the run of release 1.2 that covers it (``runs/013_saturation_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The OR of 22 counter carries takes about 21 two-input gates, while
+       sets 28 to 31 hold 52 gates with four OR2. A cone copied from the
+       resynthesized RTL takes in the read data of all 22 counters, and a
+       carry missing from release 1.1 costs about 17 gates a counter, some
+       370 against the 416 spare gates of the die.
+     - high
+     - The nets of release 1.1 that can be reused are found first (the
+       counters' saturation selects, the write and read decodes, the reset
+       and the interrupt OR), the patch is made at the D pins of the changed
+       registers and read data bits, tabled by kind and set (specification,
+       section 13.3), and proved before routing. It takes 39 gates and 3
+       flops from 7 sets.
+     - ``make eco-equiv`` (equiv and rtl on the rewired netlist), and equiv
+       and rtl of the sign-off run on the final netlist, run 13
+   * - Q2
+     - The release 1.1 bench reads ID 0x4E450001 and IRQ_ENABLE 0x7F in
+       ``test=axi``, STATUS 0x4C after the error storm, and STATUS 0x03 and
+       0x00 in ``test=saturate``; each fails on the patched RTL, and "every
+       1.1 bit unchanged" had no bound.
+     - high
+     - These are the only lines of the 1.1 bench that the bench patch may
+       change, and the new checks join ``test=saturate`` and ``test=axi``.
+       The predictor's ID constant, which every run reads, is the ID line.
+     - The patched bench on the RTL and on the ECO's netlists (bench and
+       gatesim), the unpatched bench on the patched RTL, run 13
+   * - Q3
+     - A reroute moves neighbouring nets and clock trunks, and 1,752
+       endpoints of release 1.1 lie within 15 ps of hold at FF. With no cell
+       added or resized, only spare buffers could mend an endpoint that
+       slips.
+     - medium
+     - Only the patch's nets are routed; every other net is held as special
+       wiring and keeps its wiring of release 1.1 exactly.
+     - ``scripts/eco_route_check.py``, the rerouted-net figure (87), the hold
+       report against release 1.1 and the changed-layer list, run 13
+   * - Q4
+     - A counter at 0xFFFF cleared at the edge of its step ends at the step
+       and must not set the flag, and a write of 1 at an overflow edge
+       leaves it set. A tap built as "count = 0xFFFF and step" gets the first
+       wrong. Neither reset was tested for the new bits.
+     - medium
+     - Both collisions and both resets are in the interface's table of
+       simultaneous events. The taps are the counters' carries after the
+       clear, which give the first collision without further logic.
+     - ``test=saturate`` and ``test=resets``, run 13
+   * - Q5
+     - A driver of release 1.1 that writes all ones to IRQ_ENABLE and clears
+       STATUS with 0x7F sees ``reg_irq`` stay high once a counter saturates.
+     - medium
+     - The interface (section 7) and the README's driver notes state it.
+     - The bench check with IRQ_ENABLE written as all ones in ``test=axi``,
+       run 13
+
+--------------------------------------
+7 Findings of the release 1.2 work
+--------------------------------------
+
+The findings below changed the ECO's design while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Taps chosen as the matching net with the fewest loads, to route less
+       wire again, were partial terms of the counters' logic. The sign-off
+       equiv check failed on STATUS bit 7 with them, and a further draw of
+       the tap finder showed five of them differing from the carry in one
+       sample of 16,384.
+     - high
+     - The finder keeps only nets that match on four independent draws and
+       takes the most loaded, the select that the counter itself uses.
+     - Sign-off equiv and rtl on the rewired and on the final netlist, run 13
+   * - R2
+     - The router took one new patch wire onto M7, where release 1.1 has only
+       one segment of one tap net.
+     - low
+     - The patch nets are routed on M2 to M6.
+     - Changed-layer list, run 13
+   * - R3
+     - eqcheck gave no answer on the rewired netlist within its 1,200 s
+       budget, pairing no register with the three spare flops.
+     - medium
+     - The rewired netlist is proved before routing by the sign-off
+       command's equiv and rtl checks.
+     - ``make eco-equiv``, run 13
