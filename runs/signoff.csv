@@ -22,3 +22,26 @@ niort_ecc,setup_slack_ns,0.034234
 niort_ecc,synth_cells,36203
 niort_ecc,timed_endpoints,40476
 niort_ecc,wire_length_um,350434
+niort_ecc_eco,bench_codewords_per_cycle,4
+niort_ecc_eco,bench_full_from_ns,26.7
+niort_ecc_eco,bench_full_to_ns,3041.3
+niort_ecc_eco,bench_idle_from_ns,6096.8
+niort_ecc_eco,bench_idle_to_ns,9119.4
+niort_ecc_eco,bench_quarter_from_ns,3067.9
+niort_ecc_eco,bench_quarter_to_ns,6077.2
+niort_ecc_eco,bench_read_cycles_per_line,2
+niort_ecc_eco,bench_read_latency_cycles,7
+niort_ecc_eco,bench_write_cycles_per_line,2
+niort_ecc_eco,cell_area_um2,6780.18
+niort_ecc_eco,core_area_um2,14957.9
+niort_ecc_eco,die_area_um2,16097.7
+niort_ecc_eco,excepted_endpoints,0
+niort_ecc_eco,exceptions,2
+niort_ecc_eco,hold_slack_ns,0.003544
+niort_ecc_eco,period_ns,0.889
+niort_ecc_eco,power_mw,68.0431
+niort_ecc_eco,read_cycles_per_line_x_codewords,8
+niort_ecc_eco,setup_slack_ns,0.034229
+niort_ecc_eco,synth_cells,36176
+niort_ecc_eco,timed_endpoints,40482
+niort_ecc_eco,wire_length_um,350907
