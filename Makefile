@@ -19,7 +19,7 @@ export RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load
 OPENROAD             = openroad -threads $(THREADS) -no_splash -exit
 
 .PHONY: synth floorplan place cts route eco final gds early signoff signoff-base FORCE
-.PHONY: handoff lef liberty netlist spef sdc gds-copy power manifest
+.PHONY: handoff handoff-base handoff-views lef liberty netlist spef sdc gds-copy power manifest
 
 FINAL   = $(BUILD)/final/$(DESIGN_NAME)
 HANDOFF = $(BUILD)/handoff
@@ -33,7 +33,15 @@ eco:       $(BUILD)/eco.odb
 final:     $(FINAL).def $(FINAL).png $(FINAL)_units.png
 gds:       $(FINAL).gds
 
-handoff:   lef liberty netlist spef sdc gds-copy power manifest
+# The release's hand-off set is the ECO's (eco.mk), built by the same rules
+# run again on its build; handoff-base gives the set of release 1.1.
+ifeq ($(BUILD),$(ECO_BUILD))
+handoff:   handoff-views
+else
+handoff:   eco-handoff
+endif
+handoff-base: handoff-views
+handoff-views: lef liberty netlist spef sdc gds-copy power manifest
 lef:       $(HANDOFF)/$(DESIGN_NAME).lef
 liberty:   $(HANDOFF)/$(DESIGN_NAME)_ss.lib $(HANDOFF)/$(DESIGN_NAME)_ff.lib
 netlist:   $(HANDOFF)/$(DESIGN_NAME).v
