@@ -18,9 +18,12 @@ ports and protocols are specified in the *Niort-ECC interface* document, which
 also gives the read-return, replay and interrupt rules that the controller must
 follow (sections 3, 4, 7 and 8).
 
-The figures in these notes come from sign-off run 11 (commit 03eded3) of
-release 1.1, or were read from or computed on its final layout. All
-coordinates are in um from the lower left corner of the die.
+Release 1.2 is the layout of release 1.1 with 42 spare cells rewired for the
+saturation flag (section 12.1). Its pins, abstract view, outline, supplies and
+cells are those of release 1.1. The figures in these notes come from sign-off
+run 11 (commit 03eded3) of release 1.1, or were read from or computed on its
+final layout; the run record of release 1.2 (run 13) lists what the change
+moved. All coordinates are in um from the lower left corner of the die.
 
 The outline is fixed and is listed below.
 
@@ -109,9 +112,10 @@ Pins                                                 Count  Range, y (um)
 ``scan_in[15:0]``                                       16  88.428-89.868
 ===================================================  =====  ==================================
 
-The block reads only ``axi_wdata[6:0]``, because its widest writable registers
-hold seven bits. The other 25 write data pins have no load inside the block and
-sit at the two ends of the edge.
+The block reads only ``axi_wdata[7:0]``, because its widest writable registers
+hold eight bits (seven in release 1.1, which leaves ``axi_wdata[7]`` unread). The
+other 24 write data pins have no load inside the block and sit at the two ends
+of the edge.
 
 ------------------
 3 Monitor keep-out
@@ -419,8 +423,10 @@ GDS                          the SRAM is an empty cell
 11 Hand-off files
 -----------------
 
-``make handoff`` builds the hand-off set from the final layout into
-``build/niort_ecc/handoff/``. The files are listed below.
+``make handoff`` builds the hand-off set of release 1.2 from the ECO's final
+layout into ``build/niort_ecc_eco/handoff/`` (``make handoff-base`` builds
+release 1.1's into ``build/niort_ecc/handoff/``). The LEF of both releases is
+the same. The files are listed below.
 
 ===============================================  ==================================================
 File                                             Content
@@ -589,5 +595,5 @@ SDFH          29     4 (sets 13, 20 and 27 on ``clk``, 30 on ``reg_clk``)
 
 OR2, XOR2 and AO22 are gone from the north-east. The spare check gives each
 kind's reach over the core and lists the area where a kind is no longer within
-20 um (section 12.2 of the run record of release 1.2 has its output).
+20 um of a free spare; the run record of release 1.2 (run 13) has its output.
 

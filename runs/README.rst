@@ -26,6 +26,7 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 10     ``010_release.rst``                        release      +22.0    0        +2.7 FF   0         0      45,809 / 6,924 um2
 11     ``011_hold_recovery.rst``                  sign-off     +34.2    0        +3.6 FF   0         0      43,114 / 6,780 um2
 12     ``012_release.rst``                        release      +34.2    0        +3.6 FF   0         0      43,114 / 6,780 um2
+13     ``013_saturation_eco.rst``                 ECO          +34.2    0        +3.5 FF   0         0      43,114 / 6,780 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -34,5 +35,8 @@ The RTL is frozen as it stands at commit 45c3a8e, the commit of run 7 (its
 last RTL change is 6c494cb). From run 9 on, the die and core outline are
 fixed settings of the floorplan stage. Run 10 is release 1.0 (commit
 65b3170). Run 11 takes the hold repair's area and power back and adds spare
-cells, from the same RTL and outline, and run 12 is release 1.1. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded here.
+cells, from the same RTL and outline, and run 12 is release 1.1. Run 13 is
+the saturation flag of release 1.2 as a metal-only ECO on the layout of
+release 1.1, signed off with its own configuration. The frozen RTL stays as it is; the ECO's RTL and bench changes are the
+patches in ``eco/``. A later RTL change needs a reason from a report, a review
+or a failing test, and is recorded here.
