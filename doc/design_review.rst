@@ -488,8 +488,8 @@ The findings below changed the ECO's design while it was built.
      - The patch nets are routed on M2 to M6.
      - Changed-layer list, run 13
    * - R3
-     - eqcheck gave no answer on the rewired netlist within its 1,200 s
-       budget, pairing no register with the three spare flops.
+     - The equivalence tool gave no answer on the rewired netlist within its
+       1,200 s budget, pairing no register with the three spare flops.
      - medium
      - The rewired netlist is proved before routing by the sign-off
        command's equiv and rtl checks.

@@ -476,7 +476,7 @@ and PROTOCOL_COUNT. SATURATED is set at the ``reg_clk`` edge at which one of the
 takes a step that would carry it past 0xFFFF, so its count is a lower bound from
 then on. The step is the number of events counted at that edge: one line for a
 device or the uncorrectable counter, and 1 to 16 protocol errors for
-PROTOCOL_COUNT. A step that ends exactly at 0xFFFF does not set the bit; the next
+PROTOCOL_COUNT. A step that ends exactly at 0xFFFF does not set the bit. The next
 step into a counter at 0xFFFF does. A counter cleared by a write at the edge of
 its step starts from 0, so the step cannot carry it past 0xFFFF and the bit is
 not set by it. SATURATED is sticky and cleared by writing 1, like bits 0 to 6.

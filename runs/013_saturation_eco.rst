@@ -71,8 +71,8 @@ eco-equiv``, the sign-off command's equiv and rtl checks on the patched DEF:
            note: not a full proof: 247 of 29717 compare points rest on 20000 random cycles (u_encode...)
 
 The points left to random cycles are the encoder's, as in release 1.1; none
-lies in the register file. eqcheck gave no answer on the same netlist within
-its budget (tools/README.rst).
+lies in the register file. The equivalence tool gave no answer on the same
+netlist within its budget (tools/README.rst).
 
 87 nets were routed again, and every other net keeps its wiring text of
 release 1.1 (``scripts/eco_route_check.py``: 44,535 nets held, 87 rerouted).
@@ -443,3 +443,49 @@ R2).
   clock wires; the sign-off routing check passed with the note that such
   nets were held to the LEF's spacing.
 - Hand-off constraints are compared at both corners, for the ports only.
+
+11 Release run (run 14)
+-----------------------
+
+A fresh clone of commit 703e6e7, beside the locked limits, with an empty
+build folder and an empty home folder, ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` (68 minutes) and then ``make handoff THREADS=8``. The commit adds
+run 13's figures to ``runs/signoff.csv`` and the hand-off target's change to
+the ECO's set. Both final DEFs equal those of run 13 (release 1.1 9ec08377...,
+release 1.2 abb7f90f...).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 198 s
+   PASS  slack        36 of 36 items passed, 372 s
+   PASS  equiv        6 of 6 items passed, 457 s
+   PASS  frozen       7 of 7 items passed, 471 s
+   PASS  gatesim      22 of 22 items passed, 696 s
+   PASS  mutants      2 of 2 items passed, 842 s
+   PASS  drc          3 of 3 items passed, 949 s
+   PASS  rtl          7 of 7 items passed, 966 s
+   PASS  sdc          21 of 21 items passed, 1832 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS niort_ecc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS die outline is the frozen 0.000 0.000 177.444 90.720 um
+   PASS clk chains balanced (570 to 570)
+   PASS every core point within 20.0 um of a spare set (0 farther, worst 16.9 um at (125.7, 24.7))
+   PASS gated flip-flops 98.2% of 9040
+   PASS SLVT cells 0.0% of 43114
+   PASS no control output unknown after reset
+   PASS 16 chains shift through their netlist length
+   PASS quarter load 30.6%, idle 5.1% of full (TT corner)
+   PASS full load 36.78 mW, +0.01% from 36.78 mW, within 1.0%
+   PASS func.sdc at SS: every port within 1.0 ps of the reference
+   PASS shift.sdc at FF: every port within 1.0 ps of the reference
+   own checks: 8 passed, 0 failed
+
+``make handoff`` then built release 1.2's set in ``build/niort_ecc_eco/handoff/``
+in 9 minutes: 16 files, with a manifest that names commit 703e6e7 and a clean
+checkout. The LEF has the same 2,480 pins with the same shapes and the same
+obstructions as release 1.1's (run 12), and differs only in the order of the
+VDD and VSS pin blocks in the file, because the ECO's database is read from
+its DEF. The netlist, Liberty, SPEF, constraints and power reports are new.
+The full-load report reads 36.78 mW of standard cells at TT, as the own check.

@@ -27,6 +27,7 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 11     ``011_hold_recovery.rst``                  sign-off     +34.2    0        +3.6 FF   0         0      43,114 / 6,780 um2
 12     ``012_release.rst``                        release      +34.2    0        +3.6 FF   0         0      43,114 / 6,780 um2
 13     ``013_saturation_eco.rst``                 ECO          +34.2    0        +3.5 FF   0         0      43,114 / 6,780 um2
+14     ``013_saturation_eco.rst``, section 11     release      +34.2    0        +3.5 FF   0         0      43,114 / 6,780 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -37,6 +38,7 @@ fixed settings of the floorplan stage. Run 10 is release 1.0 (commit
 65b3170). Run 11 takes the hold repair's area and power back and adds spare
 cells, from the same RTL and outline, and run 12 is release 1.1. Run 13 is
 the saturation flag of release 1.2 as a metal-only ECO on the layout of
-release 1.1, signed off with its own configuration. The frozen RTL stays as it is; the ECO's RTL and bench changes are the
+release 1.1, signed off with its own configuration, and run 14 is release
+1.2. The frozen RTL stays as it is; the ECO's RTL and bench changes are the
 patches in ``eco/``. A later RTL change needs a reason from a report, a review
 or a failing test, and is recorded here.
