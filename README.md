@@ -42,7 +42,8 @@ For the driver:
   bit 7 at 0. A driver can tell the parts apart by the revision in ID (1 or 2).
 
 For the integrator, the pins, abstract, outline, supplies and clocks are those
-of release 1.1 (the LEF is the same), `axi_wdata[7]` now has a load, and the
+of release 1.1 (the LEF has the same pins and obstructions, in another order
+of its supply pins), `axi_wdata[7]` now has a load, and the
 timing views, netlist, SPEF and power reports are new. The metal and via masks
 that differ from release 1.1 are M2 to M7 and V1 to V6, listed in the run
 record with the nets rerouted.
