@@ -149,7 +149,7 @@ Cells added / removed / moved / resized           --                      0 / 0 
 Nets routed again / held                          --                      87 / 44,535
 Spare cells in use                                0 of 488                42 (39 gates, 3 flops)
 Placed standard cells / area                      43,114 / 6,780.2 um2    43,114 / 6,780.2 um2
-Hold-repair cells, delay cells, clock tree cells  1,353, 2,393, 726       the same cells
+Hold-repair cells, delay cells, clock tree cells  1,353, 2,393, 726       1,353, 2,393, 726
 Routed wire, signal and clock                     350,434 um              350,907 um
 Vias                                              --                      434,558
 Full load, standard cells (own check, TT)         36.78 mW                36.78 mW (+0.01%)
@@ -168,7 +168,9 @@ ID register                                       0x4E450001              0x4E45
 ================================================  ======================  ======================
 
 The cells, their places, sizes and clock tree are release 1.1's (sign-off
-frozen check), so every cell count and area is unchanged. Worst hold at FF
+frozen check), so every cell count and area is unchanged; ``make
+report-figures`` on run 14's layout gives the same counts by class (hold-repair
+cells 933 input, 260 internal, 105 scan, 35 SRAM, 20 cross-clock). Worst hold at FF
 is the same path as in release 1.1 (``host_wr_data[270]`` into
 ``u_encode.g_input[4].slice_q[14]``, on the north-west side, whose wiring is
 unchanged), at +3.544 ps against +3.574 ps; the new paths keep 14.7 ps or more
