@@ -8,7 +8,6 @@ include tools/tools.mk
 SHELL = /bin/bash
 
 BUILD                = build/$(DESIGN_NAME)
-ECO_BUILD            = build/$(DESIGN_NAME)_eco
 SIGNOFF_NAME         = $(DESIGN_NAME)
 export RESULTS_DIR   = $(BUILD)
 export REPORTS_DIR   = $(BUILD)/reports
@@ -18,8 +17,8 @@ export RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load
 
 OPENROAD             = openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: synth floorplan place cts route eco final gds early signoff signoff-base FORCE
-.PHONY: handoff handoff-base handoff-views lef liberty netlist spef sdc gds-copy power manifest
+.PHONY: synth floorplan place cts route eco final gds early signoff FORCE
+.PHONY: handoff lef liberty netlist spef sdc gds-copy power manifest
 
 FINAL   = $(BUILD)/final/$(DESIGN_NAME)
 HANDOFF = $(BUILD)/handoff
@@ -33,15 +32,7 @@ eco:       $(BUILD)/eco.odb
 final:     $(FINAL).def $(FINAL).png $(FINAL)_units.png
 gds:       $(FINAL).gds
 
-# The release's hand-off set is the ECO's (eco.mk), built by the same rules
-# run again on its build; handoff-base gives the set of release 1.1.
-ifeq ($(BUILD),$(ECO_BUILD))
-handoff:   handoff-views
-else
-handoff:   eco-handoff
-endif
-handoff-base: handoff-views
-handoff-views: lef liberty netlist spef sdc gds-copy power manifest
+handoff:   lef liberty netlist spef sdc gds-copy power manifest
 lef:       $(HANDOFF)/$(DESIGN_NAME).lef
 liberty:   $(HANDOFF)/$(DESIGN_NAME)_ss.lib $(HANDOFF)/$(DESIGN_NAME)_ff.lib
 netlist:   $(HANDOFF)/$(DESIGN_NAME).v
@@ -83,12 +74,8 @@ FINAL_SETTINGS     = LIB_FILES FAST_LIB_FILES PHYSICAL_CELLS
 GDS_SETTINGS       = KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF SC_LEF ADDITIONAL_LEFS
 VIEW_SETTINGS      = LIB_FILES FAST_LIB_FILES
 
-# The ECO's build (eco.mk) makes its own netlist and routed database, so
-# these two stages exist only in the base build.
-ifneq ($(BUILD),$(ECO_BUILD))
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE),$(SYNTH_SETTINGS))
-endif
 
 $(BUILD)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
 	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(SDC_FILE),$(FLOORPLAN_SETTINGS))
@@ -114,10 +101,8 @@ $(BUILD)/route.sha256: FORCE | $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb flow/open.tcl flow/route.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
 	             flow/stage_report.tcl $(SDC_FILE),$(ROUTE_SETTINGS))
 
-ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/eco.sha256: FORCE | $(BUILD)/routed.odb
 	$(call stamp,$(BUILD)/routed.odb flow/open.tcl flow/hold_eco.tcl flow/hold_cells.tcl $(SDC_FILE),$(ECO_SETTINGS))
-endif
 
 $(BUILD)/final.sha256: FORCE | $(BUILD)/eco.odb
 	$(call stamp,$(BUILD)/eco.odb flow/open.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
@@ -143,10 +128,8 @@ $(BUILD)/views_%.sha256: FORCE | $(FINAL).def
 # Stages
 # ----------------------------------------------------------------------------
 
-ifneq ($(BUILD),$(ECO_BUILD))
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
-endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha256
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -170,10 +153,8 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 $(BUILD)/routed.odb: $(BUILD)/route.sha256
 	$(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	$(PNR) flow/hold_eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
-endif
 
 $(FINAL).def: $(BUILD)/final.sha256
 	$(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
@@ -303,16 +284,10 @@ manifest: lef liberty netlist spef sdc gds-copy power
 # ----------------------------------------------------------------------------
 
 # SIGNOFF_ARGS passes options such as --record or --release to the command.
-# The release is the ECO of eco.mk: the base layout of release 1.1 is
-# rebuilt, the ECO is made on it, and the ECO is signed off. signoff-base
-# signs off the base layout alone.
+# The own checks run on the same layout after it.
 signoff: $(FINAL).def $(FINAL).gds
-	$(MAKE) --no-print-directory eco-signoff
-
-signoff-base: $(FINAL).def $(FINAL).gds
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 include checks.mk
-include eco.mk

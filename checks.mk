@@ -148,7 +148,7 @@ check-handoff-sdc: $(FINAL).def $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/s
 # Each step runs even when an earlier one failed, and the closing line counts
 # them. The flow goes through placement; equivalence proves its netlist.
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
-           check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv eco-function
+           check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -10,7 +10,8 @@ module niort_counter #(
   input  logic                 scan_en,
   input  logic                 clear,
   input  logic [STEP_BITS-1:0] step,
-  output logic [15:0]          count
+  output logic [15:0]          count,
+  output logic                 carry
 );
 
   logic        enable;
@@ -30,6 +31,7 @@ module niort_counter #(
   // A clear and a step at one edge leave the step
   assign base = clear ? 16'h0000 : count;
   assign sum = {1'b0, base} + 17'(step);
+  assign carry = sum[16];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

@@ -56,19 +56,19 @@ to_ns    = "full_to_ns"
 # Structure
 # ----------------------------------------------------------------------------
 
-# The register file keeps seven bits of write data. STATUS (write 1 to
-# clear) and IRQ_ENABLE are seven bits wide, and a write to a counter clears
+# The register file keeps eight bits of write data. STATUS (write 1 to
+# clear) and IRQ_ENABLE are eight bits wide, and a write to a counter clears
 # it whatever the data, so the upper write data bits go nowhere.
 [[allow]]
 what   = "unread_input"
 names  = [
-          "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
+          "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
           "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]",
           "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
           "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
           "axi_wdata[31]"
 ]
-reason = "the widest writable registers, STATUS and IRQ_ENABLE, hold seven bits; write data above bit 6 has no register"
+reason = "the widest writable registers, STATUS and IRQ_ENABLE, hold eight bits; write data above bit 7 has no register"
 
 # ----------------------------------------------------------------------------
 # Coverage

@@ -123,6 +123,8 @@ package niort_predict_tb_pkg;
     int          high;
     logic [6:0]  must;
     logic [6:0]  may;
+    bit          saturated_must;
+    bit          saturated_may;
     int          log_kind;
     logic [31:0] candidates [$];
     bit          quiet;
@@ -143,7 +145,7 @@ package niort_predict_tb_pkg;
   localparam int LOG_CORRECTED = 1;
   localparam int LOG_POISONED  = 2;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E45_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4E45_0002;
 
   // --------------------------------------------------------------------------
   // Predictor
@@ -214,6 +216,10 @@ package niort_predict_tb_pkg;
     logic [6:0]     status_must;
     logic [6:0]     status_may;
     logic [6:0]     enable;
+    bit             saturated_must;
+    bit             saturated_may;
+    bit             saturated_enable;
+    longint         saturated_clear_order;
     log_candidate_t corrected_log [$];
     log_candidate_t poisoned_log [$];
     reg_event_t     events [$];
@@ -242,6 +248,7 @@ package niort_predict_tb_pkg;
       reg_reset     = 1;
       reg_release   = 0;
       event_order   = 0;
+      saturated_clear_order = 0;
       change_marker = 0;
       overflows     = 0;
       clear_core();
@@ -701,6 +708,9 @@ package niort_predict_tb_pkg;
       status_must = '0;
       status_may  = '0;
       enable      = '0;
+      saturated_must   = 0;
+      saturated_may    = 0;
+      saturated_enable = 0;
       corrected_log.delete();
       poisoned_log.delete();
       corrected_log.push_back('{order: event_order, value: '0});
@@ -743,6 +753,7 @@ package niort_predict_tb_pkg;
       item.log_kind   = log_kind;
       item.log_value  = log_value;
       events.push_back(item);
+      if (count_high[counter] == 'hFFFF) saturated_may = 1;
       count_high[counter] = saturate(count_high[counter] + 1);
       status_may[status_bit] = 1;
       add_candidate(log_kind, item.order, log_value);
@@ -756,6 +767,7 @@ package niort_predict_tb_pkg;
       while (events.size() > 0 && events[0].ts + landing_cycles <= edge_cycle) begin
         item = events.pop_front();
         if (!item.maybe) begin
+          if (count_low[item.counter] == 'hFFFF && item.order > saturated_clear_order) saturated_must = 1;
           count_low[item.counter] = saturate(count_low[item.counter] + 1);
           status_must[item.status_bit] = 1;
           if (item.log_kind == LOG_CORRECTED) begin
@@ -789,6 +801,18 @@ package niort_predict_tb_pkg;
           events[i].maybe = 1;
           status_may[events[i].status_bit] = 1;
         end
+      end
+      change_marker++;
+    endfunction
+
+    // Events already in flight may still carry a counter past 0xFFFF, but
+    // none of them has to set SATURATED again.
+    function void clear_saturated();
+      saturated_must        = 0;
+      saturated_may         = 0;
+      saturated_clear_order = event_order;
+      foreach (events[i]) begin
+        if (count_high[events[i].counter] == 'hFFFF) saturated_may = 1;
       end
       change_marker++;
     endfunction
@@ -838,6 +862,8 @@ package niort_predict_tb_pkg;
           item.exact = 0;
           item.must  = status_must;
           item.may   = status_may;
+          item.saturated_must = saturated_must;
+          item.saturated_may  = saturated_may;
         end
         12'h008: item.value = {25'd0, enable};
         12'h014: begin
@@ -857,6 +883,7 @@ package niort_predict_tb_pkg;
           item.high    = count_high[item.counter];
         end
       endcase
+      if (address == 12'h008) item.value[7] = saturated_enable;
       return item;
     endfunction
 
@@ -865,6 +892,7 @@ package niort_predict_tb_pkg;
       read_expect_t item;
       bit           good;
       string        text;
+      bit           saturated_seen;
 
       item = read_expect;
       text = $sformatf("read of 0x%03h returned 0x%08h resp %b", item.address, data, resp);
@@ -901,6 +929,12 @@ package niort_predict_tb_pkg;
           end
         end
       end else begin
+        // SATURATED is checked alone, then masked for bits 6:0
+        if ($isunknown(data[7])) fail($sformatf("%s, SATURATED unknown", text));
+        else if (data[7] && !item.saturated_may) fail($sformatf("%s, no counter can have saturated", text));
+        else if (!data[7] && item.saturated_must) fail($sformatf("%s, expected SATURATED set", text));
+        saturated_seen = data[7];
+        data[7]        = 1'b0;
         good = (data[31:7] === 25'd0) && ((data[6:0] & item.must) === item.must)
                && ((data[6:0] & ~item.may) === 7'd0);
         if (!good) begin
@@ -908,6 +942,8 @@ package niort_predict_tb_pkg;
         end else if (item.quiet && item.marker == change_marker) begin
           status_must = data[6:0];
           status_may  = data[6:0];
+          saturated_must = saturated_seen;
+          saturated_may  = saturated_seen;
         end
       end
     endfunction
@@ -920,6 +956,8 @@ package niort_predict_tb_pkg;
         12'h000, 12'h014, 12'h018: ;
         default: clear_counter(counter_of(address));
       endcase
+      if (address == 12'h004 && data[7]) clear_saturated();
+      if (address == 12'h008) saturated_enable = data[7];
     endfunction
 
     // Outputs seen in the current register cycle
@@ -981,6 +1019,8 @@ package niort_predict_tb_pkg;
 
         irq_must = |(status_must & enable);
         irq_may  = |(status_may & enable);
+        irq_must = irq_must || (saturated_must && saturated_enable);
+        irq_may  = irq_may || (saturated_may && saturated_enable);
 
         if (ar_held) begin
           read_expect = capture_read(ar_address);

@@ -1,131 +1,0 @@
-# ----------------------------------------------------------------------------
-# niort_ecc_eco.toml: sign-off of release 1.2, the saturation ECO
-# ----------------------------------------------------------------------------
-
-include = "signoff/niort_ecc.limits.toml"
-design  = "eco/design.json"
-
-# The layout is the routed ECO. Before routing, -D layout=PATCHED_DEF proves
-# the rewired netlist with the equivalence checks alone.
-[vars]
-layout = "build/niort_ecc_eco/final/niort_ecc.def"
-
-# The RTL and bench of release 1.1 with the patches of eco/ applied, the
-# patched RTL synthesized again, and the layout of release 1.1 rewired
-[files]
-synth = "build/niort_ecc_eco/synth/niort_ecc.v"
-def   = "$layout"
-gds   = "build/niort_ecc_eco/final/niort_ecc.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/fakeregfile_64x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan, added in layout
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# Power and static IR drop are judged in the workload's full-load window,
-# where each SRAM draws more than the 2 mW that the IR limit assumes. Over
-# the whole run, idle and quarter load included, an SRAM averages 1.35 mW.
-[power]
-workload = "test=workload"
-from_ns  = "full_from_ns"
-to_ns    = "full_to_ns"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-# The register file keeps eight bits of write data. STATUS (write 1 to
-# clear) and IRQ_ENABLE are eight bits wide, and a write to a counter clears
-# it whatever the data, so the upper write data bits go nowhere.
-[[allow]]
-what   = "unread_input"
-names  = [
-          "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
-          "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]",
-          "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
-          "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
-          "axi_wdata[31]"
-]
-reason = "the widest writable registers, STATUS and IRQ_ENABLE, hold eight bits; write data above bit 7 has no register"
-
-# ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-
-# Every call of the field package is in a constant expression (the syndrome
-# matrix, the encoder's generator and check matrix, the symbol placement), so
-# its functions run at elaboration and no simulated cycle reaches them.
-[[coverage.exclude]]
-module = "niort_gf"
-reason = "constant functions of GF(2^8), evaluated only at elaboration for localparams and generate loops"
-
-# ----------------------------------------------------------------------------
-# Metal-only change on release 1.1
-# ----------------------------------------------------------------------------
-
-# Spare cells are taken into use by rewiring alone. Cells, their places,
-# the clock tree, pins and outline stay those of release 1.1.
-[frozen]
-start  = "build/niort_ecc/final/niort_ecc.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-
-# ----------------------------------------------------------------------------
-# Targets of the change
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# Worst setup (SS, func) and worst hold (FF and SS, both modes)
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.020
-
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.0027

@@ -19,19 +19,18 @@ and correction logic, and leaves through the return queue at the host pins on
 the north edge. The write path and encoder take the west strip, beside the
 monitor keep-out.
 
-## Release 1.2
+## State of this tree
 
-Release 1.2 adds a saturation flag to the register file as a change in metal
-only on the layout of release 1.1. STATUS bit 7 (SATURATED) is set when one of
-the 22 counters takes a step that would carry it past 0xFFFF, IRQ_ENABLE bit 7
-enables it into `reg_irq`, and ID reads 0x4E450002 (revision 2). The RTL,
-testbench and scripts of release 1.1 stay as they are and rebuild its layout;
-the function change is a patch in `eco/`, and `flow/eco_saturate.tcl` takes
-39 spare gates and 3 spare flops into use by rewiring alone. No cell is added,
-removed, moved or resized, and only the 87 nets whose pins change are routed
-again (specification, section 13).
+The RTL and testbench in `rtl/` and `tb/` now hold release 1.2's function:
+STATUS bit 7 (SATURATED) is set when one of the 22 counters takes a step that
+would carry it past 0xFFFF, IRQ_ENABLE bit 7 enables it into `reg_irq`, and
+ID reads 0x4E450002. Release 1.2 made that change in metal only on release
+1.1's layout; this tree builds the whole layout again from that RTL, and is
+the work towards release 1.3, the 1.2 GHz speed grade, which is not signed
+off yet. The figures below are those of release 1.2, built from its own
+commit (see Releases).
 
-For the driver:
+For the driver of release 1.2:
 
 - STATUS bit 7 is sticky and cleared by writing 1, like bits 0 to 6. Once it
   is set, every count that it covers is a lower bound.
@@ -40,13 +39,6 @@ For the driver:
   (0xFFFFFFFF, say) and clears STATUS with 0x7F will see `reg_irq` stay high
   once a counter saturates. It must clear STATUS with 0xFF, or keep IRQ_ENABLE
   bit 7 at 0. A driver can tell the parts apart by the revision in ID (1 or 2).
-
-For the integrator, the pins, abstract, outline, supplies and clocks are those
-of release 1.1 (the LEF has the same pins and obstructions, in another order
-of its supply pins), `axi_wdata[7]` now has a load, and the
-timing views, netlist, SPEF and power reports are new. The metal and via masks
-that differ from release 1.1 are M2 to M7 and V1 to V6, listed in the run
-record with the nets rerouted.
 
 ## Targets and results
 
@@ -93,7 +85,7 @@ estimates.
 
 ## Releases
 
-The figures of release 1.1 and 1.2 are listed below (run 13, section 3, has
+The figures of release 1.1 and 1.2 (each from its own commit) are listed below (run 13, section 3, has
 the full table). Release 1.1's column is run 11.
 
 | Figure | Release 1.1 | Release 1.2 |
@@ -109,30 +101,27 @@ the full table). Release 1.1's column is run 11.
 | Static IR drop, worst rail | 2.12% | 2.12% |
 | ID register | 0x4E450001 | 0x4E450002 |
 
-Release 1.2 was signed off at commit 703e6e7 (run 14), and the commits
-after it change only the documents and the run records. It is tagged `v1.2`;
-should the tag not come through, the commit names it. To rebuild release 1.2
-and its hand-off set from a clean checkout:
+Each release is rebuilt from its own commit, in a fresh clone, by
 
     make signoff THREADS=8 SIGNOFF_ARGS=--release
     make handoff THREADS=8
 
-`make signoff` rebuilds release 1.1 from its frozen RTL and scripts, makes the
-ECO on its final database (`eco.mk`) and signs the ECO off with
-`signoff/niort_ecc_eco.toml`. The hand-off set lands in
-`build/niort_ecc_eco/handoff/`: merged GDS, abstract LEF (equal to release
-1.1's), Liberty at SS and FF, the final netlist, SPEF at SS and FF, standalone
-constraints of both modes, the clock insertion delays, the idle, 25% and
-full-load power reports with the VCD of each window, and a manifest with each
-file's hash and the commit. [doc/integration.rst](doc/integration.rst) is the
-integration team's guide to it, and lists the spare cells and those in use.
+- Release 1.2: commit cbed79d (tag `v1.2`, signed off at 703e6e7, run 14).
+  There, `make signoff` rebuilds release 1.1 from its RTL, makes the
+  metal-only change on its final database and signs it off; the hand-off set
+  lands in `build/niort_ecc_eco/handoff/`.
+- Release 1.1: commit 0e891f8 (tag `v1.1`, signed off at 6d01773, run 12);
+  set in `build/niort_ecc/handoff/`.
+- Release 1.0: commit 65b3170 (signed off at 8e5a19e, run 10); its `v1.0` tag
+  did not come through the landing of that release.
 
-Release 1.1 is rebuilt from this checkout too, by `make signoff-base` and
-`make handoff-base` (set in `build/niort_ecc/handoff/`), or from its own
-commit 0e891f8 (tag `v1.1`, signed off at 6d01773, run 12) with `make signoff`
-and `make handoff`. Release 1.0 is commit 65b3170 (signed off at 8e5a19e, run
-10), rebuilt the same way from a fresh clone of that commit; its `v1.0` tag did
-not come through the landing of that release.
+These commits hold release 1.1's testbench, which the locked copy has since
+replaced with release 1.2's, so the sign-off command's lock item fails when
+they are run beside the locked copy. Their layouts and hand-off sets rebuild
+as before, and their run records keep the sign-off they had.
+
+[doc/integration.rst](doc/integration.rst) is the integration team's guide to
+the hand-off set.
 
 Estimates: the SRAM is the kit's `fakeregfile_64x64`, with an abstract LEF, a
 typical-only Liberty and no layout. Every figure that includes SRAM timing
@@ -181,17 +170,16 @@ nothing fails:
 
 | Path | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.1, one module per file, frozen |
-| `tb/` | self-checking testbench of release 1.1, SRAM model, check benches, frozen |
-| `eco/` | release 1.2: RTL and bench patches, the tap finder and its table, the ECO's design file |
+| `rtl/` | SystemVerilog RTL with release 1.2's function, one module per file |
+| `tb/` | self-checking testbench of release 1.2 (locked), SRAM model, check benches |
 | `model/` | Python reference model and vector generator |
 | `tests/cases/` | generated test vectors |
 | `tests/faults/` | deliberate faults that the own checks must catch |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, view and picture scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, hold repair, view and picture scripts |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configurations of the base and the ECO, locked limits |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and records |
 
@@ -204,12 +192,10 @@ Outputs go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants, flow to placement, early sign-off, floorplan and scan checks, equivalence, and the patched design and bench of the ECO |
-| `make synth floorplan place cts route eco final gds` | the layout stages of the base (release 1.1), each restarted only when its inputs change |
-| `make eco-src eco-synth eco-taps eco-patch eco-equiv eco-route eco-layout eco-final` | the ECO's stages: patched sources, resynthesis, taps, rewiring, equivalence before routing, routing of the patch nets, final layout and GDS |
-| `make signoff` | rebuilds the base and the ECO to GDS, runs the whole sign-off of the ECO and its own checks (`make signoff-base` for the base) |
-| `make handoff` | the hand-off set of release 1.2 in `build/niort_ecc_eco/handoff/` (`make handoff-base` for release 1.1's) |
-| `make eco-report-paths eco-report-hold-moved` | worst paths through the spares in use; hold of every endpoint against release 1.1 |
+| `make ci` | the test command: model tests, bench and mutants, flow to placement, early sign-off, floorplan and scan checks, and equivalence |
+| `make synth floorplan place cts route eco final gds` | the layout stages, each restarted only when its inputs change (`eco` is the post-route hold stage) |
+| `make signoff` | builds the layout to GDS, runs the whole sign-off and the own checks |
+| `make handoff` | the hand-off set in `build/niort_ecc/handoff/` |
 | `make report-hold report-paths` | hold buffers by endpoint class and the worst SRAM paths |
 | `make report-figures report-hold-gap` | cells, area, wire length and delay cells by class; hold slack at each repair stage against sign-off |
 | `make check-spares check-spares-fault` | the spare cell check on the placed layout, and its seen failures |
