@@ -31,7 +31,7 @@ $(CELL_MODELS):
 
 # Every tool the build and the checks call
 tools-check:
-	@for tool in $(SYNTH) $(firstword $(PNR)) $(SIMULATOR) $(EQUIVALENCE) signoff openroad klayout python3 patch; do \
+	@for tool in $(SYNTH) $(firstword $(PNR)) $(SIMULATOR) $(EQUIVALENCE) signoff openroad klayout python3; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	  echo "found $$tool"; \
 	done
