@@ -123,9 +123,13 @@ check-final-reset: $(FINAL).def $(CELL_MODELS)
 check-final-scan: $(FINAL).def $(CELL_MODELS)
 	scripts/scan_shift.sh -m $(CELL_MODELS) -w $(CHECKS_DIR)/scan_final $(FINAL).v
 
+# Full-load budget of the 1.2 GHz grade at TT: 65.4 pJ a line plus 8%, at one
+# line every two cycles of 833 ps
+POWER_MAX_FULL_MW = 42.4
+
 check-final-power: $(FINAL).def $(CELL_MODELS)
 	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
-	  $(if $(POWER_REFERENCE_MW),-r $(POWER_REFERENCE_MW)) -w $(CHECKS_DIR)/power $(FINAL).v
+	  -x $(POWER_MAX_FULL_MW) $(if $(POWER_REFERENCE_MW),-r $(POWER_REFERENCE_MW)) -w $(CHECKS_DIR)/power $(FINAL).v
 
 # ----------------------------------------------------------------------------
 # Hand-off constraints

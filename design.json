@@ -19,13 +19,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "reg_clk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

@@ -8,9 +8,12 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Core and register clocks, rising together
-create_clock -name clk     -period 889  [get_ports clk]
-create_clock -name reg_clk -period 1778 [get_ports reg_clk]
+# Core and register clocks, rising together: the 1.2 GHz speed grade, with
+# the register clock divided by two from the same source outside the block
+set core_period     833
+set register_period [expr {2 * $core_period}]
+create_clock -name clk     -period $core_period     [get_ports clk]
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 
 set_clock_uncertainty -setup 27 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk reg_clk}]
@@ -53,6 +56,10 @@ set_load 5  [get_ports {phy_a_wr_* phy_b_wr_*}]
 # Port budgets, counted from the mean clock arrival
 # ----------------------------------------------------------------------------
 
+# The neighbours' delays are absolute times and do not scale with the
+# period: the block keeps the period less the budget less the 27 ps setup
+# uncertainty, 406 ps (PHY), 316 ps (host) and 749 ps (AXI4-Lite).
+
 set core_clock     [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
@@ -84,12 +91,15 @@ set_output_delay {*}$register_clock -max 890 $axi_outputs
 set_output_delay {*}$register_clock -min 0   $axi_outputs
 
 # Resets and interrupt, half a period of their own clock
-set_input_delay  {*}$core_clock     -max 444.5 [get_ports rst_n]
-set_input_delay  {*}$core_clock     -min 0     [get_ports rst_n]
-set_input_delay  {*}$register_clock -max 889   [get_ports reg_rst_n]
-set_input_delay  {*}$register_clock -min 0     [get_ports reg_rst_n]
-set_output_delay {*}$register_clock -max 889   [get_ports reg_irq]
-set_output_delay {*}$register_clock -min 0     [get_ports reg_irq]
+set core_half     [expr {$core_period / 2.0}]
+set register_half [expr {$register_period / 2.0}]
+
+set_input_delay  {*}$core_clock     -max $core_half     [get_ports rst_n]
+set_input_delay  {*}$core_clock     -min 0              [get_ports rst_n]
+set_input_delay  {*}$register_clock -max $register_half [get_ports reg_rst_n]
+set_input_delay  {*}$register_clock -min 0              [get_ports reg_rst_n]
+set_output_delay {*}$register_clock -max $register_half [get_ports reg_irq]
+set_output_delay {*}$register_clock -min 0              [get_ports reg_irq]
 
 # Scan ports, half a period of the clock of their chain (chain 15 is reg_clk's)
 set core_scan_in  {}
@@ -99,11 +109,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$core_clock     -max 444.5 [get_ports $core_scan_in]
-set_input_delay  {*}$core_clock     -min 0     [get_ports $core_scan_in]
-set_input_delay  {*}$register_clock -max 889   [get_ports {scan_in[15]}]
-set_input_delay  {*}$register_clock -min 0     [get_ports {scan_in[15]}]
-set_output_delay {*}$core_clock     -max 444.5 [get_ports $core_scan_out]
-set_output_delay {*}$core_clock     -min 0     [get_ports $core_scan_out]
-set_output_delay {*}$register_clock -max 889   [get_ports {scan_out[15]}]
-set_output_delay {*}$register_clock -min 0     [get_ports {scan_out[15]}]
+set_input_delay  {*}$core_clock     -max $core_half     [get_ports $core_scan_in]
+set_input_delay  {*}$core_clock     -min 0              [get_ports $core_scan_in]
+set_input_delay  {*}$register_clock -max $register_half [get_ports {scan_in[15]}]
+set_input_delay  {*}$register_clock -min 0              [get_ports {scan_in[15]}]
+set_output_delay {*}$core_clock     -max $core_half     [get_ports $core_scan_out]
+set_output_delay {*}$core_clock     -min 0              [get_ports $core_scan_out]
+set_output_delay {*}$register_clock -max $register_half [get_ports {scan_out[15]}]
+set_output_delay {*}$register_clock -min 0              [get_ports {scan_out[15]}]

@@ -7,7 +7,7 @@ set -uo pipefail
 
 usage() {
     echo "usage: SIM='simulator command' $0 -m CELL_MODELS [-s SPEF] [-c TT|SS]" \
-         "[-b BENCH_FILE].. [-r REFERENCE_MW [-t PERCENT]] [-w WORK_DIR] NETLIST" >&2
+         "[-b BENCH_FILE].. [-p PERIOD_NS] [-x MAX_FULL_MW] [-r REFERENCE_MW [-t PERCENT]] [-w WORK_DIR] NETLIST" >&2
     exit 2
 }
 
@@ -18,14 +18,18 @@ corner=TT
 bench=()
 reference=""
 tolerance=1
+period=""
+max_full=""
 work="$root/build/checks/power"
 
-while getopts "m:s:c:b:r:t:w:" option; do
+while getopts "m:s:c:b:p:x:r:t:w:" option; do
     case $option in
         m) models=$OPTARG ;;
         s) spef=$OPTARG ;;
         c) corner=$OPTARG ;;
         b) bench+=("$(readlink -f "$OPTARG")") ;;
+        p) period=$OPTARG ;;
+        x) max_full=$OPTARG ;;
         r) reference=$OPTARG ;;
         t) tolerance=$OPTARG ;;
         w) work=$OPTARG ;;
@@ -44,6 +48,11 @@ case $corner in
     TT|SS) ;;
     *) echo "power_windows: corner must be TT or SS" >&2; exit 2 ;;
 esac
+# The workload runs at the core clock's period, as in sign-off
+if [ -z "$period" ]; then
+    period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+             "$root/design.json") || exit 2
+fi
 if [ ${#bench[@]} -eq 0 ]; then
     mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
                          "$root/design.json" | sed "s|^|$root/|")
@@ -131,7 +140,7 @@ done
 } > "$work/files.f"
 
 cd "$root"
-$SIM -f "$work/files.f" --top niort_power_top +test=workload > "$work/sim.log" 2>&1
+$SIM -f "$work/files.f" --top niort_power_top +test=workload +period_ns="$period" > "$work/sim.log" 2>&1
 status=$?
 grep '^FIGURE ' "$work/sim.log"
 if [ $status -ne 0 ]; then
@@ -258,6 +267,8 @@ POWER_WINDOWS="$work" \
 POWER_SCOPE=$scope \
 POWER_REFERENCE_MW=$reference \
 POWER_REFERENCE_PCT=$tolerance \
+POWER_MAX_FULL_MW=$max_full \
+POWER_PERIOD_NS=$period \
     ${OPENROAD:-openroad} -no_splash -no_init -threads 4 -exit "$root/scripts/power_windows.tcl" \
     > "$work/power.log" 2>&1
 status=$?

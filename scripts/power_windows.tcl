@@ -124,7 +124,12 @@ if {$full <= 0.0} {
 set quarter_pct [expr {100.0 * $quarter / $full}]
 set idle_pct    [expr {100.0 * $idle / $full}]
 
+# At full load one line passes every two cycles
+set line_pj [expr {$full * 2.0 * $::env(POWER_PERIOD_NS)}]
+
+puts [format "FIGURE period_ns %.3f" $::env(POWER_PERIOD_NS)]
 puts [format "FIGURE power_full_mw %.4f" $full]
+puts [format "FIGURE energy_per_line_pj %.2f" $line_pj]
 puts [format "FIGURE power_quarter_mw %.4f" $quarter]
 puts [format "FIGURE power_idle_mw %.4f" $idle]
 puts [format "FIGURE quarter_over_full_pct %.1f" $quarter_pct]
@@ -146,6 +151,17 @@ if {$idle_pct > $idle_limit_pct} {
 }
 if {!$failed} {
     puts [format "PASS quarter load %.1f%%, idle %.1f%% of full (%s corner)" $quarter_pct $idle_pct $corner]
+}
+
+# Full load against its budget, where one is given
+if {[info exists ::env(POWER_MAX_FULL_MW)] && $::env(POWER_MAX_FULL_MW) ne ""} {
+    set budget $::env(POWER_MAX_FULL_MW)
+    if {$full > $budget} {
+        puts [format "FAIL full load %.2f mW (%.1f pJ a line), above %.2f mW" $full $line_pj $budget]
+        set failed 1
+    } else {
+        puts [format "PASS full load %.2f mW (%.1f pJ a line), within %.2f mW" $full $line_pj $budget]
+    }
 }
 
 # Full load against a reference layout's, where one is given

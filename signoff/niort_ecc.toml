@@ -80,3 +80,33 @@ reason = "the widest writable registers, STATUS and IRQ_ENABLE, hold eight bits;
 [[coverage.exclude]]
 module = "niort_gf"
 reason = "constant functions of GF(2^8), evaluated only at elaboration for localparams and generate loops"
+
+# ----------------------------------------------------------------------------
+# The 1.2 GHz speed grade
+# ----------------------------------------------------------------------------
+
+# The locked limits allow periods up to 889 and 1,778 ps. This grade runs the
+# core clock at 833 ps and the register clock at twice that.
+[[goal]]
+figure = "period_ns"
+max    = 0.833
+
+[[goal]]
+figure = "period_reg_clk_ns"
+max    = 1.666
+
+# No stage is added at the higher clock: a line is still returned 7 cycles
+# after its last beat, with four codewords a cycle.
+[[goal]]
+figure = "bench_read_latency_cycles"
+max    = 7
+
+[[goal]]
+figure = "bench_codewords_per_cycle"
+min    = 4
+
+# The integration notes give the chip grid what release 1.2 left above the
+# block's own drop, so the drop may not grow with the clock.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.12
