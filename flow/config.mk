@@ -10,7 +10,9 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # Libraries, SS and FF corners
 # ----------------------------------------------------------------------------
 
-export ASAP7_USE_VT = LVT
+# LVT for every cell that synthesis and repair choose. SLVT twins are
+# swapped in on the setup paths that stay near zero (flow/slvt_assign.tcl).
+export ASAP7_USE_VT = LVT SLVT
 
 VT_TAG   = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
 LIB_SS   = $(wildcard $(foreach kind,SIMPLE INVBUF AO OA SEQ,\
@@ -32,7 +34,7 @@ export SDC_FILE        = constraints/func.sdc
 # to the swap. FAx1 is barred from synthesis because its sum output is too
 # weak for the nets of the XOR trees: with it the syndrome paths missed by
 # 162 ps at placement, without it all paths met with 48 ps to spare.
-export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_SL
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF* FAx1*
 
 # ----------------------------------------------------------------------------
@@ -111,6 +113,11 @@ export SETUP_SLACK_MARGIN = 0
 # PORT_SETUP_MARGIN. The host_rd_ready path had 22 ps at SS in release 1.0.
 export PORT_HOLD_MARGIN   = 5
 export PORT_SETUP_MARGIN  = 60
+
+# Cells on setup paths below these slacks (ps) go SLVT, after the repair of
+# the clock tree stage and again after the repair on global routes.
+export SLVT_MARGIN_CTS    = 10
+export SLVT_MARGIN_ROUTE  = 5
 
 # ----------------------------------------------------------------------------
 # Routing

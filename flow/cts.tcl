@@ -183,7 +183,14 @@ read_sdc $::env(SDC_FILE)
 # layout. Repaired here as well, a third of the endpoints near zero slipped
 # by global route and took a second cell there.
 estimate_parasitics -placement
+source scripts/setup_classes.tcl
+setup_class_table $::env(REPORTS_DIR)/setup_classes_cts_unrepaired.txt
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+source flow/slvt_assign.tcl
+assign_slvt $::env(SLVT_MARGIN_CTS) 4 placement
+
 set tree_nets [ungated_tree_nets clk]
 hang_sram_gates 2
 settle_sram_gates 16
@@ -207,4 +214,5 @@ set stage cts
 estimate_parasitics -placement
 source flow/stage_report.tcl
 stage_report $stage
+setup_class_table $::env(REPORTS_DIR)/setup_classes_cts.txt 20.0
 source flow/clock_report.tcl

@@ -27,6 +27,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
+source flow/slvt_assign.tcl
+assign_slvt $::env(SLVT_MARGIN_ROUTE) 3 global_routing
+
 # The delay cells serve hold alone. Open to setup repair, they became the
 # buffers of half the output ports after the clock tree.
 unset_dont_use $::env(HOLD_BUF_CELLS)
