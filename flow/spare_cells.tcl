@@ -26,11 +26,22 @@ set spare_gates {
     buf0   BUFx2_ASAP7_75t_L
     buf1   BUFx2_ASAP7_75t_L
 }
+# The sets beside the register file and its counters carry more of the
+# kinds that a register change takes most: the saturation flag used up the
+# OR2, XOR2 and AO22 spares there.
+set register_extra {
+    or2b   OR2x2_ASAP7_75t_L
+    or2c   OR2x2_ASAP7_75t_L
+    xor2b  XOR2x1_ASAP7_75t_L
+    xor2c  XOR2x1_ASAP7_75t_L
+    mux2b  AO22x1_ASAP7_75t_L
+    mux2c  AO22x1_ASAP7_75t_L
+}
 set tie_master   TIELOx1_ASAP7_75t_L
 set gate_master  ICGx2_ASAP7_75t_L
 set flop_master  SDFHx1_ASAP7_75t_L
 
-foreach name [concat [dict values $spare_gates] $tie_master $gate_master $flop_master] {
+foreach name [concat [dict values $spare_gates] [dict values $register_extra] $tie_master $gate_master $flop_master] {
     if {[[ord::get_db] findMaster $name] eq "NULL"} {
         error "spare cell $name is not in the library"
     }
@@ -154,7 +165,11 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
     lappend fixed_cells ${prefix}_tielo
     lappend tie_nets ${prefix}_low
 
-    foreach {kind master} $spare_gates {
+    set gates_here $spare_gates
+    if {$index >= $grid_sets} {
+        set gates_here [concat $spare_gates $register_extra]
+    }
+    foreach {kind master} $gates_here {
         tie_inputs [spare_cell ${prefix}_$kind $master $x $y] $low
         lappend fixed_cells ${prefix}_$kind
     }

@@ -422,8 +422,12 @@ def main():
 
     counts = collections.Counter("SRAM" if SRAM_NAME.match(cell) else labels[cell] for cell in components)
     names = [name for prefix, name, color in UNITS] + [CLOCK_TREE, PHYSICAL, SPARE, OTHER, "SRAM"]
+    slvt = collections.Counter(labels[cell] for cell, (master, x, y, orient) in components.items()
+                               if master.endswith("_ASAP7_75t_SL"))
+    print(f"{'unit':<16} {'cells':>7} {'SLVT':>7} {'share':>7}")
     for name in names:
-        print(f"{name:<16} {counts[name]:>7}")
+        share = 100.0 * slvt[name] / counts[name] if counts[name] else 0.0
+        print(f"{name:<16} {counts[name]:>7} {slvt[name]:>7} {share:6.1f}%")
 
     height = draw(args.output, args.width, units, die, components, sizes, labels, pins, keepouts)
     print(f"wrote {args.output}, {args.width} x {height} pixels")

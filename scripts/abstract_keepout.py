@@ -7,8 +7,10 @@ import argparse
 import re
 import sys
 
-# Layers of the cells' implants, opened wherever the DEF blocks placement
-PLACEMENT_LAYERS = ["LVTN", "LVTP"]
+# Threshold implant layers of the cells, opened wherever the DEF blocks
+# placement: every such layer that the abstract obstructs (LVTN and LVTP,
+# SLVTN and SLVTP once SLVT cells are placed)
+IMPLANT_LAYER = re.compile(r"^[A-Z]*VT[NP]$")
 
 
 def fail(message):
@@ -20,7 +22,7 @@ def fail(message):
 # Keep-out from the DEF blockages
 # ----------------------------------------------------------------------------
 
-def read_keepout(path):
+def read_keepout(path, implant_layers):
     with open(path) as handle:
         text = handle.read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -33,7 +35,7 @@ def read_keepout(path):
             r"-\s+(LAYER\s+(\S+)|PLACEMENT)\s+RECT\s+\(\s*(-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+-?\d+)\s*\)",
             section.group(1)):
         box = tuple(int(value) / scale for value in re.findall(r"-?\d+", coords))
-        for name in ([layer] if layer else PLACEMENT_LAYERS):
+        for name in ([layer] if layer else implant_layers):
             boxes.setdefault(box, set()).add(name)
     if len(boxes) != 1:
         fail(f"{path}: expected one keep-out box, found {len(boxes)}")
@@ -64,9 +66,13 @@ def main():
     parser.add_argument("lef")
     args = parser.parse_args()
 
-    hole, layers = read_keepout(args.def_file)
     with open(args.lef) as handle:
         lines = handle.read().split("\n")
+    implant_layers = sorted({line.split()[1] for line in lines
+                             if line.strip().startswith("LAYER ") and IMPLANT_LAYER.match(line.split()[1])})
+    if not implant_layers:
+        fail(f"{args.lef}: no implant layer among the obstructions")
+    hole, layers = read_keepout(args.def_file, implant_layers)
 
     in_obs = False
     layer = None
