@@ -33,7 +33,7 @@ module niort_return (
 );
 
   localparam int SLICES = 8;
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 5;
   localparam int TAGS = 64;
 
   // --------------------------------------------------------------------------
@@ -53,31 +53,56 @@ module niort_return (
   end
 
   // --------------------------------------------------------------------------
+  // Port state
+  // --------------------------------------------------------------------------
+
+  // The head entry drives the port, and a replay response waits in a
+  // register of its own in front of the entries.
+  logic               output_valid;
+  logic               replay_held;
+  logic [5:0]         replay_held_tag;
+  logic [2:0]         entry_count;
+  logic [ENTRIES-1:0] write_pointer;
+  logic [ENTRIES-1:0] read_pointer;
+  logic               head_valid;
+  logic               output_free;
+
+  assign head_valid = !replay_held && (entry_count != 3'd0);
+  assign output_free = !host_rd_valid || host_rd_ready;
+
+  // --------------------------------------------------------------------------
   // Admission
   // --------------------------------------------------------------------------
 
-  logic       output_valid;
-  logic       output_free;
+  // host_rd_ready arrives late, so every next state that depends on it is
+  // formed for both of its values, and the input only picks one in front of
+  // the flops.
   logic [2:0] queue_count;
   logic       queue_empty;
-  logic       queue_leave;
   logic       beat_first;
+  logic       beat_follow;
+  logic       admit_if_ready;
+  logic       admit_if_not_ready;
   logic       admit;
   logic       admitted;
   logic       overflow;
+  logic       accept_if_ready;
+  logic       accept_if_not_ready;
   logic       beat_accept;
-  logic       beat_direct;
-  logic       enqueue;
 
-  assign output_free = !host_rd_valid || host_rd_ready;
+  // The rule counts the beats behind the response on the port, so the head
+  // entry counts only while a replay response is held in front of it.
+  assign queue_count = replay_held ? entry_count : (entry_count - 3'(head_valid));
   assign queue_empty = (queue_count == 3'd0);
-  assign queue_leave = !queue_empty && output_free;
 
   // A line is admitted with two entries free for its two beats. At full load
   // each stall cycle leaves one more beat in the queue, so three stall cycles
   // still admit every line and a fourth turns exactly one line away.
   assign beat_first = beat_valid && !beat_last;
-  assign admit = beat_first && ((queue_count - 3'(queue_leave)) <= 3'd2);
+  assign beat_follow = beat_valid && beat_last && admitted;
+  assign admit_if_ready = beat_first && ((queue_count - 3'(!queue_empty)) <= 3'd2);
+  assign admit_if_not_ready = beat_first && (queue_count <= 3'd2);
+  assign admit = host_rd_ready ? admit_if_ready : admit_if_not_ready;
   assign overflow = beat_first && !admit;
 
   always_ff @(posedge clk) begin
@@ -88,9 +113,9 @@ module niort_return (
     end
   end
 
-  assign beat_accept = admit || (beat_valid && beat_last && admitted);
-  assign beat_direct = beat_accept && queue_empty && output_free;
-  assign enqueue = beat_accept && !beat_direct;
+  assign accept_if_ready = admit_if_ready || beat_follow;
+  assign accept_if_not_ready = admit_if_not_ready || beat_follow;
+  assign beat_accept = admit || beat_follow;
 
   // The overflow leaves through a register, because host_rd_ready arrives
   // late and would otherwise reach the replay list and the event counters.
@@ -149,7 +174,7 @@ module niort_return (
   assign replay_send = replay_ready && output_free;
 
   assign replay_set = (replay_set_valid[0] ? (TAGS'(1) << replay_set_tag_0) : '0) | (replay_set_valid[1] ? (TAGS'(1) << replay_set_tag_1) : '0) | (overflow_q ? (TAGS'(1) << overflow_tag) : '0);
-  assign replay_clear = output_free ? (replay_ready ? (TAGS'(1) << replay_tag) : '0) : '0;
+  assign replay_clear = replay_send ? (TAGS'(1) << replay_tag) : '0;
   assign replay_enable = core_reset || replay_ready || (|replay_set_valid) || overflow_q;
 
   niort_clock_gate u_replay_clock_gate (
@@ -168,24 +193,58 @@ module niort_return (
     end
   end
 
+  // The gate opens on replay_ready, which a held response can see for many
+  // cycles, so the held tag changes only on a send.
+  always_ff @(posedge replay_clk) begin
+    replay_held_tag <= replay_send ? replay_tag : replay_held_tag;
+  end
+
   // --------------------------------------------------------------------------
   // Queue
   // --------------------------------------------------------------------------
 
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
+  logic               replay_if_ready;
+  logic               replay_if_not_ready;
+  logic               replay_next;
+  logic [2:0]         count_if_ready;
+  logic [2:0]         count_if_not_ready;
+  logic [2:0]         count_next;
+  logic [ENTRIES-1:0] read_pointer_if_ready;
+  logic [ENTRIES-1:0] read_pointer_next;
+  logic               queue_full;
+
+  assign replay_if_ready = replay_ready;
+  assign replay_if_not_ready = replay_held || (replay_ready && !host_rd_valid);
+  assign replay_next = host_rd_ready ? replay_if_ready : replay_if_not_ready;
+
+  assign count_if_ready = entry_count + 3'(accept_if_ready) - 3'(head_valid);
+  assign count_if_not_ready = entry_count + 3'(accept_if_not_ready);
+  assign count_next = host_rd_ready ? count_if_ready : count_if_not_ready;
+
+  assign read_pointer_if_ready = head_valid ? {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]} : read_pointer;
+  assign read_pointer_next = host_rd_ready ? read_pointer_if_ready : read_pointer;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      queue_count <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      output_valid <= 1'b0;
+      replay_held <= 1'b0;
+      entry_count <= '0;
+      write_pointer <= ENTRIES'(1);
+      read_pointer <= ENTRIES'(1);
     end else begin
-      queue_count <= queue_count + 3'(enqueue) - 3'(queue_leave);
-      write_pointer <= write_pointer + 2'(enqueue);
-      read_pointer <= read_pointer + 2'(queue_leave);
+      output_valid <= replay_next || (count_next != 3'd0);
+      replay_held <= replay_next;
+      entry_count <= count_next;
+      write_pointer <= beat_accept ? {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]} : write_pointer;
+      read_pointer <= read_pointer_next;
     end
   end
+
+  // Every beat is written at the write pointer while an entry is free, and
+  // the pointer moves only for an accepted beat. The gate enables therefore
+  // never see host_rd_ready, and a beat that is turned away lands in a free
+  // entry.
+  assign queue_full = (entry_count == 3'(ENTRIES));
 
   logic [511:0] entry_data   [ENTRIES];
   logic [5:0]   entry_tag    [ENTRIES];
@@ -195,7 +254,7 @@ module niort_return (
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic entry_write;
 
-    assign entry_write = enqueue && (write_pointer == 2'(e));
+    assign entry_write = beat_valid && !queue_full && write_pointer[e];
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       logic        slice_clk;
@@ -233,107 +292,76 @@ module niort_return (
   end
 
   // --------------------------------------------------------------------------
-  // Output register
+  // Head select
   // --------------------------------------------------------------------------
 
-  // The data source depends only on state and the beat, so host_rd_ready
-  // reaches only the load enables, to keep the port path short.
-  logic         output_load;
-  logic [511:0] output_next_data;
-  logic [5:0]   output_next_tag;
-  logic         output_next_last;
-  logic         output_next_poison;
-  logic         output_next_replay;
-  logic [5:0]   output_tag;
-  logic         output_last;
-  logic         output_poison;
-  logic         output_replay;
+  // The select is a one-hot of the head entry, and 0 while a replay response
+  // or nothing is offered, so the data reads 0 then. Every data slice and the
+  // side band has its own copy, to keep each select net near 64 mux bits.
+  logic [ENTRIES-1:0] select_if_ready;
+  logic [ENTRIES-1:0] select_if_not_ready;
+  logic [ENTRIES-1:0] select_next;
 
-  assign output_load = beat_direct || queue_leave || replay_send;
+  assign select_if_ready = (replay_if_ready || (count_if_ready == 3'd0)) ? '0 : read_pointer_if_ready;
+  assign select_if_not_ready = (replay_if_not_ready || (count_if_not_ready == 3'd0)) ? '0 : read_pointer;
+  assign select_next = host_rd_ready ? select_if_ready : select_if_not_ready;
 
-  always_comb begin
-    if (!queue_empty) begin
-      output_next_data = entry_data[read_pointer];
-      output_next_tag = entry_tag[read_pointer];
-      output_next_last = entry_last[read_pointer];
-      output_next_poison = entry_poison[read_pointer];
-      output_next_replay = 1'b0;
-    end else if (beat_valid) begin
-      output_next_data = beat_data;
-      output_next_tag = beat_tag;
-      output_next_last = beat_last;
-      output_next_poison = beat_poison;
-      output_next_replay = 1'b0;
-    end else begin
-      output_next_data = '0;
-      output_next_tag = replay_tag;
-      output_next_last = 1'b1;
-      output_next_poison = 1'b0;
-      output_next_replay = 1'b1;
+  for (genvar s = 0; s < SLICES; s++) begin : g_output_slice
+    logic [ENTRIES-1:0] head_select_copy;
+    logic [63:0]        data_mux;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        head_select_copy <= '0;
+      end else begin
+        head_select_copy <= select_next;
+      end
     end
+
+    always_comb begin
+      data_mux = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        data_mux = data_mux | ({64{head_select_copy[e]}} & entry_data[e][64*s +: 64]);
+      end
+    end
+
+    assign host_rd_data[64*s +: 64] = data_mux;
   end
+
+  logic [ENTRIES-1:0] side_band_select_copy;
+  logic [5:0]         tag_mux;
+  logic               last_mux;
+  logic               poison_mux;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      output_valid <= 1'b0;
+      side_band_select_copy <= '0;
     end else begin
-      output_valid <= output_load || (output_valid && !host_rd_ready);
+      side_band_select_copy <= select_next;
     end
   end
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_output_slice
-    logic        slice_clk;
-    logic [63:0] data_q;
-
-    niort_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (output_load),
-      .test_enable (scan_en),
-      .gated_clk   (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      data_q <= output_next_data[64*s +: 64];
-    end
-
-    assign host_rd_data[64*s +: 64] = data_q;
-  end
-
-  // Side-band bits are cleared when the beat leaves, so they read 0 while
-  // no beat is offered. The reset register masks a beat loaded at the reset
-  // edge, one gate in front of each port.
-  logic output_leave;
-  logic side_band_enable;
-  logic side_band_clk;
-
-  assign output_leave = output_valid && host_rd_ready;
-  assign side_band_enable = core_reset || output_load || output_leave;
-
-  niort_clock_gate u_side_band_clock_gate (
-    .clk         (clk),
-    .enable      (side_band_enable),
-    .test_enable (scan_en),
-    .gated_clk   (side_band_clk)
-  );
-
-  always_ff @(posedge side_band_clk) begin
-    if (core_reset || !output_load) begin
-      output_tag <= '0;
-      output_last <= 1'b0;
-      output_poison <= 1'b0;
-      output_replay <= 1'b0;
-    end else begin
-      output_tag <= output_next_tag;
-      output_last <= output_next_last;
-      output_poison <= output_next_poison;
-      output_replay <= output_next_replay;
+  always_comb begin
+    tag_mux = {6{replay_held}} & replay_held_tag;
+    last_mux = replay_held;
+    poison_mux = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      tag_mux = tag_mux | ({6{side_band_select_copy[e]}} & entry_tag[e]);
+      last_mux = last_mux | (side_band_select_copy[e] & entry_last[e]);
+      poison_mux = poison_mux | (side_band_select_copy[e] & entry_poison[e]);
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  // The reset register masks the port for the cycle before the state clears,
+  // one gate in front of each port.
   assign host_rd_valid = output_valid && !port_reset;
-  assign host_rd_tag = port_reset ? 6'd0 : output_tag;
-  assign host_rd_last = output_last && !port_reset;
-  assign host_rd_poison = output_poison && !port_reset;
-  assign host_rd_replay = output_replay && !port_reset;
+  assign host_rd_tag = port_reset ? 6'd0 : tag_mux;
+  assign host_rd_last = last_mux && !port_reset;
+  assign host_rd_poison = poison_mux && !port_reset;
+  assign host_rd_replay = replay_held && !port_reset;
 
 endmodule
