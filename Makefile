@@ -65,7 +65,7 @@ PDN_SETTINGS       = MACRO_HALO_X MACRO_HALO_Y
 PLACE_SETTINGS     = LIB_FILES DONT_USE_CELLS PLACE_DENSITY
 CTS_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW \
                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUF SRAM_CLOCK_LEAD SRAM_GATE_CELL HOLD_BUF_CELLS SETUP_SLACK_MARGIN \
-                     PORT_HOLD_MARGIN PORT_SETUP_MARGIN SLVT_MARGIN_CTS
+                     PORT_HOLD_MARGIN PORT_SETUP_MARGIN
 ROUTE_SETTINGS     = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_SLACK_LIMIT FILL_CELLS SLVT_MARGIN_ROUTE
 ECO_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_ECO_FLOOR \
@@ -95,7 +95,7 @@ $(BUILD)/place.sha256: FORCE | $(BUILD)/scan_swap.odb
 
 $(BUILD)/cts.sha256: FORCE | $(BUILD)/placed.def
 	$(call stamp,$(BUILD)/placed.odb flow/open.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
-	             flow/scan_reorder.tcl flow/scan_nets.tcl flow/port_hold.tcl flow/stage_report.tcl scripts/setup_classes.tcl flow/slvt_assign.tcl $(SDC_FILE),$(CTS_SETTINGS))
+	             flow/scan_reorder.tcl flow/scan_nets.tcl flow/port_hold.tcl flow/stage_report.tcl scripts/setup_classes.tcl $(SDC_FILE),$(CTS_SETTINGS))
 
 $(BUILD)/route.sha256: FORCE | $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb flow/open.tcl flow/route.tcl flow/clock_arrival.tcl flow/clock_report.tcl \

@@ -114,9 +114,9 @@ export SETUP_SLACK_MARGIN = 0
 export PORT_HOLD_MARGIN   = 5
 export PORT_SETUP_MARGIN  = 60
 
-# Cells on setup paths below these slacks (ps) go SLVT, after the repair of
-# the clock tree stage and again after the repair on global routes.
-export SLVT_MARGIN_CTS    = 10
+# Cells on setup paths below this slack (ps) go SLVT after the repair on
+# global routes. Swapped at the clock tree stage, 356 cells went back to LVT
+# in that repair, which resizes with the LVT cells alone.
 export SLVT_MARGIN_ROUTE  = 5
 
 # ----------------------------------------------------------------------------
@@ -139,8 +139,10 @@ export HOLD_SLACK_MARGIN  = -5
 export HOLD_ECO_FLOOR     = 7
 export HOLD_TRIM_GUARD    = 8
 
-export FILL_CELLS         = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                            DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill of each threshold flavour, since a gap beside an SLVT cell takes SLVT
+# fill to keep its implant whole
+FILL_KINDS                = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS         = $(foreach vt,$(ASAP7_USE_VT),$(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_$(call VT_TAG,$(vt))))
 
 # ----------------------------------------------------------------------------
 # Final database and GDS

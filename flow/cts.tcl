@@ -187,10 +187,6 @@ source scripts/setup_classes.tcl
 setup_class_table $::env(REPORTS_DIR)/setup_classes_cts_unrepaired.txt
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-
-source flow/slvt_assign.tcl
-assign_slvt $::env(SLVT_MARGIN_CTS) 4 placement
-
 set tree_nets [ungated_tree_nets clk]
 hang_sram_gates 2
 settle_sram_gates 16
