@@ -15,8 +15,6 @@ module niort_align (
   input  logic [1:0][319:0]     ingress_data,
   input  logic [1:0][5:0]       holding_tag,
   input  logic [1:0][319:0]     holding_data,
-  input  logic                  arriving_start_a,
-  input  logic [1:0][5:0]       arriving_tag,
 
   output logic                  align_valid,
   output logic                  align_group,
@@ -42,14 +40,11 @@ module niort_align (
   logic [TAGS-1:0] pending;
   logic [TAGS-1:0] owner;
   logic [TAGS-1:0] failed;
-  logic [TAGS-1:0] pending_update;
-  logic [TAGS-1:0] owner_update;
-  logic [TAGS-1:0] failed_update;
+
+  logic [TAGS-1:0] held_by_a;
+  logic [TAGS-1:0] held_by_b;
 
   logic [1:0] place;
-  logic [1:0] pending_lookup;
-  logic [1:0] owner_lookup;
-  logic [1:0] failed_lookup;
   logic [1:0] pending_hit;
   logic [1:0] other_hit;
   logic [1:0] own_hit;
@@ -71,25 +66,18 @@ module niort_align (
   // An orphan group-1 cycle is placed like a half, as a broken one.
   assign place = ingress_start | ingress_orphan;
 
-  // The lookup drives the SRAM enables and addresses, so it is taken a cycle
-  // early from the port's tag and the table's next state. Every use below is
-  // qualified by place or ingress_start, which hold only when the ingress
-  // register was loaded from the port at the last edge. A placed cycle never
-  // follows a reset cycle, so the update without the reset is looked up.
-  // Keep the select the last gate after the port tag, which arrives late.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      pending_lookup[c] <= pending_update[arriving_tag[c]];
-      owner_lookup[c] <= owner_update[arriving_tag[c]];
-      failed_lookup[c] <= failed_update[arriving_tag[c]];
-    end
-  end
+  // Each hit is a single 64-to-1 select, because the lookup drives the SRAM
+  // enables and addresses in the same cycle.
+  assign held_by_a = pending & ~owner;
+  assign held_by_b = pending & owner;
 
-  assign pending_hit = pending_lookup;
-  assign other_hit[0] = pending_lookup[0] && owner_lookup[0];
-  assign own_hit[0] = pending_lookup[0] && !owner_lookup[0];
-  assign other_hit[1] = pending_lookup[1] && !owner_lookup[1];
-  assign own_hit[1] = pending_lookup[1] && owner_lookup[1];
+  assign pending_hit[0] = pending[ingress_tag[0]];
+  assign other_hit[0] = held_by_b[ingress_tag[0]];
+  assign own_hit[0] = held_by_a[ingress_tag[0]];
+
+  assign pending_hit[1] = pending[ingress_tag[1]];
+  assign other_hit[1] = held_by_a[ingress_tag[1]];
+  assign own_hit[1] = held_by_b[ingress_tag[1]];
 
   // The failed lookup includes the marks made at this edge, for a stored
   // half that breaks in the cycle its partner starts.
@@ -98,7 +86,7 @@ module niort_align (
 
   for (genvar c = 0; c < 2; c++) begin : g_failed_lookup
     assign mark_now[c] = line_first_start[c] && ingress_broken_end[c];
-    assign failed_hit[c] = failed_lookup[c] || (mark_now[0] && (holding_tag[0] == ingress_tag[c])) || (mark_now[1] && (holding_tag[1] == ingress_tag[c]));
+    assign failed_hit[c] = failed[ingress_tag[c]] || (mark_now[0] && (holding_tag[0] == ingress_tag[c])) || (mark_now[1] && (holding_tag[1] == ingress_tag[c]));
   end
 
   assign same_tag = (ingress_tag[0] == ingress_tag[1]);
@@ -123,7 +111,7 @@ module niort_align (
   // unless its stored half has already failed, and channel B's is replayed.
   // The failed bit read here leaves out this cycle's marks, to keep the
   // address path short. Such a line is read and then replayed.
-  assign read_a = later_start[0] && !failed_lookup[0];
+  assign read_a = later_start[0] && !failed[ingress_tag[0]];
   assign read_b = later_start[1] && !read_a;
   assign lost_b = later_start[1] && read_a;
   assign candidate = read_a || read_b || (pair && ingress_start[0] && ingress_start[1]);
@@ -248,8 +236,6 @@ module niort_align (
   // Tag table
   // --------------------------------------------------------------------------
 
-  logic [TAGS-1:0] held_by_a;
-  logic [TAGS-1:0] held_by_b;
   logic [TAGS-1:0] hit_a;
   logic [TAGS-1:0] hit_b;
   logic [TAGS-1:0] set_a;
@@ -262,8 +248,6 @@ module niort_align (
 
   // Each entry classifies the halves that hit it from its own bits, the
   // same result as the lookup above without its select in the path.
-  assign held_by_a = pending & ~owner;
-  assign held_by_b = pending & owner;
   assign hit_a = place[0] ? (TAGS'(1) << ingress_tag[0]) : '0;
   assign hit_b = place[1] ? (TAGS'(1) << ingress_tag[1]) : '0;
   assign set_a = hit_a & ~pending & ~hit_b;
@@ -275,12 +259,6 @@ module niort_align (
   assign set_failed = (ingress_orphan[0] ? set_a : '0) | ((ingress_orphan[1] || both_first) ? set_b : '0);
   assign mark_failed = (mark_now[0] ? (TAGS'(1) << holding_tag[0]) : '0) | (mark_now[1] ? (TAGS'(1) << holding_tag[1]) : '0);
   assign table_enable = core_reset || (|place) || (|line_first_start);
-
-  // With the gate off, nothing is set, cleared or marked, so each update
-  // equals the table as it stands and the lookup needs no gate term.
-  assign pending_update = (pending & ~clear) | set_a | set_b;
-  assign owner_update = (owner & ~(set_a | set_b)) | set_b;
-  assign failed_update = ((failed | mark_failed) & ~(set_a | set_b)) | set_failed;
 
   for (genvar k = 0; k < 3; k++) begin : g_table_gate
     niort_clock_gate u_clock_gate (
@@ -295,7 +273,7 @@ module niort_align (
     if (core_reset) begin
       pending <= '0;
     end else begin
-      pending <= pending_update;
+      pending <= (pending & ~clear) | set_a | set_b;
     end
   end
 
@@ -303,7 +281,7 @@ module niort_align (
     if (core_reset) begin
       owner <= '0;
     end else begin
-      owner <= owner_update;
+      owner <= (owner & ~(set_a | set_b)) | set_b;
     end
   end
 
@@ -311,7 +289,7 @@ module niort_align (
     if (core_reset) begin
       failed <= '0;
     end else begin
-      failed <= failed_update;
+      failed <= ((failed | mark_failed) & ~(set_a | set_b)) | set_failed;
     end
   end
 
@@ -342,13 +320,9 @@ module niort_align (
   // because of their fanout (line_store_b is a copy of line_store[1] for the
   // same reason). In the lookup cycle the select needs channel A's entry
   // only, since A's half or nothing is written when A starts on a free tag.
-  // The select is registered from the port, so that its fanout tree starts
-  // at a flop. arriving_start_a is the next ingress_start[0].
   logic write_select_b;
 
-  always_ff @(posedge clk) begin
-    write_select_b <= !arriving_start_a || pending_update[arriving_tag[0]];
-  end
+  assign write_select_b = !ingress_start[0] || pending_hit[0];
   assign write_enable_low = store_a || store_b;
   assign write_address_low = write_select_b ? ingress_tag[1] : ingress_tag[0];
   assign write_data_low = write_select_b ? ingress_data[1] : ingress_data[0];

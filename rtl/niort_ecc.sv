@@ -111,8 +111,6 @@ module niort_ecc #(
   logic [1:0][319:0] ingress_data;
   logic [1:0][5:0]   holding_tag;
   logic [1:0][319:0] holding_data;
-  logic              arriving_start_a;
-  logic [1:0][5:0]   arriving_tag;
   logic [1:0]        event_framing;
 
   niort_ingress u_ingress (
@@ -135,8 +133,6 @@ module niort_ecc #(
     .ingress_data       (ingress_data),
     .holding_tag        (holding_tag),
     .holding_data       (holding_data),
-    .arriving_start_a   (arriving_start_a),
-    .arriving_tag       (arriving_tag),
     .event_framing      (event_framing)
   );
 
@@ -163,8 +159,6 @@ module niort_ecc #(
     .ingress_data       (ingress_data),
     .holding_tag        (holding_tag),
     .holding_data       (holding_data),
-    .arriving_start_a   (arriving_start_a),
-    .arriving_tag       (arriving_tag),
     .align_valid        (align_valid),
     .align_group        (align_group),
     .align_tag          (align_tag),

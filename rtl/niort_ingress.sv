@@ -25,9 +25,6 @@ module niort_ingress (
   output logic [1:0][5:0]       holding_tag,
   output logic [1:0][319:0]     holding_data,
 
-  output logic                  arriving_start_a,
-  output logic [1:0][5:0]       arriving_tag,
-
   output logic [1:0]            event_framing
 );
 
@@ -43,10 +40,6 @@ module niort_ingress (
   assign port_first = {phy_b_rd_first, phy_a_rd_first};
   assign port_tag = {phy_b_rd_tag, phy_a_rd_tag};
   assign port_data = {phy_b_rd_data, phy_a_rd_data};
-
-  // Port side of the next ingress cycle, for lookups made a cycle early
-  assign arriving_start_a = port_valid[0] && port_first[0] && !core_reset;
-  assign arriving_tag = port_tag;
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
 
