@@ -78,7 +78,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE),$(SYNTH_SETTINGS))
 
 $(BUILD)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(SDC_FILE),$(FLOORPLAN_SETTINGS))
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/east_pins.txt $(SDC_FILE),$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/pdn.sha256: FORCE | $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb flow/open.tcl flow/pdn.tcl,$(PDN_SETTINGS))

@@ -91,7 +91,7 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
-               check-final-scan check-final-power check-handoff-sdc
+               check-final-scan check-final-power check-handoff-sdc check-handoff-lef
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -144,6 +144,30 @@ HANDOFF_SDC_DIR = $(HANDOFF)
 
 check-handoff-sdc: $(FINAL).def $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/shift.sdc
 	scripts/handoff_sdc_check.sh -d $(HANDOFF_SDC_DIR) -w $(CHECKS_DIR)/handoff_sdc $(HANDOFF_MODES)
+
+# ----------------------------------------------------------------------------
+# Hand-off abstract against release 1.2's
+# ----------------------------------------------------------------------------
+
+# The abstract is a drop-in for release 1.2's: the same pins (name, direction,
+# layer, shape) and obstructions, and only the implant layers of the added
+# threshold may add obstructions. The reference is a digest of release 1.2's
+# LEF; check-handoff-lef-fault shows the check failing on a pin moved by
+# one grid step.
+ABSTRACT_REFERENCE = tests/reference/abstract_release_1.2.txt
+NEW_IMPLANTS       = SLVTN SLVTP
+
+.PHONY: check-handoff-lef check-handoff-lef-fault
+
+check-handoff-lef: $(HANDOFF)/$(DESIGN_NAME).lef
+	python3 scripts/lef_digest.py $< --reference $(ABSTRACT_REFERENCE) --new-layers $(NEW_IMPLANTS)
+
+check-handoff-lef-fault: $(HANDOFF)/$(DESIGN_NAME).lef
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/faults/move_pin.py $< $(CHECKS_DIR)/moved_pin.lef
+	! python3 scripts/lef_digest.py $(CHECKS_DIR)/moved_pin.lef --reference $(ABSTRACT_REFERENCE) \
+	  --new-layers $(NEW_IMPLANTS) > $(CHECKS_DIR)/moved_pin.log
+	grep -q "^FAIL pin shapes" $(CHECKS_DIR)/moved_pin.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -283,19 +283,33 @@ for {set field 0} {$field < 4} {incr field} {
     spread_pins $host_read  top    $read_from  $read_to
 }
 
-# Register port, clocks, resets and scan on the east edge, the two clock
-# ports side by side to keep their arrival difference small
-set east_pins {}
+# Register port, clocks, resets and scan on the east edge, where release 1.2
+# left them: the block is a drop-in, so they keep those places and that
+# order (flow/east_pins.txt), with the two clock ports side by side.
+set east_table [open flow/east_pins.txt]
+set east_pins  0
+while {[gets $east_table line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line name x y
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "east pin $name is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $x $y] -force_to_die_boundary
+    incr east_pins
+}
+close $east_table
+
+set unplaced {}
 foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[regexp {^(axi_|reg_irq|scan_|rst_n|reg_rst_n)} $name]} {
-        lappend east_pins $name
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+        lappend unplaced [$port getName]
     }
 }
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names {clk reg_clk} -region right:* -group -order
-
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+if {[llength $unplaced]} {
+    error "ports without a place: [lrange $unplaced 0 9]"
+}
+puts "East pins: $east_pins placed from the table"
 
 # ----------------------------------------------------------------------------
 # Taps
