@@ -91,7 +91,7 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
-               check-final-scan check-final-power check-handoff-sdc check-handoff-lef
+               check-final-scan check-final-power check-final-ready check-handoff-sdc check-handoff-lef
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -208,6 +208,18 @@ report-hold: $(FINAL).def
 	  REPORT_SDC=constraints/func.sdc HOLD_OUT=$(REPORTS_DIR)/hold_buffers.txt \
 	  $(OPENROAD) scripts/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.txt 2>&1
 	sed -n '/^Class/,$$p' $(REPORTS_DIR)/hold_classes.txt
+
+# Every endpoint that host_rd_ready reaches, at SS, by register group. It
+# fails if one is a clock gate enable; on release 1.2's layout timed at
+# 833 ps it found 41.
+.PHONY: report-ready check-final-ready
+check-final-ready: report-ready
+
+report-ready: $(FINAL).def
+	@mkdir -p $(REPORTS_DIR)
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,SS) \
+	  REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/ready_endpoints.tcl > $(REPORTS_DIR)/ready_endpoints.txt 2>&1; \
+	status=$$?; sed -n '/^Endpoints reached/,$$p' $(REPORTS_DIR)/ready_endpoints.txt; exit $$status
 
 # Cell counts and areas, wire length and hold repair by endpoint class at FF.
 # The old report is removed first, so that a failed run leaves none.
