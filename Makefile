@@ -95,7 +95,7 @@ $(BUILD)/place.sha256: FORCE | $(BUILD)/scan_swap.odb
 
 $(BUILD)/cts.sha256: FORCE | $(BUILD)/placed.def
 	$(call stamp,$(BUILD)/placed.odb flow/open.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
-	             flow/scan_reorder.tcl flow/scan_nets.tcl flow/port_hold.tcl flow/stage_report.tcl scripts/setup_classes.tcl $(SDC_FILE),$(CTS_SETTINGS))
+	             flow/scan_reorder.tcl flow/scan_nets.tcl flow/port_hold.tcl flow/stage_report.tcl scripts/setup_classes.tcl flow/clock_buffer_straps.tcl $(SDC_FILE),$(CTS_SETTINGS))
 
 $(BUILD)/route.sha256: FORCE | $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb flow/open.tcl flow/route.tcl flow/clock_arrival.tcl flow/clock_report.tcl \

@@ -91,7 +91,8 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
-               check-final-scan check-final-power check-final-ready check-handoff-sdc check-handoff-lef
+               check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
+               check-handoff-lef
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -208,6 +209,16 @@ report-hold: $(FINAL).def
 	  REPORT_SDC=constraints/func.sdc HOLD_OUT=$(REPORTS_DIR)/hold_buffers.txt \
 	  $(OPENROAD) scripts/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.txt 2>&1
 	sed -n '/^Class/,$$p' $(REPORTS_DIR)/hold_classes.txt
+
+# Static drop of each rail, from the pin voltages of the sign-off run's IR
+# analysis, against release 1.2's figures, on which the chip's shares in the
+# integration notes rest. Sign-off's own goal holds the worse rail only.
+IR_VDD_MAX_PCT = 2.12
+IR_VSS_MAX_PCT = 1.79
+
+.PHONY: check-final-ir
+check-final-ir:
+	python3 scripts/ir_rails.py build/signoff/$(SIGNOFF_NAME)/ir --vdd-max $(IR_VDD_MAX_PCT) --vss-max $(IR_VSS_MAX_PCT)
 
 # Every endpoint that host_rd_ready reaches, at SS, by register group. It
 # fails if one is a clock gate enable; on release 1.2's layout timed at

@@ -197,6 +197,10 @@ settle_sram_gates 16
 read_sdc $::env(SDC_FILE)
 source flow/port_hold.tcl
 
+source flow/clock_buffer_straps.tcl
+set moved [buffers_on_straps [list $::env(CTS_ROOT_BUF) [lindex $::env(CTS_BUF_LIST) 0]]]
+puts "clock buffers: $moved moved onto the M5 strap pairs"
+
 detailed_placement
 check_placement -verbose
 
