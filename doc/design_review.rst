@@ -493,4 +493,119 @@ The findings below changed the ECO's design while it was built.
      - medium
      - The rewired netlist is proved before routing by the sign-off
        command's equiv and rtl checks.
-     - ``make eco-equiv``, run 13
+     - Sign-off equiv and rtl on the rewired netlist, run 13
+
+--------------------------------
+8 Review of the release 1.3 plan
+--------------------------------
+
+The plan for release 1.3 (the 1.2 GHz grade: release 1.2's function built
+again on all layers at 833 and 1,666 ps, as a drop-in for release 1.2 under
+the locked bench of release 1.2) was read against the requirements, the
+specification, the interface, the integration notes, the locked bench and
+the figures of releases 1.1 and 1.2. Its findings are listed below, each
+with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The bench's predictor is cycle-exact: one added read stage fails the
+       first decoded line of ``test=workload``.
+     - high
+     - No stage is added. Read latency stays 7 cycles and the write
+       schedule 2 cycles.
+     - All eleven bench runs on the RTL of runs 16 and 17, and sign-off
+       bench, gatesim and the latency goal (7 cycles) in run 18
+   * - S2
+     - ``host_rd_ready`` reaches every return-queue entry gate and the nine
+       output-register gates; D-pin enables on the entries would take
+       gating to 75.2%.
+     - high
+     - The five-entry queue writes a beat whenever an entry is free, and
+       ready moves only pointers, count and select copies.
+     - ``test=stalls``, gating 98.0% (run 18), and the report of every
+       endpoint ready reaches (``make report-ready``: 132, all D pins), run 16
+       and run 18
+   * - S3
+     - Dynamic current grows by 889/833, taking the drop past release 1.2's
+       2.12% (VDD) and 1.79% (VSS), on which the chip's shares rest.
+     - high
+     - Both rails are held to release 1.2's figures: sign-off's goal on the
+       worse rail and ``scripts/ir_rails.py`` on each.
+     - Sign-off ir on the 1.2 GHz workload window and ``check-final-ir``,
+       run 18
+   * - S4
+     - The time inside the block is period minus budget minus 27 ps: 406,
+       316 and 749 ps, and the register clock loses 112 ps.
+     - medium
+     - Budgets restated in the specification (section 12.1); the register
+       clock's endpoints are in the first table.
+     - Run 15 (no register clock endpoint below 500 ps), sign-off slack in
+       run 18
+   * - S5
+     - The abstract opens the monitor keep-out on the LVT implants only, so
+       an SLVT cell would close it.
+     - medium
+     - The keep-out is opened on every implant layer that the abstract
+       obstructs, and the pins and obstructions are held to release 1.2's.
+     - ``check-handoff-lef`` against the digest of release 1.2's LEF, and
+       the keep-out script's layer list, run 18
+
+--------------------------------------
+9 Findings of the release 1.3 work
+--------------------------------------
+
+The findings below changed the design while release 1.3 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The mutant that holds ``!host_rd_valid`` at 0 in the return queue's
+       replay check survived the locked bench: it loses a replay sent to an
+       idle port while ready is low, which that bench never does.
+     - medium
+     - A second bench of the block, ``tests/bench/niort_replay_tb.sv``,
+       drives replays under ready held low; it is an extra bench of the
+       sign-off configuration.
+     - Sign-off bench and mutants with the extra bench, run 18
+   * - T2
+     - SLVT swapped at the clock tree stage (356 cells) was resized back to
+       LVT by the repair on global routes, which uses LVT alone.
+     - low
+     - The swap runs once, after that repair (specification, section 10).
+     - Run 16, run 18
+   * - T3
+     - The tag table lookup taken a cycle early gave the SRAM inputs 88 ps
+       but made the PHY tag path the block's worst, 14.8 ps below the
+       design without it.
+     - medium
+     - Taken back; the SRAM inputs keep their lead.
+     - Run 17
+   * - T4
+     - The pin placer put 112 of the 140 east-edge pins elsewhere on the new
+       netlist, so the abstract was not release 1.2's.
+     - high
+     - The east-edge pins are placed from a table written from release
+       1.2's abstract.
+     - ``check-handoff-lef``, run 18
+   * - T5
+     - Both rails' worst drop sat at one BUFx12f trunk clock buffer between
+       two SRAMs of the south row (VDD 2.05%, VSS 1.92%).
+     - high
+     - The wide clock buffers are moved onto the core grid's M5 strap pairs
+       before legalization.
+     - ``check-final-ir``, run 18

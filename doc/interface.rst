@@ -241,13 +241,15 @@ section 5.2.
 4.2 Return queue
 ~~~~~~~~~~~~~~~~
 
-The return path holds the output register that drives ``host_rd_*`` and a queue
-of four beats behind it. A corrected beat goes straight to the output register
-when the register is empty or being emptied and the queue is empty, and into the
-queue otherwise. A line is admitted at its beat 0 (cycle 6) if the queue count at
-the start of the cycle, less one if a beat leaves the queue in that cycle, is at
-most 2. An admitted line therefore always finds room for both beats, even if
-``host_rd_ready`` stays low.
+The return path holds five entries of one beat each. The oldest one is offered
+on ``host_rd_*`` and the others wait behind it, so the port sees an offered
+beat and a backlog of up to four beats. A corrected beat is written into the
+next free entry in the cycle it arrives and is offered in the next cycle when
+nothing is offered ahead of it. A line is admitted at its beat 0 (cycle 6) if
+the backlog at the start of the cycle, less one if the offered beat is
+accepted in that cycle, is at most 2. A replay response that is offered does
+not count in the backlog. An admitted line therefore always finds room for
+both beats, even if ``host_rd_ready`` stays low.
 
 A line that is not admitted gets a replay response instead of its two beats,
 and is never returned with poison. Its tag goes into the replay list, one
@@ -265,11 +267,11 @@ A stall cycle is a cycle in which ``host_rd_valid`` is high and ``host_rd_ready`
 is low. At full load one beat arrives every cycle, so each stall cycle adds one
 beat to the queue, and the backlog then stays until the load falls below full
 rate. With a backlog of b beats at the start of the cycle of a beat 0, the line is
-admitted if b - 1 <= 2 when a beat leaves the queue in that cycle, and if b <= 2
-when that cycle is itself a stall. Since b is the number of earlier stall cycles,
-both conditions allow 3 stall cycles in all. The
-allowance is the queue depth (4), less the two beats of one line, plus the beat
-that leaves in the cycle of admission.
+admitted if b - 1 <= 2 when the offered beat is accepted in that cycle, and if
+b <= 2 when that cycle is itself a stall. Since b is the number of earlier stall
+cycles, both conditions allow 3 stall cycles in all. The allowance is the
+backlog's depth (4), less the two beats of one line, plus the beat that leaves
+in the cycle of admission.
 
 At full load, stalls that add up to at most 3 cycles, counted from the last time
 the queue was empty, lose nothing. A fourth stall cycle before the queue empties
@@ -280,11 +282,12 @@ makes exactly one line overflow, and that line gets a replay response.
 
 The replay list has one bit per tag. Alignment can set up to two bits in a cycle
 and an overflow one more in the same cycle. A replay response is sent, lowest tag
-first, only in a cycle in which the output register is empty or being emptied,
-the queue is empty, and no decoded beat enters the return path in that cycle or
-the next. A replay response therefore never delays a decoded line, and at full
-load it waits until the load falls below full rate. A tag's replay bit clears
-when its response is accepted into the output register. Two replay causes on one
+first, only in a cycle in which nothing is offered or the offered response is
+accepted, no beat waits, and no decoded beat enters the return path in that
+cycle or the next. It is offered from the next cycle on. A replay response
+therefore never delays a decoded line, and at full load it waits until the load
+falls below full rate. A tag's replay bit clears when its response is taken
+into the return path in this way. Two replay causes on one
 tag, for example a failed half that also loses the read port, set the same bit
 and give one replay response.
 

@@ -36,8 +36,9 @@ platform's view of device health.
 An on-die miscorrection of a double-cell fault adds a third bad bit, but it stays
 inside one device and is corrected as a device error.
 
-The block is hardened as one flat ASAP7 block at 1.125 GHz (889 ps), closed at the
-SS corner (0.63 V, 100 C) with 5% OCV and with hold also closed at FF. It contains
+The block is hardened as one flat ASAP7 block at 1.2 GHz (833 ps), closed at the
+SS corner (0.63 V, 100 C) with 5% OCV and with hold also closed at FF. Releases
+1.0 to 1.2 ran at 1.125 GHz (889 ps). It contains
 about 50,000 placed cells and ten ``fakeregfile_64x64`` two-port SRAMs, which form
 the alignment buffer. The read path takes 320 bits a cycle from each channel,
 aligns the two halves of a line by tag, decodes the line and returns it to the
@@ -189,7 +190,7 @@ Syndrome engine     u_syndrome   S0 to S3 of four codewords per cycle           
 Device locator      u_locate     log tables, log differences and single-symbol          6,000
                                  test per codeword, agreement over eight codewords
 Correction merge    u_correct    512-bit data delay line, symbol correction, poison     5,000
-Read return         u_return     output register, return queue of four beats,           3,000
+Read return         u_return     five-entry return queue driving the port,              3,000
                                  64-bit replay list, host read-return port
 Write encoder       u_encode     host write port and input register, check symbols     10,500
                                  of four codewords per cycle, PHY write ports
@@ -283,30 +284,41 @@ codeword column.
 
 The read-return port is valid/ready, but the PHY cannot be stalled, and at full
 load lines arrive at the port's rate of one beat a cycle. The return path
-therefore holds an output register and a queue of four beats (two lines) behind
-it. A line that finds no room is answered with a replay response, not with poison.
-Its tag goes into a 64-bit replay list and is answered later with one beat, so
-each tag gets one response. The admission rule, the stall allowance of 3 beats
-that follows from it, and the replay rules are given in ``doc/interface.rst``.
+therefore holds five entries of one beat: the oldest is offered on the port and
+up to four wait behind it. A line that finds no room is answered with a replay
+response, not with poison. Its tag goes into a 64-bit replay list and is
+answered later with one beat, so each tag gets one response. The admission
+rule, the stall allowance of 3 beats that follows from it, and the replay rules
+are given in the interface document, section 4.
+
+The entries drive the port through a five-way AND-OR select, whose one-hot
+select is registered in nine copies (one for each 64-bit data slice and one for
+the side band), already cleared while no beat is offered. Each arriving beat is
+written into the entry at the write pointer whenever an entry is free, so the
+entries' clock gates see only registers and the beat. ``host_rd_ready`` reaches
+only D pins: the pointers, the count, the select copies, the waiting replay,
+the admission register and the replay list (section 14.3).
 
 ------------
 6 Throughput
 ------------
 
-The block takes one line every two cycles in each direction. At DDR5-8800 a
-channel makes 8,800 transfers a microsecond, one every 113.6 ps. A BL16 burst
-takes 16 x 113.6 = 1,818 ps and carries 16 x 32 = 512 data bits, half a line. The
+The block takes one line every two cycles in each direction. At DDR5-9600 a
+channel makes 9,600 transfers a microsecond, one every 104.2 ps. A BL16 burst
+takes 16 x 104.2 = 1,667 ps and carries 16 x 32 = 512 data bits, half a line. The
 two channels of the pair deliver their halves in parallel, so the pair moves at
-most one 128-byte line every 1,818 ps, or 2.05 core cycles of 889 ps. Two cycles
-per line take 1,778 ps, which is 40 ps (2.2%) inside the burst time. In bandwidth
-terms the pair peaks at 2 x 4 bytes x 8.8 GT/s = 70.4 GB/s, and the block handles
-128 bytes / 1.778 ns = 72.0 GB/s in each direction. Each PHY port takes 320 bits a
-cycle (360 Gb/s) against the 40 x 8.8 = 352 Gb/s of a channel.
+most one 128-byte line every 1,667 ps, 600 million lines a second. At the core
+clock of 833 ps two cycles take 1,666 ps, inside the burst time. In bandwidth
+terms the pair peaks at 2 x 4 bytes x 9.6 GT/s = 76.8 GB/s, and the block
+handles 128 bytes / 1.666 ns = 76.8 GB/s in each direction. Each PHY port takes
+320 bits a cycle (384 Gb/s) against the 40 x 9.6 = 384 Gb/s of a channel.
+Release 1.2 ran the core clock at 889 ps, which covers DDR5-8800 (1,818 ps a
+burst, 70.4 GB/s).
 
 Two cycles per line means eight codewords in two cycles, so four codewords are
 decoded (16 syndromes) and four are encoded (16 check symbols) per cycle. At two
-codewords a cycle a line would take four cycles (3,556 ps), which covers
-DDR5-4400 (3,636 ps per burst) but only half the rate of DDR5-8800.
+codewords a cycle a line would take four cycles (3,332 ps), which covers
+DDR5-4800 (3,333 ps per burst) but only half the rate of DDR5-9600.
 
 ------------
 7 Write path
@@ -347,8 +359,8 @@ sign-off limits use them.
 ===========  ==========  ======================================================
 Name         Kind        Value
 ===========  ==========  ======================================================
-clk          clock port  889 ps (1.125 GHz), core
-reg_clk      clock port  1,778 ps (562.5 MHz), divided by two outside the block
+clk          clock port  833 ps (1.2 GHz), core
+reg_clk      clock port  1,666 ps (600 MHz), divided by two outside the block
                          from the same source, rising edges on every other
                          ``clk`` rising edge
 rst_n        reset port  active low, synchronous to ``clk``
@@ -398,7 +410,13 @@ gate. A held register does not toggle the XOR trees behind it, so no operand
 isolation is used.
 
 LVT is the default. SLVT is used only where a path needs it, and is limited to 35%
-of cells. RVT may be used off the critical paths to cut leakage.
+of cells. RVT may be used off the critical paths to cut leakage. Synthesis and
+timing repair choose LVT cells alone. After the repair on global routes, the
+flow takes the worst path to every setup endpoint still below 5 ps at SS and
+swaps its LVT logic cells for their SLVT twins, which have the same footprint
+and pins. Clock gates, delay cells and cells held as spares stay LVT. The swap
+runs once, there: made at the clock tree stage, it was undone by the repair
+on global routes, which resizes with LVT cells alone.
 
 The power targets are taken from testbench activity of the workload run, for
 standard cells only. Idle power (clocks running, no traffic) must be at most 15%
@@ -542,9 +560,10 @@ Strap pitches are set from the static IR analysis, whose limit is 3% per rail.
 The requirements take each SRAM as 2 mW at full rate. The IR analysis takes the
 SRAM power from the kit's Liberty, which charges 1.345 pJ on each edge of each
 port clock. A port clock running every cycle therefore draws 2 x 1.345 pJ x
-1.125 GHz = 3.03 mW, and a macro with both port clocks running draws 6.05 mW. At
+1.2 GHz = 3.23 mW, and a macro with both port clocks running draws 6.46 mW. At
 full load each port clock is enabled in every other cycle (one half written and
-one read every two cycles), which gives 3.03 mW a macro. Either figure exceeds 2
+one read every two cycles), which gives 3.23 mW a macro (3.03 mW at the 1.125
+GHz of release 1.2). Either figure exceeds 2
 mW, so the analysis covers the requirement with margin, and the straps over the
 SRAM row are sized for the Liberty figure. No separate macro power is added in the
 sign-off limits, because it would count the SRAM power twice. The SRAM model is
@@ -600,37 +619,40 @@ branch again.
 
 Port budgets are external delays, counted from the mean clock arrival at the
 registers. The time left inside the block is the period minus the budget minus
-the setup uncertainty of 27 ps, as derived below. The data and valid bits of the
-PHY and host ports are registered at the port, so those paths are a wire and its
-buffers. ``host_rd_ready`` is the exception, because it steers the return output
-register and the queue within its 372 ps.
+the setup uncertainty of 27 ps. The neighbours' delays are absolute and do not
+shrink with this block's clock, so at 833 ps the time inside falls by the whole
+56 ps (112 ps on the register clock). The data and valid bits of the PHY ports,
+and those of the host write port, are registered at the port, so those paths
+are a wire and its buffers. ``host_rd_ready`` steers the return queue's
+pointers, count and select copies within its 316 ps, and the host read-return
+outputs leave the queue's entries through the five-way select (section 5.3).
 
-========================  ===========  ===========  ===========
-Ports                     Period (ps)  Budget (ps)  Inside (ps)
-========================  ===========  ===========  ===========
-phy_*_rd in, wr out               889          400          462
-host_* in and out                 889          490          372
-axi_* in and out                1,778          890          861
-rst_n (50%)                       889        444.5        417.5
-reg_rst_n, reg_irq (50%)        1,778          889          862
-all ports, shift                5,000        2,500        2,473
-========================  ===========  ===========  ===========
+========================  ===========  ===========  ===========  ===================
+Ports                     Period (ps)  Budget (ps)  Inside (ps)  Release 1.2 (ps)
+========================  ===========  ===========  ===========  ===================
+phy_*_rd in, wr out               833          400          406                  462
+host_* in and out                 833          490          316                  372
+axi_* in and out                1,666          890          749                  861
+rst_n (50%)                       833        416.5        389.5                417.5
+reg_rst_n, reg_irq (50%)        1,666          833          806                  862
+all ports, shift                5,000        2,500        2,473                2,473
+========================  ===========  ===========  ===========  ===================
 
-The 889 - 400 = 489 ps left by the PHY read budget covers the ingress path from
-the south pins to the ingress register, 462 ps after uncertainty.
+The 833 - 400 = 433 ps left by the PHY read budget covers the ingress path from
+the south pins to the ingress register, 406 ps after uncertainty.
 
 12.2 Readies and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A ready output made combinationally from ``rst_n`` would have 889 - 444.5 - 490 -
-27 = -72.5 ps. The readies are therefore driven from the registered reset and
+A ready output made combinationally from ``rst_n`` would have 833 - 416.5 - 490 -
+27 = -100.5 ps. The readies are therefore driven from the registered reset and
 registered state, and no path runs from an input port to an output port.
 
 12.3 Cross-clock paths
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every ``reg_clk`` edge falls on a ``clk`` edge, so a path between the domains gets
-one core period (889 ps) for setup. The arrival of the ``clk`` and ``reg_clk``
+one core period (833 ps) for setup. The arrival of the ``clk`` and ``reg_clk``
 ports at the block may differ by up to 20 ps (an integration requirement). The
 constraints add this skew to the uncertainty of every cross-clock path, which
 becomes 27 + 20 = 47 ps for setup and 8 + 20 = 28 ps for hold.

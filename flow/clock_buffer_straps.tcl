@@ -7,14 +7,32 @@
 # nearest strap pair: its current runs along the thin M1 and M2 rails to the
 # vias. Each wide clock buffer is moved across its row to sit on the nearest
 # M5 strap pair, where the rails meet the vias, before legalization.
+# Straps of the core grid only: those over an SRAM belong to its own grid,
+# where no cell can sit.
 proc strap_columns {net_name layer_name} {
-    set block [ord::get_db_block]
+    set block  [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
     set columns {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
             if {[$wire getDX] >= [$wire getDY]} continue
-            lappend columns [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+            set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            set over_macro 0
+            foreach box $macros {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+                    set over_macro 1
+                    break
+                }
+            }
+            if {!$over_macro} {
+                lappend columns [list $x [$wire yMin] [$wire yMax]]
+            }
         }
     }
     return $columns
