@@ -1,27 +1,27 @@
 name,figure,value
 niort_ecc,bench_codewords_per_cycle,4
-niort_ecc,bench_full_from_ns,26.7
-niort_ecc,bench_full_to_ns,3041.3
-niort_ecc,bench_idle_from_ns,6096.8
-niort_ecc,bench_idle_to_ns,9119.4
-niort_ecc,bench_quarter_from_ns,3067.9
-niort_ecc,bench_quarter_to_ns,6077.2
+niort_ecc,bench_full_from_ns,25
+niort_ecc,bench_full_to_ns,2849.7
+niort_ecc,bench_idle_from_ns,5712.7
+niort_ecc,bench_idle_to_ns,8544.9
+niort_ecc,bench_quarter_from_ns,2874.7
+niort_ecc,bench_quarter_to_ns,5694.4
 niort_ecc,bench_read_cycles_per_line,2
 niort_ecc,bench_read_latency_cycles,7
 niort_ecc,bench_write_cycles_per_line,2
-niort_ecc,cell_area_um2,6780.18
+niort_ecc,cell_area_um2,6867.05
 niort_ecc,core_area_um2,14957.9
 niort_ecc,die_area_um2,16097.7
 niort_ecc,excepted_endpoints,0
 niort_ecc,exceptions,2
-niort_ecc,hold_slack_ns,0.003574
-niort_ecc,period_ns,0.889
-niort_ecc,power_mw,68.0428
+niort_ecc,hold_slack_ns,0.005774
+niort_ecc,period_ns,0.833
+niort_ecc,power_mw,73.3403
 niort_ecc,read_cycles_per_line_x_codewords,8
-niort_ecc,setup_slack_ns,0.034234
-niort_ecc,synth_cells,36203
-niort_ecc,timed_endpoints,40476
-niort_ecc,wire_length_um,350434
+niort_ecc,setup_slack_ns,0.027253
+niort_ecc,synth_cells,35706
+niort_ecc,timed_endpoints,40714
+niort_ecc,wire_length_um,347775
 niort_ecc_eco,bench_codewords_per_cycle,4
 niort_ecc_eco,bench_full_from_ns,26.7
 niort_ecc_eco,bench_full_to_ns,3041.3

@@ -105,8 +105,10 @@ proc write_standalone {source ss_record ff_record output} {
         }
     }
 
-    # Body
+    # Body. Numbers that the constraints name (periods, half periods) are
+    # kept in an interpreter of their own, so that a budget may name one.
     set variables {}
+    set numbers [interp create -safe]
     set converted 0
     set number 3
     foreach line [lrange $lines 3 end] {
@@ -126,6 +128,11 @@ proc write_standalone {source ss_record ff_record output} {
             dict set variables $variable $clock
             continue
         }
+        if {[regexp {^set\s+\w+\s+(\[expr\s.*\]|[-0-9.]+)$} $code]} {
+            if {[catch {$numbers eval $code} message]} {
+                fail "$source:$number: cannot evaluate '$code': $message"
+            }
+        }
         if {[string match "#*mean clock arrival*" $code]} {
             lappend out "# Port budgets with insertion delay, counted from the clock port"
             continue
@@ -133,7 +140,8 @@ proc write_standalone {source ss_record ff_record output} {
 
         if {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+)$} \
                  $code -> command variable side budget ports] && [dict exists $variables $variable]} {
-            if {![string is double -strict $budget]} {
+            if {![string is double -strict $budget] &&
+                ([catch {$numbers eval [list subst $budget]} budget] || ![string is double -strict $budget])} {
                 fail "$source:$number: delay '$budget' is not a number"
             }
             set clock [dict get $variables $variable]
