@@ -11,19 +11,21 @@ Niort-ECC integration notes
 --------
 
 ``niort_ecc`` is the chipkill ECC codec of one lockstep pair of DDR5 channels,
-hardened as one flat ASAP7 block at 1.125 GHz with ten ``fakeregfile_64x64``
+hardened as one flat ASAP7 block at 1.2 GHz with ten ``fakeregfile_64x64``
 SRAMs. The PHY ports are on the south edge, the host ports on the north edge,
 and the AXI4-Lite port, clocks, resets, interrupt and scan on the east edge. The
 ports and protocols are specified in the *Niort-ECC interface* document, which
 also gives the read-return, replay and interrupt rules that the controller must
 follow (sections 3, 4, 7 and 8).
 
-Release 1.2 is the layout of release 1.1 with 42 spare cells rewired for the
-saturation flag (section 12.1). Its pins, abstract view, outline, supplies and
-cells are those of release 1.1. The figures in these notes come from sign-off
-run 11 (commit 03eded3) of release 1.1, or were read from or computed on its
-final layout; the run record of release 1.2 (run 13) lists what the change
-moved. All coordinates are in um from the lower left corner of the die.
+Release 1.3 is the 1.2 GHz grade of release 1.2, built again on all layers at
+833 ps (``clk``) and 1,666 ps (``reg_clk``). Its pins, outline, keep-out,
+supplies, power grid and register map are release 1.2's; its abstract adds
+obstructions on the SLVT implant layers (section 3), and its timing views,
+netlist, SPEF, standalone constraints and power reports are new. The figures
+in these notes come from sign-off run 18 (commit 5baf614) and the hand-off set
+built from its layout, whose final DEF equals that of the release run. All
+coordinates are in um from the lower left corner of the die.
 
 The outline is fixed and is listed below.
 
@@ -141,8 +143,11 @@ supply straps run through it. The top may use M1 to M5 inside the keep-out for
 the monitor and its wiring.
 
 The abstract LEF obstructs M1 to M9 and the cells' implant layers (LVTN,
-LVTP) over the whole outline, except over the keep-out, where M1 to M5 and the
-implant layers are left open for the monitor.
+LVTP, and SLVTN and SLVTP for the 254 SLVT cells of release 1.3) over the
+whole outline, except over the keep-out, where M1 to M5 and every implant
+layer are left open for the monitor. The SLVT implant obstructions are the
+only difference from release 1.2's abstract; its 2,480 pins are equal in
+name, direction, layer and shape.
 
 ---------------------------
 4 Supplies and power grid
@@ -184,8 +189,8 @@ The clocks and modes of the block are listed below.
 ==========  ==========================================================================
 Name        Value
 ==========  ==========================================================================
-clk         889 ps (1.125 GHz), core clock
-reg_clk     1,778 ps (562.5 MHz), ``clk``'s source divided by two, rising edges
+clk         833 ps (1.2 GHz), core clock
+reg_clk     1,666 ps (600 MHz), ``clk``'s source divided by two, rising edges
             on every other rising edge of ``clk``
 func        both clocks at speed, ``scan_en`` held at 0
 shift       both clocks at 5,000 ps (200 MHz), ``scan_en`` held at 1
@@ -213,30 +218,34 @@ meet this.
 5.3 Insertion delay
 ~~~~~~~~~~~~~~~~~~~
 
-The insertion delays from the clock ports to the block's registers and SRAM
-clock pins are listed below. They were computed on the final layout of run 11
-with its extracted parasitics, one corner a session, with the functional
-constraints and propagated clocks. The SS corner is 0.63 V and 100 C, the FF
-corner 0.77 V and 0 C. Each figure is the midpoint of the early and late arrival
-of the rising edge, which differ by the 5% derates. Clock gates are part of the
-tree and are not counted as sinks.
+The insertion delays from the clock ports to the block's registers are listed
+below, as ``clock_insertion.txt`` of the hand-off set gives them for the
+``func`` mode. They were computed on the final layout of release 1.3 (the
+layout of runs 18 and 19) with its extracted parasitics, one corner a session,
+with the functional constraints and propagated clocks. The SS corner is 0.63
+V and 100 C, the FF corner 0.77 V and 0 C. The mean is taken over the
+registers of the midpoint of the early and late arrival of the rising edge,
+which differ by the 5% derates; early and late are those of the register
+nearest the mean, from which the port budgets count. Clock gates and SRAMs
+are not counted as sinks.
 
-=======  =====================  ======  ======  ======  ======  ======  ======  ======
-Clock    Sinks                  Count   SS      SS      SS      FF      FF      FF
-                                        mean    least   most    mean    least   most
-=======  =====================  ======  ======  ======  ======  ======  ======  ======
-clk      registers              8,550   236.2   218.5   255.1   142.0   130.4   155.0
-reg_clk  registers                490   252.8   228.2   257.8   148.8   135.0   151.7
-clk      SRAM ``rclk``,            20   198.1   187.5   205.4   122.4   114.2   128.4
-         ``wclk``
-=======  =====================  ======  ======  ======  ======  ======  ======  ======
+=======  ======  ========  ========  ========
+Clock    Corner  Mean      Early     Late
+=======  ======  ========  ========  ========
+clk      SS      233.8     211.7     256.0
+reg_clk  SS      244.2     225.4     263.1
+clk      FF      139.6     127.4     151.7
+reg_clk  FF      143.9     134.7     153.0
+=======  ======  ========  ========  ========
 
-All delays are in ps. The SRAM clock pins are placed on the ``clk`` tree ahead of
-the registers to cover the SRAM's input hold (block specification, section
-12.4). The figures include the ``BUFx4_ASAP7_75t_L`` that the constraints put on
-each clock port. On the release 1.0 layout they were lower without it by 10.3 ps
-on ``clk`` and 4.5 ps on ``reg_clk`` at SS, and by about 5.0 ps and 2.3 ps at
-FF; this was not measured again on release 1.1.
+All delays are in ps. Over all registers the late SS arrivals of ``clk`` span
+57 ps (sign-off's clock skew), and the registers on port paths lie within
+37.1 ps of the mean, inside the 41.7 ps window of 5% of the period. The SRAM
+clock pins are placed on the ``clk`` tree ahead of the registers, by 27.0 to
+57.9 ps at SS (late SRAM pin arrivals of 197.8 to 227.6 ps in the flow's
+final clock report), to cover the SRAM's input hold (block specification,
+section 12.4). The figures include the ``BUFx4_ASAP7_75t_L`` that the
+constraints put on each clock port.
 
 ---------
 6 Resets
@@ -299,11 +308,11 @@ PHY write              ``phy_a_wr_*``, ``phy_b_wr_*``     clk                  4
 Host read return       ``host_rd_*``                      clk      490         490         10
 Host write             ``host_wr_*``                      clk      490         490         10
 AXI4-Lite              ``axi_*``                          reg_clk  890         890         10
-Core reset             ``rst_n``                          clk      444.5
-Register reset         ``reg_rst_n``                      reg_clk  889
-Interrupt              ``reg_irq``                        reg_clk              889         10
-Scan chains 0 to 14    ``scan_in``, ``scan_out`` [14:0]   clk      444.5       444.5       10
-Scan chain 15          ``scan_in[15]``, ``scan_out[15]``  reg_clk  889         889         10
+Core reset             ``rst_n``                          clk      416.5
+Register reset         ``reg_rst_n``                      reg_clk  833
+Interrupt              ``reg_irq``                        reg_clk              833         10
+Scan chains 0 to 14    ``scan_in``, ``scan_out`` [14:0]   clk      416.5       416.5       10
+Scan chain 15          ``scan_in[15]``, ``scan_out[15]``  reg_clk  833         833         10
 =====================  =================================  =======  ==========  ==========  =========
 
 ``scan_en`` is held at 0 in the ``func`` mode and has no budget there. In the
@@ -314,8 +323,10 @@ The project's constraints count these delays from the mean arrival of the clock
 at the block's registers (section 5.3), through a reference pin on the register
 nearest that mean. The timer then takes that register's late arrival for setup
 and its early arrival for hold. In the ``func`` mode at SS the ``clk`` reference
-register's late arrival is 258.9 ps, so a PHY read input must be stable at the
-port 400 + 258.9 = 658.9 ps after the edge at the ``clk`` port.
+register's late arrival is 256.0 ps, so a PHY read input must be stable at the
+port 400 + 256.0 = 656.0 ps after the edge at the ``clk`` port. The budgets
+are release 1.2's in absolute time; the half-period budgets of the resets,
+interrupt and scan ports follow the new periods.
 
 The hand-off constraints of section 11 stand alone and count from the clock edge
 at the clock port, with these arrivals folded in. An input's ``-max`` delay is
@@ -328,8 +339,8 @@ instead. The arrivals of each mode, clock and corner are listed in
 =======  ================  ================  ================
 Clock    Mean at SS (ps)   Late at SS (ps)   Early at FF (ps)
 =======  ================  ================  ================
-clk      235.6             258.9             128.9
-reg_clk  254.1             274.3             138.1
+clk      233.8             256.0             127.4
+reg_clk  244.2             263.1             134.7
 =======  ================  ================  ================
 
 Timed with the hand-off constraints, every port's setup slack at SS and hold
@@ -345,25 +356,29 @@ The specification's limit is a static drop of 3% of the supply per rail, with
 each SRAM taken at 2 mW at full rate. The block's drop and the chip grid's drop
 add, so the limit is shared between the levels. The block's own worst drop, from
 its M9 supply pins to its cells, was computed by the sign-off IR check at the
-TT supply of 0.70 V in the workload's full-load window, in run 11 (commit
-03eded3). It is listed below with what it leaves to the levels above.
+TT supply of 0.70 V in the workload's full-load window at 1.2 GHz, in run 18
+(commit 5baf614). It is listed below with what it leaves to the levels above.
 
 =====  ==========  ============  ======================  =======================
 Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
 =====  ==========  ============  ======================  =======================
-VDD    14.8        2.12          (139.320, 26.190)       0.88% (6.2 mV)
-VSS    12.5        1.79          (139.320, 25.920)       1.21% (8.5 mV)
+VDD    11.3        1.61          (174.960, 4.050)        1.39% (9.7 mV)
+VSS    10.3        1.47          (42.390, 88.020)        1.53% (10.7 mV)
 =====  ==========  ============  ======================  =======================
 
-The chip grid, down to the block's M9 straps, may therefore drop at most 0.88%
-on VDD and 1.21% on VSS at full load. The worst place on both rails is the
-clock trunk buffer ``clkbuf_3_4__f_clk``, which drives several SRAM clock
-gates. Release 1.0 left 1.51% and 1.36%.
+The chip grid, down to the block's M9 straps, was given 0.88% on VDD and
+1.21% on VSS by release 1.2, whose block dropped 2.12% and 1.79%. Release
+1.3 drops less on both rails at its higher clock, so a chip built to release
+1.2's shares stays within 3%. The worst places are a hold buffer beside the
+south pins (VDD) and an input port buffer beside the north pins (VSS). The
+wide clock buffers stand on the core grid's strap pairs, which moved release
+1.2's worst place, a trunk clock buffer between two SRAMs, off the top of
+the list.
 
 The drop was computed with each rail fed at its 16 M9 supply straps as ideal
 sources, and with each instance drawing its average power over the full-load
-window of the workload (26.7 to 3,041.3 ns, 68.0 mW in all at TT). The SRAM
-currents come from the kit's typical-only SRAM Liberty, at 3.19 mW a macro in
+window of the workload (25.0 to 2,849.7 ns, 73.3 mW in all at TT). The SRAM
+currents come from the kit's typical-only SRAM Liberty, at 3.39 mW a macro in
 that window, above the 2 mW of the limit, so they are estimates.
 
 ---------
@@ -380,26 +395,28 @@ estimate.
 Figure                      Window (ns)              Standard    SRAMs       Share of full  Run
                                                      cells (mW)  (mW)        load (limit)
 ==========================  =======================  ==========  ==========  =============  =====
-Sign-off, full load         26.7 to 3,041.3          36.16       31.89                      11
-Full load                   26.7 to 3,041.3          36.78       31.84       100%           11
-25% load                    3,067.9 to 6,077.2       11.25       8.93        30.6% (40%)    11
-Idle                        6,096.8 to 9,119.4       1.87        1.29        5.1% (15%)     11
+Sign-off, full load         25.0 to 2,849.7          39.40       33.94                      18
+Full load                   25.0 to 2,849.7          40.07       33.89       100%           18
+25% load                    2,874.7 to 5,694.4       12.40       9.44        30.9% (40%)    18
+Idle                        5,712.7 to 8,544.9       2.09        1.29        5.2% (15%)     18
 ==========================  =======================  ==========  ==========  =============  =====
 
-The sign-off figure is 68.0 mW in all, cells and SRAMs, from the sign-off power
-check in the full-load window of run 11 (commit 03eded3). The three windows
-are measured by ``scripts/power_windows.sh`` on the final netlist and
-parasitics, and ``make handoff`` writes them with their activity as
-``power_full.rpt``, ``power_quarter.rpt`` and ``power_idle.rpt``. The sign-off
-check and the script differ by 0.6 mW on the full-load cells. Release 1.0
-drew 37.63 mW of standard cells at full load by the same script. The windows are the times that the testbench prints for
-its three phases. In the full-load phase
-1,700 lines are read and 1,700 written, one every two cycles in each direction,
-and in the 25% phase 425 lines, one every eight cycles. One line in 32 carries a
-single-device error. Each of these windows opens once the first line of its
-phase has been returned and written, and closes three cycles after the last line
-of the phase has started at the ports. The idle window is 3,400 cycles with both
-clocks running and no traffic, taken once the block has gone quiet.
+The sign-off figure is 73.3 mW in all, cells and SRAMs, from the sign-off power
+check in the full-load window of run 18 (commit 5baf614), with the workload
+at the 833 ps period. The three windows are measured by
+``scripts/power_windows.sh`` on the final netlist and parasitics at the same
+period, and ``make handoff`` writes them with their activity as
+``power_full.rpt``, ``power_quarter.rpt`` and ``power_idle.rpt``. At one line
+every two cycles, full load is 66.8 pJ a line of standard cells, against
+65.4 pJ at the 1.125 GHz of release 1.2 (36.78 mW); the budget of the grade is
+42.4 mW. The windows are the times that the testbench prints for its three
+phases. In the full-load phase 1,700 lines are read and 1,700 written, one
+every two cycles in each direction, and in the 25% phase 425 lines, one every
+eight cycles. One line in 32 carries a single-device error. Each of these
+windows opens once the first line of its phase has been returned and written,
+and closes three cycles after the last line of the phase has started at the
+ports. The idle window is 3,400 cycles with both clocks running and no
+traffic, taken once the block has gone quiet.
 
 -------------------------------
 10 Estimates from the SRAM view
@@ -423,10 +440,9 @@ GDS                          the SRAM is an empty cell
 11 Hand-off files
 -----------------
 
-``make handoff`` builds the hand-off set of release 1.2 from the ECO's final
-layout into ``build/niort_ecc_eco/handoff/`` (``make handoff-base`` builds
-release 1.1's into ``build/niort_ecc/handoff/``). The LEF of both releases is
-the same. The files are listed below.
+``make handoff`` builds the hand-off set of release 1.3 from its final layout
+into ``build/niort_ecc/handoff/``. The sets of releases 1.2, 1.1 and 1.0 are
+built at their own commits. The files are listed below.
 
 ===============================================  ==================================================
 File                                             Content
@@ -434,8 +450,9 @@ File                                             Content
 ``niort_ecc.gds``                                merged GDS of the block, with the SRAMs as empty
                                                  cells
 ``niort_ecc.lef``                                abstract with the signal pins, the M9 supply pins
-                                                 and obstructions of M1 to M9 over the outline,
-                                                 open on M1 to M5 over the keep-out
+                                                 and obstructions of M1 to M9 and the implants
+                                                 over the outline, open on M1 to M5 and the
+                                                 implants over the keep-out
 ``niort_ecc_ss.lib``, ``niort_ecc_ff.lib``       timing models at SS (0.63 V, 100 C) and FF
                                                  (0.77 V, 0 C)
 ``niort_ecc.v``                                  final netlist with the scan chains, without
@@ -459,11 +476,13 @@ model would otherwise count into every arc.
 12 Spare cells
 ----------------
 
-The block carries 488 spare cells in 32 sets, for fixes in metal only. Every
+The block carries 512 spare cells in 32 sets, for fixes in metal only. Every
 set holds two INVx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AO22x1
 (the 2:1 multiplexer, with an inverter on its select), AO21x1, OA21x2, two
 BUFx2, one TIELOx1 that ties every input of the set, and one SDFHx1 scan flop;
-every fourth set also holds an ICGx2. Instances are named
+every fourth set also holds an ICGx2. Sets 28 to 31 hold two more OR2x2,
+XOR2x1 and AO22x1 each (``spare_NN_or2b``, ``or2c``, ``xor2b``, ``xor2c``,
+``mux2b``, ``mux2c``). Instances are named
 ``spare_NN_KIND`` (for example ``spare_07_nand2``, ``spare_07_flop``), and the
 set's tie net is ``spare_NN_low``. Outputs are open.
 
@@ -505,22 +524,26 @@ spare_24       88.72     77.76  clk        yes
 spare_25      113.45     77.76  clk
 spare_26      138.19     77.76  clk
 spare_27      162.92     77.76  clk
-spare_28      160.94     52.38  reg_clk    yes
-spare_29      165.83     61.56  reg_clk
-spare_30      163.13     45.63  reg_clk
-spare_31      165.97     66.96  reg_clk
+spare_28      171.73     59.67  reg_clk    yes
+spare_29       60.43     66.15  reg_clk
+spare_30      163.67     55.35  reg_clk
+spare_31      167.75     78.30  reg_clk
 ==========  ========  ========  =========  ===========
 
 Sets 0 to 27 form a grid of 7 columns and 4 bands. Where a grid point falls on
 the keep-out, an SRAM or a short row, the set moves to the nearest row of 10 um
-or more. Sets 28 to 31 lie beside the register file and its counters. Every
-point of the core outside the keep-out and the SRAMs lies within 20 um of a
-set (16.9 um at worst).
+or more. Sets 28 to 31 lie at the medians of the south and north halves of
+the register file's cells and of its counters' cells. Three of them are
+beside the register file in the east; set 29 lies in the west, where part of
+the register file's event sampling is placed. Every point of the core outside
+the keep-out and the SRAMs lies within 20 um of a set (17.0 um at worst).
+Every spare of release 1.3 is free.
 
 12.1 Spares taken by release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 takes the 42 spare cells below into use (specification, section
+This section applies to release 1.2's layout alone. Release 1.2 takes the 42
+spare cells below into use (specification, section
 13). Each keeps its place; its inputs left the tie net and its output drives
 the net named. The three flops stay in their scan chains and on their clock
 nets.

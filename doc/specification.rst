@@ -595,9 +595,13 @@ Scan flop               SDFHx1              1
 
 28 sets lie on an even grid of 7 columns and 4 bands over the core, on rows of
 10 um or more, so that none sits in an SRAM pin channel. Two more sets lie
-beside the register file and two beside its counters, where fixes to the
-register map are most likely. Every point of the core outside the keep-out and
-the SRAMs lies within 20 um of a set.
+at the medians of the register file's cells and two at those of its
+counters, where fixes to the register map are most likely (in release 1.3
+three of them lie beside the register file in the east and one in the west,
+where part of its event sampling is placed). These four sets hold two more OR2, XOR2 and
+AO22 cells each, because the saturation flag of release 1.2 used up those
+kinds there. The 32 sets hold 512 cells, 1.2% of the logic cells. Every point
+of the core outside the keep-out and the SRAMs lies within 20 um of a set.
 
 The spare flops of the grid sets are clocked by ``clk`` and those beside the
 register file by ``reg_clk``. They are kept out of the tree build, because
@@ -605,7 +609,8 @@ the tree builder gave the scattered spares buffers of their own, and are then
 hung on the nearby ungated net of their clock whose arrival is closest to the
 registers' mean. They are stitched into the scan chains with D tied low, which
 keeps full scan and means that a flop taken into use later is scanned already.
-The 28 ``clk`` spares bring the ``clk`` flops to 8,550, 570 a chain. The spare
+The 28 ``clk`` spares are counted in the ``clk`` chains of 573 and 574 flops
+(release 1.3). The spare
 gates and tie cells are excluded from resizing and removal. The spare clock
 gates have their clock input tied, so a fix that uses one must time its clock
 branch again.
@@ -664,35 +669,38 @@ Each SRAM input needs 50 ps of hold, which on this kit costs about five hold
 buffers an input, in channels of about 6 um. The SRAM clock pins are therefore
 placed ahead of the registers that drive them, on the ``clk`` tree. The clock
 tree script aims at a lead of 40 ps over the mean late arrival at SS of the
-driving registers. Every write port clock must lead by 35 to 65 ps, and every
-read port clock by 25 to 65 ps. The lead covers most of the hold requirement,
+driving registers. The lead covers most of the hold requirement,
 costs the paths into the SRAM the same time of setup, and gives it to the paths
 out of the SRAM. The syndrome trees are about seven XOR levels, estimated at
 about 550 ps at SS, and fit one stage.
 
-The tolerance comes from the SRAM path slacks of the final layout (run 11),
-listed below with the leads of the final clock report. Only 35 hold cells
-remain on the SRAM pins, so the hold side rests on the lead alone. The least
-setup slack into any SRAM is 65.1 ps at SS, on the write port of SRAM 1 whose
-clock leads by 49.2 ps, so every port would still meet setup at a lead of
-about 110 ps. The least hold slack at an SRAM input is 12.9 ps at FF, on the
-write port of SRAM 9 whose clock leads by 45.8 ps, so a write port holds down
-to a lead of about 33 ps. The inputs of the read ports hold 162 ps or more and
-set no lower bound. The paths out of the SRAMs have 456 ps or more of setup
-slack at SS and do not bound the lead.
+The tolerance was derived again on the final layout of release 1.3 (run 18)
+at 833 ps, from the SRAM path slacks with sign-off's extraction and the leads
+of the final clock report, listed below. The least setup slack into any SRAM
+is 76.3 ps at SS, on the write port of SRAM 4 whose clock leads by 52.9 ps;
+over every write port, setup slack plus lead is 119.1 ps or more (SRAM 3), so
+every port would still meet setup at a lead of about 115 ps. The least hold
+slack at an SRAM input is 14.7 ps at FF, on the write port of SRAM 5 whose
+clock leads by 41.3 ps, so the write ports hold down to a lead of about 27 ps.
+The inputs of the read ports hold 166 ps or more and set no lower bound, and
+the paths out of the SRAMs have 404 ps or more of setup slack at SS. Every
+write port clock must therefore lead by 30 to 65 ps, and every read port
+clock by 25 to 65 ps; the built leads lie within both.
 
 =====================  ===============  ==============  ==============  ==================  ==============
 SRAM ports             Write lead (ps)  Read lead (ps)  Setup into      Setup out of        Hold into SRAM
                                                         SRAM, SS (ps)   SRAM, SS (ps)       at FF (ps)
 =====================  ===============  ==============  ==============  ==================  ==============
-0 to 4 (group 0)       38.2 to 49.2     33.1 to 45.9    65.1 to 108.2   456.8 to 524.0      15.8 to 30.4
-5 to 9 (group 1)       40.1 to 51.0     35.4 to 51.7    219.4 to 233.0  479.9 to 513.6      12.9 to 30.1
+0 to 4 (group 0)       34.6 to 52.9     29.7 to 57.9    76.3 to 99.6    404.4 to 475.7      17.6 to 29.9
+5 to 9 (group 1)       35.6 to 44.5     27.0 to 56.8    141.4 to 200.8  404.5 to 473.3      14.7 to 27.9
 =====================  ===============  ==============  ==============  ==================  ==============
 
-The clock tree script settles each SRAM clock gate on the tree net that gives
-the lead closest to 40 ps, from the delays that it estimates once the tree is
-built. The routed leads of run 11 differ from that aim by up to 11.7 ps (the
-read clock of SRAM 5), and all twenty lie within the tolerance.
+The plan expected about 9 ps of setup on the write port of SRAM 1 at 833 ps
+and release 1.1's leads. On this layout it has 91.3 ps at sign-off, while the
+clock tree stage of run 15, on placement parasitics, read -23.9 ps into SRAM
+2's write data. The clock tree script settles each SRAM clock gate on the tree net
+that gives the lead closest to 40 ps; the routed leads differ from that aim
+by up to 17.9 ps (the read clock of SRAM 0).
 
 12.5 Hold repair
 ~~~~~~~~~~~~~~~~
@@ -724,11 +732,19 @@ extraction read hold at most 2.7 ps above sign-off on release 1.0 and at most
 extraction read at most 0.8 ps above the final one, so an endpoint at 7 ps
 comes out at 2.7 + 1 ps or more at sign-off. With a trim guard of 3 ps,
 rerouting the trimmed cells' nets left endpoints below the floor, and with 8
-ps none.
+ps none. On the layout of release 1.3 (run 18) the flow's extraction read at
+most 2.9 ps above sign-off over the endpoints near zero, and 1,160 hold-repair
+cells remain (1,004 on input ports, 88 on scan links, 14 on SRAM pins, 30 on
+other D pins and 24 across the clocks, against release 1.1's 1,353).
 
 ------------------------------------------------
 13 Release 1.2: saturation flag in metal only
 ------------------------------------------------
+
+This section records how release 1.2 was built from release 1.1 at its own
+commit. From release 1.3 on, the same function is part of the RTL, with the
+counters' ``carry`` outputs and the OR of the 22 carries as described below,
+and the whole layout is built from it (section 14).
 
 13.1 Function
 ~~~~~~~~~~~~~
@@ -849,3 +865,137 @@ buffers, in set 27 next to the pin and in set 31 next to the register, and an
 AO22, which gives it about 40 ps at FF against the 20 to 40 ps that an input
 port register needs (section 12.5). The register paths of the patch pass two
 to four gates between registers on ungated ``reg_clk`` leaves.
+
+----------------------------------------
+14 Release 1.3: the 1.2 GHz grade
+----------------------------------------
+
+14.1 Grade
+~~~~~~~~~~
+
+Release 1.3 runs release 1.2's function at a core period of 833 ps and a
+register clock of 1,666 ps, still divided by two from the same source, so
+that one lockstep pair at DDR5-9600 (600 million lines a second) is served at
+one line every two cycles (section 6). It is a drop-in for release 1.2: the
+outline, the pins in their places and order, the keep-out, the SRAM rows, the
+power grid, the layers, the supplies and the register map are release 1.2's.
+The locked bench is cycle-exact, so no stage is added and no cycle at a port
+moves: read latency stays 7 cycles (5.83 ns), and the write path keeps its
+two cycles. The port budgets stay the neighbours' absolute delays (section
+12.1). The locked limits keep 889 ps as the longest period, so the grade's
+own targets are goals of the sign-off configuration and own checks of the
+project, listed below.
+
+==========================================  =======================================
+Target                                      Value
+==========================================  =======================================
+Periods, ``func``                           833 ps (``clk``), 1,666 ps (``reg_clk``)
+Setup at SS, hold at FF and SS, both modes  met at sign-off
+Read latency                                7 cycles of 833 ps
+Throughput                                  one line every two cycles, 4 codewords
+SLVT share of cells                         at most 35%
+Flops behind clock gates                    at least 90%
+Static drop, full load                      VDD 2.12%, VSS 1.79% at most
+Standard-cell power at TT, full load        42.4 mW (65.4 pJ a line plus 8%)
+Idle and 25% load                           15% and 40% of full load at most
+Abstract                                    release 1.2's pins and obstructions
+==========================================  =======================================
+
+The drop limits are release 1.2's figures, on which the chip's shares in the
+integration notes rest. At 1.2 GHz the current alone would have taken them to
+about 2.26% and 1.91%.
+
+14.2 Timing plan
+~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL was first placed and given its trees at 833 ps, and its
+failing endpoints at SS were counted by clock, unit and class at the clock
+tree stage, before and after repair (run 15). The ready paths into the
+return queue's clock gates were the worst (-153.4 ps before repair, -35.5 ps
+after it), followed by the SRAM inputs and SRAM clock gate enables of the
+tag table lookup (-23.9 and -14.5 ps after repair) and the syndrome to
+locator paths (+0.7 ps). No register clock path failed: they kept more than
+500 ps after losing 112 ps. Each class was taken at its cause, in the RTL
+first, then in the layout, then with SLVT. The ready class needed the RTL
+change of section 14.3. The SRAM and locator classes closed in the layout
+(their worst routed setup slacks at SS are in section 12.4 and the run
+records), and an RTL change for the SRAM class was tried and taken back
+(section 14.4).
+
+14.3 Return queue
+~~~~~~~~~~~~~~~~~
+
+The path report that asked for the change ran from ``host_rd_ready``
+through ``output_free``, ``beat_direct`` and ``enqueue`` to the enable of
+``u_return.g_entry[2].g_slice[0].u_clock_gate``: -153.4 ps before repair and
+-35.5 ps after it at the clock tree stage, and -23.2 ps on release 1.2's
+final layout timed at 833 ps, with 41 gate enables in the port's fan-out.
+Precomputing the admission alone would have left the entry and output
+gates on the path, and enables on the D pins of the 2,080 entry flops would
+have taken gating to 75%. The queue of section 5.3 writes a beat whenever
+an entry is free and lets ready move only pointers, count and select
+copies, through D pins. It costs 57 flops (2,684 to 2,741 in the unit,
+45 of them select copies) and one clock gate fewer, and moves the block's
+gating share from 98.2% of 9,040 flops to 98.0% of 9,068 at synthesis. The
+locked bench passed on it unchanged. ``make report-ready`` lists every
+endpoint that ready reaches on the final layout: all are D pins.
+
+14.4 Tag table lookup
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM input class runs from the ingress tag through the 64-way lookup of
+the tag table into the SRAM write data, write enables and read address.
+Taking that lookup a cycle early, from the PHY tag at the port and the
+table's next state, into seven registers, gave the SRAM write ports 88 ps
+more setup slack on the routed layout, but its new path from the PHY tag
+became the block's worst, 14.8 ps below the design without it, since the
+PHY tag has 406 ps and the registers sat 37 ps early on the tree. With the
+lookup in the ingress cycle the SRAM inputs did not bind on the routed
+layout, so the change was taken back (run 17).
+
+14.5 Threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT is assigned by the rule of section 10, once, after the repair on global
+routes. On the final layout 254 cells are SLVT, 0.6% of the 42,563 placed
+cells, all on the return queue's output path from the select copies through
+the five-way select to ``host_rd_*`` (the limit is 35%). By unit, from the
+unit picture's log:
+
+==============  ======  ======  =======
+Unit            Cells   SLVT    Share
+==============  ======  ======  =======
+return          7,000   254     3.6%
+every other     35,563  0       0%
+==============  ======  ======  =======
+
+The fill beside them is SLVT fill (197 cells), so each SLVT cell's implant
+stays whole. The abstract therefore obstructs SLVTN and SLVTP over the
+outline, and opens them over the monitor keep-out like the LVT implants.
+
+14.6 Clock buffers and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first routed layouts at 833 ps the worst static drop of both rails
+sat at one BUFx12f trunk buffer of the ``clk`` tree in the channel between
+SRAMs 7 and 4 of the south row (VDD 2.05%, VSS 1.92%, above release 1.2's
+1.79%). The SRAM row's channels have core straps only every 5.4 um, and the
+buffer's current ran along the M1 and M2 rails to vias up to 3.6 um away.
+The clock tree stage now moves every BUFx16f and BUFx12f of the trees across
+its row onto the nearest strap pair of the core grid before legalization,
+which changes no strap. The worst drop fell to 1.61% on VDD and 1.47% on
+VSS (run 18), at a hold buffer beside the south pins (174.96, 4.05) and an
+input port buffer beside the north pins (42.39, 88.02), below release 1.2's
+2.12% and 1.79%.
+
+14.7 Pins and abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The north, south and west pins are placed by rule from the bus order (section
+11.5). The east-edge pins (AXI4-Lite, clocks, resets, interrupt, scan) were
+placed by the pin placer, which put 112 of the 140 elsewhere on the new
+netlist. They are now placed from a table written from the digest of
+release 1.2's abstract, which the rebuilt LEF of release 1.2 gave. The
+hand-off LEF is checked against that digest: the 2,480 pins equal release
+1.2's in name, direction, layer and shape, and the obstructions equal its
+own, with SLVTN and SLVTP added.

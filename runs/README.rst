@@ -28,6 +28,11 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 12     ``012_release.rst``                        release      +34.2    0        +3.6 FF   0         0      43,114 / 6,780 um2
 13     ``013_saturation_eco.rst``                 ECO          +34.2    0        +3.5 FF   0         0      43,114 / 6,780 um2
 14     ``013_saturation_eco.rst``, section 11     release      +34.2    0        +3.5 FF   0         0      43,114 / 6,780 um2
+15     ``015_placement_833.rst``                  clock tree   -35.5    -628.5   --        --        --     -- / 9,197 um2
+16     ``016_return_queue.rst``                   sign-off     +44.3    0        +3.9 FF   0         --     --
+17     ``017_lookup_retiming.rst``                sign-off     +29.5    0        +3.5 FF   0         --     --
+18     ``018_signoff_833.rst``                    sign-off     +27.3    0        +5.8 FF   0         0      42,563 / 6,867 um2
+19     ``018_signoff_833.rst``, section 7         release      +27.3    0        +5.8 FF   0         0      42,563 / 6,867 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -40,5 +45,10 @@ cells, from the same RTL and outline, and run 12 is release 1.1. Run 13 is
 the saturation flag of release 1.2 as a metal-only ECO on the layout of
 release 1.1, signed off with its own configuration, and run 14 is release
 1.2. The frozen RTL stays as it is; the ECO's RTL and bench changes are the
-patches in ``eco/``. A later RTL change needs a reason from a report, a review
-or a failing test, and is recorded here.
+patches of release 1.2's commit. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded here. From run 15 on the
+clocks are 833 and 1,666 ps (the 1.2 GHz grade of release 1.3), with release
+1.2's function in the RTL. Run 15 times release 1.2's RTL after the clock
+tree at 833 ps, with placement parasitics; runs 16 and 17 are sign-off's
+slack and clocks checks on routed layouts in the working build; run 18 is
+the whole sign-off from a clean clone, and run 19 is release 1.3.

@@ -5,111 +5,142 @@ lockstep pair of channels. It decodes each 128-byte line as eight interleaved
 Reed-Solomon (20,16) codewords over GF(2^8), corrects any one failed x4
 device, returns any two-device error with poison, and encodes the write path
 at one line every two cycles in each direction. It is hardened as one flat
-ASAP7 block, `niort_ecc`, at 1.125 GHz, with ten 64x64 two-port SRAMs as the
-alignment buffer.
+ASAP7 block, `niort_ecc`, at 1.2 GHz (release 1.3; releases 1.0 to 1.2 ran at
+1.125 GHz), with ten 64x64 two-port SRAMs as the alignment buffer.
 
 ![Final layout of niort_ecc, cells colored by unit](doc/niort_ecc.png)
 
-The picture shows the final layout of release 1.2 with each placed cell
-colored by its unit (written by `flow/unit_picture.py`), the spare cells in
-magenta and the 42 spares that release 1.2 took into use in green, beside the
-register file. Read data enters from the PHY pins on the south edge, passes
-the ingress registers, the two rows of SRAM pairs and the syndrome, locator
-and correction logic, and leaves through the return queue at the host pins on
-the north edge. The write path and encoder take the west strip, beside the
-monitor keep-out.
+The picture shows the final layout of release 1.3 (run 18) with each placed
+cell colored by its unit (written by `flow/unit_picture.py`) and the spare
+cells in magenta. Read data enters from the PHY pins on the south edge,
+passes the ingress registers, the two rows of SRAM pairs and the syndrome,
+locator and correction logic, and leaves through the return queue at the
+host pins on the north edge. The write path and encoder take the west strip,
+beside the monitor keep-out.
 
-## State of this tree
+## Release 1.3
 
-The RTL and testbench in `rtl/` and `tb/` now hold release 1.2's function:
-STATUS bit 7 (SATURATED) is set when one of the 22 counters takes a step that
-would carry it past 0xFFFF, IRQ_ENABLE bit 7 enables it into `reg_irq`, and
-ID reads 0x4E450002. Release 1.2 made that change in metal only on release
-1.1's layout; this tree builds the whole layout again from that RTL, and is
-the work towards release 1.3, the 1.2 GHz speed grade, which is not signed
-off yet. The figures below are those of release 1.2, built from its own
-commit (see Releases).
+Release 1.3 is the 1.2 GHz grade: release 1.2's function (STATUS bit 7
+SATURATED, IRQ_ENABLE bit 7, ID 0x4E450002) built again on all layers at a
+core clock of 833 ps and a register clock of 1,666 ps, still divided by two
+from the same source. It serves a lockstep pair at DDR5-9600, 600 million
+lines a second, at one line every two cycles. It is a drop-in for release
+1.2: the outline, the pins in their places and order, the keep-out, the SRAM
+rows, the power grid, the layers, the supplies and the register map are
+release 1.2's. No stage was added, so the read latency stays 7 cycles
+(5.83 ns). The time came from a return queue whose clock gates no longer see
+`host_rd_ready` (specification, section 14.3), SLVT on the output path of
+that queue (254 cells, 0.6%), and the wide clock buffers moved onto the
+supply straps, which took the static drop below release 1.2's.
 
-For the driver of release 1.2:
+Release 1.3 is signed off at every target of the grade (run 18, commit
+5baf614, and the release run, run 19). The figures below are run 18's.
 
-- STATUS bit 7 is sticky and cleared by writing 1, like bits 0 to 6. Once it
-  is set, every count that it covers is a lower bound.
-- IRQ_ENABLE bit 7 enables it into `reg_irq`, and both bits read back.
-- A driver of release 1.1 that writes ones into the upper bits of IRQ_ENABLE
-  (0xFFFFFFFF, say) and clears STATUS with 0x7F will see `reg_irq` stay high
-  once a counter saturates. It must clear STATUS with 0xFF, or keep IRQ_ENABLE
-  bit 7 at 0. A driver can tell the parts apart by the revision in ID (1 or 2).
+For the driver nothing changes: the register map, the ID value 0x4E450002,
+the interrupt and every protocol rule are release 1.2's.
+
+For the integrator:
+
+- Timing views, netlist, SPEF, standalone constraints and the power reports
+  are new, for 833 and 1,666 ps. The standalone constraints count the port
+  budgets from the clock ports with the new insertion delays folded in
+  (`clock_insertion.txt`); the budgets themselves are release 1.2's absolute
+  delays, and the half-period budgets of the resets, interrupt and scan
+  ports follow the new periods (416.5 and 833 ps).
+- The abstract has release 1.2's 2,480 pins in name, layer and shape and its
+  obstructions, plus obstructions on the SLVT implant layers (SLVTN, SLVTP)
+  over the outline, which are left open over the monitor keep-out like the
+  LVT ones (integration notes, section 3).
+- Standard cells draw 40.07 mW at full load (TT), 66.8 pJ a line, against
+  36.78 mW and 65.4 pJ at 1.125 GHz, and the SRAMs 33.9 mW (estimate). The
+  block's own static drop is 1.61% (VDD) and 1.47% (VSS), so the chip's
+  shares of the integration notes stand.
+
+| Figure | Release 1.2 (runs 13, 14) | Release 1.3 (run 18) |
+|---|---|---|
+| Core / register clock period | 889 / 1,778 ps | 833 / 1,666 ps |
+| Setup at SS, func / shift | +34.2 / +2,135 ps | +27.3 / +2,195 ps |
+| Hold at FF / SS | +3.5 / +15.3 ps | +5.8 / +19.3 ps |
+| Read latency | 7 cycles, 6.22 ns | 7 cycles, 5.83 ns |
+| Placed cells, cell area | 43,114, 6,780.2 um2 | 42,563, 6,867.0 um2 |
+| SLVT share | 0% | 0.6% (254 cells, all in the return queue) |
+| Hold-repair cells | 1,353 (release 1.1's layout) | 1,160 |
+| Standard cells at full load, TT | 36.78 mW, 65.4 pJ a line | 40.07 mW, 66.8 pJ a line |
+| Sign-off power, cells and SRAMs | 68.04 mW | 73.34 mW |
+| Static drop VDD / VSS | 2.12% / 1.79% | 1.61% / 1.47% |
+| Routed signal wire | 350,907 um | 347,775 um |
+| Flops behind clock gates | 98.2% of 9,040 | 97.6% of 9,100 |
 
 ## Targets and results
 
-Each figure comes from run 13 at commit 7a086db
-([runs/013_saturation_eco.rst](runs/013_saturation_eco.rst)), a fresh clone
-that rebuilt release 1.1, made the ECO on it and ran `make signoff` with
-`--record`: the sign-off command's report for the ECO's configuration, or the
-own check named in the last column. The release run, run 14 at commit
-703e6e7, rebuilt the same final DEF and passed under `--release`. Figures
-that include the SRAMs rest on the kit's typical-only SRAM view and are
-estimates.
+Each figure comes from run 18 at commit 5baf614
+([runs/018_signoff_833.rst](runs/018_signoff_833.rst)), a fresh clone beside
+the locked limits with an empty build folder and an empty home folder, which
+ran `make signoff THREADS=8 SIGNOFF_ARGS=--record`: the sign-off command's
+report, or the own check named in the last column. Figures that include the
+SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Metal-only change: cells added, removed, moved, resized | 0 | 0, 0, 0, 0; 87 nets rerouted | sign-off frozen |
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 889 ps; ECO: setup +20 ps | setup slack +34.2 ps | sign-off slack |
-| Hold at FF (and SS), both modes | 0 ps; ECO: +2.7 ps | +3.5 ps (+15.3 ps) | sign-off slack |
-| Register clock | 1,778 ps | met, as above | sign-off slack |
-| Scan shift mode at 200 MHz | 5 ns | setup +2,135 ps, hold +3.5 ps | sign-off slack |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 889 ps; grade: 833 ps | setup slack +27.3 ps at 833 ps | sign-off slack, goals |
+| Register clock | 1,778 ps; grade: 1,666 ps | met at 1,666 ps | sign-off slack, goals |
+| Hold at FF (and SS), both modes | 0 ps | +5.8 ps (+19.3 ps) | sign-off slack |
+| Scan shift mode at 200 MHz | 5 ns | setup +2,195 ps, hold +5.8 ps | sign-off slack |
+| Port registers within the skew window | 41.7 ps | 37.1 ps | sign-off clocks |
 | Read throughput | 8 / codewords per cycle | 2 cycles a line at 4 codewords | bench workload |
 | Write throughput | 2 cycles a line | 2 cycles a line | bench workload |
-| Read latency | 10 cycles | 7 cycles | bench workload |
-| Codewords per cycle | 2 to 4 | 4 | bench workload |
-| Placed cells | about 50,000 (estimate) | 43,114 (36,156 logic cells), 488 of them spares, 42 in use | sign-off placement |
+| Read latency | 10 cycles; grade: 7 | 7 cycles (5.83 ns) | bench workload, goals |
+| Codewords per cycle | 2 to 4; grade: 4 | 4 | bench workload, goals |
+| Placed cells | about 50,000 (estimate) | 42,563 (35,686 logic cells), 512 of them spares | sign-off placement |
 | Die area (frozen outline) | 16,098 um2 | 16,098 um2, die 177.444 x 90.720 um | sign-off size |
-| Starting utilization | 52% | 52.6% at the floorplan | `scripts/check_floorplan.py` |
+| Starting utilization | 52% | 52.2% at the floorplan | floorplan stage |
 | Outline | 2:1 | core 173.124 x 86.400 um | `scripts/check_floorplan.py` |
 | Keep-out: no cells, no signal wire below M6 | 0 | 0 cells, 0 wire segments | `scripts/check_floorplan.py` |
-| Signal layers | M1 to M7 | M2 to M7 used; the patch on M2 to M6 | sign-off routing |
-| Static IR drop per rail, full load, SRAM at 2 mW or more | 3% | 2.12% (VDD), estimate | sign-off ir |
-| SLVT share of cells | 35% | 0% | `scripts/vt_mix.py` |
-| Flops behind clock gates | 90% | 98.2% of 9,040, spares counted | `scripts/clock_gating.py` |
-| Idle power, standard cells | 15% of full load | 5.1% (1.87 of 36.78 mW, TT) | `scripts/power_windows.sh` |
-| 25% load power, standard cells | 40% of full load | 30.6% (11.25 of 36.78 mW, TT) | `scripts/power_windows.sh` |
-| Full-load power, standard cells | ECO: within 1% of release 1.1's 36.78 mW | 36.78 mW, +0.01% | `scripts/power_windows.sh` |
-| Full-load power, cells and SRAMs | none | 68.0 mW at TT, SRAMs 31.9 mW (estimate) | sign-off power |
-| Spare cells | about 1% of placed cells, every point within reach | 446 free in 32 sets, every point within 16.9 um of a set with a free gate | `scripts/check_spares.py` |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
+| Static IR drop per rail, full load, SRAM at 2 mW or more | 3%; grade: 2.12% VDD, 1.79% VSS | 1.61% VDD, 1.47% VSS, estimate | sign-off ir, `scripts/ir_rails.py` |
+| SLVT share of cells | 35% | 0.6% | `scripts/vt_mix.py` |
+| Flops behind clock gates | 90% | 97.6% of 9,100, spares counted | `scripts/clock_gating.py` |
+| Idle power, standard cells | 15% of full load | 5.2% (2.09 of 40.07 mW, TT) | `scripts/power_windows.sh` |
+| 25% load power, standard cells | 40% of full load | 30.9% (12.40 of 40.07 mW, TT) | `scripts/power_windows.sh` |
+| Full-load power, standard cells | grade: 42.4 mW at TT | 40.07 mW, 66.8 pJ a line | `scripts/power_windows.sh` |
+| Full-load power, cells and SRAMs | none | 73.3 mW at TT, SRAMs 33.9 mW (estimate) | sign-off power |
+| host_rd_ready on no clock gate enable | 0 | 0 of 132 endpoints | `scripts/ready_endpoints.tcl` |
+| Abstract against release 1.2's | pins and obstructions equal, new implants aside | 2,480 pins equal, obstructions added on SLVTN, SLVTP | `scripts/lef_digest.py` |
+| Spare cells | about 1% of placed cells, every point within 20 um | 512 in 32 sets (1.22%), every point within 17.0 um | `scripts/check_spares.py` |
 | Lines and branches covered | 90% | 100% and 100% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| DRC, LVS, routing | no violation | 0, clean, 0; the 14 windows that the patch crosses drawn | sign-off drc, lvs, routing |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (20 of 20 with the replay bench) | sign-off mutants |
+| DRC, LVS, routing | no violation | 0, clean, 0; 168 of 180 windows drawn by 23 draws | sign-off drc, lvs, routing |
 | No control output unknown after reset | 0 | 0 | `scripts/reset_check.sh` |
-| Scan chains | 16, full scan | 16 chains of 490 to 570 flops shift, spares included | `scripts/scan_shift.sh` |
-| Hand-off constraints time as the project's | 1 ps | 0.000 ps at most, every port | `scripts/handoff_sdc_check.sh` |
+| Scan chains | 16, full scan | 16 chains of 493 to 574 flops shift, spares included | `scripts/scan_shift.sh` |
+| Hand-off constraints time as the project's | 1 ps | 0.001 ps at most, every port | `scripts/handoff_sdc_check.sh` |
 
 ## Releases
 
-The figures of release 1.1 and 1.2 (each from its own commit) are listed below (run 13, section 3, has
-the full table). Release 1.1's column is run 11.
-
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Cells added, removed, moved, resized | - | 0, 0, 0, 0 |
-| Nets routed again | - | 87 (44,535 held as they were) |
-| Spare cells in use | 0 of 488 | 42 (39 gates, 3 flops) in sets 13, 20, 27 to 31 |
-| Masks that differ | - | M2 to M7, V1 to V6 (M7 and V6 by one removed tap segment) |
-| Setup at SS, hold at FF, hold at SS | +34.2, +3.6, +15.3 ps | +34.2, +3.5, +15.3 ps |
-| Standard cells at full load, own check (TT) | 36.78 mW | 36.78 mW (+0.01%) |
-| Sign-off power, full load, cells and SRAMs | 68.04 mW | 68.04 mW |
-| Routed wire | 350,434 um | 350,907 um |
-| Static IR drop, worst rail | 2.12% | 2.12% |
-| ID register | 0x4E450001 | 0x4E450002 |
-
-Each release is rebuilt from its own commit, in a fresh clone, by
+Release 1.3 is built from this checkout. Its release run is run 19
+(section 7 of run 18's record); it is tagged `v1.3`, and should the tag not come through,
+the commit names it. To rebuild it and its hand-off set from a fresh clone
+beside the locked limits:
 
     make signoff THREADS=8 SIGNOFF_ARGS=--release
     make handoff THREADS=8
 
+The hand-off set lands in `build/niort_ecc/handoff/`: merged GDS, abstract
+LEF, Liberty at SS and FF, the final netlist, SPEF at SS and FF, standalone
+constraints of both modes, the clock insertion delays, the idle, 25% and
+full-load power reports at 1.2 GHz with the VCD of each window, and a
+manifest with each file's hash and the commit.
+[doc/integration.rst](doc/integration.rst) is the integration team's guide
+to it.
+
+The earlier releases are rebuilt from their own commits, in a fresh clone,
+by the same two commands.
+
 - Release 1.2: commit cbed79d (tag `v1.2`, signed off at 703e6e7, run 14).
   There, `make signoff` rebuilds release 1.1 from its RTL, makes the
   metal-only change on its final database and signs it off; the hand-off set
-  lands in `build/niort_ecc_eco/handoff/`.
+  lands in `build/niort_ecc_eco/handoff/`. `make handoff` needs the patched
+  sources that `make signoff` writes first (`make eco-src` alone also makes
+  them).
 - Release 1.1: commit 0e891f8 (tag `v1.1`, signed off at 6d01773, run 12);
   set in `build/niort_ecc/handoff/`.
 - Release 1.0: commit 65b3170 (signed off at 8e5a19e, run 10); its `v1.0` tag
@@ -120,9 +151,6 @@ replaced with release 1.2's, so the sign-off command's lock item fails when
 they are run beside the locked copy. Their layouts and hand-off sets rebuild
 as before, and their run records keep the sign-off they had.
 
-[doc/integration.rst](doc/integration.rst) is the integration team's guide to
-the hand-off set.
-
 Estimates: the SRAM is the kit's `fakeregfile_64x64`, with an abstract LEF, a
 typical-only Liberty and no layout. Every figure that includes SRAM timing
 (timed with a 10% derate), SRAM power or the SRAM currents of the IR drop is
@@ -131,28 +159,21 @@ an estimate, and the SRAMs are empty cells in the GDS.
 Open or weak, and listed here rather than in `signoff/pending` because
 nothing fails:
 
-- The hold margin rests on a measured gap: the post-route floor of 7 ps of
-  release 1.1 assumes the routed extraction reads at most about 4 ps above
-  sign-off near zero. Worst hold is +3.5 ps at FF.
+- The hold margin rests on a measured gap: the post-route floor of 7 ps
+  assumes the routed extraction reads at most a few ps above sign-off near
+  zero (measured again on this layout: at most 2.9 ps over the endpoints near zero). Worst hold is +5.8 ps at
+  FF.
+- The port registers of the return queue's output path sit within 37.1 ps
+  of the mean clock arrival, against a window of 41.7 ps at 833 ps.
 - The sign-off DRC deck checks 36 of the die's 180 windows per draw. The
-  release 1.2 layout was drawn seven times (127 windows), all 14 windows that
-  the patch wiring crosses among them; the other 53 were not drawn on it.
-- The ECO's tap nets were routed again in whole, not only the branch to the
-  new load, so 41 nets of release 1.1 changed wiring and M7 and V6 differ by
-  one removed segment.
-- New patch wires keep the default spacing to held clock wires, whose
-  non-default rule asks for double spacing; the router holds that rule only
-  between wires it routes itself, and sign-off's routing check holds such
-  nets to the LEF's spacing.
+  release 1.3 layout was drawn 23 times by passing draws, 168 windows in all;
+  the other 12 were not drawn on it.
+- The replay bench of `tests/bench` catches the return queue's mutant that the
+  locked bench misses; the sign-off command does not count an extra bench at
+  a release, and its bench and gate-level checks run the locked bench alone.
 - The bench does not take a protocol-counter step of several errors to
   exactly 0xFFFF; "not set at 0xFFFF" is shown with single steps. Only device
   counter 11 of 20 is saturated by the bench.
-- The sign-off mutants landed none on the lines that the RTL patch adds; the
-  new checks were seen failing on hand-planted faults of the new function
-  instead.
-- The equivalence tool gave no answer on the rewired netlist
-  (tools/README.rst), so its proof before routing rests on the sign-off
-  command's equiv and rtl checks.
 - The own scripts time almost nothing in mode `shift`, because the timer
   passes no clock through a clock gate held open with the kit's model, so the
   shift half of the hand-off constraint check compares few paths, and the
@@ -163,8 +184,9 @@ nothing fails:
   register or a loop, but an SDC name that matches nothing fails CI only in
   its early sign-off step, not in the flow itself.
 - The spare clock gates have their clock input tied, so a fix that uses one
-  must time its clock branch again. OR2, XOR2 and AO22 spares are used up
-  within 20 um of the register file.
+  must time its clock branch again.
+- The static drop of each rail is judged by an own script on the sign-off
+  run's pin voltages; sign-off's goal holds the worse rail only.
 
 ## Layout
 
@@ -175,6 +197,8 @@ nothing fails:
 | `model/` | Python reference model and vector generator |
 | `tests/cases/` | generated test vectors |
 | `tests/faults/` | deliberate faults that the own checks must catch |
+| `tests/bench/` | a second bench of the block: replay responses under stalls and resets |
+| `tests/reference/` | digest of release 1.2's abstract LEF, against which the hand-off LEF is checked |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, hold repair, view and picture scripts |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
@@ -197,5 +221,7 @@ Outputs go to `build/`.
 | `make signoff` | builds the layout to GDS, runs the whole sign-off and the own checks |
 | `make handoff` | the hand-off set in `build/niort_ecc/handoff/` |
 | `make report-hold report-paths` | hold buffers by endpoint class and the worst SRAM paths |
+| `make report-ready` | every endpoint that `host_rd_ready` reaches, failing on a clock gate enable |
+| `make check-handoff-lef check-handoff-lef-fault` | the hand-off LEF against release 1.2's, and its seen failure |
 | `make report-figures report-hold-gap` | cells, area, wire length and delay cells by class; hold slack at each repair stage against sign-off |
 | `make check-spares check-spares-fault` | the spare cell check on the placed layout, and its seen failures |
