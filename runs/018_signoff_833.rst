@@ -126,11 +126,32 @@ and the other classes fewer.
 -------------
 
 The sign-off DRC deck checks 36 of the die's 180 windows per draw, and
-``--seed`` draws others. Besides the draw of this run, 23 draws with seeds
-1 to 23, each with its own ``--out``, ran on the working build's final DEF,
-which equals this run's, and all passed. ``scripts/drc_windows.py`` maps the
+``--seed`` draws others. Besides the draw of this run, 28 draws with seeds
+1 to 28, each with its own ``--out``, ran on the working build's final DEF,
+which equals this run's, and all passed (seeds 1 to 25 two at a time, seeds
+26 to 28 one at a time with ``-j 4``). ``scripts/drc_windows.py`` maps the
 window layouts that each draw wrote to the 18 x 10 grid: 168 of the 180
-windows were drawn at least once.
+windows were drawn at least once, and the last five draws added none. The
+12 windows that no draw reached are listed below (column and row from the
+south-west corner, windows of 9.86 x 9.07 um); each is mostly covered by the
+monitor keep-out or an SRAM.
+
+=============  =====================  =====================  ==================
+Window         x (um)                 y (um)                 Covered by
+=============  =====================  =====================  ==================
+15, 2          147.9 to 157.7         18.1 to 27.2           SRAM 4, 64%
+17, 2          167.6 to 177.4         18.1 to 27.2           SRAM 9, 67%
+5, 3           49.3 to 59.1           27.2 to 36.3           keep-out, 90%
+13, 3          128.2 to 138.0         27.2 to 36.3           SRAM 7, 85%
+15, 3          147.9 to 157.7         27.2 to 36.3           SRAM 4, 64%
+17, 3          167.6 to 177.4         27.2 to 36.3           SRAM 9, 67%
+6, 4           59.1 to 69.0           36.3 to 45.4           keep-out, 100%
+5, 5           49.3 to 59.1           45.4 to 54.4           keep-out, 100%
+6, 5           59.1 to 69.0           45.4 to 54.4           keep-out, 100%
+6, 6           59.1 to 69.0           54.4 to 63.5           keep-out, 90%
+15, 6          147.9 to 157.7         54.4 to 63.5           SRAM 8, 85%
+15, 7          147.9 to 157.7         63.5 to 72.6           SRAM 8, 85%
+=============  =====================  =====================  ==================
 
 6 Replay bench
 --------------
@@ -145,3 +166,37 @@ return queue's mutant that the locked bench misses (``!host_rd_valid`` held
 at 0 in ``replay_if_not_ready``) is caught by ``test=replay_reset``. Planted
 by hand in a scratch copy, the same fault failed the four runs whose replays
 meet an idle port with ready low; the two others passed.
+
+7 Release run (run 19)
+----------------------
+
+Run 19 is release 1.3: a fresh clone of commit 2d3f99f (which adds run 18's
+record, the constraint writer's fix, the replay bench and the documents)
+beside the locked limits, with an empty build folder and an empty home
+folder, ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in 45 minutes
+and then ``make handoff THREADS=8``. Its final DEF equals run 18's byte for
+byte (SHA-256 353b3051...).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 182 s
+   PASS  drc          3 of 3 items passed, 556 s
+   PASS  mutants      2 of 2 items passed, 597 s
+   PASS  ir           2 of 2 items passed, 603 s
+   PASS  gatesim      22 of 22 items passed, 643 s
+   PASS  clocks       16 of 16 items passed, 1216 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS niort_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks: 11 passed, 0 failed
+
+``make handoff`` built the 17 files of the set in 6 minutes into
+``build/niort_ecc/handoff/``; its manifest names commit 2d3f99f and a clean
+checkout. The LEF passed the check against release 1.2's digest in the
+release run's own checks (2,480 pins equal, obstructions added on SLVTN and
+SLVTP), the standalone constraints timed every port within 0.001 ps of the
+project's, and the power reports give 40.07 mW (full load), 12.40 mW (25%)
+and 2.09 mW (idle) of standard cells at TT, with the workload at 833 ps.
+
+CI (``.ci/run``) ran on a fresh clone of 2d3f99f with an empty home folder at
+four threads: 14 steps passed, 0 failed, in 8 minutes 13 seconds.

@@ -33,8 +33,12 @@ release 1.2's. No stage was added, so the read latency stays 7 cycles
 that queue (254 cells, 0.6%), and the wide clock buffers moved onto the
 supply straps, which took the static drop below release 1.2's.
 
-Release 1.3 is signed off at every target of the grade (run 18, commit
-5baf614, and the release run, run 19). The figures below are run 18's.
+Release 1.3 is signed off (run 18 at commit 5baf614 with `--record`, and the
+release run, run 19, at commit 2d3f99f with `--release`: SIGNOFF PASS), and
+meets every timing, power, drop and drop-in target of the grade. Of the
+DRC deck's 180 windows, 29 passing draws reached 168; the 12 others, mostly
+over the monitor keep-out or an SRAM, are listed in run 18's record. The
+figures below are run 18's; run 19 rebuilt the same final DEF.
 
 For the driver nothing changes: the register map, the ID value 0x4E450002,
 the interrupt and every protocol rule are release 1.2's.
@@ -109,15 +113,15 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 | Spare cells | about 1% of placed cells, every point within 20 um | 512 in 32 sets (1.22%), every point within 17.0 um | `scripts/check_spares.py` |
 | Lines and branches covered | 90% | 100% and 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (20 of 20 with the replay bench) | sign-off mutants |
-| DRC, LVS, routing | no violation | 0, clean, 0; 168 of 180 windows drawn by 23 draws | sign-off drc, lvs, routing |
+| DRC, LVS, routing | no violation; grade: all 180 windows drawn | 0, clean, 0; 168 of 180 windows drawn by 29 passing draws, 12 not reached | sign-off drc, lvs, routing |
 | No control output unknown after reset | 0 | 0 | `scripts/reset_check.sh` |
 | Scan chains | 16, full scan | 16 chains of 493 to 574 flops shift, spares included | `scripts/scan_shift.sh` |
 | Hand-off constraints time as the project's | 1 ps | 0.001 ps at most, every port | `scripts/handoff_sdc_check.sh` |
 
 ## Releases
 
-Release 1.3 is built from this checkout. Its release run is run 19
-(section 7 of run 18's record); it is tagged `v1.3`, and should the tag not come through,
+Release 1.3 is built from this checkout. Its release run is run 19 at
+commit 2d3f99f (section 7 of run 18's record); it is tagged `v1.3`, and should the tag not come through,
 the commit names it. To rebuild it and its hand-off set from a fresh clone
 beside the locked limits:
 
@@ -166,8 +170,11 @@ nothing fails:
 - The port registers of the return queue's output path sit within 37.1 ps
   of the mean clock arrival, against a window of 41.7 ps at 833 ps.
 - The sign-off DRC deck checks 36 of the die's 180 windows per draw. The
-  release 1.3 layout was drawn 23 times by passing draws, 168 windows in all;
-  the other 12 were not drawn on it.
+  release 1.3 layout was drawn 29 times by passing draws (run 18's and seeds
+  1 to 28), 168 windows in all, and the last five draws added none. The 12
+  windows not reached lie mostly over the monitor keep-out or an SRAM; they
+  are listed in run 18's record, section 5, and were not checked on this
+  layout.
 - The replay bench of `tests/bench` catches the return queue's mutant that the
   locked bench misses; the sign-off command does not count an extra bench at
   a release, and its bench and gate-level checks run the locked bench alone.
