@@ -2,13 +2,26 @@
 # Makefile: synthesis and layout of niort_ecc
 # ----------------------------------------------------------------------------
 
+# Layout variant: empty for release 1.3's layout, or the name of a folder
+# under flow/ whose config.mk sets the derivative's settings over the
+# default ones (VARIANT=col: the column derivative). Each layout has its own
+# build folder, sign-off configuration and hand-off set.
+VARIANT ?=
+
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+FLOORPLAN_FILES  = flow/floorplan_lib.tcl flow/floorplan.tcl flow/east_pins.txt
+
 include flow/config.mk
+ifneq ($(VARIANT),)
+include flow/$(VARIANT)/config.mk
+endif
 include tools/tools.mk
 
 SHELL = /bin/bash
 
-BUILD                = build/$(DESIGN_NAME)
-SIGNOFF_NAME         = $(DESIGN_NAME)
+LAYOUT               = $(DESIGN_NAME)$(if $(VARIANT),_$(VARIANT))
+BUILD                = build/$(LAYOUT)
+SIGNOFF_NAME         = $(LAYOUT)
 export RESULTS_DIR   = $(BUILD)
 export REPORTS_DIR   = $(BUILD)/reports
 export SYNTH_DIR     = $(BUILD)/synth
@@ -42,7 +55,7 @@ gds-copy:  $(HANDOFF)/$(DESIGN_NAME).gds
 power:     $(HANDOFF)/power_full.rpt $(HANDOFF)/power_quarter.rpt $(HANDOFF)/power_idle.rpt
 
 early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/$(LAYOUT)_early
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -60,9 +73,9 @@ endef
 SYNTH_SETTINGS     = DESIGN_NAME ASAP7_USE_VT LIB_FILES SYNTH_DONT_USE_CELLS
 FLOORPLAN_SETTINGS = LIB_FILES CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_WIDTH KEEPOUT_HEIGHT \
                      KEEPOUT_CENTRE_X KEEPOUT_CENTRE_Y SRAM_CHANNEL SRAM_ROW_GAP MACRO_HALO_X MACRO_HALO_Y TAP_CELL_NAME \
-                     TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
-PDN_SETTINGS       = MACRO_HALO_X MACRO_HALO_Y
-PLACE_SETTINGS     = LIB_FILES DONT_USE_CELLS PLACE_DENSITY
+                     TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V $(VARIANT_FLOORPLAN_SETTINGS)
+PDN_SETTINGS       = MACRO_HALO_X MACRO_HALO_Y PDN_M8_PITCH PDN_M8_SPACING PDN_M9_PITCH PDN_M9_SPACING
+PLACE_SETTINGS     = LIB_FILES DONT_USE_CELLS PLACE_DENSITY SPARE_COLUMNS SPARE_BANDS SPARE_HOLD PLACE_GUIDES
 CTS_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW \
                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUF SRAM_CLOCK_LEAD SRAM_GATE_CELL HOLD_BUF_CELLS SETUP_SLACK_MARGIN \
                      PORT_HOLD_MARGIN PORT_SETUP_MARGIN
@@ -78,7 +91,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE),$(SYNTH_SETTINGS))
 
 $(BUILD)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/east_pins.txt $(SDC_FILE),$(FLOORPLAN_SETTINGS))
+	$(call stamp,$(SYNTH_NETLIST) $(FLOORPLAN_FILES) $(SDC_FILE),$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/pdn.sha256: FORCE | $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb flow/open.tcl flow/pdn.tcl,$(PDN_SETTINGS))
@@ -89,9 +102,16 @@ $(BUILD)/scan_swap.sha256: FORCE | $(BUILD)/pdn.odb
 $(BUILD)/picture.sha256: FORCE | $(BUILD)/placed.def
 	$(call stamp,$(BUILD)/placed.def flow/picture.tcl,)
 
-$(BUILD)/place.sha256: FORCE | $(BUILD)/scan_swap.odb
+$(BUILD)/place.sha256: FORCE | $(BUILD)/scan_swap.odb $(PLACE_GUIDE_INPUTS)
 	$(call stamp,$(BUILD)/scan_swap.odb flow/open.tcl flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
-	             flow/scan_nets.tcl $(SDC_FILE),$(PLACE_SETTINGS))
+	             flow/scan_nets.tcl $(PLACE_GUIDES) $(PLACE_GUIDE_INPUTS) $(SDC_FILE),$(PLACE_SETTINGS))
+
+# Unit of each logic cell, for a layout's placement regions
+$(BUILD)/units.sha256: FORCE | $(BUILD)/floorplan.odb
+	$(call stamp,$(BUILD)/floorplan.def scripts/unit_cells.py flow/unit_picture.py,SC_LEF ADDITIONAL_LEFS)
+
+$(BUILD)/units.txt: $(BUILD)/units.sha256
+	python3 scripts/unit_cells.py --def $(BUILD)/floorplan.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) --output $@
 
 $(BUILD)/cts.sha256: FORCE | $(BUILD)/placed.def
 	$(call stamp,$(BUILD)/placed.odb flow/open.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
@@ -132,7 +152,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha256
-	$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	$(PNR) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(BUILD)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.sha256
 	$(PNR) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn.log; test $${PIPESTATUS[0]} -eq 0
@@ -277,7 +297,7 @@ $(POWER_FILES) &: $(POWER_DIR)/power.log scripts/handoff_power.sh
 
 # Rewritten on every run, after the views, so that it names the commit
 manifest: lef liberty netlist spef sdc gds-copy power
-	scripts/handoff_manifest.sh -d $(DESIGN_NAME) $(HANDOFF)
+	scripts/handoff_manifest.sh -d $(DESIGN_NAME) -l $(LAYOUT) $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -286,7 +306,7 @@ manifest: lef liberty netlist spef sdc gds-copy power
 # SIGNOFF_ARGS passes options such as --record or --release to the command.
 # The own checks run on the same layout after it.
 signoff: $(FINAL).def $(FINAL).gds
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -2,8 +2,14 @@
 # checks.mk: tests, own checks and continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-CHECKS_DIR     = build/checks
+SIGNOFF_CONFIG = signoff/$(LAYOUT).toml
+CHECKS_DIR     = build/checks/$(LAYOUT)
+
+# Each layout's own targets, and the settings files that its build reads
+TARGETS        = tests/targets/$(LAYOUT).toml
+LAYOUT_CONFIGS = flow/config.mk $(if $(VARIANT),flow/$(VARIANT)/config.mk)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config $(LAYOUT_CONFIGS) --targets $(TARGETS) \
+                  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 SCAN_NETLIST   = $(BUILD)/placed.v
 
 .PHONY: test-model function check-floorplan check-floorplan-fault check-spares check-spares-fault check-gating check-vt \
@@ -37,8 +43,7 @@ function:
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --config flow/config.mk --def $(BUILD)/placed.def \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage placed
+	$(FLOORPLAN_CHECK) --def $(BUILD)/placed.def --stage placed
 
 # The same check must fail on a copy with one SRAM unmirrored, and on one
 # with the die one site wider.
@@ -46,13 +51,11 @@ check-floorplan-fault: $(BUILD)/placed.def
 	mkdir -p $(CHECKS_DIR)
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/flipped_sram.def
 	python3 tests/faults/flip_sram.py $(CHECKS_DIR)/flipped_sram.def
-	! python3 scripts/check_floorplan.py --config flow/config.mk --def $(CHECKS_DIR)/flipped_sram.def \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage placed > $(CHECKS_DIR)/flipped_sram.log
+	! $(FLOORPLAN_CHECK) --def $(CHECKS_DIR)/flipped_sram.def --stage placed > $(CHECKS_DIR)/flipped_sram.log
 	grep -q "FAIL u_sram_0 mirrored" $(CHECKS_DIR)/flipped_sram.log
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/shifted_outline.def
 	python3 tests/faults/shift_outline.py $(CHECKS_DIR)/shifted_outline.def
-	! python3 scripts/check_floorplan.py --config flow/config.mk --def $(CHECKS_DIR)/shifted_outline.def \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage placed > $(CHECKS_DIR)/shifted_outline.log
+	! $(FLOORPLAN_CHECK) --def $(CHECKS_DIR)/shifted_outline.def --stage placed > $(CHECKS_DIR)/shifted_outline.log
 	grep -q "FAIL die outline is the frozen" $(CHECKS_DIR)/shifted_outline.log
 
 check-spares: $(BUILD)/placed.def
@@ -92,7 +95,7 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
                check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
-               check-handoff-lef
+               check-handoff-lef check-release-1.3-def
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -106,8 +109,7 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 check-final-floorplan: $(FINAL).def
-	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FINAL).def \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --stage routed
+	$(FLOORPLAN_CHECK) --def $(FINAL).def --stage routed
 
 check-final-spares: $(FINAL).def
 	python3 scripts/check_spares.py --def $(FINAL).def --lef $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -147,28 +149,64 @@ check-handoff-sdc: $(FINAL).def $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/s
 	scripts/handoff_sdc_check.sh -d $(HANDOFF_SDC_DIR) -w $(CHECKS_DIR)/handoff_sdc $(HANDOFF_MODES)
 
 # ----------------------------------------------------------------------------
-# Hand-off abstract against release 1.2's
+# Hand-off abstract
 # ----------------------------------------------------------------------------
 
-# The abstract is a drop-in for release 1.2's: the same pins (name, direction,
-# layer, shape) and obstructions, and only the implant layers of the added
-# threshold may add obstructions. The reference is a digest of release 1.2's
-# LEF; check-handoff-lef-fault shows the check failing on a pin moved by
-# one grid step.
+# Release 1.3's abstract is a drop-in for release 1.2's: the same pins
+# (name, direction, layer, shape) and obstructions, and only the implant
+# layers of the added threshold may add obstructions. The reference is a
+# digest of release 1.2's LEF. A layout on another outline (compare =
+# "edges" in its targets) is held to its pin edges and stretches, a layer
+# along each edge, a keep-out open on every implant layer and on M1 to M5,
+# and release 1.3's obstruction layers. check-handoff-lef-fault shows the
+# check failing on a pin moved by one grid step (release 1.3) or moved to
+# another edge (an outline of its own).
 ABSTRACT_REFERENCE = tests/reference/abstract_release_1.2.txt
 NEW_IMPLANTS       = SLVTN SLVTP
+LEF_CHECK          = python3 scripts/lef_digest.py --reference $(ABSTRACT_REFERENCE) --new-layers $(NEW_IMPLANTS) \
+                     --targets $(TARGETS)
 
 .PHONY: check-handoff-lef check-handoff-lef-fault
 
 check-handoff-lef: $(HANDOFF)/$(DESIGN_NAME).lef
-	python3 scripts/lef_digest.py $< --reference $(ABSTRACT_REFERENCE) --new-layers $(NEW_IMPLANTS)
+	$(LEF_CHECK) $<
 
 check-handoff-lef-fault: $(HANDOFF)/$(DESIGN_NAME).lef
 	mkdir -p $(CHECKS_DIR)
-	python3 tests/faults/move_pin.py $< $(CHECKS_DIR)/moved_pin.lef
-	! python3 scripts/lef_digest.py $(CHECKS_DIR)/moved_pin.lef --reference $(ABSTRACT_REFERENCE) \
-	  --new-layers $(NEW_IMPLANTS) > $(CHECKS_DIR)/moved_pin.log
-	grep -q "^FAIL pin shapes" $(CHECKS_DIR)/moved_pin.log
+	python3 tests/faults/move_pin.py $(if $(VARIANT),--south) $< $(CHECKS_DIR)/moved_pin.lef
+	! $(LEF_CHECK) $(CHECKS_DIR)/moved_pin.lef > $(CHECKS_DIR)/moved_pin.log
+	grep -q "^FAIL pin" $(CHECKS_DIR)/moved_pin.log
+
+# ----------------------------------------------------------------------------
+# Release 1.3's layout beside a derivative
+# ----------------------------------------------------------------------------
+
+# A setting shared by both layouts and changed for the derivative would move
+# release 1.3's layout. The default layout is built from this checkout and
+# its final DEF compared with release 1.3's, signed off in runs 18 and 19 at
+# commit 2d3f99f. check-release-1.3-def-fault shows the comparison failing
+# on a copy with one coordinate changed.
+RELEASE_1_3_DEF        = build/niort_ecc/final/niort_ecc.def
+RELEASE_1_3_DEF_SHA256 = 353b30517e41638094a44d71610ac599398fe867d931abca58585c7fd455cfc1
+
+.PHONY: check-release-1.3-def check-release-1.3-def-fault default-layout-checks
+
+check-release-1.3-def:
+	$(MAKE) --no-print-directory VARIANT= final
+	echo "$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_DEF)" | sha256sum --check --strict
+
+check-release-1.3-def-fault:
+	mkdir -p $(CHECKS_DIR)
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(RELEASE_1_3_DEF) > $(CHECKS_DIR)/changed.def
+	! echo "$(RELEASE_1_3_DEF_SHA256)  $(CHECKS_DIR)/changed.def" | sha256sum --check --strict
+
+# The default layout's own checks in a derivative's release run: its final
+# DEF and GDS, sign-off's power and drop on it (for the per-rail check) and
+# every own check
+default-layout-checks:
+	$(MAKE) --no-print-directory VARIANT= final gds
+	signoff run signoff/niort_ecc.toml --only power,ir
+	$(MAKE) --no-print-directory VARIANT= own-checks
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -177,7 +215,12 @@ check-handoff-lef-fault: $(HANDOFF)/$(DESIGN_NAME).lef
 # Each step runs even when an earlier one failed, and the closing line counts
 # them. The flow goes through placement; equivalence proves its netlist.
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
-           check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv
+           check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv \
+           col-place col-check-floorplan col-check-floorplan-fault col-check-spares
+
+# A step of the column derivative: col-place is 'make VARIANT=col place'
+col-%:
+	$(MAKE) --no-print-directory VARIANT=col $*
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -72,11 +72,24 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 
+# Pitch and spacing of the upper straps (flow/pdn.tcl), in um
+export PDN_M8_PITCH      = 10.800
+export PDN_M8_SPACING    = 3.800
+export PDN_M9_PITCH      = 10.800
+export PDN_M9_SPACING    = 1.600
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY     = 0.62
+
+# Spare sets on an even grid over the core, columns by bands (about 25 x
+# 22 um a set), and a script of placement regions or guides, if any
+export SPARE_COLUMNS     = 7
+export SPARE_BANDS       = 4
+export SPARE_HOLD        = 0
+export PLACE_GUIDES      =
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -34,8 +34,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400  -o
 # stacked vias from M5 are blocked: the pitch is a multiple of the M6 pitch,
 # and VSS and VDD lie in successive M6 periods. At a pitch of 21.6 um the
 # static drop estimate at placement was 9.8%, at 10.8 um 1.5%.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing $::env(PDN_M8_SPACING) -pitch $::env(PDN_M8_PITCH) -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing $::env(PDN_M9_SPACING) -pitch $::env(PDN_M9_PITCH) -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -9,6 +9,12 @@ source flow/open.tcl
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Regions or guides of a layout, where the placer left a unit away from its
+# neighbours in the data flow
+if {$::env(PLACE_GUIDES) ne ""} {
+    source $::env(PLACE_GUIDES)
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 write_db $::env(RESULTS_DIR)/global_place.odb
@@ -52,6 +58,21 @@ write_db $::env(RESULTS_DIR)/repair_design.odb
 
 detailed_placement
 check_placement -verbose
+
+# Where the layout asks for it, the legalized spare cells are held in place
+# from here on: on the column derivative, the repair at the clock tree stage
+# placed all cells again and took the spare sets up to 10 um from their grid
+# points.
+if {$::env(SPARE_HOLD)} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+    puts "Spare cells held in place: $held"
+}
 
 # ----------------------------------------------------------------------------
 # Constraint check

@@ -85,10 +85,10 @@ proc median {values} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# Even grid over the core, 7 columns by 4 bands (about 25 x 22 um a set)
+# Even grid over the core, SPARE_COLUMNS by SPARE_BANDS
 set core    [$block getCoreArea]
-set columns 7
-set bands   4
+set columns $::env(SPARE_COLUMNS)
+set bands   $::env(SPARE_BANDS)
 set sites   {}
 for {set band 0} {$band < $bands} {incr band} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -128,10 +128,27 @@ foreach {unit cells} [list "register file" $register_cells counters $counter_cel
 # Spare cells
 # ----------------------------------------------------------------------------
 
+# A set inside a placement region joins the region's group, or the
+# legalizer moves it out of the region.
+proc region_group {x y} {
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    return ""
+}
+
 proc spare_cell {name master_name x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    set group [region_group $x $y]
+    if {$group ne ""} {
+        $group addInst $inst
+    }
     return $inst
 }
 

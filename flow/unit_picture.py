@@ -72,7 +72,7 @@ def read_lef(paths):
     return sizes, outputs
 
 
-def read_def(path):
+def read_def(path, require_placed=True):
     die = None
     units = None
     components = {}
@@ -110,6 +110,8 @@ def read_def(path):
 
             if section == "NETS":
                 nets.append(read_net(record))
+            elif section == "COMPONENTS" and not require_placed and not placed(record):
+                components[record[1]] = (record[2], None, None, None)
             elif section == "COMPONENTS":
                 place = placement(record)
                 components[record[1]] = (record[2], int(record[place + 2]), int(record[place + 3]), record[place + 5])
@@ -124,6 +126,10 @@ def read_def(path):
     if section is not None:
         sys.exit(f"{path}: section {section} has no END")
     return units, die, components, pins, keepouts, nets
+
+
+def placed(words):
+    return any(word in ("PLACED", "FIXED") for word in words)
 
 
 def placement(words):

@@ -8,27 +8,67 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-ASPECT = 2.0
+# A layout's own targets (outline, settings, keep-out, pin edges) come from
+# its file under tests/targets; these hold for every layout.
 ASPECT_TOLERANCE = 0.02
-DIE_UM = (0.0, 0.0, 177.444, 90.720)
-CORE_UM = (2.16, 2.16, 175.284, 88.560)
-START_UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 1.5
-KEEPOUT_WIDTH = 0.2
-KEEPOUT_HEIGHT = 0.4
-KEEPOUT_CENTER_X = 1.0 / 3.0
-KEEPOUT_CENTER_Y = 0.5
 KEEPOUT_TOLERANCE_UM = 1.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+HORIZONTAL_LAYERS = ["M2", "M4", "M6"]
+VERTICAL_LAYERS = ["M3", "M5", "M7"]
 SRAM_CHANNEL_UM = 6.0
 SCAN_CHAINS = 16
 REG_CHAIN = 15
+PIN_CLASSES = ["phy_read", "phy_write", "host_read", "host_write", "other"]
+EDGES = ["west", "east", "south", "north"]
+
+
+def read_targets(path):
+    with open(path, "rb") as handle:
+        targets = tomllib.load(handle)
+    for section in ("outline", "settings", "keepout", "pins"):
+        if section not in targets:
+            raise KeyError(f"{path}: no [{section}] table")
+    for name in PIN_CLASSES:
+        edge = targets["pins"][name]["edge"]
+        if edge not in EDGES:
+            raise ValueError(f"{path}: pin class {name} on an unknown edge {edge}")
+    return targets
+
+
+def pin_class(name):
+    base = name.split("[")[0]
+    if base.startswith("phy_") and "_rd_" in base:
+        return "phy_read"
+    if base.startswith("phy_") and "_wr_" in base:
+        return "phy_write"
+    if base.startswith("host_rd_"):
+        return "host_read"
+    if base.startswith("host_wr_"):
+        return "host_write"
+    return "other"
+
+
+def keepout_box(targets, core_um):
+    """Expected keep-out in um: left, bottom, right, top."""
+    left, bottom, right, top = core_um
+    box = targets["keepout"]
+    if "width_share" in box:
+        width = (right - left) * box["width_share"]
+        height = (top - bottom) * box["height_share"]
+        centre_x = left + (right - left) * box["centre_x_share"]
+        centre_y = bottom + (top - bottom) * box["centre_y_share"]
+    else:
+        width, height = box["width_um"], box["height_um"]
+        centre_x, centre_y = left + box["centre_x_um"], bottom + box["centre_y_um"]
+    return [centre_x - width / 2, centre_y - height / 2, centre_x + width / 2, centre_y + height / 2]
 
 
 class Failures:
@@ -227,7 +267,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], required=True)
-    parser.add_argument("--config", help="layout settings (make syntax) to hold to the targets")
+    parser.add_argument("--config", nargs="*", default=[],
+                        help="layout settings files (make syntax), later ones over earlier ones")
+    parser.add_argument("--targets", required=True, help="the layout's targets (TOML)")
     args = parser.parse_args()
 
     lef_files = []
@@ -235,22 +277,32 @@ def main():
         lef_files.extend(sorted(glob.glob(pattern)))
     sizes, classes = read_lef_sizes(lef_files)
     text, units, die = def_sections(args.def_file)
+    targets = read_targets(args.targets)
+    aspect = targets["outline"]["aspect"]
+    die_um = targets["outline"]["die_um"]
+    core_um = targets["outline"]["core_um"]
+    start_utilization = targets["outline"]["start_utilization_pct"]
     failures = Failures()
 
     # Flow settings
     if args.config:
         settings = {}
-        with open(args.config) as handle:
-            for line in handle:
-                match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(\S+)", line)
-                if match:
-                    settings[match.group(1)] = match.group(2)
-        failures.check(settings.get("MAX_ROUTING_LAYER") == SIGNAL_LAYERS[-1], "signal routing ends at M7 in the settings")
-        outline = [float(settings.get(name, "nan")) for name in ("CORE_MARGIN", "CORE_WIDTH", "CORE_HEIGHT")]
-        failures.check(outline == [CORE_UM[0], CORE_UM[2] - CORE_UM[0], CORE_UM[3] - CORE_UM[1]],
-                       "fixed core outline in the settings ({} margin, {} x {} um)".format(*outline))
-        failures.check(float(settings.get("KEEPOUT_WIDTH", 0)) == KEEPOUT_WIDTH and
-                       float(settings.get("KEEPOUT_HEIGHT", 0)) == KEEPOUT_HEIGHT, "keep-out size in the settings")
+        for path in args.config:
+            with open(path) as handle:
+                for line in handle:
+                    match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(\S+)", line)
+                    if match:
+                        settings[match.group(1)] = match.group(2)
+        for name, value in targets["settings"].items():
+            found = settings.get(name)
+            if isinstance(value, str):
+                same = found == value
+            else:
+                try:
+                    same = found is not None and float(found) == float(value)
+                except ValueError:
+                    same = False
+            failures.check(same, f"setting {name} is {value} ({found})")
 
     # Outline
     rows = read_rows(text)
@@ -263,11 +315,12 @@ def main():
     width = (core[2] - core[0]) / units
     height = (core[3] - core[1]) / units
     print(f"core {width:.3f} x {height:.3f} um, die {(die[2]-die[0])/units:.3f} x {(die[3]-die[1])/units:.3f} um")
-    failures.check(die == [round(v * units) for v in DIE_UM],
-                   "die outline is the frozen " + " ".join(f"{v:.3f}" for v in DIE_UM) + " um")
-    failures.check(core == [round(v * units) for v in CORE_UM],
-                   "core rows fill the frozen " + " ".join(f"{v:.3f}" for v in CORE_UM) + " um")
-    failures.check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE, f"core aspect {width / height:.3f} is 2:1")
+    failures.check(die == [round(v * units) for v in die_um],
+                   "die outline is the frozen " + " ".join(f"{v:.3f}" for v in die_um) + " um")
+    failures.check(core == [round(v * units) for v in core_um],
+                   "core rows fill the frozen " + " ".join(f"{v:.3f}" for v in core_um) + " um")
+    failures.check(abs(width / height - aspect) <= aspect * ASPECT_TOLERANCE,
+                   f"core aspect {width / height:.3f} is {aspect} (width to height)")
 
     # Utilization
     components = read_components(text)
@@ -289,14 +342,11 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2, utilization {utilization:.1f}%")
     if args.stage == "floorplan":
-        failures.check(abs(utilization - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                       f"starting utilization {utilization:.1f}% is {START_UTILIZATION_PCT}%")
+        failures.check(abs(utilization - start_utilization) <= UTILIZATION_TOLERANCE_PCT,
+                       f"starting utilization {utilization:.1f}% is {start_utilization}%")
 
     # Keep-out
-    expect = [core[0] / units + width * (KEEPOUT_CENTER_X - KEEPOUT_WIDTH / 2),
-              core[1] / units + height * (KEEPOUT_CENTER_Y - KEEPOUT_HEIGHT / 2),
-              core[0] / units + width * (KEEPOUT_CENTER_X + KEEPOUT_WIDTH / 2),
-              core[1] / units + height * (KEEPOUT_CENTER_Y + KEEPOUT_HEIGHT / 2)]
+    expect = keepout_box(targets, [v / units for v in core])
     print("keep-out expected " + " ".join(f"{v:.2f}" for v in expect))
     placement, routing = read_blockages(text)
 
@@ -340,27 +390,27 @@ def main():
     # Pin sides
     pins = read_pins(text)
     failures.check(len(pins) > 2000, f"{len(pins)} pins placed")
-    west_third = core[0] / units + width / 3.0
+    edge_layers = {"west": HORIZONTAL_LAYERS, "east": HORIZONTAL_LAYERS,
+                   "south": VERTICAL_LAYERS, "north": VERTICAL_LAYERS}
     for name, (x, y, layer) in pins.items():
         xu = x / units
         yu = y / units
         side = "west" if abs(x - die[0]) < 2 * units else "east" if abs(x - die[2]) < 2 * units else \
             "south" if abs(y - die[1]) < 2 * units else "north" if abs(y - die[3]) < 2 * units else "inside"
-        base = name.split("[")[0]
-        if base.startswith("phy_") and "_rd_" in base:
-            ok = side == "south" and xu >= west_third
-        elif base.startswith("phy_") and "_wr_" in base:
-            ok = side == "south" and xu <= west_third
-        elif base.startswith("host_rd_"):
-            ok = side == "north" and xu >= west_third
-        elif base.startswith("host_wr_"):
-            ok = side == "north" and xu <= west_third
+        target = targets["pins"][pin_class(name)]
+        if target["edge"] in ("west", "east"):
+            share = (yu - core[1] / units) / height
         else:
-            ok = side == "east"
+            share = (xu - core[0] / units) / width
+        # A stretch that starts or ends at a corner of the core runs on to
+        # the die's corner
+        low = target["from"] - 1e-6 if target["from"] > 0 else float("-inf")
+        high = target["to"] + 1e-6 if target["to"] < 1 else float("inf")
+        ok = side == target["edge"] and low <= share <= high
         if not ok:
-            failures.check(False, f"pin {name} on its side ({side}, x {xu:.2f})")
-        if layer and layer not in SIGNAL_LAYERS:
-            failures.check(False, f"pin {name} on a signal layer ({layer})")
+            failures.check(False, f"pin {name} on its edge ({side}, at {share:.3f} of it)")
+        if layer and layer not in edge_layers.get(side, []):
+            failures.check(False, f"pin {name} on a layer along its edge ({layer})")
     failures.check(True, "pin sides checked")
 
     # Signal layers

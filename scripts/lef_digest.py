@@ -4,7 +4,17 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
+import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import HORIZONTAL_LAYERS, VERTICAL_LAYERS, keepout_box, pin_class, read_targets  # noqa: E402
+
+# Layers that the block leaves free over the monitor's keep-out: the
+# threshold implants and the signal layers below M6
+IMPLANT_LAYER = re.compile(r"^[A-Z]*VT[NP]$")
+KEEPOUT_FREE_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 
 
 class InputError(Exception):
@@ -93,12 +103,87 @@ def compare(reference, candidate, new_layers):
     return failures, accepted
 
 
+# ----------------------------------------------------------------------------
+# Edges, keep-out and obstruction layers of a new outline
+# ----------------------------------------------------------------------------
+
+def check_edges(candidate, reference, new_layers, targets):
+    """An abstract on another outline: each pin on its class's edge and
+    stretch, on a layer along that edge; the keep-out free on the implants
+    and on M1 to M5; the obstruction layers those of the reference and the
+    new ones."""
+    failures = []
+    size = next((line.split() for line in candidate if line.startswith("size ")), None)
+    if size is None:
+        raise InputError("no SIZE line in the abstract")
+    width, height = float(size[1]), float(size[3])
+    core = targets["outline"]["core_um"]
+    die = targets["outline"]["die_um"]
+    if abs(width - (die[2] - die[0])) > 1e-3 or abs(height - (die[3] - die[1])) > 1e-3:
+        failures.append(f"size {width} x {height} um is not the target's die")
+
+    edge_layers = {"west": HORIZONTAL_LAYERS, "east": HORIZONTAL_LAYERS,
+                   "south": VERTICAL_LAYERS, "north": VERTICAL_LAYERS}
+    misplaced = []
+    pins = {}
+    for line in candidate:
+        words = line.split()
+        if words[0] != "pin" or words[3] in ("POWER", "GROUND"):
+            continue
+        name, layer = words[1], words[4]
+        left, bottom, right, top = (float(value) for value in words[5:9])
+        pins.setdefault(name, []).append((layer, left, bottom, right, top))
+    for name, shapes in sorted(pins.items()):
+        target = targets["pins"][pin_class(name)]
+        for layer, left, bottom, right, top in shapes:
+            side = "west" if left < 0.1 else "east" if right > width - 0.1 else \
+                "south" if bottom < 0.1 else "north" if top > height - 0.1 else "inside"
+            if side in ("west", "east"):
+                share = ((bottom + top) / 2 - core[1]) / (core[3] - core[1])
+            else:
+                share = ((left + right) / 2 - core[0]) / (core[2] - core[0])
+            low = target["from"] - 1e-6 if target["from"] > 0 else float("-inf")
+            high = target["to"] + 1e-6 if target["to"] < 1 else float("inf")
+            if side != target["edge"] or not low <= share <= high or layer not in edge_layers.get(side, []):
+                misplaced.append(f"{name} ({side}, {layer}, at {share:.3f})")
+    if misplaced:
+        failures.append(f"pin edges: {len(misplaced)} pins off their edge, stretch or layer (first: {misplaced[0]})")
+    if not pins:
+        failures.append("pin edges: no signal pin in the abstract")
+
+    box = keepout_box(targets, core)
+    obs_layers = set()
+    covered = set()
+    for line in candidate:
+        words = line.split()
+        if words[0] != "obs":
+            continue
+        layer = words[1]
+        obs_layers.add(layer)
+        left, bottom, right, top = (float(value) for value in words[2:6])
+        if left < box[2] - 0.5 and right > box[0] + 0.5 and bottom < box[3] - 0.5 and top > box[1] + 0.5:
+            covered.add(layer)
+    free = sorted(layer for layer in obs_layers if IMPLANT_LAYER.match(layer)) + KEEPOUT_FREE_LAYERS
+    blocked = [layer for layer in free if layer in covered]
+    if blocked:
+        failures.append(f"keep-out: obstructed on {' '.join(blocked)}")
+    if not any(IMPLANT_LAYER.match(layer) for layer in obs_layers):
+        failures.append("keep-out: no implant layer among the obstructions")
+    expected = {line.split()[1] for line in reference if line.startswith("obs ")} | set(new_layers)
+    if obs_layers != expected:
+        failures.append(f"obstruction layers: {' '.join(sorted(obs_layers ^ expected))} differ from the reference's"
+                        f" and the new ones")
+    return failures, len(pins), sorted(layer for layer in free if layer in obs_layers)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Digest of an abstract LEF, or its comparison with a digest.")
     parser.add_argument("lef")
     parser.add_argument("--reference", help="digest to compare with; without it the digest is printed")
     parser.add_argument("--new-layers", nargs="*", default=[],
                         help="layers whose obstructions may be added (a new threshold's implants)")
+    parser.add_argument("--targets", help="a layout's targets (TOML): with compare = 'edges', check the pin edges,"
+                        " keep-out and obstruction layers instead of equality with the reference")
     args = parser.parse_args()
     try:
         candidate = read_lef(args.lef)
@@ -112,6 +197,27 @@ def main():
     if not reference:
         print(f"lef_digest: {args.reference} is empty", file=sys.stderr)
         return 2
+
+    targets = None
+    if args.targets:
+        try:
+            targets = read_targets(args.targets)
+        except (OSError, KeyError, ValueError) as error:
+            print(f"lef_digest: {error}", file=sys.stderr)
+            return 2
+    if targets is not None and targets.get("abstract", {}).get("compare") == "edges":
+        try:
+            failures, pins, opened = check_edges(candidate, reference, args.new_layers, targets)
+        except (InputError, ValueError, IndexError, KeyError) as error:
+            print(f"lef_digest: {error}", file=sys.stderr)
+            return 2
+        for failure in failures:
+            print(f"FAIL {failure}")
+        if failures:
+            return 1
+        print(f"PASS {pins} pins on their edges and layers, keep-out open on {' '.join(opened)},"
+              f" obstruction layers those of the reference and {' '.join(args.new_layers)}")
+        return 0
 
     pins = len({line.split()[1] for line in candidate if line.startswith("pin ")})
     failures, accepted = compare(reference, candidate, set(args.new_layers))

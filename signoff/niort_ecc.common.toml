@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# niort_ecc.common.toml: sign-off settings that every layout of the Niort-ECC
+# block shares (release 1.3's layout and the column derivative)
+# ----------------------------------------------------------------------------
+
+design = "design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power and static IR drop are judged in the workload's full-load window,
+# where each SRAM draws more than the 2 mW that the IR limit assumes. Over
+# the whole run, idle and quarter load included, an SRAM averages 1.35 mW.
+[power]
+workload = "test=workload"
+from_ns  = "full_from_ns"
+to_ns    = "full_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The register file keeps eight bits of write data. STATUS (write 1 to
+# clear) and IRQ_ENABLE are eight bits wide, and a write to a counter clears
+# it whatever the data, so the upper write data bits go nowhere.
+[[allow]]
+what   = "unread_input"
+names  = [
+          "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
+          "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]",
+          "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
+          "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+          "axi_wdata[31]"
+]
+reason = "the widest writable registers, STATUS and IRQ_ENABLE, hold eight bits; write data above bit 7 has no register"
+
+# ----------------------------------------------------------------------------
+# Replay bench
+# ----------------------------------------------------------------------------
+
+# A second testbench of the read-return port, written from the interface
+# document: replays offered and held while host_rd_ready is low, many replays
+# under irregular ready, stalls at full load and the overflow they cause, and
+# core and register resets around pending replays.
+[[extra_bench]]
+top       = "niort_replay_tb"
+files     = [
+             "tb/niort_codec_tb_pkg.sv",
+             "tests/bench/niort_replay_tb_pkg.sv",
+             "tests/bench/niort_replay_tb.sv"
+]
+plusargs  = [
+             "+test=idle_replay",
+             "+test=replay_storm +seed=1",
+             "+test=replay_storm +seed=2",
+             "+test=stall_mix",
+             "+test=overflow",
+             "+test=replay_reset"
+]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Every call of the field package is in a constant expression (the syndrome
+# matrix, the encoder's generator and check matrix, the symbol placement), so
+# its functions run at elaboration and no simulated cycle reaches them.
+[[coverage.exclude]]
+module = "niort_gf"
+reason = "constant functions of GF(2^8), evaluated only at elaboration for localparams and generate loops"
+
+# ----------------------------------------------------------------------------
+# The 1.2 GHz speed grade
+# ----------------------------------------------------------------------------
+
+# The locked limits allow periods up to 889 and 1,778 ps. This grade runs the
+# core clock at 833 ps and the register clock at twice that.
+[[goal]]
+figure = "period_ns"
+max    = 0.833
+
+[[goal]]
+figure = "period_reg_clk_ns"
+max    = 1.666
+
+# No stage is added at the higher clock: a line is still returned 7 cycles
+# after its last beat, with four codewords a cycle.
+[[goal]]
+figure = "bench_read_latency_cycles"
+max    = 7
+
+[[goal]]
+figure = "bench_codewords_per_cycle"
+min    = 4
+
+# The integration notes give the chip grid what release 1.2 left above the
+# block's own drop, so the drop may not grow with the clock, on any layout.
+# The goal holds the worse rail; scripts/ir_rails.py holds each rail.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.12
