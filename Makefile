@@ -138,7 +138,7 @@ $(BUILD)/gds.sha256: FORCE | $(FINAL).def
 	$(call stamp,$(FINAL).def,$(GDS_SETTINGS))
 
 $(BUILD)/abstract.sha256: FORCE | $(FINAL).def
-	$(call stamp,$(FINAL).odb $(FINAL).def flow/abstract.tcl scripts/abstract_keepout.py,)
+	$(call stamp,$(FINAL).odb $(FINAL).def flow/abstract.tcl scripts/abstract_keepout.py,ASAP7_USE_VT)
 
 .PRECIOUS: $(BUILD)/views_%.sha256
 $(BUILD)/views_%.sha256: FORCE | $(FINAL).def
@@ -226,13 +226,17 @@ $(HANDOFF)/$(DESIGN_NAME)_ss.lib $(HANDOFF)/$(DESIGN_NAME)_ss.spef &: $(BUILD)/v
 $(HANDOFF)/$(DESIGN_NAME)_ff.lib $(HANDOFF)/$(DESIGN_NAME)_ff.spef &: $(BUILD)/views_ff.sha256 $(BUILD)/views.sdc
 	$(call write_views,ff)
 
-# The abstract obstructs every layer over the whole outline. The keep-out is
-# then opened on the layers that the block leaves free there, so that the top
-# can place the monitor in it.
+# The abstract obstructs every layer over the whole outline. The implants of
+# every threshold that the flow may place are obstructed too, so that the
+# obstruction layers do not depend on the cells one layout holds. The
+# keep-out is then opened on the layers that the block leaves free there, so
+# that the top can place the monitor in it.
+ABSTRACT_IMPLANTS = $(foreach vt,$(ASAP7_USE_VT),$(vt)N $(vt)P)
+
 $(HANDOFF)/$(DESIGN_NAME).lef: $(BUILD)/abstract.sha256
 	@mkdir -p $(HANDOFF)
 	HANDOFF_DIR=$(HANDOFF) $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract.log; test $${PIPESTATUS[0]} -eq 0
-	python3 scripts/abstract_keepout.py --def $(FINAL).def $@ || { rm -f $@; exit 1; }
+	python3 scripts/abstract_keepout.py --def $(FINAL).def $@ --implants $(ABSTRACT_IMPLANTS) || { rm -f $@; exit 1; }
 
 $(HANDOFF)/$(DESIGN_NAME).v: $(FINAL).def
 	@mkdir -p $(HANDOFF)

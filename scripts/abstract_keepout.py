@@ -60,14 +60,59 @@ def frame(outline, hole):
     ]
 
 
+# ----------------------------------------------------------------------------
+# Implants of every threshold that the flow may place
+# ----------------------------------------------------------------------------
+
+def add_implants(lines, implants):
+    """Obstruct each implant layer of the list that the abstract lacks over
+    the whole outline, after the last implant layer it has, so that the
+    abstract's obstruction layers follow the thresholds the flow may use,
+    not the cells that one layout happens to hold."""
+    size = next((line.split() for line in lines if line.strip().startswith("SIZE ")), None)
+    if size is None:
+        fail("no SIZE in the abstract")
+    width, height = size[1], size[3]
+    present = {line.split()[1] for line in lines if line.strip().startswith("LAYER ")}
+    missing = [layer for layer in implants if layer not in present]
+    if not missing:
+        return lines, []
+    last = None
+    in_obs = False
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if stripped == "OBS":
+            in_obs = True
+        elif in_obs and stripped == "END":
+            break
+        elif in_obs and stripped.startswith("LAYER ") and IMPLANT_LAYER.match(stripped.split()[1]):
+            last = index
+    if last is None:
+        fail("no implant layer among the obstructions to add others after")
+    end = last + 1
+    while end < len(lines) and lines[end].strip().startswith("RECT"):
+        end += 1
+    layer_indent = lines[last][:len(lines[last]) - len(lines[last].lstrip())]
+    rect_indent = lines[last + 1][:len(lines[last + 1]) - len(lines[last + 1].lstrip())]
+    added = []
+    for layer in missing:
+        added += [f"{layer_indent}LAYER {layer} ;", f"{rect_indent}RECT  0 0 {width} {height} ;"]
+    return lines[:end] + added + lines[end:], missing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--implants", nargs="*", default=[],
+                        help="implant layers to obstruct over the outline where the abstract lacks them")
     parser.add_argument("lef")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
         lines = handle.read().split("\n")
+    lines, added = add_implants(lines, args.implants)
+    if added:
+        print(f"abstract_keepout: added {', '.join(added)} over the outline")
     implant_layers = sorted({line.split()[1] for line in lines
                              if line.strip().startswith("LAYER ") and IMPLANT_LAYER.match(line.split()[1])})
     if not implant_layers:
