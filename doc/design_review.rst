@@ -609,3 +609,130 @@ The findings below changed the design while release 1.3 was built.
      - The wide clock buffers are moved onto the core grid's M5 strap pairs
        before legalization.
      - ``check-final-ir``, run 18
+
+---------------------------------
+10 Review of the release 1.4 plan
+---------------------------------
+
+The plan for release 1.4 (the column derivative: release 1.3's RTL and
+1.2 GHz grade laid out on a 1:2 outline at 56%, PHY pins on the west edge,
+host pins on the east edge, the rest on the north edge, beside release
+1.3, which stays as released) was read against the requirements, the
+specification, the integration notes, the flow, the own checks and the
+figures of release 1.3. Its findings are listed below, each with the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The requirements give a 2:1 outline at 52%, PHY south, host north
+       and the monitor a third in from the west; the floorplan check held
+       2.0 and 52% and would fail the derivative, and changing it in place
+       would relax release 1.3's targets. The monitor sized by the outline's
+       shares no longer covers the 34.6 x 34.6 um monitor.
+     - high
+     - The requirements' slot stays release 1.3's target; the derivative's
+       slot is the project's own target (specification, section 15.1).
+       The keep-out is release 1.3's box, placed in um.
+     - The floorplan check with each layout's targets
+       (``tests/targets``), on both layouts in CI and in runs 21 and 22
+   * - U2
+     - The chip grid's shares in the integration notes rest on the block's
+       2.12% (VDD) and 1.79% (VSS); a derivative at 2.5% would take the
+       chip past its budget.
+     - high
+     - The derivative's drop is held to 2.12% and 1.79%: sign-off's goal on
+       the worse rail and ``scripts/ir_rails.py`` on each.
+     - Sign-off ir and ``check-final-ir`` on the derivative's full-load
+       window, run 21
+   * - U3
+     - A shared setting changed for the derivative could move release
+       1.3's final DEF unseen, since CI stops at placement and the release
+       run would sign off only the derivative.
+     - high
+     - The derivative's settings live in ``flow/col``; the release run also
+       builds the default layout, and ``check-release-1.3-def`` compares
+       its final DEF with release 1.3's hash. Release 1.3 is rebuilt from
+       commit 2d3f99f.
+     - ``check-release-1.3-def`` (and its fault) in runs 21 and 22
+   * - U4
+     - The 7 x 4 spare grid leaves a core corner 21.7 um from a set on
+       83.5 x 167 um; the abstract check compares with release 1.2's pins;
+       the floorplan check fixes the die.
+     - high
+     - Each own check takes its targets per layout; the spare grid is a
+       setting (4 x 7 on the derivative); the derivative's abstract is
+       held to its pin edges, keep-out and obstruction layers.
+     - ``check-final-spares`` (worst reach 17.9 um), ``check-handoff-lef``
+       on both layouts, runs 21 and 22
+   * - U5
+     - Three stacked pair rows with release 1.3's row gap need 98 um of the
+       108 um north of the box; with the box a third up only 94.6 um
+       remain; a column beside the box leaves no ingress band.
+     - high
+     - The box moves a quarter of the way up; a floorplan trial with the
+       SRAMs, the box and the pins precedes the freeze and records the
+       arrangement, the bands and the gap the drop needs.
+     - Run 20 (two staggered columns, bands 11.42 and 11.45 um against
+       11.32 and 11.44, gap 10.8 um), goal on ``die_area_um2`` in run 21
+
+-----------------------------------------
+11 Findings of the release 1.4 work
+-----------------------------------------
+
+The findings below changed the derivative's design while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With release 1.3's 5.4 um between the SRAM columns, the rows
+       between them drew their current through few M5 to M8 stacks: the
+       placement estimate of the worst drop was 4 to 6%.
+     - high
+     - 10.8 um between the columns and M8 straps at 5.4 um: 2.66% (VDD) and
+       2.74% (VSS) at placement.
+     - Run 20; sign-off ir, run 21
+   * - V2
+     - The encoder's fence missed every cell with a bracket in its name:
+       the unit table's names lost their escapes when read as a Tcl list,
+       so its registers were placed outside the band.
+     - medium
+     - The table is split on spaces, keeping the database's names; the
+       fence now holds all 6,112 cells of the unit.
+     - Run 20 (fence counts in the placement log)
+   * - V3
+     - The clock tree stage's repair placed every cell again on this
+       outline and moved the south band's spare sets by up to 10 um, which
+       left core points 30.4 um from a set.
+     - medium
+     - The legalized spares are held in place from the placement stage on
+       (``SPARE_HOLD``), on the derivative only.
+     - ``check-final-spares`` (17.9 um), run 20 and run 21
+   * - V4
+     - Snapping the keep-out's two edges to the site grid one by one made
+       the derivative's box one site narrower than release 1.3's.
+     - low
+     - The box's corner is snapped first and the width added.
+     - Floorplan check (34.614 um), run 20
+   * - V5
+     - Fences that held the locator, alone or with the syndrome trees,
+       between the SRAM columns cost 7 to 40 ps of placed slack and 8 to
+       14% of wire, and left the locator farther from its neighbours.
+     - medium
+     - The locator is left where the placer puts it; only the encoder is
+       fenced.
+     - Run 20

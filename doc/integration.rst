@@ -620,3 +620,128 @@ OR2, XOR2 and AO22 are gone from the north-east. The spare check gives each
 kind's reach over the core and lists the area where a kind is no longer within
 20 um of a free spare; the run record of release 1.2 (run 13) has its output.
 
+
+--------------------------------------------
+13 The column derivative (release 1.4)
+--------------------------------------------
+
+13.1 Block
+~~~~~~~~~~
+
+The column derivative (layout ``col``) is release 1.3's RTL, function,
+register map (ID 0x4E450002), clocks, port budgets and hand-off file set on
+the next die's slot: the block abuts the PHY strip on its west edge and the
+host fabric on its east edge. Everything in sections 5 to 7 and 10 holds for
+it as written; its timing views, netlist, SPEF, standalone constraints,
+clock insertion delays and power reports are its own, in
+``build/niort_ecc_col/handoff/`` (``make handoff VARIANT=col``). Its figures
+come from sign-off run 21 (commit 665ad4e), whose final DEF the release run
+rebuilt. Coordinates are in um from the lower left corner of its die.
+
+==============  ==========================================
+Item            Value
+==============  ==========================================
+Die             87.804 x 171.180 um (15,030.3 um2)
+Core            83.484 x 166.860 um (13,930.1 um2)
+Core origin     (2.160, 2.160), a 2.16 um margin on each side
+Rows            0.270 um high, on a 0.054 um site
+==============  ==========================================
+
+13.2 Pins by edge
+~~~~~~~~~~~~~~~~~
+
+Every pin is 24 nm wide on M4 (west and east edges) or M5 (north edge),
+placed at the die's edge. No pin lies on the south edge. Within each bus the
+pins follow the bit order of section 2, channels A and B in 80-bit codeword
+fields, so that codeword field k enters on the west edge at the height where
+it leaves on the east edge.
+
+======  =====================================  =====  =====  ========================
+Edge    Ports                                  Pins   Layer  Range (um)
+======  =====================================  =====  =====  ========================
+West    ``phy_a_wr_*``, ``phy_b_wr_*``           644  M4     y 2.160 to 57.780
+West    ``phy_a_rd_*``, ``phy_b_rd_*``           656  M4     y 57.780 to 169.020
+East    ``host_wr_*``                            515  M4     y 2.160 to 57.780
+East    ``host_rd_*``                            523  M4     y 57.780 to 169.020
+North   scan, AXI4-Lite, clocks, resets,         140  M5     x 2.160 to 85.644
+        ``reg_irq``
+======  =====================================  =====  =====  ========================
+
+Each of the four codeword fields takes one quarter of each range, from the
+south: field 0 (PHY bits 0 to 79, host bits 0 to 127) lowest. On the
+write ranges the fields lie at y 2.160, 16.065, 29.970 and 43.875 to
+57.780 um; on the read ranges at y 57.780, 85.590, 113.400 and 141.210 to
+169.020 um. The side-band pins lead codeword 0's write stretch
+(``phy_a_wr_valid``, ``phy_a_wr_first``, ``phy_b_wr_valid``,
+``phy_b_wr_first``; ``host_wr_valid``, ``host_wr_ready``,
+``host_wr_last``) and follow codeword 1's read data (the PHY valid, first
+and tag pins of each channel; ``host_rd_valid``, ``host_rd_ready``, the tag,
+``host_rd_last``, ``host_rd_poison``, ``host_rd_replay``).
+
+The north edge holds its 140 pins at an even pitch of 596 nm from west to
+east: ``scan_in[7:0]``, ``scan_out[7:0]``, the AXI4-Lite write address,
+write data and write response channels, ``clk``, ``reg_clk``, ``rst_n``,
+``reg_rst_n``, ``reg_irq``, ``scan_en``, the read address and read data
+channels, ``scan_in[15:8]`` and ``scan_out[15:8]``. The abstract LEF gives
+each pin's exact shape.
+
+13.3 Monitor keep-out
+~~~~~~~~~~~~~~~~~~~~~
+
+================  ==================  ==========================================
+Item              Die (um)            Core (um)
+================  ==================  ==========================================
+x                 26.622 to 61.236    24.462 to 59.076
+y                 26.730 to 61.290    24.570 to 59.130
+Size              34.614 x 34.560     release 1.3's box
+Centre            (43.929, 44.010)    halfway across, a quarter of the way up
+                                      (0.027 um east and 0.135 um north, half
+                                      a site and half a row)
+================  ==================  ==========================================
+
+As in release 1.3 (section 3), the block has no cell, rail, strap or wire on
+M1 to M5 inside the box, its own signals cross it on M6 and M7, and its M6,
+M8 and M9 straps run through it. The abstract obstructs M1 to M9 and the
+implant layers over the outline, except over the box, where M1 to M5 and
+every implant layer are open.
+
+13.4 Supplies and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One supply net, ``VDD``, and one ground net, ``VSS``, as in release 1.3. The
+grid is release 1.3's (section 4) but for the M8 straps, at half the pitch.
+
+=========  ==========  ==========  ==========  ======================  ==============================
+Layer      Direction   Width (um)  Pitch (um)  First VSS / VDD (um)    Use
+=========  ==========  ==========  ==========  ======================  ==============================
+M1, M2     horizontal  0.018       0.540       on the row edges        cell rails
+M5         vertical    0.120       5.400       x 2.460 / 2.652         core straps, none in the
+                                                                       keep-out
+M5         vertical    0.120       2.160       over each SRAM          SRAM straps
+M6         horizontal  0.288       5.400       y 2.673 / 3.057         core straps
+M8         horizontal  1.600       5.400       y 4.160 / 6.860         core straps
+M9         vertical    1.600       10.800      x 4.160 / 7.360         supply pins
+=========  ==========  ==========  ==========  ======================  ==============================
+
+Each net has 8 M9 straps, from y = 2.151 to 169.029 um: VSS centred at
+x = 4.160 + 10.8k um and VDD at x = 7.360 + 10.8k um, k = 0 to 7, the last
+at 79.760 and 82.960 um. The top connects its grid to these straps.
+
+13.5 Static IR drop and the chip's shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Computed as in section 8 (sign-off IR check, TT, the workload's full-load
+window at 1.2 GHz, each rail fed at its M9 straps), in run 21:
+
+=====  ==========  ============  ======================  =======================
+Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
+=====  ==========  ============  ======================  =======================
+VDD    9.5         1.36          (12.771, 159.570)       1.64% (11.5 mV)
+VSS    9.4         1.34          (26.217, 27.540)        1.66% (11.6 mV)
+=====  ==========  ============  ======================  =======================
+
+Both rails stay below release 1.2's 2.12% and 1.79%, on which the chip
+grid's shares of 0.88% (VDD) and 1.21% (VSS) rest, so those shares stand on
+the next die. The worst places are a correction register in the ingress
+band beside SRAM 4 (VDD) and the keep-out's south-west corner (VSS). The
+window's power is 75.2 mW at TT, 33.9 mW of it the SRAMs' estimate.

@@ -999,3 +999,175 @@ release 1.2's abstract, which the rebuilt LEF of release 1.2 gave. The
 hand-off LEF is checked against that digest: the 2,480 pins equal release
 1.2's in name, direction, layer and shape, and the obstructions equal its
 own, with SLVTN and SLVTP added.
+
+15 Release 1.4: the column derivative
+---------------------------------------
+
+15.1 Slot and targets
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirements' outline (2:1 at 52%), pin sides (PHY south, host north)
+and monitor position (a third in from the west, halfway up) describe the
+first die's slot. They stay the targets of release 1.3's layout and are
+checked on it as before (sections 11 and 14). The processor's next die
+places six codec blocks in a column between the PHY strip on its west and
+the mesh on its east, so each block abuts the PHY on its west edge and the
+host fabric on its east edge. The column derivative (layout ``col``) is
+release 1.3's RTL, function, register map (ID 0x4E450002), speed grade and
+locked bench on that slot, whose outline, pin sides and monitor position
+are the project's own targets, set in this section. Every other target of
+the requirements and of section 14.1 holds for it unchanged.
+
+==========================================  ============================================
+Target                                      Value
+==========================================  ============================================
+Outline                                     1:2 (width to height), long edges west and
+                                            east, 56% starting utilization as the
+                                            floorplan stage counts it
+Die (frozen, section 15.2)                  87.804 x 171.180 um (15,030 um2), goal on
+                                            ``die_area_um2`` at most 15,031 um2
+PHY ports (1,300)                           west edge
+Host ports (1,038)                          east edge
+AXI4-Lite, clocks, resets, interrupt,       north edge
+scan (140)
+South edge                                  no pin
+Monitor keep-out                            release 1.3's box, 34.614 x 34.560 um,
+                                            centred halfway across the core and a
+                                            quarter of the way up from its south edge,
+                                            given in um; no cell and no signal wire
+                                            below M6 in it
+Static drop, full load                      VDD 2.12%, VSS 1.79% at most, so that the
+                                            chip's shares in the integration notes
+                                            stand on the next die
+Spare cells                                 about 1% of the cells, every point within
+                                            20 um of a set with a free gate of each kind
+==========================================  ============================================
+
+Each own check holds each layout to its own targets, written once in
+``tests/targets/niort_ecc.toml`` (release 1.3) and
+``tests/targets/niort_ecc_col.toml`` (the derivative): the floorplan check,
+the spare check, and the abstract check, which holds release 1.3's abstract
+to release 1.2's as before and the derivative's to its pin edges, a
+keep-out open on every implant layer and on M1 to M5, and release 1.3's
+obstruction layers.
+
+15.2 Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized from the synthesized cells (5,473.3 um2) and the SRAMs
+(2,340.8 um2) at 56% and 1:2 on the site and row grid: core 83.484 x
+166.860 um (13,930 um2, 56.1%), die 87.804 x 171.180 um with release 1.3's
+2.16 um margin, 6.6% below release 1.3's 16,098 um2. The floorplan trial
+(run 20) kept release 1.3's ingress and return bands and gave the static
+drop the gap between the SRAM columns that it needs at 56%, so the outline
+did not grow.
+
+The keep-out is release 1.3's box (641 sites by 128 rows), its lower left
+corner put on the grid first: x 26.622 to 61.236 um and y 26.730 to
+61.290 um on the die, 0.027 um east and 0.135 um north of the exact centre,
+half a site and half a row. Its blockages are release 1.3's (placement, and
+routing on M1 to M5). North of it 107.7 um of core remain.
+
+15.3 SRAM columns and bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data flows west to east. Release 1.3's two SRAM rows, turned by a quarter,
+stand as two columns north of the keep-out: pairs 0, 2 and 4 in the west
+column and 1 and 3 in the east one, SRAM j mirrored on the west and SRAM
+j+5 unmirrored on the east of a 6 um pin channel, pins on M4 facing the
+channel, as in release 1.3. Pair j lies at the height of the read pins that
+carry its 64 bits, and the pairs alternate between the columns, so each
+column leaves rows between its pairs for the logic that crosses it.
+
+=======================================  ===================  ======================
+Band                                     Release 1.3          Derivative
+=======================================  ===================  ======================
+PHY ingress, pins to the SRAMs           11.32 um             11.42 um
+Return queue, SRAMs to the host pins     11.44 um             11.45 um
+Write path                               40.39 um strip west  24.57 um band south
+                                         of the box, with     of the box, the
+                                         the register file    encoder alone
+Rows between SRAM rows or columns        5.4 um               10.8 um
+=======================================  ===================  ======================
+
+With 5.4 um between the columns the rows there, enclosed by SRAMs, drew
+their current through few M5 to M8 stacks, and the placement estimate of
+the worst drop rose to 4 to 6%; 10.8 um and the grid of section 15.4 brought
+it to 2.66% (VDD) and 2.74% (VSS), below release 1.3's own estimate.
+
+15.4 Power grid
+~~~~~~~~~~~~~~~
+
+Release 1.3's grid (section 11.6) with the M8 straps at half its pitch:
+1.6 um wide at a 5.4 um pitch for each net, 1.1 um apart, so that a VDD and
+a VSS strap cross every M5 strap pair every 5.4 um and the stacks from M5
+reach them there. M9 keeps release 1.3's 10.8 um pitch (at 5.4 um it
+changed nothing) and carries the supply pins. The wide clock buffers are
+moved onto strap pairs as in release 1.3 (section 14.6).
+
+15.5 Regions
+~~~~~~~~~~~~
+
+The encoder is fenced into the band south of the keep-out, across the
+core's width (``flow/col/guides.tcl``): the write path runs there from the
+host pins to the PHY pins, and no read path cell lies in it. The read path
+holds the core north of the keep-out and the strips beside it: the ingress
+at the west edge, the syndrome trees beside the pairs whose bits they take,
+the correction logic east of the columns and the return queue along the
+east edge. The locator is left where the placer puts it: fences that held
+it, or it and the syndrome trees, between the columns cost 7 to 40 ps of
+placed slack and 8 to 14% of wire and did not bring it nearer to the
+syndrome and correction logic (run 20). Spare sets inside the fence join
+its group.
+
+15.6 Pins
+~~~~~~~~~
+
+Each codeword takes the same stretch of the west and east edges, as it
+takes the same stretch of the south and north edges in release 1.3: write
+pins fill the south third of each edge in four stretches and read pins the
+north two thirds, codeword 0 southmost. Pins on the west and east edges run
+on M4, those on the north edge on M5.
+
+======================  =================================  =====  =========  ==========
+Edge                    Ports                              Pins   Span (um)  Pitch (nm)
+======================  =================================  =====  =========  ==========
+West, south third       phy_a_wr, phy_b_wr (2 x 322)         644       55.6          86
+West, north two thirds  phy_a_rd, phy_b_rd (2 x 328)         656      111.2         170
+East, south third       host_wr                              515       55.6         108
+East, north two thirds  host_rd                              523      111.2         213
+North                   scan, AXI4-Lite, clocks, resets,     140       83.5         596
+                        reg_irq
+======================  =================================  =====  =========  ==========
+
+The north edge runs from west to east: ``scan_in[7:0]`` and
+``scan_out[7:0]``, the AXI4-Lite write address, write data and response
+channels, ``clk`` and ``reg_clk`` side by side at the middle, ``rst_n``,
+``reg_rst_n``, ``reg_irq`` and ``scan_en``, the read address and read data
+channels, then ``scan_in[15:8]`` and ``scan_out[15:8]``. The densest
+stretch is the west edge's write third, a pin every 86 nm, just under two
+M4 tracks of 48 nm.
+
+15.7 Spare cells
+~~~~~~~~~~~~~~~~
+
+The sets of section 11.7 on a grid derived from the outline: 4 columns by
+7 bands (20.9 x 23.8 um a set; release 1.3's 7 x 4 would leave a core
+corner 21.7 um from a set), and the four sets beside the register file and
+its counters: 32 sets, 512 cells. The clock tree stage's repair placed all
+cells again on this outline and moved the south band's sets by up to 10 um,
+so the legalized spares are held in place from the placement stage on.
+
+15.8 Release 1.3 beside it
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's settings live in ``flow/col`` (outline, keep-out, SRAM
+columns, grid pitch, region, spare grid and hold), which the default build
+never reads; it builds in its own folder with its own sign-off
+configuration and hand-off set (``make ... VARIANT=col``). Settings that the
+derivative needed in shared scripts (grid pitches, spare grid, spare hold,
+placement regions) take release 1.3's values by default. The default layout
+is built in each release run of the derivative and its final DEF compared
+with release 1.3's (``make check-release-1.3-def``), so a shared setting
+changed for the derivative cannot move release 1.3 unseen. No RTL changed:
+a change that a path report of one layout asks for is a new release of both.

@@ -33,6 +33,9 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 17     ``017_lookup_retiming.rst``                sign-off     +29.5    0        +3.5 FF   0         --     --
 18     ``018_signoff_833.rst``                    sign-off     +27.3    0        +5.8 FF   0         0      42,563 / 6,867 um2
 19     ``018_signoff_833.rst``, section 7         release      +27.3    0        +5.8 FF   0         0      42,563 / 6,867 um2
+20     ``020_column_floorplan.rst``               placement    -7.6     --       --        --        --     -- / 56.1% at floorplan
+21     ``021_column_signoff.rst``                 sign-off     +31.2    0        +2.4 FF   0         0      42,069 / 6,856 um2
+22     ``021_column_signoff.rst``, section 7      release      +31.2    0        +2.4 FF   0         0      42,069 / 6,856 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -51,4 +54,8 @@ clocks are 833 and 1,666 ps (the 1.2 GHz grade of release 1.3), with release
 1.2's function in the RTL. Run 15 times release 1.2's RTL after the clock
 tree at 833 ps, with placement parasitics; runs 16 and 17 are sign-off's
 slack and clocks checks on routed layouts in the working build; run 18 is
-the whole sign-off from a clean clone, and run 19 is release 1.3.
+the whole sign-off from a clean clone, and run 19 is release 1.3. Runs 20
+to 22 are the column derivative of release 1.4 (``VARIANT=col``): release
+1.3's RTL and clocks on a 1:2 outline with the PHY on the west edge. Run 20
+is its floorplan trial and placement in the working build, run 21 its whole
+sign-off from a clean clone, and run 22 release 1.4.

@@ -22,6 +22,29 @@ niort_ecc,setup_slack_ns,0.027253
 niort_ecc,synth_cells,35706
 niort_ecc,timed_endpoints,40714
 niort_ecc,wire_length_um,347775
+niort_ecc_col,bench_codewords_per_cycle,4
+niort_ecc_col,bench_full_from_ns,25
+niort_ecc_col,bench_full_to_ns,2849.7
+niort_ecc_col,bench_idle_from_ns,5712.7
+niort_ecc_col,bench_idle_to_ns,8544.9
+niort_ecc_col,bench_quarter_from_ns,2874.7
+niort_ecc_col,bench_quarter_to_ns,5694.4
+niort_ecc_col,bench_read_cycles_per_line,2
+niort_ecc_col,bench_read_latency_cycles,7
+niort_ecc_col,bench_write_cycles_per_line,2
+niort_ecc_col,cell_area_um2,6856.03
+niort_ecc_col,core_area_um2,13930.1
+niort_ecc_col,die_area_um2,15030.3
+niort_ecc_col,excepted_endpoints,0
+niort_ecc_col,exceptions,2
+niort_ecc_col,hold_slack_ns,0.002366
+niort_ecc_col,period_ns,0.833
+niort_ecc_col,power_mw,75.1969
+niort_ecc_col,read_cycles_per_line_x_codewords,8
+niort_ecc_col,setup_slack_ns,0.031152
+niort_ecc_col,synth_cells,35706
+niort_ecc_col,timed_endpoints,40714
+niort_ecc_col,wire_length_um,356199
 niort_ecc_eco,bench_codewords_per_cycle,4
 niort_ecc_eco,bench_full_from_ns,26.7
 niort_ecc_eco,bench_full_to_ns,3041.3

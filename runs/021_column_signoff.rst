@@ -1,0 +1,140 @@
+.. ----------------------------------------------------------------------------
+.. 021_column_signoff.rst: sign-off of the column derivative (release 1.4)
+.. ----------------------------------------------------------------------------
+
+==============================================
+Run 21: sign-off of the column derivative
+==============================================
+
+1 Run
+-----
+
+A fresh clone of commit 665ad4e beside the locked limits, with an empty
+build folder and an empty home folder, ran::
+
+    make signoff VARIANT=col THREADS=8 SIGNOFF_ARGS=--record
+
+It synthesized the RTL, built the derivative's layout to GDS at eight
+threads, ran the whole sign-off of ``signoff/niort_ecc_col.toml`` and then
+the derivative's own checks. The final DEF (SHA-256 6ee80cd1...) equals the
+working build's, on which the DRC seed draws of section 5 ran. The sign-off
+took 17 minutes, the flow before it about 6.
+
+2 Verdict
+---------
+
+``SIGNOFF PASS niort_ecc_col: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with the goals 12 of 12 (periods 833 and
+1,666 ps, latency 7 cycles, 4 codewords, drop 2.12%, die area 15,031 um2,
+and the locked goals). The figures went to ``runs/signoff.csv`` under
+``niort_ecc_col``.
+
+The derivative's own checks then ran on the same layout: 11 passed, 1
+failed. ``check-handoff-lef`` failed on the obstruction layers: the
+abstract had no SLVTN and SLVTP obstructions, since this layout holds no
+SLVT cell, while release 1.3's has them. The abstract now obstructs the
+implants of every threshold that the flow may place (LVT and SLVT), so its
+layers no longer follow the cells one layout holds; release 1.3's LEF
+rebuilds byte-identical with that change, and the check passed on run 21's
+layout in the working build (``PASS 2478 pins on their edges and layers,
+keep-out open on LVTN LVTP M1 M2 M3 M4 M5 SLVTN SLVTP``). The other
+eleven passed: floorplan (62 items), spares (23), gating, Vt mix, reset,
+scan shift, power, ready, drop per rail, hand-off constraints (four mode
+and corner pairs within 1 ps) and ``check-release-1.3-def``, which built
+release 1.3's layout from this commit in the same clone and found its final
+DEF equal to release 1.3's (``build/niort_ecc/final/niort_ecc.def: OK``).
+
+3 Figures
+---------
+
+From the sign-off report, and the own checks where named.
+
+=========================================  ==========================  ==========================
+Figure                                     Release 1.3 (run 18)        Derivative (run 21)
+=========================================  ==========================  ==========================
+Die, core                                  177.444 x 90.720,           87.804 x 171.180,
+                                           173.124 x 86.400 um         83.484 x 166.860 um
+Die area                                   16,097.7 um2                15,030.3 um2
+Utilization, floorplan / routed            52.2% / 62.2%               56.1% / 66.8%
+Setup at SS, func / shift                  +27.3 / +2,195 ps           +31.2 / +2,202 ps
+Hold at FF / SS (both modes)               +5.8 / +19.3 ps             +2.4 / +16.0 ps
+Port skew (window 41.7 ps)                 37.1 ps                     14.1 ps
+Clock skew                                 57.2 ps                     26.7 ps
+Placed cells, logic cells                  42,563, 35,686              42,069, 35,686
+Cell area                                  6,867.0 um2                 6,856.0 um2
+SLVT cells                                 254 (0.6%)                  0
+Hold-repair cells                          1,160                       809
+Sign-off power (TT, full load window)      73.34 mW                    75.20 mW
+  of it SRAMs (estimate)                   33.94 mW                    33.94 mW
+Standard cells at full load, TT (own)      40.07 mW, 66.8 pJ a line    42.07 mW, 70.1 pJ a line
+25% load, idle (own)                       30.9%, 5.2%                 32.2%, 7.0%
+Static drop VDD / VSS                      1.61% / 1.47%               1.36% / 1.34%
+Routed signal wire                         347,775 um                  356,199 um
+Flops behind clock gates                   97.6% of 9,100              97.6% of 9,100
+Spares, worst reach                        512 (1.22%), 17.0 um        512 (1.23%), 17.9 um
+Coverage, mutants                          100/100%, 30/30, 20/20      100/100%, 30/30, 20/20
+=========================================  ==========================  ==========================
+
+The worst setup path runs from ``host_rd_ready`` to the return queue's
+write pointer (+31.2 ps). The VDD drop's worst place is a correction
+register in the ingress band beside SRAM 4 (12.771, 159.570 um), the VSS
+drop's the keep-out's south-west corner (26.217, 27.540 um).
+
+The derivative's standard cells draw 2.0 mW more at full load than release
+1.3's, 1.48 mW of it in the clock network (8.13 against 6.65 mW in the own
+power check's full-load window, release 1.3's measured on its layout in the
+same working tree): the 171 um tall outline takes longer trunks. They stay
+within the grade's 42.4 mW, by 0.33 mW.
+
+4 Hold repair
+-------------
+
+``make report-hold`` (in run 21's clone, on sign-off's FF extraction)
+counts the hold-repair cells by the endpoint that each serves, beside
+release 1.3's:
+
+==============  ===============  ===========  ============================
+Class           Release 1.3      Run 21       Endpoints served (run 21)
+==============  ===============  ===========  ============================
+Input ports     1,004            533          461
+Scan links      88               120          104
+SRAM pins       14               0            0
+Other D pins    30               99           99
+Cross-clock     24               57           25
+Total           1,160            809
+==============  ===============  ===========  ============================
+
+The input ports take about half of release 1.3's cells, the SRAM pins
+none, and the scan links, other D pins and cross-clock paths more; the
+cause of each difference was not traced path by path.
+
+The post-route floor stayed at 7 ps. ``make report-hold-gap`` measured the
+gap again on this layout: over the 2,219 endpoints within -5 to 15 ps of
+hold at FF, the flow's extraction of the final layout read at most 5.6 ps
+above sign-off (release 1.3's layout: 2.9 ps; the floor assumes 3.3 ps),
+at an input port, and at global route at most 9.0 ps. The worst hold at
+sign-off is +2.4 ps at FF, so hold is met, but with less than the 2.7 ps
+that the floor was built to leave. The floor was not raised: the standard
+cells' full-load power keeps only 0.33 mW below the grade's 42.4 mW, and
+more delay cells would spend it. The item stands among the open ones in the
+README.
+
+5 DRC windows
+-------------
+
+The sign-off DRC deck checks 36 of the derivative's 162 windows (a 9 x 18
+grid of 9.76 x 9.51 um) per draw, and ``--seed`` draws others. Besides
+this run's draw, draws with seeds from 1 on, each with its own ``--out``,
+ran one at a time on the working build's final DEF, which equals this
+run's, until five draws in a row added no window. ``scripts/drc_windows.py
+--die 87.804x171.18 --windows 9x18`` maps each draw's window layouts to the
+grid. The outcome is given below once the draws have ended.
+
+6 What was not run
+------------------
+
+- The sign-off command's ``record`` check compares with an earlier record
+  of the same name; there was none for ``niort_ecc_col``, so it had nothing
+  to judge.
+- The reports of section 4 ran in run 21's clone after its sign-off, not
+  in the sign-off run itself.

@@ -5,18 +5,64 @@ lockstep pair of channels. It decodes each 128-byte line as eight interleaved
 Reed-Solomon (20,16) codewords over GF(2^8), corrects any one failed x4
 device, returns any two-device error with poison, and encodes the write path
 at one line every two cycles in each direction. It is hardened as one flat
-ASAP7 block, `niort_ecc`, at 1.2 GHz (release 1.3; releases 1.0 to 1.2 ran at
-1.125 GHz), with ten 64x64 two-port SRAMs as the alignment buffer.
+ASAP7 block, `niort_ecc`, at 1.2 GHz (releases 1.3 and 1.4; releases 1.0 to
+1.2 ran at 1.125 GHz), with ten 64x64 two-port SRAMs as the alignment buffer,
+in two layouts: release 1.3's for the first die's slot and the column
+derivative of release 1.4 for the next die's.
 
-![Final layout of niort_ecc, cells colored by unit](doc/niort_ecc.png)
+| Release 1.3 layout (2:1, PHY south, host north) | Column derivative (1:2, PHY west, host east) |
+|---|---|
+| ![Release 1.3's final layout, cells colored by unit](doc/niort_ecc.png) | ![The column derivative's final layout, cells colored by unit](doc/niort_ecc_col.png) |
 
-The picture shows the final layout of release 1.3 (run 18) with each placed
-cell colored by its unit (written by `flow/unit_picture.py`) and the spare
-cells in magenta. Read data enters from the PHY pins on the south edge,
-passes the ingress registers, the two rows of SRAM pairs and the syndrome,
-locator and correction logic, and leaves through the return queue at the
-host pins on the north edge. The write path and encoder take the west strip,
-beside the monitor keep-out.
+Both pictures show a final layout with each placed cell colored by its unit
+(written by `flow/unit_picture.py`) and the spare cells in magenta: release
+1.3's from run 18, the derivative's from its working build, whose final DEF
+equals run 21's. In the derivative, read data enters from the PHY pins on the
+west edge, passes the ingress registers, the two columns of SRAM pairs and the
+syndrome, locator and correction logic, and leaves through the return queue
+at the host pins on the east edge; the write path runs from the east host
+pins through the encoder, fenced into the band south of the monitor keep-out,
+to the west PHY pins.
+
+## Release 1.4
+
+Release 1.4 adds the column derivative (layout `col`, built with
+`VARIANT=col`): release 1.3's RTL, function, register map (ID 0x4E450002),
+1.2 GHz grade and locked bench on the next die's slot, where six codec blocks
+stand in a column between the PHY strip and the mesh. Its outline is 1:2 at
+56%, with the PHY pins on the west edge, the host pins on the east edge, the
+AXI4-Lite port, clocks, resets, interrupt and scan on the north edge, and the
+first die's monitor box a quarter of the way up (specification, section 15).
+Release 1.3's layout stays in the tree and builds exactly as released: the
+derivative's settings live in `flow/col`, and the release run builds the
+default layout and compares its final DEF with release 1.3's.
+
+The derivative is signed off: run 21 at commit 665ad4e with `--record`
+gave SIGNOFF PASS (28 checks, goals 12 of 12); of its own checks, 11 of 12
+passed there, and the abstract check, which failed on the obstruction
+layers, passes since commit 7f91226. The release run with `--release` is
+run 22 (section 7 of run 21's record). The derivative meets every target of
+the requirements and of its slot. The figures below are run 21's.
+
+For the driver nothing changes. For the integrator, the derivative has its
+own hand-off set (`build/niort_ecc_col/handoff/`), and the integration notes,
+section 13, give its pin map by edge, keep-out box, supply pins and drop.
+
+| Figure | Release 1.3 (run 18) | Column derivative (run 21) |
+|---|---|---|
+| Outline, core | 2:1, 173.124 x 86.400 um | 1:2, 83.484 x 166.860 um |
+| Die area | 16,097.7 um2 | 15,030.3 um2 (-6.6%) |
+| Utilization at the floorplan / after routing | 52.2% / 62.2% | 56.1% / 66.8% |
+| Setup at SS, func / shift | +27.3 / +2,195 ps | +31.2 / +2,202 ps |
+| Hold at FF / SS | +5.8 / +19.3 ps | +2.4 / +16.0 ps |
+| Port registers against the skew window | 37.1 of 41.7 ps | 14.1 of 41.7 ps |
+| Placed cells (logic), cell area | 42,563 (35,686), 6,867.0 um2 | 42,069 (35,686), 6,856.0 um2 |
+| SLVT share | 0.6% (254 cells, return queue) | 0% |
+| Hold-repair cells | 1,160 | 809 |
+| Standard cells at full load, TT | 40.07 mW, 66.8 pJ a line | 42.07 mW, 70.1 pJ a line |
+| Sign-off power, cells and SRAMs | 73.34 mW | 75.20 mW |
+| Static drop VDD / VSS | 1.61% / 1.47% | 1.36% / 1.34% |
+| Routed signal wire | 347,775 um | 356,199 um |
 
 ## Release 1.3
 
@@ -75,7 +121,42 @@ For the integrator:
 | Routed signal wire | 350,907 um | 347,775 um |
 | Flops behind clock gates | 98.2% of 9,040 | 97.6% of 9,100 |
 
-## Targets and results
+## Targets and results: the column derivative
+
+Each figure comes from run 21 at commit 665ad4e
+([runs/021_column_signoff.rst](runs/021_column_signoff.rst)), a fresh clone
+beside the locked limits with an empty build folder and an empty home
+folder, which ran `make signoff VARIANT=col THREADS=8 SIGNOFF_ARGS=--record`:
+the sign-off command's report, or the own check named in the last column.
+The slot's targets are the project's own (specification, section 15.1);
+every other target is the requirements' and the grade's, as for release 1.3.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 27 ps uncertainty | grade: 833 ps | setup slack +31.2 ps | sign-off slack, goals |
+| Register clock | grade: 1,666 ps | met | sign-off slack, goals |
+| Hold at FF (and SS), both modes | 0 ps | +2.4 ps (+16.0 ps) | sign-off slack |
+| Scan shift mode at 200 MHz | 5 ns | setup +2,202 ps, hold +2.4 ps | sign-off slack |
+| Port registers within the skew window | 41.7 ps | 14.1 ps | sign-off clocks |
+| Read latency, throughput | grade: 7 cycles, 2 cycles a line, 4 codewords | 7 cycles, 2 cycles a line each way, 4 codewords | bench workload, goals |
+| Die area (frozen outline) | 15,031 um2 | 15,030.3 um2, die 87.804 x 171.180 um | sign-off size, goals |
+| Outline and starting utilization | 1:2 at 56% | core 83.484 x 166.860 um, 56.1% | `scripts/check_floorplan.py` |
+| Pin edges | PHY west, host east, the rest north, none south; M4 on the long edges | 2,478 pins on their edges and stretches | `scripts/check_floorplan.py`, `scripts/lef_digest.py` |
+| Keep-out: release 1.3's box at half width, quarter height; no cells, no signal wire below M6 | 1 um | box 34.614 x 34.560 um, centre 0.14 um off; 0 cells, 0 segments | `scripts/check_floorplan.py` |
+| Static IR drop per rail, full load | 2.12% VDD, 1.79% VSS | 1.36% VDD, 1.34% VSS, estimate | sign-off ir, `scripts/ir_rails.py` |
+| SLVT share of cells | 35% | 0% | `scripts/vt_mix.py` |
+| Flops behind clock gates | 90% | 97.6% of 9,100 | `scripts/clock_gating.py` |
+| Full-load power, standard cells | grade: 42.4 mW at TT | 42.07 mW, 70.1 pJ a line | `scripts/power_windows.sh` |
+| Idle and 25% load, standard cells | 15% and 40% of full load | 7.0% and 32.2% | `scripts/power_windows.sh` |
+| Spare cells | about 1%, every point within 20 um | 512 in 32 sets (1.23%), every point within 17.9 um | `scripts/check_spares.py` |
+| host_rd_ready on no clock gate enable | 0 | 0 | `scripts/ready_endpoints.tcl` |
+| Abstract | pins on their edges, keep-out open on every implant, release 1.3's obstruction layers | 2,478 pins on their edges and layers; keep-out open on LVTN, LVTP, SLVTN, SLVTP and M1 to M5; release 1.3's obstruction layers (since commit 7f91226) | `scripts/lef_digest.py` |
+| Release 1.3's layout unmoved | final DEF SHA-256 353b3051... | equal, built from commit 665ad4e in run 21's clone | `make check-release-1.3-def` |
+| Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 (19 of 20 by the locked bench alone) | sign-off coverage, mutants |
+| DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; windows drawn by passing draws: run 21's record, section 5 | sign-off drc, lvs, routing |
+| Scan chains, reset | 16 chains; no control output unknown | 16 chains shift; 0 | `scripts/scan_shift.sh`, `scripts/reset_check.sh` |
+
+## Targets and results: release 1.3's layout
 
 Each figure comes from run 18 at commit 5baf614
 ([runs/018_signoff_833.rst](runs/018_signoff_833.rst)), a fresh clone beside
@@ -120,21 +201,33 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 ## Releases
 
-Release 1.3 is built from this checkout. Its release run is run 19 at
-commit 2d3f99f (section 7 of run 18's record); it is tagged `v1.3`, and should the tag not come through,
-the commit names it. To rebuild it and its hand-off set from a fresh clone
-beside the locked limits:
+Release 1.4 is built from this checkout: its release run is run 22
+(section 7 of run 21's record), whose commit the record names; it is tagged
+`v1.4`, and should the tag not come through, that commit names it. To rebuild it from a fresh
+clone beside the locked limits, with the derivative's hand-off set and
+release 1.3's:
 
-    make signoff THREADS=8 SIGNOFF_ARGS=--release
+    make signoff VARIANT=col THREADS=8 SIGNOFF_ARGS=--release
+    make default-layout-checks THREADS=8
+    make handoff VARIANT=col THREADS=8
     make handoff THREADS=8
 
-The hand-off set lands in `build/niort_ecc/handoff/`: merged GDS, abstract
-LEF, Liberty at SS and FF, the final netlist, SPEF at SS and FF, standalone
-constraints of both modes, the clock insertion delays, the idle, 25% and
-full-load power reports at 1.2 GHz with the VCD of each window, and a
-manifest with each file's hash and the commit.
+The first command builds the derivative to GDS, runs the whole sign-off and
+the derivative's own checks, among them `check-release-1.3-def`, which builds
+release 1.3's layout from this checkout and compares its final DEF with
+release 1.3's (SHA-256 353b3051...). The second runs sign-off's power and
+drop on release 1.3's layout and every own check on it. The hand-off sets
+land in `build/niort_ecc_col/handoff/` and `build/niort_ecc/handoff/`: merged
+GDS, abstract LEF, Liberty at SS and FF, the final netlist, SPEF at SS and
+FF, standalone constraints of both modes, the clock insertion delays, the
+idle, 25% and full-load power reports at 1.2 GHz with the VCD of each
+window, and a manifest naming the layout, each file's hash and the commit.
 [doc/integration.rst](doc/integration.rst) is the integration team's guide
-to it.
+to both (section 13 for the derivative).
+
+Release 1.3 is rebuilt from its own commit, 2d3f99f (tag `v1.3`, release run
+19), by `make signoff THREADS=8 SIGNOFF_ARGS=--release` and `make handoff
+THREADS=8`; this checkout builds the same layout (the DEF comparison above).
 
 The earlier releases are rebuilt from their own commits, in a fresh clone,
 by the same two commands.
@@ -161,7 +254,29 @@ typical-only Liberty and no layout. Every figure that includes SRAM timing
 an estimate, and the SRAMs are empty cells in the GDS.
 
 Open or weak, and listed here rather than in `signoff/pending` because
-nothing fails:
+nothing fails. The column derivative:
+
+- Hold at FF is +2.4 ps on the derivative (release 1.3: +5.8 ps); the 7 ps
+  post-route floor rests on the gap between the flow's extraction and
+  sign-off's, measured again on this layout (run 21's record, section 6).
+- Standard-cell power at full load is 42.07 mW against the grade's 42.4 mW:
+  0.33 mW to spare, mostly lost to the longer clock trunks of the tall
+  outline (8.13 against 6.65 mW in the clock network).
+- DRC: the deck checks 36 of the derivative's 162 windows a draw; the
+  windows that no passing draw reached are listed in run 21's record,
+  section 5, and were not checked on this layout.
+- The locator tables are left where the placer puts them, in clusters beside
+  the correction logic east of the keep-out, beside the east SRAM pairs and
+  west of SRAM 2; the three fences tried between the SRAM columns cost slack
+  and wire and brought them no nearer (run 20). Each placement trial ran
+  with one seed.
+- The derivative's spare cells are held in place from the placement stage
+  on, because the clock tree stage's repair placed every cell again on this
+  outline; release 1.3's layout does not hold them.
+- CI proves equivalence on release 1.3's placed netlist only; the
+  derivative's netlist is proved by sign-off's equivalence check (run 21).
+
+Release 1.3's layout, and both where not said otherwise:
 
 - The hold margin rests on a measured gap: the post-route floor of 7 ps
   assumes the routed extraction reads at most a few ps above sign-off near
@@ -206,11 +321,13 @@ nothing fails:
 | `tests/faults/` | deliberate faults that the own checks must catch |
 | `tests/bench/` | a second bench of the block: replay responses under stalls and resets |
 | `tests/reference/` | digest of release 1.2's abstract LEF, against which the hand-off LEF is checked |
+| `tests/targets/` | each layout's own-check targets: outline, settings, keep-out, pin edges, abstract |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, hold repair, view and picture scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, hold repair, view and picture scripts; release 1.3's layout settings (`flow/config.mk`) |
+| `flow/col/` | the column derivative's settings, floorplan and placement region, read only with `VARIANT=col` |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of both layouts, their shared part and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and records |
 
@@ -219,16 +336,20 @@ nothing fails:
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 OpenROAD and KLayout for pictures, reports and the GDS merge, and Python 3.
-Outputs go to `build/`.
+Outputs go to `build/`: release 1.3's layout to `build/niort_ecc/`, the
+derivative's to `build/niort_ecc_col/`. Every layout command below builds
+release 1.3's layout; with `VARIANT=col` it builds the derivative.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants, flow to placement, early sign-off, floorplan and scan checks, and equivalence |
+| `make ci` | the test command: model tests, bench and mutants, both layouts through placement with their floorplan and spare checks, early sign-off, scan checks and equivalence |
 | `make synth floorplan place cts route eco final gds` | the layout stages, each restarted only when its inputs change (`eco` is the post-route hold stage) |
 | `make signoff` | builds the layout to GDS, runs the whole sign-off and the own checks |
-| `make handoff` | the hand-off set in `build/niort_ecc/handoff/` |
+| `make default-layout-checks` | in a derivative's release: release 1.3's layout, sign-off's power and drop on it, and its own checks |
+| `make check-release-1.3-def check-release-1.3-def-fault` | release 1.3's layout built from this checkout against release 1.3's final DEF, and its seen failure |
+| `make handoff` | the hand-off set in the layout's `handoff/` folder |
 | `make report-hold report-paths` | hold buffers by endpoint class and the worst SRAM paths |
 | `make report-ready` | every endpoint that `host_rd_ready` reaches, failing on a clock gate enable |
-| `make check-handoff-lef check-handoff-lef-fault` | the hand-off LEF against release 1.2's, and its seen failure |
+| `make check-handoff-lef check-handoff-lef-fault` | the hand-off LEF against release 1.2's (release 1.3's layout) or against the layout's pin edges, keep-out and obstruction layers (the derivative), and its seen failure |
 | `make report-figures report-hold-gap` | cells, area, wire length and delay cells by class; hold slack at each repair stage against sign-off |
 | `make check-spares check-spares-fault` | the spare cell check on the placed layout, and its seen failures |
