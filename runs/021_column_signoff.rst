@@ -138,3 +138,45 @@ grid. The outcome is given below once the draws have ended.
   to judge.
 - The reports of section 4 ran in run 21's clone after its sign-off, not
   in the sign-off run itself.
+
+7 Release run (run 22)
+----------------------
+
+A fresh clone of commit 00593ab beside the locked limits, with an empty
+build folder and an empty home folder, ran the four commands of the
+README's release section at eight threads:
+
+- ``make signoff VARIANT=col THREADS=8 SIGNOFF_ARGS=--release``:
+  ``SIGNOFF PASS niort_ecc_col: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``, with ``record`` 25 of 25 against run 21's
+  figures, in 42 minutes with the flow and the own checks. The final DEF
+  equals run 21's (SHA-256 6ee80cd1...), and the slacks are run 21's
+  (setup +31.2 ps, hold +2.4 ps at FF, +16.0 ps at SS). The derivative's
+  own checks: 12 passed, 0 failed, among them ``check-handoff-lef`` (2,478
+  pins on their edges and layers, keep-out open on LVTN, LVTP, M1 to M5,
+  SLVTN and SLVTP, release 1.3's obstruction layers) and
+  ``check-release-1.3-def`` (release 1.3's layout built from this commit:
+  ``build/niort_ecc/final/niort_ecc.def: OK``).
+- ``make default-layout-checks THREADS=8``: sign-off's power and drop on
+  release 1.3's layout (``--only power,ir``: 2 passed) and its own checks,
+  12 passed, 0 failed: floorplan (60 items), spares (23), gating 97.6%,
+  SLVT 0.6%, reset, scan shift, power 40.07 mW at full load (66.8 pJ a
+  line, quarter 30.9%, idle 5.2%), ready, drop 1.61% (VDD) and 1.47% (VSS),
+  hand-off constraints, abstract equal to release 1.2's pins with SLVTN and
+  SLVTP added, and the DEF comparison. These are release 1.3's figures of
+  run 18.
+- ``make handoff VARIANT=col THREADS=8``: the derivative's set in
+  ``build/niort_ecc_col/handoff/``, 16 files and the manifest (GDS,
+  abstract LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, both
+  modes' standalone constraints, clock insertion delays, the three power
+  reports with their activity), which names layout ``niort_ecc_col``,
+  commit 00593ab and a clean checkout; 6 minutes.
+- ``make handoff THREADS=8``: release 1.3's set in
+  ``build/niort_ecc/handoff/``, 16 files and the manifest (layout
+  ``niort_ecc``, commit 00593ab), from the same final DEF as run 19; its LEF
+  equals the one built from release 1.3's layout before this release.
+  Run 19's files have no recorded hashes, so the other files were not
+  compared with them.
+
+The whole run took 73 minutes (17:21 to 18:34 on this machine's clock).
+The commits after 00593ab change only documents and run records.

@@ -40,9 +40,12 @@ default layout and compares its final DEF with release 1.3's.
 The derivative is signed off: run 21 at commit 665ad4e with `--record`
 gave SIGNOFF PASS (28 checks, goals 12 of 12); of its own checks, 11 of 12
 passed there, and the abstract check, which failed on the obstruction
-layers, passes since commit 7f91226. The release run with `--release` is
-run 22 (section 7 of run 21's record). The derivative meets every target of
-the requirements and of its slot. The figures below are run 21's.
+layers, passes since commit 7f91226. The release run, run 22 at commit
+00593ab with `--release`, gave SIGNOFF PASS (29 checks, record 25 of 25)
+with the same final DEF, the derivative's own checks 12 of 12, and release
+1.3's layout rebuilt to its final DEF with its own checks 12 of 12. The
+derivative meets every target of the requirements and of its slot. The
+figures below are run 21's.
 
 For the driver nothing changes. For the integrator, the derivative has its
 own hand-off set (`build/niort_ecc_col/handoff/`), and the integration notes,
@@ -201,9 +204,10 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 ## Releases
 
-Release 1.4 is built from this checkout: its release run is run 22
-(section 7 of run 21's record), whose commit the record names; it is tagged
-`v1.4`, and should the tag not come through, that commit names it. To rebuild it from a fresh
+Release 1.4 is built from this checkout: its release run is run 22 at
+commit 00593ab (section 7 of run 21's record); it is tagged `v1.4`, and
+should the tag not come through, the commit names it; the commits after it
+change only documents and run records. To rebuild it from a fresh
 clone beside the locked limits, with the derivative's hand-off set and
 release 1.3's:
 
