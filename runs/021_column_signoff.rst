@@ -124,11 +124,60 @@ README.
 
 The sign-off DRC deck checks 36 of the derivative's 162 windows (a 9 x 18
 grid of 9.76 x 9.51 um) per draw, and ``--seed`` draws others. Besides
-this run's draw, draws with seeds from 1 on, each with its own ``--out``,
-ran one at a time on the working build's final DEF, which equals this
-run's, until five draws in a row added no window. ``scripts/drc_windows.py
---die 87.804x171.18 --windows 9x18`` maps each draw's window layouts to the
-grid. The outcome is given below once the draws have ended.
+this run's draw, draws with seeds 1 to 27, each with its own ``--out``
+(``build/signoff/col_drc_sN``), ran one at a time on the working build's
+final DEF, which equals this run's and the release run's, with ``-j 4`` to
+``-j 14`` as the machine allowed. All 28 draws passed. Each draw's window
+layouts were mapped to the grid with ``window_of`` of
+``scripts/drc_windows.py``, each draw once, and the draws stopped when five
+in a row (seeds 23 to 27) added no window:
+
+==========  ======  ========  ==========  ======  ========
+Draw        New     In all    Draw        New     In all
+==========  ======  ========  ==========  ======  ========
+run 21      36      36        seed 14     0       143
+seed 1      25      61        seed 15     3       146
+seed 2      19      80        seed 16     0       146
+seed 3      18      98        seed 17     0       146
+seed 4      13      111       seed 18     1       147
+seed 5      8       119       seed 19     0       147
+seed 6      6       125       seed 20     1       148
+seed 7      2       127       seed 21     0       148
+seed 8      4       131       seed 22     1       149
+seed 9      3       134       seed 23     0       149
+seed 10     5       139       seed 24     0       149
+seed 11     0       139       seed 25     0       149
+seed 12     1       140       seed 26     0       149
+seed 13     3       143       seed 27     0       149
+==========  ======  ========  ==========  ======  ========
+
+149 of the 162 windows were drawn. The 13 that no draw reached, with what
+covers them (column and row from the south-west corner; share of the
+window's area):
+
+=======  ====================  ====================  =================================
+Window   x (um)                y (um)                Covered by
+=======  ====================  ====================  =================================
+3, 4     29.3 to 39.0          38.0 to 47.5          keep-out 100%
+3, 5     29.3 to 39.0          47.5 to 57.1          keep-out 100%
+4, 4     39.0 to 48.8          38.0 to 47.5          keep-out 100%
+4, 5     39.0 to 48.8          47.5 to 57.1          keep-out 100%
+5, 3     48.8 to 58.5          28.5 to 38.0          keep-out 100%
+5, 5     48.8 to 58.5          47.5 to 57.1          keep-out 100%
+3, 6     29.3 to 39.0          57.1 to 66.6          keep-out 44%, SRAM 5 42%
+3, 7     29.3 to 39.0          66.6 to 76.1          SRAM 5 84%
+3, 8     29.3 to 39.0          76.1 to 85.6          SRAM 5 84%
+3, 12    29.3 to 39.0          114.1 to 123.6        SRAM 7 84%
+3, 15    29.3 to 39.0          142.7 to 152.2        SRAM 9 84%
+5, 14    48.8 to 58.5          133.1 to 142.7        SRAM 3 84%
+7, 9     68.3 to 78.0          85.6 to 95.1          SRAM 6 49%
+=======  ====================  ====================  =================================
+
+Over the keep-out the block has only its M6 and M7 signal wires and its M6,
+M8 and M9 straps; over an SRAM, its M5 straps and the wires above the
+macro's obstructions, and the SRAM is an empty cell in the GDS. The rest
+of each of these windows (the rows beside the SRAM halos) was not checked
+on this layout either.
 
 6 What was not run
 ------------------

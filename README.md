@@ -156,7 +156,7 @@ every other target is the requirements' and the grade's, as for release 1.3.
 | Abstract | pins on their edges, keep-out open on every implant, release 1.3's obstruction layers | 2,478 pins on their edges and layers; keep-out open on LVTN, LVTP, SLVTN, SLVTP and M1 to M5; release 1.3's obstruction layers (since commit 7f91226) | `scripts/lef_digest.py` |
 | Release 1.3's layout unmoved | final DEF SHA-256 353b3051... | equal, built from commit 665ad4e in run 21's clone | `make check-release-1.3-def` |
 | Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 (19 of 20 by the locked bench alone) | sign-off coverage, mutants |
-| DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; windows drawn by passing draws: run 21's record, section 5 | sign-off drc, lvs, routing |
+| DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; 149 of 162 windows drawn by 28 passing draws, 13 not reached (keep-out, SRAMs) | sign-off drc, lvs, routing |
 | Scan chains, reset | 16 chains; no control output unknown | 16 chains shift; 0 | `scripts/scan_shift.sh`, `scripts/reset_check.sh` |
 
 ## Targets and results: release 1.3's layout
@@ -260,15 +260,20 @@ an estimate, and the SRAMs are empty cells in the GDS.
 Open or weak, and listed here rather than in `signoff/pending` because
 nothing fails. The column derivative:
 
-- Hold at FF is +2.4 ps on the derivative (release 1.3: +5.8 ps); the 7 ps
-  post-route floor rests on the gap between the flow's extraction and
-  sign-off's, measured again on this layout (run 21's record, section 6).
+- Hold at FF is +2.4 ps on the derivative (release 1.3: +5.8 ps). The 7 ps
+  post-route floor assumes the flow's extraction reads at most 3.3 ps above
+  sign-off near zero; on this layout it read up to 5.6 ps above, so
+  sign-off keeps less than the 2.7 ps the floor was built to leave. The
+  floor was not raised, since more delay cells would spend the power margin
+  below (run 21's record, section 4).
 - Standard-cell power at full load is 42.07 mW against the grade's 42.4 mW:
   0.33 mW to spare, mostly lost to the longer clock trunks of the tall
   outline (8.13 against 6.65 mW in the clock network).
-- DRC: the deck checks 36 of the derivative's 162 windows a draw; the
-  windows that no passing draw reached are listed in run 21's record,
-  section 5, and were not checked on this layout.
+- DRC: the deck checks 36 of the derivative's 162 windows a draw. 28
+  passing draws (run 21's and seeds 1 to 27) reached 149 windows, and the
+  last five added none. The 13 windows not reached lie over the monitor
+  keep-out (6), an SRAM (6), or both (1); they are listed in run 21's
+  record, section 5, and were not checked on this layout.
 - The locator tables are left where the placer puts them, in clusters beside
   the correction logic east of the keep-out, beside the east SRAM pairs and
   west of SRAM 2; the three fences tried between the SRAM columns cost slack
