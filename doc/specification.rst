@@ -1093,7 +1093,9 @@ Rows between SRAM rows or columns        5.4 um               10.8 um
 With 5.4 um between the columns the rows there, enclosed by SRAMs, drew
 their current through few M5 to M8 stacks, and the placement estimate of
 the worst drop rose to 4 to 6%; 10.8 um and the grid of section 15.4 brought
-it to 2.66% (VDD) and 2.74% (VSS), below release 1.3's own estimate.
+it to 2.66% (VDD) and 2.74% (VSS), below release 1.3's own estimate (4.01%
+and 2.83% once the encoder's fence held all its cells). Routed sign-off
+reads 1.36% and 1.34% (run 21), below the limits of section 15.1.
 
 15.4 Power grid
 ~~~~~~~~~~~~~~~

@@ -93,8 +93,11 @@ The worst spot moved from the 5.4 um gap (x 41 to 44 um) to the rows
 between pairs 2 and 4 of the west column, and then to the ingress band
 beside SRAM 2. M8 straps at 5.4 um (1.6 um wide, 1.1 um apart) with the
 10.8 um gap gave 2.66% and 2.74%, below release 1.3's own estimate; M9 at
-5.4 um changed nothing and was left at 10.8 um. Routed sign-off later read
-1.16% (VDD) and 1.20% (VSS) on this grid (section 5).
+5.4 um changed nothing and was left at 10.8 um. With the corrected fence
+of section 4, which packs the read path denser north of the box, the
+estimate read 4.01% and 2.83%; routed sign-off read 1.16% and 1.20% on the
+first routed layout (section 4) and 1.36% and 1.34% on the released one
+(run 21), below the 2.12% and 1.79% limits.
 
 The outcome: 56% keeps release 1.3's ingress and return bands and gives the
 drop its gap, so the outline stays at 56% and is frozen with a goal on
