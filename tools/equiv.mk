@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Included before the Makefile sets BUILD, so the prerequisite is spelled out
-EQUIV_NETLIST = build/$(DESIGN_NAME)/placed.v
+EQUIV_NETLIST = build/$(DESIGN_NAME)$(if $(VARIANT),_$(VARIANT))/placed.v
 EQUIV_JOB     = tools/equiv_job.yaml
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
