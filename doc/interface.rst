@@ -216,6 +216,76 @@ A half of which both cycles are lost makes no event, and neither does a
 row of section 2.2). In both cases the partner half stays pending and its tag
 gets no response before the next core reset.
 
+3.6 Register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-file derivative (specification, section 16) stores the alignment
+buffer in five 128-word register files instead of ten 64-word SRAMs. Register
+file j holds bits [64j+63:64j] of both groups, and group g of tag T is entry
+{T, g}. Each register file has one write port and one read port, so group 0 of
+one half and group 1 of another can no longer be written, or read, in the same
+cycle. Everything else in this document holds for the derivative unchanged.
+
+With halves returned in the same tag order on both channels (section 2.1),
+one half is written and one line read per cycle, and every response is the
+one that the ten-SRAM design gives. Order violations and lost halves can make
+two requests meet at one port, and the two rules below settle them. Both are
+decided from the state at the start of the cycle, so a half that breaks in
+that cycle does not change the outcome.
+
+Write port. Group 1 of a stored half is written in the half's second cycle
+unless its channel starts a new half in that cycle, which ends the stored half
+as broken. A first-arriving half of the other channel that starts in that
+cycle is not written. Its tag becomes pending with that half's channel as
+owner and failed = 1, as in the last row of the table in section 3.2, and gets
+a replay response when its partner arrives. ORDER is counted in the new half's
+last cycle if both the new half and the stored half are good. A new half on
+the stored half's own channel is written as in the ten-SRAM design.
+
+Read port. The later half of a line reads group 0 in its first cycle and group
+1 in the next cycle. The group 1 read is left out if the line is already known
+to be replayed: its stored half was marked failed by the start of that cycle,
+its channel starts a new half in that cycle (which breaks its later half), or
+it completes one cycle after a decoded line (section 3.3). Otherwise group 1 is read, even if the later half breaks in
+that cycle, and a later half that starts on the other channel in that cycle
+reads nothing. That line goes into the replay list, and ORDER is counted for
+it if both its halves are good and its stored half is not marked failed. A
+line whose first-arriving half was not written (failed = 1) therefore counts
+no second ORDER, here or under section 3.3. A line that goes to the replay list this way
+issues no group 1 read, so the read port is free for the next line. Section
+3.3 applies to the lines that do read. A line is never decoded from another
+line's data.
+
+The cases in which the derivative's responses differ from the ten-SRAM
+design's are listed below. They need halves of the two channels in different
+tag order, or a half that breaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Ten SRAMs
+     - Register-file derivative
+   * - Channel c starts a first-arriving half of T in cycle L and no half in
+       L+1, and the other channel starts a first-arriving half of U in L+1
+     - U is written, and its line is handled by sections 3.2 and 3.3
+     - U is not written (failed = 1): replay response for U, ORDER if the
+       halves of T and U that started in L and L+1 are good
+   * - The later half of T starts on channel c in cycle L and breaks in L+1
+       with no new half on c, T's stored half is not failed, no line was
+       decoded in L, and the other channel starts the later half of U in L+1
+     - T is replayed, U is decoded (if good)
+     - T is replayed, U is replayed (ORDER if good)
+   * - As the row above, and a third later half of V starts in cycle L+2
+       (on T's channel)
+     - V is replayed, since it completes right after U (ORDER if good)
+     - V is decoded (if good)
+
+No other response differs. Because ORDER adds to PROTOCOL_COUNT, the counts
+follow the responses. An assertion in the alignment buffer fires in
+simulation if a register-file port receives two requests in one cycle.
+
 ------------------
 4 Read-return port
 ------------------
@@ -468,7 +538,9 @@ Bit  Name           Set by
 2    FRAMING        a broken read half
 3    DUPLICATE      a duplicate read half
 4    ORDER          first-arriving halves of different tags started in one cycle, or a
-                    line that completes too close to a decoded line
+                    line that completes too close to a decoded line, or in the
+                    register-file derivative a half that loses a port
+                    (section 3.6)
 5    OVERFLOW       a line not admitted to the return queue
 6    WRITE_FRAMING  a host write beat out of frame
 7    SATURATED      a counter step that would carry one of the 22 counters past 0xFFFF
