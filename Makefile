@@ -4,8 +4,9 @@
 
 # Layout variant: empty for release 1.3's layout, or the name of a folder
 # under flow/ whose config.mk sets the derivative's settings over the
-# default ones (VARIANT=col: the column derivative). Each layout has its own
-# build folder, sign-off configuration and hand-off set.
+# default ones (VARIANT=col: the column derivative, VARIANT=rf128: the
+# register-file derivative). Each layout has its own build folder, sign-off
+# configuration and hand-off set, and names its design description.
 VARIANT ?=
 
 FLOORPLAN_SCRIPT = flow/floorplan.tcl
@@ -26,7 +27,7 @@ export RESULTS_DIR   = $(BUILD)
 export REPORTS_DIR   = $(BUILD)/reports
 export SYNTH_DIR     = $(BUILD)/synth
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
-export RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 OPENROAD             = openroad -threads $(THREADS) -no_splash -exit
 
@@ -75,7 +76,7 @@ FLOORPLAN_SETTINGS = LIB_FILES CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_WIDTH 
                      KEEPOUT_CENTRE_X KEEPOUT_CENTRE_Y SRAM_CHANNEL SRAM_ROW_GAP MACRO_HALO_X MACRO_HALO_Y TAP_CELL_NAME \
                      TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V $(VARIANT_FLOORPLAN_SETTINGS)
 PDN_SETTINGS       = MACRO_HALO_X MACRO_HALO_Y PDN_M8_PITCH PDN_M8_SPACING PDN_M9_PITCH PDN_M9_SPACING
-PLACE_SETTINGS     = LIB_FILES DONT_USE_CELLS PLACE_DENSITY SPARE_COLUMNS SPARE_BANDS SPARE_HOLD PLACE_GUIDES
+PLACE_SETTINGS     = LIB_FILES DONT_USE_CELLS PLACE_DENSITY SPARE_COLUMNS SPARE_BANDS SPARE_HOLD SPARE_SKIP PLACE_GUIDES
 CTS_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW \
                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUF SRAM_CLOCK_LEAD SRAM_GATE_CELL HOLD_BUF_CELLS SETUP_SLACK_MARGIN \
                      PORT_HOLD_MARGIN PORT_SETUP_MARGIN
@@ -281,10 +282,10 @@ $(HANDOFF)/clock_insertion.txt: $(foreach mode,$(HANDOFF_MODES),$(SDC_RECORDS)/$
 # Workload power of the final netlist in three windows, with their activity
 POWER_DIR    = $(BUILD)/power
 POWER_CORNER = TT
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 $(BUILD)/power.sha256: FORCE | $(FINAL).def $(CELL_MODELS)
-	$(call stamp,$(FINAL).v $(FINAL).spef $(BENCH_FILES) tb/icg_cell_model.sv tb/fakeregfile_64x64.sv $(CELL_MODELS) \
+	$(call stamp,$(FINAL).v $(FINAL).spef $(BENCH_FILES) tb/icg_cell_model.sv $(MACRO_MODEL) $(CELL_MODELS) \
 	             scripts/power_windows.sh scripts/power_windows.tcl scripts/cell_classes.tcl constraints/func.sdc,POWER_CORNER)
 
 # A missed power target (exit 1) is still handed off; the reports carry the

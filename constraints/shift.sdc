@@ -30,8 +30,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM Liberty has a typical view only, so its arcs take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # ----------------------------------------------------------------------------
 # Mode

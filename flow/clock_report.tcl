@@ -84,7 +84,7 @@ puts $report "\nSRAM port clock lead over its driving registers, SS late, ps"
 puts $report [format "%-28s %6s %10s %10s %8s" SRAM Port Registers Clock Lead]
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    if {[[$inst getMaster] getName] eq $::env(MACRO)} {
         lappend srams [$inst getName]
     }
 }
@@ -102,27 +102,41 @@ foreach inst [lsort -dictionary $srams] {
 # Buffers in the SRAM channels
 # ----------------------------------------------------------------------------
 
-# Each pair's channel lies between the facing edges of SRAM j (west) and
-# SRAM j+5 (east).
-set buffers 0
-puts $report "\nBuffers and delay cells in the SRAM channels"
-for {set pair 0} {$pair < 5} {incr pair} {
-    set west [[$block findInst "u_align.u_sram_${pair}.u_macro"] getBBox]
-    set east [[$block findInst "u_align.u_sram_[expr {$pair + 5}].u_macro"] getBBox]
-    set x0 [$west xMax]
-    set x1 [$east xMin]
-    set y0 [expr {max([$west yMin], [$east yMin])}]
-    set y1 [expr {min([$west yMax], [$east yMax])}]
+# With ten SRAMs, each pair's channel lies between the facing edges of SRAM
+# j (west) and SRAM j+5 (east). With a single row, each macro's channel lies
+# on its west side, as wide as the gap to the macro before it.
+proc channel_buffers {x0 x1 y0 y1} {
     set count 0
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
         lassign [box_centre $inst] x y
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
             incr count
         }
     }
-    puts $report [format "pair %d  %4d" $pair $count]
-    incr buffers $count
+    return $count
+}
+
+set buffers 0
+puts $report "\nBuffers and delay cells in the SRAM channels"
+if {$::env(MACRO_COUNT) == 10} {
+    for {set pair 0} {$pair < 5} {incr pair} {
+        set west [[$block findInst "u_align.u_sram_${pair}.u_macro"] getBBox]
+        set east [[$block findInst "u_align.u_sram_[expr {$pair + 5}].u_macro"] getBBox]
+        set count [channel_buffers [$west xMax] [$east xMin] \
+            [expr {max([$west yMin], [$east yMin])}] [expr {min([$west yMax], [$east yMax])}]]
+        puts $report [format "pair %d  %4d" $pair $count]
+        incr buffers $count
+    }
+} else {
+    set first [[$block findInst "u_align.u_sram_0.u_macro"] getBBox]
+    set gap   [expr {[[[$block findInst "u_align.u_sram_1.u_macro"] getBBox] xMin] - [$first xMax]}]
+    for {set index 0} {$index < $::env(MACRO_COUNT)} {incr index} {
+        set box [[$block findInst "u_align.u_sram_${index}.u_macro"] getBBox]
+        set count [channel_buffers [expr {[$box xMin] - $gap}] [$box xMin] [$box yMin] [$box yMax]]
+        puts $report [format "macro %d %4d" $index $count]
+        incr buffers $count
+    }
 }
 puts $report [format "total   %4d" $buffers]
 close $report

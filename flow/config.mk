@@ -6,6 +6,13 @@ export DESIGN_NAME  = niort_ecc
 export PLATFORM     = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
+# Design description (RTL and bench files) and the alignment buffer's macro,
+# its count and its simulation model
+DESIGN_JSON         = design.json
+export MACRO        = fakeregfile_64x64
+export MACRO_COUNT  = 10
+export MACRO_MODEL  = tb/fakeregfile_64x64.sv
+
 # ----------------------------------------------------------------------------
 # Libraries, SS and FF corners
 # ----------------------------------------------------------------------------
@@ -22,11 +29,11 @@ LIB_FF   = $(wildcard $(foreach kind,SIMPLE INVBUF AO OA SEQ,\
 
 export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF          = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO).lef
 export LIB_FILES       = $(foreach vt,$(ASAP7_USE_VT),$(call LIB_SS,$(vt))) \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+                         $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
 export FAST_LIB_FILES  = $(foreach vt,$(ASAP7_USE_VT),$(call LIB_FF,$(vt))) \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+                         $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
 export SDC_FILE        = constraints/func.sdc
 
 # DFFHQx4 and the falling-edge and asynchronous flops have no SDFH twin for
@@ -89,6 +96,7 @@ export PLACE_DENSITY     = 0.62
 export SPARE_COLUMNS     = 7
 export SPARE_BANDS       = 4
 export SPARE_HOLD        = 0
+export SPARE_SKIP        =
 export PLACE_GUIDES      =
 
 # ----------------------------------------------------------------------------

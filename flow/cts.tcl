@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
     $inst swapMaster $gate_master
     lappend sram_gates [$inst getName]
 }
-if {[llength $sram_gates] != 20} {
-    error "expected 20 SRAM clock gates, found [llength $sram_gates]"
+if {[llength $sram_gates] != 2 * $::env(MACRO_COUNT)} {
+    error "expected [expr {2 * $::env(MACRO_COUNT)}] SRAM clock gates, found [llength $sram_gates]"
 }
 
 # ----------------------------------------------------------------------------

@@ -70,18 +70,7 @@ fp_snap_srams $srams
 # Pins
 # ----------------------------------------------------------------------------
 
-# Pins of a list spread evenly over a stretch of the north or south edge, in
-# list order from west to east
 suppress_message PPL 70
-proc spread_pins {pins edge from to} {
-    set y    [expr {$edge eq "bottom" ? 0.0 : $::die_top}]
-    set step [expr {($to - $from) / [llength $pins]}]
-    set x    [expr {$from + $step / 2}]
-    foreach pin $pins {
-        place_pin -pin_name $pin -layer $::env(IO_PLACER_V) -location [list $x $y] -force_to_die_boundary
-        set x [expr {$x + $step}]
-    }
-}
 
 # Each codeword takes the same stretch of the north and south edges. Write
 # pins fill the west third in four stretches, read pins the east two thirds.
@@ -95,10 +84,10 @@ for {set field 0} {$field < 4} {incr field} {
     set read_to    [expr {$read_from + $read_stretch}]
 
     set pins [fp_field_pins $field]
-    spread_pins [dict get $pins phy_write]  bottom $write_from $write_to
-    spread_pins [dict get $pins phy_read]   bottom $read_from  $read_to
-    spread_pins [dict get $pins host_write] top    $write_from $write_to
-    spread_pins [dict get $pins host_read]  top    $read_from  $read_to
+    fp_spread_pins [dict get $pins phy_write]  bottom $write_from $write_to
+    fp_spread_pins [dict get $pins phy_read]   bottom $read_from  $read_to
+    fp_spread_pins [dict get $pins host_write] top    $write_from $write_to
+    fp_spread_pins [dict get $pins host_read]  top    $read_from  $read_to
 }
 
 # Register port, clocks, resets and scan on the east edge, where release 1.2

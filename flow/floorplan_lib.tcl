@@ -132,18 +132,18 @@ proc fp_keepout {x y width height} {
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# The ten SRAMs by index
+# The SRAMs by index
 proc fp_srams {} {
     set srams {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+        if {[[$inst getMaster] getName] ne $::env(MACRO)} continue
         if {![regexp {u_sram_([0-9]+)} [$inst getName] -> index]} {
             error "SRAM [$inst getName] has no index in its name"
         }
         dict set srams $index $inst
     }
-    if {[dict size $srams] != 10} {
-        error "expected ten SRAMs, found [dict size $srams]"
+    if {[dict size $srams] != $::env(MACRO_COUNT)} {
+        error "expected $::env(MACRO_COUNT) SRAMs, found [dict size $srams]"
     }
     set master [[dict get $srams 0] getMaster]
     set ::sram_width  [expr {[$master getWidth] / double($::dbu)}]
@@ -226,6 +226,18 @@ proc fp_field_pins {field} {
                                          host_rd_last host_rd_poison host_rd_replay]
     }
     return [dict create phy_write $phy_write phy_read $phy_read host_write $host_write host_read $host_read]
+}
+
+# Pins of a list spread evenly over a stretch of the north or south edge, in
+# list order from west to east
+proc fp_spread_pins {pins edge from to} {
+    set y    [expr {$edge eq "bottom" ? 0.0 : $::die_top}]
+    set step [expr {($to - $from) / [llength $pins]}]
+    set x    [expr {$from + $step / 2}]
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer $::env(IO_PLACER_V) -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
 }
 
 # Every signal port must have a place

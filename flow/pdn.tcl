@@ -61,7 +61,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM's top and bottom edges, so that the rails of the rows next to it get
 # their vias.
 set halo [list $::env(MACRO_HALO_X) 0 $::env(MACRO_HALO_X) 0]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo $halo -grid_over_boundary
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO) -halo $halo -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.000
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -85,7 +85,9 @@ proc median {values} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# Even grid over the core, SPARE_COLUMNS by SPARE_BANDS
+# Even grid over the core, SPARE_COLUMNS by SPARE_BANDS. The grid points
+# numbered in SPARE_SKIP get no set, and the other sets keep their grid
+# numbers.
 set core    [$block getCoreArea]
 set columns $::env(SPARE_COLUMNS)
 set bands   $::env(SPARE_BANDS)
@@ -94,10 +96,15 @@ for {set band 0} {$band < $bands} {incr band} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
         set y [expr {[$core yMin] + ($band + 0.5) * [$core dy] / $bands}]
-        lappend sites [spare_site $x $y]
+        set index [expr {$band * $columns + $column}]
+        if {$index in $::env(SPARE_SKIP)} {
+            puts "Spare grid point $index: no set"
+            continue
+        }
+        lappend sites [list $index {*}[spare_site $x $y]]
     }
 }
-set grid_sets [llength $sites]
+set grid_sets [expr {$columns * $bands}]
 
 # Two more sets beside the register file and two beside its counters, at the
 # medians of the south and north halves of their cells
@@ -112,6 +119,7 @@ foreach inst [$block getInsts] {
         lappend register_cells [$inst getLocation]
     }
 }
+set extra $grid_sets
 foreach {unit cells} [list "register file" $register_cells counters $counter_cells] {
     if {[llength $cells] < 2} {
         error "no placed cells of the $unit found by name"
@@ -119,8 +127,9 @@ foreach {unit cells} [list "register file" $register_cells counters $counter_cel
     set cells [lsort -integer -index 1 $cells]
     set half  [expr {[llength $cells] / 2}]
     foreach group [list [lrange $cells 0 $half-1] [lrange $cells $half end]] {
-        lappend sites [spare_site [median [lmap cell $group {lindex $cell 0}]] \
-                                  [median [lmap cell $group {lindex $cell 1}]]]
+        lappend sites [list $extra {*}[spare_site [median [lmap cell $group {lindex $cell 0}]] \
+                                                  [median [lmap cell $group {lindex $cell 1}]]]]
+        incr extra
     }
 }
 
@@ -172,8 +181,8 @@ set tie_nets    {}
 set flops       {}
 set gates       0
 
-for {set index 0} {$index < [llength $sites]} {incr index} {
-    lassign [lindex $sites $index] x y
+foreach site $sites {
+    lassign $site index x y
     set prefix [format spare_%02d $index]
 
     set low [odb::dbNet_create $block ${prefix}_low]

@@ -12,7 +12,7 @@ proc path_class {path} {
     if {[string first / $end] < 0} {
         return output_port
     }
-    if {[get_property [get_cells -of_objects $end_pin] ref_name] eq "fakeregfile_64x64"} {
+    if {[get_property [get_cells -of_objects $end_pin] ref_name] eq $::env(MACRO)} {
         return sram_pin
     }
     if {[get_full_name [get_property $path startpoint_clock]] ne [get_full_name [get_property $path endpoint_clock]]} {

@@ -38,6 +38,7 @@ while getopts "m:s:c:b:p:x:r:t:w:" option; do
 done
 shift $((OPTIND - 1))
 [ $# -eq 1 ] && [ -n "$models" ] || usage
+: "${MACRO_MODEL:?MACRO_MODEL must name the macro simulation model}"
 netlist=$1
 
 if [ -z "${SIM:-}" ]; then
@@ -133,7 +134,7 @@ done
     echo "$work/niort_power_top.sv"
     printf '%s\n' "${bench[@]}"
     echo "$root/tb/icg_cell_model.sv"
-    echo "$root/tb/fakeregfile_64x64.sv"
+    echo "$root/$MACRO_MODEL"
     readlink -f "$models"
     echo "$extra"
     readlink -f "$netlist"

@@ -23,6 +23,7 @@ while getopts "m:w:" option; do
 done
 shift $((OPTIND - 1))
 [ $# -gt 0 ] || usage
+: "${MACRO_MODEL:?MACRO_MODEL must name the macro simulation model}"
 
 if [ -z "${SIM:-}" ]; then
     echo "reset_check: SIM is not set" >&2
@@ -66,7 +67,7 @@ done
 {
     echo "$root/tb/niort_reset_tb.sv"
     echo "$root/tb/icg_cell_model.sv"
-    echo "$root/tb/fakeregfile_64x64.sv"
+    echo "$root/$MACRO_MODEL"
     [ -n "$models" ] && readlink -f "$models"
     echo "$extra"
     for file in "$@"; do readlink -f "$file"; done

@@ -23,6 +23,7 @@ while getopts "m:w:" option; do
 done
 shift $((OPTIND - 1))
 [ $# -eq 1 ] && [ -n "$models" ] || usage
+: "${MACRO_MODEL:?MACRO_MODEL must name the macro simulation model}"
 netlist=$1
 
 if [ -z "${SIM:-}" ]; then
@@ -218,7 +219,7 @@ done
 {
     echo "$root/tb/niort_scan_tb.sv"
     echo "$root/tb/icg_cell_model.sv"
-    echo "$root/tb/fakeregfile_64x64.sv"
+    echo "$root/$MACRO_MODEL"
     readlink -f "$models"
     echo "$extra"
     readlink -f "$netlist"

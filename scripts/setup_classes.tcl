@@ -24,7 +24,7 @@ proc is_sram {instance} {
     if {$instance eq ""} {
         return 0
     }
-    return [expr {[get_property [get_cells $instance] ref_name] eq "fakeregfile_64x64"}]
+    return [expr {[get_property [get_cells $instance] ref_name] eq $::env(MACRO)}]
 }
 
 proc is_gate_enable {pin_name} {

@@ -4,9 +4,9 @@
 
 source [file join [file dirname [info script]] load_final.tcl]
 
-set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]
-if {[llength $srams] != 10} {
-    error "expected ten SRAMs, found [llength $srams]"
+set srams [get_cells -hierarchical -filter "ref_name == $::env(MACRO)"]
+if {[llength $srams] != $::env(MACRO_COUNT)} {
+    error "expected $::env(MACRO_COUNT) SRAMs, found [llength $srams]"
 }
 
 # ----------------------------------------------------------------------------

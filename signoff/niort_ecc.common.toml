@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # niort_ecc.common.toml: sign-off settings that every layout of the Niort-ECC
-# block shares (release 1.3's layout and the column derivative)
+# block shares
 # ----------------------------------------------------------------------------
 
-design = "design.json"
+# Each layout's own file names its design description and macros, since
+# included files cannot override each other.
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -16,14 +17,6 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan, added in layout

@@ -5,6 +5,12 @@
 
 include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml"]
 
+design = "design.json"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
 [files]
 synth = "build/niort_ecc/synth/niort_ecc.v"
 def   = "build/niort_ecc/final/niort_ecc.def"

@@ -62,4 +62,4 @@ export SPARE_HOLD        = 1
 
 # Placement regions by unit (flow/col/guides.tcl), from the unit table
 export PLACE_GUIDES      = flow/col/guides.tcl
-PLACE_GUIDE_INPUTS       = $(BUILD)/units.txt
+PLACE_GUIDE_INPUTS       = $(BUILD)/units.txt flow/guides_lib.tcl
