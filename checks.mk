@@ -36,7 +36,7 @@ vectors:
 	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_vectors.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(LAYOUT)_function
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and targets that sign-off does not measure
@@ -45,21 +45,29 @@ function:
 check-floorplan: $(BUILD)/placed.def
 	$(FLOORPLAN_CHECK) --def $(BUILD)/placed.def --stage placed
 
-# The same check must fail on a copy with one SRAM unmirrored, and on one
-# with the die one site wider.
+# The same check must fail on a copy with one SRAM flipped, and on one with
+# the die one site wider. Flipping u_sram_0 unmirrors it against its partner
+# in a layout of SRAM pairs, and mirrors it in the register-file row.
+FLIPPED_SRAM_FAIL_niort_ecc       = FAIL u_sram_0 mirrored
+FLIPPED_SRAM_FAIL_niort_ecc_col   = FAIL u_sram_0 mirrored
+FLIPPED_SRAM_FAIL_niort_ecc_rf128 = FAIL u_sram_0 unmirrored
+
 check-floorplan-fault: $(BUILD)/placed.def
+	test -n "$(FLIPPED_SRAM_FAIL_$(LAYOUT))"
 	mkdir -p $(CHECKS_DIR)
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/flipped_sram.def
 	python3 tests/faults/flip_sram.py $(CHECKS_DIR)/flipped_sram.def
 	! $(FLOORPLAN_CHECK) --def $(CHECKS_DIR)/flipped_sram.def --stage placed > $(CHECKS_DIR)/flipped_sram.log
-	grep -q "FAIL u_sram_0 mirrored" $(CHECKS_DIR)/flipped_sram.log
+	grep -q "$(FLIPPED_SRAM_FAIL_$(LAYOUT))" $(CHECKS_DIR)/flipped_sram.log
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/shifted_outline.def
 	python3 tests/faults/shift_outline.py $(CHECKS_DIR)/shifted_outline.def
 	! $(FLOORPLAN_CHECK) --def $(CHECKS_DIR)/shifted_outline.def --stage placed > $(CHECKS_DIR)/shifted_outline.log
 	grep -q "FAIL die outline is the frozen" $(CHECKS_DIR)/shifted_outline.log
 
+SPARES_CHECK = python3 scripts/check_spares.py --targets $(TARGETS) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
 check-spares: $(BUILD)/placed.def
-	python3 scripts/check_spares.py --def $(BUILD)/placed.def --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(SPARES_CHECK) --def $(BUILD)/placed.def
 
 # The same check must fail on a copy without the spare sets of the
 # north-east sixth of the core, and on one with a spare input off its tie
@@ -68,13 +76,11 @@ check-spares-fault: $(BUILD)/placed.def
 	mkdir -p $(CHECKS_DIR)
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/removed_spares.def
 	python3 tests/faults/remove_spares.py $(CHECKS_DIR)/removed_spares.def
-	! python3 scripts/check_spares.py --def $(CHECKS_DIR)/removed_spares.def \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(CHECKS_DIR)/removed_spares.log
+	! $(SPARES_CHECK) --def $(CHECKS_DIR)/removed_spares.def > $(CHECKS_DIR)/removed_spares.log
 	grep -q "FAIL every core point within .* um of a spare set" $(CHECKS_DIR)/removed_spares.log
 	cp $(BUILD)/placed.def $(CHECKS_DIR)/loose_spare.def
 	python3 tests/faults/loose_spare.py $(CHECKS_DIR)/loose_spare.def
-	! python3 scripts/check_spares.py --def $(CHECKS_DIR)/loose_spare.def \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(CHECKS_DIR)/loose_spare.log
+	! $(SPARES_CHECK) --def $(CHECKS_DIR)/loose_spare.def > $(CHECKS_DIR)/loose_spare.log
 	grep -q "FAIL free spare gate inputs tied" $(CHECKS_DIR)/loose_spare.log
 
 check-gating: $(SYNTH_NETLIST)
@@ -112,7 +118,7 @@ check-final-floorplan: $(FINAL).def
 	$(FLOORPLAN_CHECK) --def $(FINAL).def --stage routed
 
 check-final-spares: $(FINAL).def
-	python3 scripts/check_spares.py --def $(FINAL).def --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(SPARES_CHECK) --def $(FINAL).def
 
 check-final-gating: $(FINAL).def
 	python3 scripts/clock_gating.py $(FINAL).v
@@ -154,17 +160,15 @@ check-handoff-sdc: $(FINAL).def $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/s
 
 # Release 1.3's abstract is a drop-in for release 1.2's: the same pins
 # (name, direction, layer, shape) and obstructions, and only the implant
-# layers of the added threshold may add obstructions. The reference is a
-# digest of release 1.2's LEF. A layout on another outline (compare =
-# "edges" in its targets) is held to its pin edges and stretches, a layer
-# along each edge, a keep-out open on every implant layer and on M1 to M5,
-# and release 1.3's obstruction layers. check-handoff-lef-fault shows the
-# check failing on a pin moved by one grid step (release 1.3) or moved to
-# another edge (an outline of its own).
-ABSTRACT_REFERENCE = tests/reference/abstract_release_1.2.txt
-NEW_IMPLANTS       = SLVTN SLVTP
-LEF_CHECK          = python3 scripts/lef_digest.py --reference $(ABSTRACT_REFERENCE) --new-layers $(NEW_IMPLANTS) \
-                     --targets $(TARGETS)
+# layers of the added threshold may add obstructions. The reference, a
+# digest of release 1.2's LEF, and the added layers are given in the
+# layout's targets. A layout on another outline (compare = "edges" in its
+# targets) is held to its pin edges and stretches, a layer along each edge,
+# a keep-out open on every implant layer and on M1 to M5, and release 1.3's
+# obstruction layers. check-handoff-lef-fault shows the check failing on a
+# pin moved by one grid step (release 1.3) or moved to an edge that has no
+# pins (an outline of its own).
+LEF_CHECK = python3 scripts/lef_digest.py --targets $(TARGETS)
 
 .PHONY: check-handoff-lef check-handoff-lef-fault
 
@@ -173,7 +177,7 @@ check-handoff-lef: $(HANDOFF)/$(DESIGN_NAME).lef
 
 check-handoff-lef-fault: $(HANDOFF)/$(DESIGN_NAME).lef
 	mkdir -p $(CHECKS_DIR)
-	python3 tests/faults/move_pin.py $(if $(VARIANT),--south) $< $(CHECKS_DIR)/moved_pin.lef
+	python3 tests/faults/move_pin.py --targets $(TARGETS) $< $(CHECKS_DIR)/moved_pin.lef
 	! $(LEF_CHECK) $(CHECKS_DIR)/moved_pin.lef > $(CHECKS_DIR)/moved_pin.log
 	grep -q "^FAIL pin" $(CHECKS_DIR)/moved_pin.log
 
@@ -213,25 +217,53 @@ default-layout-checks:
 # ----------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, and the closing line counts
-# them. The flow goes through placement; equivalence proves its netlist.
+# them with each step's time. The flow goes through placement on every
+# layout; equivalence proves the placed netlists of release 1.3 and the
+# register-file derivative.
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
            check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv \
-           col-place col-check-floorplan col-check-floorplan-fault col-check-spares
+           col-place col-check-floorplan col-check-floorplan-fault col-check-spares \
+           rf128-function fault-read-priority rf128-place rf128-check-floorplan \
+           rf128-check-floorplan-fault rf128-check-spares rf128-check-gating rf128-check-reset-rtl rf128-equiv
 
-# A step of the column derivative: col-place is 'make VARIANT=col place'
+# A step of a derivative: col-place is 'make VARIANT=col place'
 col-%:
 	$(MAKE) --no-print-directory VARIANT=col $*
 
+rf128-%:
+	$(MAKE) --no-print-directory VARIANT=rf128 $*
+
 ci:
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; failures=""; times=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	  echo "=== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  times="$$times $$step=$$(( $$(date +%s) - start ))s"; \
 	done; \
+	echo "step times:$$times"; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Read priority of the register-file derivative
+# ----------------------------------------------------------------------------
+
+# A copy of the checkout with the derivative's read priority swapped (the
+# new line's group 0 read wins over group 1 of the line before) must fail
+# the derivative's benches.
+FAULT_DIR = $(abspath build/checks/read_priority_fault)
+
+.PHONY: fault-read-priority
+fault-read-priority:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)/tree
+	git ls-files -z | xargs -0 cp --parents -t $(FAULT_DIR)/tree
+	patch -d $(FAULT_DIR)/tree -p1 < tests/faults/rf128_read_priority.patch
+	cd $(FAULT_DIR)/tree && ! signoff run signoff/niort_ecc_rf128.toml --only bench --out $(FAULT_DIR)/signoff \
+	  > $(FAULT_DIR)/bench.log 2>&1
+	grep '^FAIL  bench' $(FAULT_DIR)/bench.log
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------

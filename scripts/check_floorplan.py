@@ -14,8 +14,9 @@ import tomllib
 # Targets
 # ----------------------------------------------------------------------------
 
-# A layout's own targets (outline, settings, keep-out, pin edges) come from
-# its file under tests/targets; these hold for every layout.
+# A layout's own targets (outline, settings, keep-out, pin edges, SRAMs,
+# spares, abstract) come from its file under tests/targets; these hold for
+# every layout.
 ASPECT_TOLERANCE = 0.02
 UTILIZATION_TOLERANCE_PCT = 1.5
 KEEPOUT_TOLERANCE_UM = 1.0
@@ -23,23 +24,47 @@ KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 HORIZONTAL_LAYERS = ["M2", "M4", "M6"]
 VERTICAL_LAYERS = ["M3", "M5", "M7"]
-SRAM_CHANNEL_UM = 6.0
 SCAN_CHAINS = 16
 REG_CHAIN = 15
 PIN_CLASSES = ["phy_read", "phy_write", "host_read", "host_write", "other"]
 EDGES = ["west", "east", "south", "north"]
+ARRANGEMENTS = ["pairs", "row"]
+UNMIRRORED = ("N", "R0")
 
 
 def read_targets(path):
     with open(path, "rb") as handle:
         targets = tomllib.load(handle)
-    for section in ("outline", "settings", "keepout", "pins"):
+    for section in ("outline", "settings", "keepout", "pins", "macros", "spares", "abstract"):
         if section not in targets:
             raise KeyError(f"{path}: no [{section}] table")
     for name in PIN_CLASSES:
         edge = targets["pins"][name]["edge"]
         if edge not in EDGES:
             raise ValueError(f"{path}: pin class {name} on an unknown edge {edge}")
+    for name in ("width_sites", "height_rows"):
+        if name not in targets["keepout"]:
+            raise KeyError(f"{path}: no {name} in [keepout]")
+
+    macros = targets["macros"]
+    for name in ("master", "count", "arrangement", "min_channel_um"):
+        if name not in macros:
+            raise KeyError(f"{path}: no {name} in [macros]")
+    if macros["arrangement"] not in ARRANGEMENTS:
+        raise ValueError(f"{path}: unknown SRAM arrangement {macros['arrangement']}")
+    if macros["arrangement"] == "pairs" and macros["count"] % 2:
+        raise ValueError(f"{path}: {macros['count']} SRAMs do not make pairs")
+
+    # The spare grid is given twice, as layout settings and as the spare
+    # check's targets, and the two must agree.
+    spares = targets["spares"]
+    for name in ("share_pct_min", "share_pct_max", "reach_um", "columns", "bands", "register_sets"):
+        if name not in spares:
+            raise KeyError(f"{path}: no {name} in [spares]")
+    for name, setting in (("columns", "SPARE_COLUMNS"), ("bands", "SPARE_BANDS")):
+        if targets["settings"].get(setting) != spares[name]:
+            raise ValueError(f"{path}: [spares] {name} {spares[name]} is not [settings] {setting}"
+                             f" {targets['settings'].get(setting)}")
     return targets
 
 
@@ -277,7 +302,11 @@ def main():
         lef_files.extend(sorted(glob.glob(pattern)))
     sizes, classes = read_lef_sizes(lef_files)
     text, units, die = def_sections(args.def_file)
-    targets = read_targets(args.targets)
+    try:
+        targets = read_targets(args.targets)
+    except (KeyError, ValueError) as error:
+        print(f"check_floorplan: targets: {error}", file=sys.stderr)
+        return 2
     aspect = targets["outline"]["aspect"]
     die_um = targets["outline"]["die_um"]
     core_um = targets["outline"]["core_um"]
@@ -355,6 +384,18 @@ def main():
 
     keepout = next((b for b in placement if near(b)), None)
     failures.check(keepout is not None, "placement blockage on the keep-out")
+
+    # Size on the site and row grid, exactly
+    site = int(re.search(r"^ROW \S+ \S+ .* STEP (\d+) \d+", text, re.M).group(1))
+    width_sites = targets["keepout"]["width_sites"]
+    height_rows = targets["keepout"]["height_rows"]
+    if keepout is None:
+        found = "no blockage"
+    else:
+        found = f"{(keepout[2] - keepout[0]) / site:g} by {(keepout[3] - keepout[1]) / pitch:g}"
+    failures.check(keepout is not None and pitch > 0 and
+                   keepout[2] - keepout[0] == width_sites * site and keepout[3] - keepout[1] == height_rows * pitch,
+                   f"keep-out {width_sites} sites by {height_rows} rows ({found})")
     for layer in KEEPOUT_LAYERS:
         failures.check(any(l == layer and near(b) for l, b in routing), f"routing blockage on {layer} over the keep-out")
     if keepout is not None:
@@ -365,27 +406,64 @@ def main():
             low = [s for s in read_signal_segments(text) if s[1] in KEEPOUT_LAYERS and overlaps(keepout, *s[2:])]
             failures.check(not low, f"no signal wire below M6 in the keep-out ({len(low)} segments)")
 
-    # SRAM pairs
+    # SRAMs
+    macro_targets = targets["macros"]
+    master = macro_targets["master"]
+    count = macro_targets["count"]
+    min_channel = macro_targets["min_channel_um"]
     srams = {}
-    for name, master, x, y, orient in components:
+    for name, master_name, x, y, orient in components:
         match = re.search(r"u_sram_(\d+)", name)
-        if match and x is not None and classes.get(master, "").startswith("BLOCK"):
-            srams[int(match.group(1))] = (x, y, orient, master)
-    failures.check(sorted(srams) == list(range(10)), "ten SRAMs u_sram_0 to u_sram_9 placed")
-    keepout_east = expect[2]
-    for j in range(5):
-        if j not in srams or j + 5 not in srams:
-            continue
-        left = srams[j]
-        right = srams[j + 5]
-        macro_width = sizes[left[3]][0]
-        failures.check(left[2] in ("MY", "FN", "FS", "MX") and left[2] != right[2], f"u_sram_{j} mirrored against u_sram_{j + 5}")
-        failures.check(right[2] in ("N", "R0", "FS", "S"), f"u_sram_{j + 5} unmirrored ({right[2]})")
-        channel = (right[0] - left[0]) / units - macro_width
-        failures.check(channel >= SRAM_CHANNEL_UM, f"SRAM pair {j} pin channel {channel:.2f} um")
-        failures.check(left[0] / units >= keepout_east and right[0] / units >= keepout_east or
-                       min(left[1], right[1]) / units >= expect[3] or max(left[1], right[1]) / units + sizes[left[3]][1] <= expect[1],
-                       f"SRAM pair {j} clear of the keep-out")
+        if match and x is not None and classes.get(master_name, "").startswith("BLOCK"):
+            srams[int(match.group(1))] = (x, y, orient, master_name)
+    count_words = {5: "five", 10: "ten"}
+    failures.check(sorted(srams) == list(range(count)),
+                   f"{count_words.get(count, count)} SRAMs u_sram_0 to u_sram_{count - 1} placed")
+    others = sorted(f"u_sram_{j} ({sram[3]})" for j, sram in srams.items() if sram[3] != master)
+    failures.check(not others, f"every SRAM a {master}{' (not: ' + ', '.join(others[:3]) + ')' if others else ''}")
+
+    # Pairs facing across a shared pin channel
+    if macro_targets["arrangement"] == "pairs":
+        half = count // 2
+        keepout_east = expect[2]
+        for j in range(half):
+            if j not in srams or j + half not in srams:
+                continue
+            left = srams[j]
+            right = srams[j + half]
+            macro_width = sizes[left[3]][0]
+            failures.check(left[2] in ("MY", "FN", "FS", "MX") and left[2] != right[2],
+                           f"u_sram_{j} mirrored against u_sram_{j + half}")
+            failures.check(right[2] in ("N", "R0", "FS", "S"), f"u_sram_{j + half} unmirrored ({right[2]})")
+            channel = (right[0] - left[0]) / units - macro_width
+            failures.check(channel >= min_channel, f"SRAM pair {j} pin channel {channel:.2f} um")
+            failures.check(left[0] / units >= keepout_east and right[0] / units >= keepout_east or
+                           min(left[1], right[1]) / units >= expect[3] or
+                           max(left[1], right[1]) / units + sizes[left[3]][1] <= expect[1],
+                           f"SRAM pair {j} clear of the keep-out")
+
+    # One row east of the keep-out, each with its pin channel on its west
+    # side. The channel of u_sram_0 runs to the keep-out's blockage where
+    # there is one, else to the box of the targets.
+    if macro_targets["arrangement"] == "row":
+        box = [v / units for v in keepout] if keepout is not None else expect
+        west_edge = box[2]
+        neighbour = "the keep-out"
+        for j in range(count):
+            if j not in srams:
+                break
+            x, y, orient, master_name = srams[j]
+            macro_width, macro_height = sizes[master_name]
+            left = x / units
+            bottom = y / units
+            failures.check(orient in UNMIRRORED, f"u_sram_{j} unmirrored ({orient})")
+            failures.check(left >= box[2], f"u_sram_{j} east of the keep-out")
+            failures.check(bottom >= box[1] - 1e-6 and bottom + macro_height <= box[3] + 1e-6,
+                           f"u_sram_{j} within the keep-out's height ({bottom:.2f} to {bottom + macro_height:.2f} um)")
+            channel = left - west_edge
+            failures.check(channel >= min_channel, f"u_sram_{j} pin channel {channel:.2f} um to {neighbour}")
+            west_edge = left + macro_width
+            neighbour = f"u_sram_{j}"
 
     # Pin sides
     pins = read_pins(text)

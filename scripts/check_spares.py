@@ -11,14 +11,13 @@ import sys
 from collections import Counter, defaultdict
 
 sys.dont_write_bytecode = True
-from check_floorplan import Failures  # noqa: E402
+from check_floorplan import Failures, read_targets  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-SHARE_PCT = (0.8, 1.4)
-REACH_UM = 20.0
+# Share, reach and the sets come from the layout's targets ([spares])
 GRID_UM = 1.0
 CLOCKS = ("clk", "reg_clk")
 
@@ -40,7 +39,9 @@ KINDS = [
     ("scan flop", r"SDFH"),
 ]
 
-SPARE = re.compile(r"^spare_(\d+)_\w+$")
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+# Gates that only the sets beside the register file and its counters carry
+REGISTER_EXTRA = {"or2b", "or2c", "xor2b", "xor2c", "mux2b", "mux2c"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
@@ -307,6 +308,17 @@ def text_map(core, centres, far, columns=58, lines=16):
 # ----------------------------------------------------------------------------
 
 def run(args):
+    try:
+        targets = read_targets(args.targets)["spares"]
+    except (KeyError, ValueError) as error:
+        raise CheckError(f"targets: {error}")
+    share_pct = (targets["share_pct_min"], targets["share_pct_max"])
+    reach_um = float(targets["reach_um"])
+    columns = targets["columns"]
+    bands = targets["bands"]
+    register_sets = targets["register_sets"]
+    skipped = set(targets.get("skipped", []))
+
     lef_files = []
     for pattern in args.lef:
         found = sorted(glob.glob(pattern))
@@ -347,8 +359,27 @@ def run(args):
         failures.check(kinds[kind] > 0, f"spare {kind} present ({kinds[kind]})")
     failures.check(not unknown, f"every spare is of a known kind{': ' + ', '.join(unknown[:3]) if unknown else ''}")
     share = 100.0 * len(spares) / logic if logic else 0.0
-    failures.check(SHARE_PCT[0] <= share <= SHARE_PCT[1],
-                   f"spares are {share:.2f}% of the logic cells, within {SHARE_PCT[0]}% to {SHARE_PCT[1]}%")
+    failures.check(share_pct[0] <= share <= share_pct[1],
+                   f"spares are {share:.2f}% of the logic cells, within {share_pct[0]}% to {share_pct[1]}%")
+
+    # Sets: the grid's first, by band from the south and by column from the
+    # west, then those beside the register file and its counters with their
+    # extra gates
+    grid_sets = columns * bands
+    indices = sorted(int(index) for index in sets)
+    expected = [index for index in range(grid_sets + register_sets) if index not in skipped]
+    failures.check(indices == expected,
+                   f"{len(indices)} spare sets, {columns} x {bands} on the grid less {len(skipped)} skipped,"
+                   f" and {register_sets} beside the register file and its counters (expected {len(expected)})")
+    extras = defaultdict(set)
+    for name in spares:
+        index, kind = SPARE.match(name).groups()
+        if kind in REGISTER_EXTRA:
+            extras[int(index)].add(kind)
+    misfit = [f"spare_{index:02d}" for index in indices
+              if (index >= grid_sets) != (extras.get(index) == REGISTER_EXTRA)]
+    failures.check(not misfit, f"extra gates in the register-file sets alone"
+                               f" ({len(misfit)} not{': ' + ', '.join(misfit[:3]) if misfit else ''})")
 
     # Supply pins, listed one by one or as ( * VDD ) when every cell has them
     unpowered = sorted(name for name, (master, _, _) in spares.items()
@@ -416,14 +447,33 @@ def run(args):
                    f"spare flops on a scan chain ({len(unchained)} not{': ' + ', '.join(unchained[:3]) if unchained else ''})")
     failures.check(all(clocks[clock] > 0 for clock in CLOCKS), "spare flops on both clocks")
 
-    # Reach over the core
+    # Core, its blockages and SRAMs
     macros = []
     for name, (master, x, y) in components.items():
         if masters[master]["class"].startswith("BLOCK"):
             width, height = masters[master]["size"]
             macros.append((x, y, x + width, y + height))
     core = Core(rows, blockages, macros)
-    # A set counts while it has a free gate
+
+    # Each grid set in its own cell of the grid, so that 7 x 4 and 4 x 7 (as
+    # many sets) are told apart. A set moved out of its cell to reach a row
+    # that can take it fails here too.
+    cell_width = (core.box[2] - core.box[0]) / columns
+    cell_height = (core.box[3] - core.box[1]) / bands
+    astray = []
+    for index, points in sets.items():
+        if int(index) >= grid_sets:
+            continue
+        band, column = divmod(int(index), columns)
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        if not (core.box[0] + column * cell_width <= x < core.box[0] + (column + 1) * cell_width and
+                core.box[1] + band * cell_height <= y < core.box[1] + (band + 1) * cell_height):
+            astray.append(f"spare_{index} at ({x:.1f}, {y:.1f})")
+    failures.check(not astray, f"grid sets each in their own cell of {cell_width:.1f} x {cell_height:.1f} um"
+                               f" ({len(astray)} not{': ' + ', '.join(sorted(astray)[:3]) if astray else ''})")
+
+    # Reach over the core, where a set counts while it has a free gate
     free_sets = {SPARE.match(name).group(1) for name, (master, _, _) in spares.items()
                  if name not in used and kind_of(master) not in (None, "tie", "scan flop")}
     centres = {index: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -435,7 +485,7 @@ def run(args):
         points += 1
         distance, index = min(((math.hypot(x - cx, y - cy), index) for index, (cx, cy) in centres.items()),
                               default=(math.inf, None))
-        if distance > REACH_UM:
+        if distance > reach_um:
             far.append((x, y))
         if distance > worst[0]:
             worst = (distance, (x, y), index)
@@ -444,7 +494,7 @@ def run(args):
     nearest = f"spare_{worst[2]}" if worst[2] is not None else "none"
     print(f"reach: {points} points on a {GRID_UM} um grid, worst ({worst[1][0]:.1f}, {worst[1][1]:.1f}) um "
           f"at {worst[0]:.1f} um from set {nearest}")
-    failures.check(not far, f"every core point within {REACH_UM} um of a spare set "
+    failures.check(not far, f"every core point within {reach_um} um of a spare set "
                             f"({len(far)} farther, worst {worst[0]:.1f} um at ({worst[1][0]:.1f}, {worst[1][1]:.1f}))")
     text_map(core, centres, far)
 
@@ -471,13 +521,13 @@ def run(args):
                 now = min((math.hypot(x - px, y - py) for px, py in places[kind]["free"]), default=math.inf)
                 before = min(math.hypot(x - px, y - py) for px, py in places[kind]["all"])
                 worst = max(worst, now)
-                if now > REACH_UM >= before:
+                if now > reach_um >= before:
                     lost.append((x, y))
             line = f"  {kind:<12} worst {worst:5.1f} um"
             if lost:
                 xs = [p[0] for p in lost]
                 ys = [p[1] for p in lost]
-                line += (f", lost within {REACH_UM:.0f} um at {len(lost)} points in "
+                line += (f", lost within {reach_um:.0f} um at {len(lost)} points in "
                          f"x {min(xs):.0f} to {max(xs):.0f}, y {min(ys):.0f} to {max(ys):.0f} um")
             print(line)
 
@@ -489,6 +539,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of a placed or final DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--targets", required=True, help="the layout's targets (TOML)")
     args = parser.parse_args()
     try:
         return run(args)

@@ -182,9 +182,31 @@ def main():
     parser.add_argument("--reference", help="digest to compare with; without it the digest is printed")
     parser.add_argument("--new-layers", nargs="*", default=[],
                         help="layers whose obstructions may be added (a new threshold's implants)")
-    parser.add_argument("--targets", help="a layout's targets (TOML): with compare = 'edges', check the pin edges,"
-                        " keep-out and obstruction layers instead of equality with the reference")
+    parser.add_argument("--targets", help="a layout's targets (TOML), whose [abstract] gives the reference, the new"
+                        " layers and the comparison: with compare = 'edges', check the pin edges, keep-out and"
+                        " obstruction layers instead of equality with the reference")
     args = parser.parse_args()
+
+    # Reference, new layers and comparison of a layout
+    targets = None
+    compare_mode = "equal"
+    if args.targets:
+        if args.reference or args.new_layers:
+            print("lef_digest: with --targets, the reference and new layers come from its [abstract]", file=sys.stderr)
+            return 2
+        try:
+            targets = read_targets(args.targets)
+            abstract = targets["abstract"]
+            args.reference = abstract["reference"]
+            args.new_layers = list(abstract["new_layers"])
+            compare_mode = abstract["compare"]
+        except (OSError, KeyError, ValueError) as error:
+            print(f"lef_digest: {error}", file=sys.stderr)
+            return 2
+        if compare_mode not in ("equal", "edges"):
+            print(f"lef_digest: {args.targets}: unknown comparison {compare_mode}", file=sys.stderr)
+            return 2
+
     try:
         candidate = read_lef(args.lef)
         if not args.reference:
@@ -198,14 +220,7 @@ def main():
         print(f"lef_digest: {args.reference} is empty", file=sys.stderr)
         return 2
 
-    targets = None
-    if args.targets:
-        try:
-            targets = read_targets(args.targets)
-        except (OSError, KeyError, ValueError) as error:
-            print(f"lef_digest: {error}", file=sys.stderr)
-            return 2
-    if targets is not None and targets.get("abstract", {}).get("compare") == "edges":
+    if compare_mode == "edges":
         try:
             failures, pins, opened = check_edges(candidate, reference, args.new_layers, targets)
         except (InputError, ValueError, IndexError, KeyError) as error:
