@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -271,6 +272,115 @@ def pin_groups(pins, die):
 
 
 # ----------------------------------------------------------------------------
+# Label layout
+# ----------------------------------------------------------------------------
+
+TICK_UM = 1.2
+BORDER_PX = 8
+GAP_PX = 6
+LABEL_SPACE_PX = 16
+ROW_SPACE_PX = 4
+LEGEND_SPACE_PX = 16
+LEGEND_ROW_PX = 23
+SWATCH_PX = 14
+
+
+def new_view(layout, styles):
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-font", "0")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for number, color, fill, frame, line_width in styles:
+        style = lay.LayerPropertiesNode()
+        style.source = f"{number}/0@1"
+        style.fill_color = color
+        style.frame_color = frame
+        style.dither_pattern = fill
+        style.width = line_width
+        view.insert_layer(view.end_layers(), style)
+    view.max_hier()
+    return view
+
+
+# Texts are drawn in a pixel font whatever the zoom, so each label is drawn
+# alone at one pixel per micron and its extent around the anchor is read back.
+def measure_labels(strings):
+    layout = db.Layout()
+    shapes = layout.create_cell("measure").shapes(layout.layer(1, 0))
+    view = new_view(layout, [(1, 0xffffff, 1, 0xffffff, 0)])
+    extents = {}
+    for string in strings:
+        shapes.clear()
+        label = db.Text(string, db.Trans(0, 0))
+        label.halign = db.HAlign.HAlignCenter
+        label.valign = db.VAlign.VAlignCenter
+        shapes.insert(label)
+
+        # A cell holding only a text at the origin has an empty box and is not drawn
+        shapes.insert(db.Box(10 ** 9, 10 ** 9, 10 ** 9 + 1, 10 ** 9 + 1))
+
+        width = 16 * len(string) + 32
+        height = 64
+        area = db.DBox(-width / 2, -height / 2, width / 2, height / 2)
+        pixels = view.get_pixels_with_options(width, height, 0, 1, 0, area)
+        hits = [(x, y) for y in range(height) for x in range(width) if pixels.pixel(x, y) & 0xffffff]
+        if not hits:
+            sys.exit(f"label {string!r} draws no pixel")
+        xs, ys = zip(*hits)
+        extents[string] = (min(xs) - width // 2, max(xs) + 1 - width // 2,
+                           min(ys) - height // 2, max(ys) + 1 - height // 2)
+    return extents
+
+
+# Labels of one row are set edge to edge in clusters, each cluster centered
+# on the mean of its labels' ideal positions and kept inside the span.
+def spread_row(items, low, high, space):
+    def fit(members):
+        offsets = []
+        position = 0
+        for center, length, key in members:
+            offsets.append(position)
+            position += length + space
+        total = position - space
+        starts = [center - length / 2 - offset for (center, length, key), offset in zip(members, offsets)]
+        start = sum(starts) / len(starts)
+        return min(max(start, low), high - total), total, offsets
+
+    clusters = []
+    for item in items:
+        members = [item]
+        while clusters:
+            start, total, offsets = fit(members)
+            previous_start, previous_total, previous_offsets = fit(clusters[-1])
+            if previous_start + previous_total + space <= start:
+                break
+            members = clusters.pop() + members
+        clusters.append(members)
+
+    positions = {}
+    for members in clusters:
+        start, total, offsets = fit(members)
+        for (center, length, key), offset in zip(members, offsets):
+            positions[key] = start + offset
+    return positions
+
+
+# Labels that do not fit side by side are dealt in turn to extra rows
+def arrange_rows(items, low, high, space):
+    items = sorted(items)
+    for count in range(1, len(items) + 1):
+        rows = [items[row::count] for row in range(count)]
+        if all(sum(length + space for center, length, key in row) - space <= high - low for row in rows):
+            return [spread_row(row, low, high, space) for row in rows]
+    if items:
+        names = ", ".join(key for center, length, key in items)
+        sys.exit(f"labels do not fit along the {high - low:.0f} pixel edge: {names}")
+    return []
+
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
@@ -309,8 +419,8 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
             cell_layers[USED_SPARE].insert(box.enlarged(round(USED_MARK_UM * units)))
         else:
             cell_layers[labels[cell]].insert(box)
-    if sorted(srams) != list(range(10)):
-        sys.exit(f"expected SRAMs u_sram_0 to u_sram_9, found {sorted(srams)}")
+    if not srams or sorted(srams) != list(range(len(srams))):
+        sys.exit(f"expected SRAMs u_sram_0 onwards, found {sorted(srams)}")
 
     sram_layer = layer(colors["alignment"], fill=5, frame=0xffffff, width=1)
     outline_layer = layer(0x707070, fill=1)
@@ -329,11 +439,11 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
         text(text_layer, "monitor keep-out", (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
     # Pins as ticks outside the die edge, one label per group and side
-    tick = 1.2 * units
-    gap = 0.6 * units
+    tick = TICK_UM * units
     half = 0.04 * units
-    side_labels = collections.defaultdict(list)
-    for (label, side), points in pin_groups(pins, die).items():
+    middles = collections.defaultdict(list)
+    groups = pin_groups(pins, die)
+    for (label, side), points in groups.items():
         for x, y in points:
             if side == "north":
                 pin_layer.insert(db.Box(x - half, die[3], x + half, die[3] + tick))
@@ -343,61 +453,107 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
                 pin_layer.insert(db.Box(die[2], y - half, die[2] + tick, y + half))
             else:
                 pin_layer.insert(db.Box(die[0] - tick, y - half, die[0], y + half))
-        xs = [x for x, y in points]
-        ys = [y for x, y in points]
-        middle_x = (min(xs) + max(xs)) / 2
-        middle_y = (min(ys) + max(ys)) / 2
-        if side == "north":
-            text(text_layer, label, middle_x, die[3] + tick + gap, valign=db.VAlign.VAlignBottom)
-        elif side == "south":
-            text(text_layer, label, middle_x, die[1] - tick - gap, valign=db.VAlign.VAlignTop)
-        else:
-            side_labels[side].append([middle_y, label])
+        along = [x if side in ("north", "south") else y for x, y in points]
+        middles[side].append(((min(along) + max(along)) / 2, label))
 
-    # Labels of groups close together on the east or west edge are moved apart
-    spacing = 3.5 * units
-    for side, entries in side_labels.items():
-        entries.sort()
-        for below, above in zip(entries, entries[1:]):
-            above[0] = max(above[0], below[0] + spacing)
-        for y, label in entries:
-            if side == "east":
-                text(text_layer, label, die[2] + tick + gap, y, halign=db.HAlign.HAlignLeft)
-            else:
-                text(text_layer, label, die[0] - tick - gap, y, halign=db.HAlign.HAlignRight)
+    # Legend entries, the read path in order on the first line
+    legend = [[name for prefix, name, color in UNITS[:6]],
+              [name for prefix, name, color in UNITS[6:]] + [CLOCK_TREE, PHYSICAL, SPARE],
+              [OTHER] + ([USED_SPARE] if not cell_layers[USED_SPARE].is_empty() else []) + ["SRAM (alignment)"]]
 
-    # Legend below the die, the read path in order on the first line
-    entries = [[name for prefix, name, color in UNITS[:6]],
-               [name for prefix, name, color in UNITS[6:]] + [CLOCK_TREE, PHYSICAL, SPARE],
-               [OTHER] + ([USED_SPARE] if not cell_layers[USED_SPARE].is_empty() else []) + ["SRAM (alignment)"]]
-    swatch = 3 * units
-    step = (die[2] - die[0]) / 6
-    for row, line in enumerate(entries):
-        y = die[1] - 9 * units - row * 5 * units
+    # Label sizes in pixels, every label on one baseline
+    extents = measure_labels({label for label, side in groups} | {name for line in legend for name in line})
+    text_top = min(extent[2] for extent in extents.values())
+    text_height = max(extent[3] for extent in extents.values()) - text_top
+    row_height = text_height + ROW_SPACE_PX
+
+    def label_width(string):
+        return extents[string][1] - extents[string][0]
+
+    # Scale from the margins that the west and east labels need; a column of
+    # labels too tall for the die edge adds a column outward, which narrows the die.
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    widest = {side: max((label_width(label) for middle, label in middles[side]), default=0)
+              for side in ("west", "east")}
+    columns = {"west": 1, "east": 1}
+    while True:
+        margins = {}
+        for side in columns:
+            labels_width = columns[side] * (widest[side] + LABEL_SPACE_PX) - LABEL_SPACE_PX + GAP_PX
+            margins[side] = BORDER_PX + (labels_width if widest[side] else 0)
+        scale = (width - margins["west"] - margins["east"]) / (die_width + 2 * TICK_UM)
+        if scale <= 0:
+            sys.exit("west and east labels leave no room for the die")
+        side_rows = {}
+        for side in columns:
+            items = [((die[3] - middle) / units * scale, text_height, label) for middle, label in middles[side]]
+            side_rows[side] = arrange_rows(items, 0, die_height * scale, ROW_SPACE_PX)
+        found = {side: max(len(rows), 1) for side, rows in side_rows.items()}
+        if found == columns:
+            break
+        columns = found
+
+    tick_px = TICK_UM * scale
+    die_left = margins["west"] + tick_px
+    die_right = die_left + die_width * scale
+    for side in ("north", "south"):
+        items = [(die_left + (middle - die[0]) / units * scale, label_width(label), label)
+                 for middle, label in middles[side]]
+        side_rows[side] = arrange_rows(items, BORDER_PX, width - BORDER_PX, LABEL_SPACE_PX)
+    north_height = len(side_rows["north"]) * row_height - ROW_SPACE_PX + GAP_PX if side_rows["north"] else 0
+    south_height = len(side_rows["south"]) * row_height - ROW_SPACE_PX + GAP_PX if side_rows["south"] else 0
+    die_top = BORDER_PX + north_height + tick_px
+    die_bottom = die_top + die_height * scale
+    legend_top = die_bottom + tick_px + south_height + LEGEND_SPACE_PX
+    height = math.ceil(legend_top + len(legend) * LEGEND_ROW_PX + BORDER_PX)
+
+    # Pixels to layout units, y downward from the image top
+    def to_layout(x, y):
+        return die[0] + (x - die_left) / scale * units, die[3] - (y - die_top) / scale * units
+
+    def put_label(string, left, top):
+        text(text_layer, string, *to_layout(left - extents[string][0], top - text_top))
+
+    for row, positions in enumerate(side_rows["north"]):
+        for label, left in positions.items():
+            put_label(label, left, die_top - tick_px - GAP_PX - text_height - row * row_height)
+    for row, positions in enumerate(side_rows["south"]):
+        for label, left in positions.items():
+            put_label(label, left, die_bottom + tick_px + GAP_PX + row * row_height)
+    for column, positions in enumerate(side_rows["west"]):
+        right = die_left - tick_px - GAP_PX - column * (widest["west"] + LABEL_SPACE_PX)
+        for label, top in positions.items():
+            put_label(label, right - label_width(label), die_top + top)
+    for column, positions in enumerate(side_rows["east"]):
+        left = die_right + tick_px + GAP_PX + column * (widest["east"] + LABEL_SPACE_PX)
+        for label, top in positions.items():
+            put_label(label, left, die_top + top)
+
+    # Legend columns as wide as their longest entry, spread over the die width where it is wider
+    count = max(len(line) for line in legend)
+    needs = []
+    for column in range(count):
+        longest = max(label_width(line[column]) for line in legend if column < len(line))
+        needs.append(SWATCH_PX + GAP_PX + longest + LABEL_SPACE_PX)
+    span = max(die_width * scale, sum(needs))
+    start = min(die_left, width - BORDER_PX - span + LABEL_SPACE_PX)
+    if start < BORDER_PX:
+        sys.exit(f"legend of {sum(needs)} pixels wider than the picture")
+    steps = [need + (span - sum(needs)) / count for need in needs]
+    for row, line in enumerate(legend):
+        middle = legend_top + row * LEGEND_ROW_PX + max(text_height, SWATCH_PX) / 2
         for column, name in enumerate(line):
-            x = die[0] + column * step
+            left = start + sum(steps[:column])
             shapes = sram_layer if name.startswith("SRAM") else cell_layers[name]
-            shapes.insert(db.Box(int(x), int(y - swatch / 2), int(x + swatch), int(y + swatch / 2)))
-            text(text_layer, name, x + swatch + gap, y, halign=db.HAlign.HAlignLeft)
+            low_x, low_y = to_layout(left, middle + SWATCH_PX / 2)
+            high_x, high_y = to_layout(left + SWATCH_PX, middle - SWATCH_PX / 2)
+            shapes.insert(db.Box(int(low_x), int(low_y), int(high_x), int(high_y)))
+            put_label(name, left + SWATCH_PX + GAP_PX, middle - text_height / 2)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "0")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for number, color, fill, frame, line_width in styles:
-        style = lay.LayerPropertiesNode()
-        style.source = f"{number}/0@1"
-        style.fill_color = color
-        style.frame_color = frame
-        style.dither_pattern = fill
-        style.width = line_width
-        view.insert_layer(view.end_layers(), style)
-    view.max_hier()
-
-    area = db.DBox(die[0] / units - 3, die[1] / units - 21, die[2] / units + 30, die[3] / units + 6)
-    height = round(width * area.height() / area.width())
+    view = new_view(layout, styles)
+    area = db.DBox(die[0] / units - die_left / scale, die[3] / units - (height - die_top) / scale,
+                   die[0] / units + (width - die_left) / scale, die[3] / units + die_top / scale)
     view.save_image_with_options(path, width, height, 0, 1, 0, area, False)
     return height
 
