@@ -36,7 +36,10 @@ proc is_buffer {inst} {
 
 # The head net feeds the first flop's SI, behind the scan_in port and its
 # buffers. The tail pin takes the last flop's QN, ahead of the scan_out port
-# and its buffers.
+# and the buffers that serve it alone. A buffer whose output also feeds the
+# logic stays on the flop's QN: in the register-file derivative, moving the
+# input of such a buffer to the new chain end handed 14 encoder registers
+# another register's output, which only the equivalence check saw.
 proc chain_head {chain} {
     set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -68,6 +71,9 @@ proc chain_tail {chain} {
             return $pin
         }
         if {![is_buffer $inst]} break
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            return $pin
+        }
         set pin [$inst findITerm A]
         set net [$pin getNet]
     }
