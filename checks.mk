@@ -223,7 +223,7 @@ default-layout-checks:
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
            check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv \
            col-place col-check-floorplan col-check-floorplan-fault col-check-spares \
-           rf128-function fault-read-priority rf128-place rf128-check-floorplan \
+           rf128-function collision fault-read-priority rf128-place rf128-check-floorplan \
            rf128-check-floorplan-fault rf128-check-spares rf128-check-gating rf128-check-reset-rtl rf128-equiv
 
 # A step of a derivative: col-place is 'make VARIANT=col place'
@@ -245,6 +245,17 @@ ci:
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Collision bench
+# ----------------------------------------------------------------------------
+
+# The collision bench on the register-file derivative and on release 1.3's
+# RTL: both must pass their own rules, and every line whose response
+# differs must meet a rule of the interface document, section 3.6.
+.PHONY: collision
+collision:
+	scripts/collision_compare.sh -w $(abspath build/checks/collision)
 
 # ----------------------------------------------------------------------------
 # Read priority of the register-file derivative

@@ -282,9 +282,25 @@ tag order, or a half that breaks.
      - V is replayed, since it completes right after U (ORDER if good)
      - V is decoded (if good)
 
-No other response differs. Because ORDER adds to PROTOCOL_COUNT, the counts
-follow the responses. An assertion in the alignment buffer fires in
-simulation if a register-file port receives two requests in one cycle.
+A line that completes in the same cycle as a line of these rows, or one
+cycle after it, can differ as well, because section 3.3 then sees another
+decoded neighbour, and the outcomes can alternate down a chain of lines that
+complete a cycle apart. A fourth later half after row 3's V is replayed on
+the derivative and decoded on the ten SRAMs. A later half that starts one
+cycle after row 1's U is decoded on the derivative and replayed with ORDER
+on the ten SRAMs. When row 1's channel c is A and the later halves of T and
+U start in one cycle, the derivative gives the read port to T, since U's
+stored half is failed, and decodes T, while the ten SRAMs decode U and replay
+T with ORDER (with c = B, both give the port to T on channel A). No other
+response differs.
+
+ORDER, and with it PROTOCOL_COUNT and STATUS bit ORDER, follows the rules
+above. It can differ where the responses do not: in row 1's case with both
+first-arriving halves good and U's later half broken, both designs replay U,
+but the derivative has counted the write port conflict.
+
+An assertion in the alignment buffer fires in simulation if a register-file
+port receives two requests in one cycle.
 
 ------------------
 4 Read-return port

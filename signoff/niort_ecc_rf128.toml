@@ -24,3 +24,33 @@ gds   = "build/niort_ecc_rf128/final/niort_ecc.gds"
 [[goal]]
 figure = "die_area_um2"
 max    = 14291
+
+# ----------------------------------------------------------------------------
+# Collision bench
+# ----------------------------------------------------------------------------
+
+# A bench of the alignment buffer's port rules, written from the interface
+# document, section 3.6: order violations and lost halves that make requests
+# meet at a register-file port, chains of completions a cycle apart, short
+# core resets among them, and random in-order traffic. It catches the
+# buffer's mutants that the locked bench leaves, since that bench keeps the
+# same tag order.
+[[extra_bench]]
+top       = "niort_collision_tb"
+files     = [
+             "tb/niort_codec_tb_pkg.sv",
+             "tests/bench/niort_replay_tb_pkg.sv",
+             "tests/bench/niort_collision_tb_pkg.sv",
+             "tests/bench/niort_collision_tb.sv"
+]
+plusargs  = [
+             "+test=overlap",
+             "+test=lost_half",
+             "+test=failed_stored",
+             "+test=completions",
+             "+test=chains",
+             "+test=resets",
+             "+test=random +seed=1",
+             "+test=random +seed=2"
+]
+timescale = "1ns/1ps"

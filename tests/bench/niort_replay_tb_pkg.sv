@@ -130,7 +130,7 @@ package niort_replay_tb_pkg;
     event   cycle_done;
     int     failures;
 
-    function void fail(string message);
+    virtual function void fail(string message);
       failures++;
       if (failures <= 30) begin
         $display("BENCH FAIL cycle %0d (%0.1f ns): %s", cycle, $realtime, message);
@@ -251,7 +251,7 @@ package niort_replay_tb_pkg;
     longint     decoded_seen;
 
     int         protocol_expected;
-    logic [7:0] status_expected;
+    logic [7:0] status_expected = '0;
 
     // A line to decode whose later half ends in cycle complete
     function void expect_decoded(int tag, longint complete);
