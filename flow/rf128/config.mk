@@ -33,6 +33,13 @@ export KEEPOUT_HEIGHT_UM   = 34.560
 export KEEPOUT_CENTRE_X_UM = 54.216
 export KEEPOUT_CENTRE_Y_UM = 40.635
 
+# M8 straps at half release 1.3's pitch. With release 1.3's grid the
+# routed sign-off drop was 2.21% on VDD, over the 2.12% of the grade, at the
+# PHY write output buffers of the south edge; the placement estimate fell
+# from 3.25% and 2.48% to 2.11% and 1.95% with these straps.
+export PDN_M8_PITCH        = 5.400
+export PDN_M8_SPACING      = 1.100
+
 # PHY and host write pins take release 1.3's stretch from the west end of
 # the south and north edges, so that the 644 PHY write pins keep its pitch
 # of 89.6 nm; the read pins take the rest.
@@ -55,3 +62,13 @@ export SPARE_SKIP        = 10 18
 # Placement regions by unit (flow/rf128/guides.tcl), from the unit table
 export PLACE_GUIDES      = flow/rf128/guides.tcl
 PLACE_GUIDE_INPUTS       = $(BUILD)/units.txt flow/guides_lib.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Post-route hold floor from this layout's gap: the routed extraction read
+# hold up to 5.2 ps above sign-off over the endpoints near zero (release
+# 1.3's floor assumed 3.3 ps), and sign-off kept +0.6 ps at FF with the
+# floor of 7 ps. 2.7 + 5.2 + 1 ps keeps the intended margin.
+export HOLD_ECO_FLOOR     = 9
