@@ -101,7 +101,7 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
                check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
-               check-handoff-lef check-release-1.3-def
+               check-handoff-lef check-release-1.3-def check-release-1.4-def
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -182,35 +182,48 @@ check-handoff-lef-fault: $(HANDOFF)/$(DESIGN_NAME).lef
 	grep -q "^FAIL pin" $(CHECKS_DIR)/moved_pin.log
 
 # ----------------------------------------------------------------------------
-# Release 1.3's layout beside a derivative
+# Released layouts beside a derivative
 # ----------------------------------------------------------------------------
 
-# A setting shared by both layouts and changed for the derivative would move
-# release 1.3's layout. The default layout is built from this checkout and
-# its final DEF compared with release 1.3's, signed off in runs 18 and 19 at
-# commit 2d3f99f. check-release-1.3-def-fault shows the comparison failing
-# on a copy with one coordinate changed.
+# A setting shared by the layouts and changed for a derivative would move a
+# released layout. Release 1.3's layout (runs 18 and 19, commit 2d3f99f) and
+# the column derivative of release 1.4 (runs 21 and 22, commit 00593ab) are
+# built from this checkout and their final DEFs compared with the released
+# ones. check-release-1.3-def-fault shows the comparison failing on a copy
+# with one coordinate changed.
 RELEASE_1_3_DEF        = build/niort_ecc/final/niort_ecc.def
 RELEASE_1_3_DEF_SHA256 = 353b30517e41638094a44d71610ac599398fe867d931abca58585c7fd455cfc1
+RELEASE_1_4_DEF        = build/niort_ecc_col/final/niort_ecc.def
+RELEASE_1_4_DEF_SHA256 = 6ee80cd1978af9602a4c89b0ba80c85331f8b2fd29a85f7bf63743d4f32878b8
 
-.PHONY: check-release-1.3-def check-release-1.3-def-fault default-layout-checks
+.PHONY: check-release-1.3-def check-release-1.3-def-fault check-release-1.4-def default-layout-checks \
+        column-layout-checks
 
 check-release-1.3-def:
 	$(MAKE) --no-print-directory VARIANT= final
 	echo "$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_DEF)" | sha256sum --check --strict
+
+check-release-1.4-def:
+	$(MAKE) --no-print-directory VARIANT=col final
+	echo "$(RELEASE_1_4_DEF_SHA256)  $(RELEASE_1_4_DEF)" | sha256sum --check --strict
 
 check-release-1.3-def-fault:
 	mkdir -p $(CHECKS_DIR)
 	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(RELEASE_1_3_DEF) > $(CHECKS_DIR)/changed.def
 	! echo "$(RELEASE_1_3_DEF_SHA256)  $(CHECKS_DIR)/changed.def" | sha256sum --check --strict
 
-# The default layout's own checks in a derivative's release run: its final
-# DEF and GDS, sign-off's power and drop on it (for the per-rail check) and
+# Another layout's own checks in a derivative's release run: its final DEF
+# and GDS, sign-off's power and drop on it (for the per-rail check) and
 # every own check
 default-layout-checks:
 	$(MAKE) --no-print-directory VARIANT= final gds
 	signoff run signoff/niort_ecc.toml --only power,ir
 	$(MAKE) --no-print-directory VARIANT= own-checks
+
+column-layout-checks:
+	$(MAKE) --no-print-directory VARIANT=col final gds
+	signoff run signoff/niort_ecc_col.toml --only power,ir
+	$(MAKE) --no-print-directory VARIANT=col own-checks
 
 # ----------------------------------------------------------------------------
 # Continuous integration
