@@ -30,17 +30,24 @@ def read_keepout(path, implant_layers):
     if not units or not section:
         fail(f"{path}: no UNITS or BLOCKAGES section")
     scale = float(units.group(1))
-    boxes = {}
+
+    # The keep-out is the one placement blockage; the layers blocked over
+    # exactly its box are opened in the abstract. Other routing blockages,
+    # such as cut layers over a macro's pins, are not keep-outs.
+    placement = []
+    layers_of = {}
     for kind, layer, coords in re.findall(
             r"-\s+(LAYER\s+(\S+)|PLACEMENT)\s+RECT\s+\(\s*(-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+-?\d+)\s*\)",
             section.group(1)):
         box = tuple(int(value) / scale for value in re.findall(r"-?\d+", coords))
-        for name in ([layer] if layer else implant_layers):
-            boxes.setdefault(box, set()).add(name)
-    if len(boxes) != 1:
-        fail(f"{path}: expected one keep-out box, found {len(boxes)}")
-    box, layers = next(iter(boxes.items()))
-    return box, layers
+        if layer:
+            layers_of.setdefault(box, set()).add(layer)
+        else:
+            placement.append(box)
+    if len(placement) != 1:
+        fail(f"{path}: expected one keep-out box, found {len(placement)} placement blockages")
+    box = placement[0]
+    return box, layers_of.get(box, set()) | set(implant_layers)
 
 
 # ----------------------------------------------------------------------------
