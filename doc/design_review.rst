@@ -736,3 +736,166 @@ The findings below changed the derivative's design while it was built.
      - The locator is left where the placer puts it; only the encoder is
        fenced.
      - Run 20
+
+12 Review of the release 1.5 plan
+---------------------------------
+
+The plan for release 1.5 (the register-file derivative: release 1.3's
+function and 1.2 GHz grade with the alignment buffer in five 128-word
+two-port register files, group g of tag t at entry {t, g}, on a 2:1 outline
+at 52% of about 14,300 um2, beside releases 1.3 and 1.4, which stay as
+released) was read against the requirements, the specification, the
+interface document, the alignment buffer's RTL, the sign-off configuration,
+the kit's views of both macros and the run records of releases 1.3 and 1.4.
+Its findings are listed below, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Ten SRAMs take two writes in one cycle on different SRAM sets; five
+       register files take one. A first-arriving half on one channel writes
+       group 1 in the cycle in which the other channel's first-arriving
+       half writes group 0, so one write is lost and a good line comes back
+       decoded from a stale word. The locked bench never makes this overlap.
+     - high
+     - Legal same-order traffic never overlaps first-arriving halves. For
+       order violations and lost halves, the other channel's half in its
+       second cycle takes the write port, and the new half is not written,
+       becomes pending with failed = 1 and is replayed (ORDER if both halves
+       are good); rules per channel, a port conflict never poisons a good
+       line, and an assertion fires on two requests at one port
+       (interface document, section 3.6).
+     - Collision bench (run 24): overlaps in both channel orders, good and
+       broken, lost halves, short resets; the same stimulus on release
+       1.3's RTL differs only on lines that section 3.6 explains; random
+       in-order traffic shows none. Sign-off bench and gatesim (runs 25, 26)
+   * - W2
+     - Two later halves one cycle apart need two reads on one read port;
+       with a broken line first, the next line could be handed the first
+       line's group 1 and poisoned, and three completions in a row do the
+       same to the third line.
+     - high
+     - Group 1 of the line read in the previous cycle wins, decided from
+       registers; the new line reads nothing and is replayed (ORDER if
+       good); a line already known to be replayed issues no group 1 read,
+       so the next line gets the port.
+     - Collision bench (run 24): completions and chains in both orders,
+       broken lines, failed stored halves; the read-priority fault patch
+       fails it
+   * - W3
+     - CI ran the function checks and the equivalence proof on release
+       1.3's configuration only, so a landing that broke the derivative's
+       read priority would pass CI.
+     - medium
+     - CI runs the derivative's design, bench, coverage, mutants, collision
+       bench and equivalence proof, places all three layouts, and a step
+       must see the benches fail with the read priority swapped; each
+       step's time is printed.
+     - CI on a clean clone, once with the fault patch applied (run 25)
+   * - W4
+     - The shared sign-off part set the design description and the macro,
+       and included files cannot override each other, so a derivative
+       naming its own design would not read; the Makefile read the default
+       design description by name.
+     - medium
+     - Design description and macro entries in each layout's configuration;
+       the grade goals stay shared; the Makefile takes the design
+       description from the layout's settings (``DESIGN_JSON``).
+     - ``signoff validate`` on all three configurations; the derivative's
+       report with the period goal at 0.833 ns; releases 1.3's and 1.4's
+       final DEFs unchanged (runs 25, 26)
+
+13 Findings of the release 1.5 work
+-----------------------------------
+
+The findings below changed the derivative's design, or the flow that every
+layout shares, while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Reading group 1 only for a line decoded in that cycle would have kept
+       release 1.3's outcome for every read conflict, but it put the second
+       cycle's framing check ahead of the register files' read address and
+       enable: -186 ps into the read address at synthesis (release 1.3's
+       worst path: -38 ps).
+     - high
+     - Both port decisions are made from registers alone; the read rule is
+       W2's, and interface section 3.6 lists the outcomes that differ.
+     - Run 23 (synthesis), run 24
+   * - X2
+     - The register file's M4 supply stripes start 24 nm from its signal
+       pins, so the router's vias onto the pins came within spacing of them:
+       1,612 violations left after detailed routing, all at the pins.
+     - high
+     - Cuts on V3 and V4 are blocked over each macro's pin column; each pin
+       is reached on its M4 track from the west.
+     - Run 23 (0 violations), sign-off routing and drc
+   * - X3
+     - The scan reorder moved the input of a chain-end buffer that also fed
+       encoder logic to the new chain end, so 14 encoder registers took
+       another register's output after the clock tree stage; CI proves the
+       placed netlist only and did not see it.
+     - high
+     - The reorder moves only the scan output's own buffers; releases 1.3's
+       and 1.4's final DEFs rebuild unchanged.
+     - Sign-off equiv, rtl and gatesim (run 23's second layout on), DEF
+       comparisons (runs 25, 26)
+   * - X4
+     - Release 1.3's 7 by 4 spare grid left the pin channel between macros
+       0 and 1 20.9 um from a set; 8 by 4 made the spares 1.47% of the logic
+       cells.
+     - medium
+     - 8 by 4, the two grid points in the middle of the keep-out left out
+       (``SPARE_SKIP``): 34 sets, every point within 19.4 um.
+     - ``check-spares`` in CI, ``check-final-spares``
+   * - X5
+     - With release 1.3's grid the sign-off drop was 2.21% on VDD, at the
+       PHY write output buffers of the south edge.
+     - high
+     - M8 straps at 5.4 um: 1.16% (VDD), 1.28% (VSS).
+     - Sign-off ir and goal, ``check-final-ir``
+   * - X6
+     - The encoder's fence over the strip's full height pushed the PHY
+       write output buffers, which join no region, up to 14 um from their
+       pins: -11.5 ps at global route.
+     - medium
+     - The fence stops 5.4 um short of the south and north edges.
+     - Run 23 (+10.0 ps at global route)
+   * - X7
+     - On this layout the routed extraction read hold up to 5.2 ps above
+       sign-off near zero, and sign-off kept +0.6 ps at FF with the 7 ps
+       floor.
+     - medium
+     - Post-route floor of 9 ps on the derivative (2.7 + 5.2 + 1 ps).
+     - ``make report-hold-gap VARIANT=rf128``, sign-off slack (run 25)
+   * - X8
+     - Interface section 3.6 first said that no response other than the
+       table's rows differs; lines completing next to such a line differ
+       too, through section 3.3, and ORDER can differ where the responses
+       do not.
+     - medium
+     - Section 3.6 gives the follow-on lines and the ORDER case; the bench
+       accepts a follow-on only next to a line that differs itself.
+     - Collision bench, test chains (run 24)
+   * - X9
+     - The replay bench's expected STATUS started unknown, so its six runs
+       failed in four-state simulation while they passed in sign-off's
+       two-state one.
+     - low
+     - It starts at 0.
+     - Replay bench in both simulators (run 24)

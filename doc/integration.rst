@@ -745,3 +745,127 @@ grid's shares of 0.88% (VDD) and 1.21% (VSS) rest, so those shares stand on
 the next die. The worst places are a correction register in the ingress
 band beside SRAM 4 (VDD) and the keep-out's south-west corner (VSS). The
 window's power is 75.2 mW at TT, 33.9 mW of it the SRAMs' estimate.
+
+--------------------------------------------------
+14 The register-file derivative (release 1.5)
+--------------------------------------------------
+
+14.1 Block
+~~~~~~~~~~
+
+The register-file derivative (layout ``rf128``) is release 1.3's function
+for legal traffic, register map (ID 0x4E450002), clocks, port budgets and
+hand-off file set, with the alignment buffer in five 128-word register
+files (``fakeregfile_128x64``) on a smaller 2:1 outline. It takes the first
+die's slot with the same edges as release 1.3: PHY on the south edge, host
+on the north edge, the rest on the east edge. Everything in sections 5 to 7
+and 10 holds for it as written, and the driver sees the responses of
+release 1.3 under the interface's tag order; the cases that differ under
+order violations and lost halves are listed in the interface document,
+section 3.6. Its timing views, netlist, SPEF, standalone constraints, clock
+insertion delays and power reports are its own, in
+``build/niort_ecc_rf128/handoff/`` (``make handoff VARIANT=rf128``).
+Coordinates are in um from the lower left corner of its die.
+
+==============  ==========================================
+Item            Value
+==============  ==========================================
+Die             166.968 x 85.590 um (14,290.8 um2)
+Core            162.648 x 81.270 um (13,218.4 um2)
+Core origin     (2.160, 2.160), a 2.16 um margin on each side
+Rows            0.270 um high, on a 0.054 um site
+Macros          five ``fakeregfile_128x64``, unmirrored, y 25.920 to
+                59.520; x from 84.240, 102.048, 119.808, 137.616
+                and 155.376 (8.36 um wide)
+==============  ==========================================
+
+14.2 Pins by edge
+~~~~~~~~~~~~~~~~~
+
+Every pin is 24 nm wide on M5 (south and north edges) or M4 (east edge),
+placed at the die's edge, in release 1.3's edges and order. Within each bus
+the pins follow the bit order of section 2, channels A and B in 80-bit
+codeword fields.
+
+======  =====================================  =====  =====  ========================
+Edge    Ports                                  Pins   Layer  Range (um)
+======  =====================================  =====  =====  ========================
+South   ``phy_a_wr_*``, ``phy_b_wr_*``           644  M5     x 2.160 to 59.868
+South   ``phy_a_rd_*``, ``phy_b_rd_*``           656  M5     x 59.868 to 164.808
+North   ``host_wr_*``                            515  M5     x 2.160 to 59.868
+North   ``host_rd_*``                            523  M5     x 59.868 to 164.808
+East    scan, AXI4-Lite, clocks, resets,         140  M4     y 0.732 to 84.876
+        ``reg_irq``
+======  =====================================  =====  =====  ========================
+
+The write ranges keep release 1.3's length (57.708 um), so the PHY write
+pins keep its pitch of 89.6 nm. Each of the four codeword fields takes one
+quarter of each range, from the west: on the write ranges at x 2.160,
+16.587, 31.014 and 45.441 to 59.868 um, on the read ranges at x 59.868,
+86.103, 112.338 and 138.573 to 164.808 um. The side-band pins sit as in
+release 1.3. The east edge holds release 1.3's 140 pins in its order, in
+six runs at 96 nm, each moved as a whole by 0.048 to 4.992 um toward the
+south to keep its share of the shorter edge. The abstract LEF gives each
+pin's exact shape.
+
+14.3 Monitor keep-out
+~~~~~~~~~~~~~~~~~~~~~
+
+================  ==================  ==========================================
+Item              Die (um)            Core (um)
+================  ==================  ==========================================
+x                 39.096 to 73.710    36.936 to 71.550
+y                 25.380 to 59.940    23.220 to 57.780
+Size              34.614 x 34.560     release 1.3's box, 641 sites by 128 rows
+Centre            (56.403, 42.660)    a third of the way in from the west edge
+                                      and halfway up (0.027 um east and 0.135 um
+                                      south, half a site and half a row)
+================  ==================  ==========================================
+
+As in release 1.3 (section 3), the block has no cell, rail, strap or wire on
+M1 to M5 inside the box, its own signals cross it on M6 and M7, and its M6,
+M8 and M9 straps run through it. The abstract obstructs M1 to M9 and the
+implant layers over the outline, except over the box, where M1 to M5 and
+every implant layer are open.
+
+14.4 Supplies and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One supply net, ``VDD``, and one ground net, ``VSS``. The grid is release
+1.3's (section 4) but for the M8 straps, at half the pitch, as in the column
+derivative.
+
+=========  ==========  ==========  ==========  ======================  ==============================
+Layer      Direction   Width (um)  Pitch (um)  First VSS / VDD (um)    Use
+=========  ==========  ==========  ==========  ======================  ==============================
+M1, M2     horizontal  0.018       0.540       on the row edges        cell rails
+M5         vertical    0.120       5.400       x 2.460 / 2.652         core straps, none in the
+                                                                       keep-out
+M5         vertical    0.120       2.160       over each macro         macro straps
+M6         horizontal  0.288       5.400       y 2.673 / 3.057         core straps
+M8         horizontal  1.600       5.400       y 4.160 / 6.860         core straps
+M9         vertical    1.600       10.800      x 4.160 / 7.360         supply pins
+=========  ==========  ==========  ==========  ======================  ==============================
+
+Each net has 15 M9 straps over the full height: VSS centred at
+x = 4.160 + 10.8k um and VDD at x = 7.360 + 10.8k um, k = 0 to 14, the last
+at 155.360 and 158.560 um. The top connects its grid to these straps.
+
+14.5 Static IR drop and the chip's shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Computed as in section 8 (sign-off IR check, TT, the workload's full-load
+window at 1.2 GHz, each rail fed at its M9 straps, the macros at their
+Liberty power, each drawing twice release 1.3's SRAM current):
+
+=====  ==========  ============  ======================  =======================
+Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
+=====  ==========  ============  ======================  =======================
+VDD    8.1         1.16          (74.709, 38.610)        1.84% (12.9 mV)
+VSS    9.0         1.28          (82.674, 38.340)        1.72% (12.0 mV)
+=====  ==========  ============  ======================  =======================
+
+Both rails stay below release 1.2's 2.12% and 1.79%, on which the chip
+grid's shares of 0.88% (VDD) and 1.21% (VSS) rest, so those shares stand
+for this block. The worst places lie in the channel between the keep-out
+and macro 0: a correction register (VDD) and a clock buffer (VSS).

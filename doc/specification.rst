@@ -1173,3 +1173,240 @@ is built in each release run of the derivative and its final DEF compared
 with release 1.3's (``make check-release-1.3-def``), so a shared setting
 changed for the derivative cannot move release 1.3 unseen. No RTL changed:
 a change that a path report of one layout asks for is a new release of both.
+
+------------------------------------------------------
+16 Release 1.5: the register-file derivative
+------------------------------------------------------
+
+16.1 Macros and targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first die's next stepping takes the alignment buffer from the kit's
+128-word two-port register file, ``fakeregfile_128x64``, which stores twice
+the bits of ``fakeregfile_64x64`` in 1.2 times its footprint (8.36 x 33.6 um
+against 8.36 x 28 um), with the same pins and timing, 7-bit addresses and
+1.345 pJ on each edge of each port clock. The register-file derivative
+(layout ``rf128``) is release 1.3's function for legal traffic, register map
+(ID 0x4E450002), speed grade and locked bench, with the alignment buffer in
+five such macros. The requirements' ten 64x64 SRAMs, outline and monitor
+position stay the targets of release 1.3's layout and are checked on it as
+before. The derivative's macros and outline are the project's own targets,
+set in this section, and every other target of the requirements and of
+section 14.1 holds for it unchanged.
+
+==========================================  ============================================
+Target                                      Value
+==========================================  ============================================
+Alignment buffer                            five ``fakeregfile_128x64``, macro j holding
+                                            bits [64j+63:64j] of both groups, group g of
+                                            tag t at entry {t, g}; 64 halves of 640 bits
+Outline                                     2:1, 52% starting utilization as release
+                                            1.3's floorplan stage counts it, from
+                                            release 1.3's synthesized cells
+Die (frozen, section 16.3)                  166.968 x 85.590 um (14,291 um2), goal on
+                                            ``die_area_um2`` at most 14,291 um2
+PHY ports (1,300)                           south edge, write pins at release 1.3's
+                                            pitch of 89.6 nm or more
+Host ports (1,038)                          north edge
+AXI4-Lite, clocks, resets, interrupt,       east edge, release 1.3's order
+scan (140)
+Monitor keep-out                            release 1.3's box, 641 sites by 128 rows
+                                            (34.614 x 34.560 um), centred a third of
+                                            the way in from the west edge and halfway
+                                            up, given in um; no cell and no signal wire
+                                            below M6 in it, open on every implant layer
+                                            in the abstract
+Static drop, full load                      VDD 2.12%, VSS 1.79% at most, with the
+                                            macros at their Liberty power
+Spare cells                                 about 1% of the cells, every point within
+                                            20 um of a set with a free gate of each kind
+==========================================  ============================================
+
+Each own check holds each of the three layouts to the targets written once
+in its file under ``tests/targets``: outline, settings, keep-out in sites
+and rows, pin edges, macro arrangement, spare grid and reach, and the
+abstract's reference.
+
+16.2 Buffer and port rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the alignment buffer changes. Its derivative version
+(``rtl/rf128/niort_align.sv`` with the wrapper ``rtl/rf128/niort_sram.sv``)
+is named only by the derivative's design description
+(``design_rf128.json``), so the default one elaborates exactly release 1.3's
+netlist. The macro is simulated with the project's own model
+(``tests/macros/fakeregfile_128x64.sv``), written as the 64-word one: the
+LEF's pin names, an overwriting masked write, and the assertion on an entry
+read and written at one edge.
+
+Ten SRAMs gave group 0 and group 1 a port each. Five register files give
+both groups one write and one read port, so the group 0 access of one half
+and the group 1 access of another can meet. Under the interface's same
+tag order they never do, since one half is written and one line read per
+cycle. Otherwise group 1 of the other channel's stored half, and of the
+line read in the previous cycle, takes the port, and the new half is left
+failed or the new line replayed (interface, section 3.6). Both decisions are
+made from registers alone: the write address and data selects fan out to
+every macro pin, and a decision that waited for the second cycle's framing
+check put that check ahead of the selects (the first synthesis with the
+group 1 read gated by the line's decode read -186 ps into the read
+address, against -38 ps for release 1.3's worst path). A line that the
+buffer already knows to be replayed issues no group 1 read, so the port is
+free for the next line. An assertion in the buffer fires if a port receives
+two requests in one cycle.
+
+16.3 Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized from release 1.3's synthesized cells (5,473.3 um2) and
+the five macros (1,404.5 um2 by LEF) at 52% and 2:1 on the site and row
+grid: core 162.648 x 81.270 um (3,012 sites by 301 rows, 13,218 um2), die
+166.968 x 85.590 um with release 1.3's 2.16 um margin, 14,291 um2, 11.2%
+below release 1.3's 16,098 um2. The floorplan stage counts 51.6% on the
+derivative's own synthesized cells (5,416.2 um2).
+
+The keep-out is release 1.3's box, its lower left corner put on the grid
+first: x 39.096 to 73.710 um and y 25.380 to 59.940 um on the die, 9.0% of
+the core. Its blockages are release 1.3's (placement, and routing on M1 to
+M5). East of it 91.1 um of core remain.
+
+16.4 Register file row and bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five macros stand in one row east of the keep-out, within its height
+(y 25.920 to 59.520 um), in bit order from west to east, so that macro j
+lies near the read pins that carry its bits. Each is unmirrored with its
+pins on M4 facing west into a channel of its own, 17.788 um of row a macro,
+7.27 um between the halos. The register file's M4 supply stripes start
+24 nm from its signal pins, so a via onto a pin put its M4 enclosure within
+spacing of them: the first routing left 1,612 violations, all on M4 at the
+pins. Cuts on V3 and V4 are blocked over the pin column, and each pin is
+reached by an M4 wire on its track from the west; routing then closed with
+none.
+
+=======================================  ======================  ======================
+Band                                     Release 1.3             Derivative
+=======================================  ======================  ======================
+PHY ingress, pins to the SRAMs           11.32 um                23.22 um
+Return queue, SRAMs to the host pins     11.44 um                23.37 um
+Write path                               40.39 um strip west     36.94 um strip west
+                                         of the box, with the    of the box, the
+                                         register file           encoder alone
+Pin channel of each SRAM pair or macro   6.0 um                  7.27 um
+=======================================  ======================  ======================
+
+16.5 Power grid
+~~~~~~~~~~~~~~~
+
+Each macro draws twice release 1.3's SRAM current in 1.2 times its area, so
+the straps over the macros were judged by the drop analysis at placement
+rather than taken from release 1.3's pitches. With release 1.3's grid
+(section 11.6: M5 straps over each macro at 2.16 um, stacked to M8), the
+estimate at SS put the worst drop at 3.27% (VDD) and 2.49% (VSS), in the
+ingress band south of the keep-out's east corner and under the keep-out,
+while the macros' own pins read 1.17% and the worst point in the macro row
+1.28% (release 1.3's own estimate: 3.11% and 2.78%). A denser grid over the
+macros would not move the worst point, so the derivative keeps release
+1.3's grid.
+
+16.6 Regions
+~~~~~~~~~~~~
+
+The encoder is fenced into the strip west of the keep-out, over the core's
+height (``flow/rf128/guides.tcl``): the write path runs there from the host
+write pins to the PHY write pins, and no read path cell lies in it. Without
+the fence the placer spread the encoder into the north band and the locator
+into the strip, and the drop estimate read 3.39% and 3.02%.
+
+The read path runs from the PHY read pins north. The holding registers hand
+the arriving half straight to the align register, and the macros' read pins
+face west at mid-height, so the placer puts the align register, the
+syndrome trees and the locator in the band south of the row and in the
+channels' south ends, the correction logic in the rows between the macros,
+and the return queue in the north band at the host read pins: each unit
+beside the units that feed it and that it feeds. A fence that held the
+syndrome trees and the locator north of the row, as the data flow's order
+past the macros would have it, read -13.7 ps at placement (without it no
+register path below zero) and a drop estimate of 4.89% and 4.63%, since the
+align register's 640 bits then cross the row through the pin channels.
+
+16.7 Pins
+~~~~~~~~~
+
+The pins keep release 1.3's edges and order. On the south and north edges
+the write pins keep release 1.3's stretch of 57.708 um from the west end,
+so that the 644 PHY write pins keep its pitch of 89.6 nm, and the read pins
+share the rest, each codeword in a quarter of its stretch. The east edge
+holds release 1.3's pins in its order (``flow/east_pins.txt``). Each run of
+pins there keeps its pitch of 96 nm and moves as a whole to the height that
+keeps its share of the edge, by up to 5.0 um on the shorter die.
+
+======================  =================================  =====  =========  ==========
+Edge                    Ports                              Pins   Span (um)  Pitch (nm)
+======================  =================================  =====  =========  ==========
+South, west stretch     phy_a_wr, phy_b_wr (2 x 322)         644       57.7          90
+South, the rest         phy_a_rd, phy_b_rd (2 x 328)         656      104.9         160
+North, west stretch     host_wr                              515       57.7         112
+North, the rest         host_rd                              523      104.9         201
+East                    scan, AXI4-Lite, clocks, resets,     140        85.6    96 in runs
+                        reg_irq
+======================  =================================  =====  =========  ==========
+
+16.8 Spare cells
+~~~~~~~~~~~~~~~~
+
+The sets of section 11.7 on a grid derived from the outline: 8 columns by
+4 bands (20.3 x 20.3 um a set), whose columns fall on the macros' pin
+channels, where no set may go. With release 1.3's 7 by 4 the channel
+between macros 0 and 1 lay 20.9 um from the nearest set. The two grid points
+of the column through the middle of the keep-out get no set, since the sets
+around the box reach their cells; with them the spares were 1.47% of the
+logic cells. With the four sets beside the register file and its counters:
+34 sets, 543 cells.
+
+16.9 SRAM clock leads and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leads were derived again from this layout's register file path slacks
+(sign-off's extraction, ``make report-paths VARIANT=rf128``) and the leads
+of the final clock report, as in section 12.4. The least setup slack into a
+write port is 57.5 ps at SS (macro 4, lead 38.4 ps), and setup slack plus
+lead is 95.9 ps or more over every write port, so every write port would
+meet setup up to a lead of about 95 ps. The least hold slack at a write port
+input is 10.7 ps at FF (macro 2, lead 34.7 ps), so the write ports hold
+down to a lead of about 24 ps. The read ports' inputs hold 154.9 ps or more
+and have 487.6 ps or more of setup slack, and set no bound. Every write port
+clock must therefore lead by 24 to 95 ps; the built leads are 34.7 to
+43.4 ps (write) and 36.1 to 45.4 ps (read), so the aim of 40 ps stands.
+
+=====================  ===============  ==============  ==============  ==================
+Register files         Write lead (ps)  Read lead (ps)  Setup into      Hold into write
+                                                        write port, SS  port at FF (ps)
+                                                        (ps)
+=====================  ===============  ==============  ==============  ==================
+0 to 4                 34.7 to 43.4     36.1 to 45.4    57.5 to 107.4   10.7 to 26.2
+=====================  ===============  ==============  ==============  ==================
+
+Hold is repaired as in section 12.5, with a post-route floor of 9 ps. On
+this layout the routed extraction read hold up to 5.2 ps above sign-off over
+the endpoints near zero (release 1.3: 2.9 ps, its floor assumes 3.3 ps), and
+sign-off kept +0.6 ps at FF with the 7 ps floor, so the floor is
+2.7 + 5.2 + 1 ps. On the final layout the gap is 4.7 ps at most and
+sign-off holds +7.8 ps. The 1,162 hold-repair cells lie on input ports
+(794), scan links (139), other D pins (192) and across the clocks (37);
+none serves a register file pin, whose leads cover their hold (release 1.3:
+1,160 cells, 14 on SRAM pins).
+
+16.10 Releases 1.3 and 1.4 beside it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's settings live in ``flow/rf128`` (design description,
+macro and its model, outline, keep-out, register file row, pin stretch, M8
+pitch, spare grid, regions and hold floor), which the other builds never
+read. Shared scripts that the derivative needed to change take release
+1.3's behaviour by default: the macro name and count, the skipped spare
+points (none), and the scan reorder, which now keeps a chain-end buffer that
+also feeds logic on its flop (the other layouts have none). Each release run
+builds both other layouts from its commit and compares their final DEFs
+with the released ones (``check-release-1.3-def``,
+``check-release-1.4-def``), so a shared change cannot move them unseen.

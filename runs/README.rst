@@ -36,6 +36,10 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 20     ``020_column_floorplan.rst``               placement    -7.6     --       --        --        --     -- / 56.1% at floorplan
 21     ``021_column_signoff.rst``                 sign-off     +31.2    0        +2.4 FF   0         0      42,069 / 6,856 um2
 22     ``021_column_signoff.rst``, section 7      release      +31.2    0        +2.4 FF   0         0      42,069 / 6,856 um2
+23     ``023_register_file_floorplan.rst``        sign-off     +22.7    0        +0.6 FF   0         0      -- / 52.0% at floorplan
+24     ``024_collision_bench.rst``                RTL          --       --       --        --        --     --
+25     ``025_register_file_signoff.rst``          sign-off     +20.4    0        +7.8 FF   0         0      41,570 / 6,770 um2
+26     ``025_register_file_signoff.rst``, sec. 7  release      +20.4    0        +7.8 FF   0         0      41,570 / 6,770 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -58,4 +62,11 @@ the whole sign-off from a clean clone, and run 19 is release 1.3. Runs 20
 to 22 are the column derivative of release 1.4 (``VARIANT=col``): release
 1.3's RTL and clocks on a 1:2 outline with the PHY on the west edge. Run 20
 is its floorplan trial and placement in the working build, run 21 its whole
-sign-off from a clean clone, and run 22 release 1.4.
+sign-off from a clean clone, and run 22 release 1.4. Runs 23 to 26 are the
+register-file derivative of release 1.5 (``VARIANT=rf128``): release 1.3's
+function and clocks with the alignment buffer in five 128-word register
+files on a 2:1 outline 11% smaller. Run 23
+is its floorplan trial, placement and fixes in the working build (its row
+gives the second trial layout's sign-off), run 24 the collision bench on its
+RTL and release 1.3's, run 25 its whole sign-off from a clean clone, and run
+26 release 1.5.

@@ -5,24 +5,97 @@ lockstep pair of channels. It decodes each 128-byte line as eight interleaved
 Reed-Solomon (20,16) codewords over GF(2^8), corrects any one failed x4
 device, returns any two-device error with poison, and encodes the write path
 at one line every two cycles in each direction. It is hardened as one flat
-ASAP7 block, `niort_ecc`, at 1.2 GHz (releases 1.3 and 1.4; releases 1.0 to
-1.2 ran at 1.125 GHz), with ten 64x64 two-port SRAMs as the alignment buffer,
-in two layouts: release 1.3's for the first die's slot and the column
-derivative of release 1.4 for the next die's.
+ASAP7 block, `niort_ecc`, at 1.2 GHz (releases 1.3 to 1.5; releases 1.0 to
+1.2 ran at 1.125 GHz), in three layouts: release 1.3's for the first die's
+slot with ten 64x64 two-port SRAMs as the alignment buffer, the column
+derivative of release 1.4 for the next die's slot, and the register-file
+derivative of release 1.5, release 1.3's slot with the buffer in five
+128-word register files on an outline 11% smaller.
 
-| Release 1.3 layout (2:1, PHY south, host north) | Column derivative (1:2, PHY west, host east) |
+| Release 1.3 (2:1, PHY south, host north) | Register-file derivative (2:1, five register files) |
 |---|---|
-| ![Release 1.3's final layout, cells colored by unit](doc/niort_ecc.png) | ![The column derivative's final layout, cells colored by unit](doc/niort_ecc_col.png) |
+| ![Release 1.3's final layout, cells colored by unit](doc/niort_ecc.png) | ![The register-file derivative's final layout, cells colored by unit](doc/niort_ecc_rf128.png) |
 
-Both pictures show a final layout with each placed cell colored by its unit
-(written by `flow/unit_picture.py`) and the spare cells in magenta: release
-1.3's from run 18, the derivative's from its working build, whose final DEF
-equals run 21's. In the derivative, read data enters from the PHY pins on the
-west edge, passes the ingress registers, the two columns of SRAM pairs and the
-syndrome, locator and correction logic, and leaves through the return queue
-at the host pins on the east edge; the write path runs from the east host
-pins through the encoder, fenced into the band south of the monitor keep-out,
-to the west PHY pins.
+| Column derivative (1:2, PHY west, host east) |
+|---|
+| ![The column derivative's final layout, cells colored by unit](doc/niort_ecc_col.png) |
+
+Each picture shows a final layout with each placed cell colored by its unit
+(written by `flow/unit_picture.py`) and the spare cells in magenta, drawn
+from the final DEF of the working build: release 1.3's equals run 19's,
+the column derivative's run 22's, and the register-file derivative's run
+25's. In the register-file derivative, read data enters from the PHY pins on
+the south edge, passes the ingress registers, the align register, the
+syndrome and locator logic in the band south of the register file row, the
+correction logic between the register files, and leaves through the return
+queue at the host pins on the north edge; the write path runs from the host
+pins through the encoder, fenced into the strip west of the monitor
+keep-out, to the PHY pins.
+
+## Release 1.5
+
+Release 1.5 adds the register-file derivative (layout `rf128`, built with
+`VARIANT=rf128`): release 1.3's function for legal traffic, register map (ID
+0x4E450002), 1.2 GHz grade and locked bench, with the alignment buffer in
+five `fakeregfile_128x64` (macro j holds bits [64j+63:64j] of both groups,
+group g of tag t at entry {t, g}) on a 2:1 outline at 52% (specification,
+section 16). Its pins keep release 1.3's edges and order, and the monitor's
+keep-out is release 1.3's box. Releases 1.3 and 1.4 stay in the tree and
+build exactly as released: the derivative's RTL lives in `rtl/rf128` and is
+named only by `design_rf128.json`, its settings live in `flow/rf128`, and the
+release run builds both other layouts and compares their final DEFs with the
+released ones.
+
+The derivative is signed off: run 25 at commit c8ce9a0 with `--record` gave
+SIGNOFF PASS (28 checks, goals 12 of 12, among them the die area of
+14,291 um2). The figures below are run 25's; its final DEF equals the
+working build's. The release run is recorded in run 25's record, section 7.
+
+| Figure | Release 1.3 (run 18) | Column derivative (run 21) | Register-file derivative (run 25) |
+|---|---|---|---|
+| Alignment buffer | 10 `fakeregfile_64x64` | 10 `fakeregfile_64x64` | 5 `fakeregfile_128x64` |
+| Outline, core | 2:1, 173.124 x 86.400 um | 1:2, 83.484 x 166.860 um | 2:1, 162.648 x 81.270 um |
+| Die area | 16,097.7 um2 | 15,030.3 um2 (-6.6%) | 14,290.8 um2 (-11.2%) |
+| Utilization at the floorplan / after routing | 52.2% / 62.2% | 56.1% / 66.8% | 52.0% (51.6% on its own cells) / 62.4% |
+| Setup at SS, func / shift | +27.3 / +2,195 ps | +31.2 / +2,202 ps | +20.4 / +2,195 ps |
+| Hold at FF / SS | +5.8 / +19.3 ps | +2.4 / +16.0 ps | +7.8 / +20.1 ps |
+| Port registers against the skew window | 37.1 of 41.7 ps | 14.1 of 41.7 ps | 26.6 of 41.7 ps |
+| Placed cells (logic), cell area | 42,563 (35,686), 6,867.0 um2 | 42,069 (35,686), 6,856.0 um2 | 41,570 (35,453), 6,770.1 um2 |
+| SLVT share | 0.6% (254 cells, return queue) | 0% | 0% |
+| Hold-repair cells | 1,160 | 809 | 1,162 |
+| Standard cells at full load, TT | 40.07 mW, 66.8 pJ a line | 42.07 mW, 70.1 pJ a line | 39.09 mW, 65.1 pJ a line |
+| Sign-off power, cells and macros | 73.34 mW | 75.20 mW | 71.63 mW |
+| Static drop VDD / VSS | 1.61% / 1.47% | 1.36% / 1.34% | 1.16% / 1.28% |
+| Routed signal wire (clock nets apart) | 347,775 um | 356,199 um | 303,697 um |
+
+Hold-repair cells by class (release 1.3, then the register-file
+derivative): input ports 1,004 and 794, scan links 88 and 139, SRAM pins 14
+and 0, other D pins 30 and 192, across the clocks 24 and 37. The
+derivative's post-route floor is 9 ps against release 1.3's 7 ps, from its
+own gap between the flow's extraction and sign-off (runs 23 and 25).
+
+For the driver, the derivative answers exactly as release 1.3 under the
+interface's rule that both channels return their halves in the same tag
+order; the collision bench's random in-order traffic shows no difference.
+With halves out of that order, or lost, its register files' single ports
+give other outcomes in these cases (interface document, section 3.6; run
+24 lists every line):
+
+- A first-arriving half that starts one cycle after a first-arriving half
+  of another tag on the other channel is not written and its tag gets a
+  replay response (ORDER if both halves are good); release 1.3 stores it.
+- A later half that starts one cycle after a later half of the other channel
+  whose second cycle breaks gets a replay response (ORDER if good); release
+  1.3 decodes it. A third such line one cycle later is decoded, where release
+  1.3 replays it.
+- Lines that complete in the same cycle as such a line, or one cycle after
+  it, can then differ as well (section 3.3), and in the first case ORDER
+  can be counted where both designs replay the line for another reason.
+
+For the integrator, the derivative has its own hand-off set
+(`build/niort_ecc_rf128/handoff/`), and the integration notes, section 14,
+give its macros, pin map by edge, keep-out box, supply pins, drop and the
+chip's shares.
 
 ## Release 1.4
 
