@@ -68,3 +68,26 @@ niort_ecc_eco,setup_slack_ns,0.034229
 niort_ecc_eco,synth_cells,36176
 niort_ecc_eco,timed_endpoints,40482
 niort_ecc_eco,wire_length_um,350907
+niort_ecc_rf128,bench_codewords_per_cycle,4
+niort_ecc_rf128,bench_full_from_ns,25
+niort_ecc_rf128,bench_full_to_ns,2849.7
+niort_ecc_rf128,bench_idle_from_ns,5712.7
+niort_ecc_rf128,bench_idle_to_ns,8544.9
+niort_ecc_rf128,bench_quarter_from_ns,2874.7
+niort_ecc_rf128,bench_quarter_to_ns,5694.4
+niort_ecc_rf128,bench_read_cycles_per_line,2
+niort_ecc_rf128,bench_read_latency_cycles,7
+niort_ecc_rf128,bench_write_cycles_per_line,2
+niort_ecc_rf128,cell_area_um2,6770.09
+niort_ecc_rf128,core_area_um2,13218.4
+niort_ecc_rf128,die_area_um2,14290.8
+niort_ecc_rf128,excepted_endpoints,0
+niort_ecc_rf128,exceptions,2
+niort_ecc_rf128,hold_slack_ns,0.007794
+niort_ecc_rf128,period_ns,0.833
+niort_ecc_rf128,power_mw,71.6275
+niort_ecc_rf128,read_cycles_per_line_x_codewords,8
+niort_ecc_rf128,setup_slack_ns,0.02042
+niort_ecc_rf128,synth_cells,35473
+niort_ecc_rf128,timed_endpoints,39950
+niort_ecc_rf128,wire_length_um,324283
