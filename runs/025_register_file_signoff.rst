@@ -1,0 +1,231 @@
+.. ----------------------------------------------------------------------------
+.. 025_register_file_signoff.rst: sign-off of the rf128 derivative (1.5)
+.. ----------------------------------------------------------------------------
+
+====================================================
+Run 25: sign-off of the register-file derivative
+====================================================
+
+1 Run
+-----
+
+A fresh clone of commit c8ce9a0 beside the locked limits, with an empty
+build folder and an empty home folder, ran::
+
+    make signoff VARIANT=rf128 THREADS=8 SIGNOFF_ARGS=--record
+
+It synthesized the derivative's RTL, built its layout to GDS at eight
+threads, ran the whole sign-off of ``signoff/niort_ecc_rf128.toml`` and
+then the derivative's own checks, which built release 1.3's and the column
+derivative's layouts from the same commit. The final DEF (SHA-256
+7d1f8935...) equals the working build's, on which the DRC seed draws of
+section 5 ran. The flow took about 6 minutes and the sign-off 17.
+
+2 Verdict
+---------
+
+``SIGNOFF PASS niort_ecc_rf128: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with the goals 12 of 12 (periods 833 and
+1,666 ps, latency 7 cycles, 4 codewords, drop 2.12%, die area 14,291 um2,
+and the locked goals). The figures went to ``runs/signoff.csv`` under
+``niort_ecc_rf128``.
+
+The derivative's own checks then ran on the same layout: 12 passed, 1
+failed. ``check-handoff-lef`` could not build the abstract: the script
+that opens the keep-out took each routing blockage of the layout for a
+keep-out box, and this layout has ten more, on V3 and V4 over the macros'
+pin columns (run 23, section 7). The keep-out is now the one placement
+blockage and the layers blocked over its box (commit 7120461); release
+1.3's and the column derivative's abstracts rebuild byte-identical, and the
+check passed on this layout in the working build (``PASS 2478 pins on
+their edges and layers, keep-out open on LVTN LVTP M1 M2 M3 M4 M5 SLVTN
+SLVTP``). The other twelve passed: floorplan (67 items), spares (1.32%,
+worst point 19.5 um), gating, Vt mix, reset, scan shift, power, ready, drop
+per rail, hand-off constraints (four mode and corner pairs within 1 ps), and
+``check-release-1.3-def`` and ``check-release-1.4-def``, which built both
+released layouts from this commit in the same clone and found their final
+DEFs equal to the released ones (``OK``).
+
+3 Figures
+---------
+
+From the sign-off report, and the own checks where named.
+
+==========================================  ==========================================
+Figure                                      Run 25
+==========================================  ==========================================
+Setup at SS, func (worst path)              +20.4 ps (syndrome to locator)
+Setup at SS, shift                          +2,194.5 ps
+Hold at FF, func and shift                  +7.8 ps (correction stage to stage)
+Hold at SS                                  +20.1 ps
+Output ports at SS, setup / hold            +47.2 / +90.5 ps
+Port registers against the skew window      26.6 of 41.7 ps (clk), 5.6 of 83.3 ps
+                                            (reg_clk)
+Clock slew, TT                              52.2 of 60 ps
+Die, core                                   14,290.8 um2, 13,218.4 um2
+Cells (buffers and ties aside), placed      35,453; 41,570 standard cells and 5
+                                            macros, 6,770.1 um2
+Utilization after routing                   62.4% (floorplan check)
+Wire                                        324,283 um, 303,697 um of it signal
+Sign-off power, full-load window, TT        71.63 mW, macros 32.9 mW
+Standard cells, full load, TT (own check)   39.09 mW, 65.1 pJ a line; quarter load
+                                            31.9%, idle 6.2%
+Static drop VDD / VSS (own check)           1.16% / 1.28%
+Mutants                                     30 of 30, 20 of 20 (collision bench
+                                            among the benches)
+Coverage, lines and branches                100% and 100%
+Gated flops, SLVT                           97.6% of 9,105; 0%
+Spares                                      34 sets, 543 cells, 1.32% of the
+                                            logic cells, every point within 19.5 um
+==========================================  ==========================================
+
+4 Hold and the SRAM clock leads
+-------------------------------
+
+Hold-repair cells by the class of endpoint they serve, at FF
+(``make report-hold VARIANT=rf128``), against release 1.3's of run 18:
+
+===============  ============  ===========
+Class            Release 1.3   Derivative
+===============  ============  ===========
+Input ports      1,004         794
+Scan links       88            139
+SRAM pins        14            0
+Other D pins     30            192
+Across clocks    24            37
+Total            1,160         1,162
+===============  ============  ===========
+
+The post-route floor is 9 ps (run 23, section 7). On this layout the
+routed extraction read hold at most 4.7 ps above sign-off over the 1,180
+endpoints within -5 to 15 ps of zero at FF (``make report-hold-gap
+VARIANT=rf128``), and sign-off holds +7.8 ps, above the 2.7 ps the floor
+keeps. The register file leads and their window are given in the
+specification, section 16.9: write ports 24 to 95 ps, built 34.7 to
+43.4 ps; read ports 36.1 to 45.4 ps, unbounded.
+
+5 DRC windows
+-------------
+
+The sign-off DRC deck checks 36 of the derivative's 153 windows (a 17 x 9
+grid of 9.82 x 9.51 um) per draw, and ``--seed`` draws others. Besides the
+default draw, which is the same for run 25 and the working build, draws
+with seeds 1 to 40, each with its own ``--out``
+(``build/signoff/rf128_drc_sN``), ran one at a time on the working build's
+final DEF, which equals run 25's and run 26's. All 41 draws passed. Each
+draw's window layouts were mapped to the grid with
+``scripts/drc_windows.py``; seeds 33 to 37 were the first five in a row to
+add no window, and seeds 38 to 40, already queued, added none either.
+
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+Draw        New     In all    Draw        New     In all    Draw        New     In all
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+default     36      36        seed 14     0       127       seed 28     1       138
+seed 1      25      61        seed 15     3       130       seed 29     1       139
+seed 2      19      80        seed 16     0       130       seed 30     0       139
+seed 3      11      91        seed 17     1       131       seed 31     0       139
+seed 4      10      101       seed 18     1       132       seed 32     1       140
+seed 5      7       108       seed 19     2       134       seed 33     0       140
+seed 6      7       115       seed 20     1       135       seed 34     0       140
+seed 7      4       119       seed 21     0       135       seed 35     0       140
+seed 8      3       122       seed 22     1       136       seed 36     0       140
+seed 9      3       125       seed 23     0       136       seed 37     0       140
+seed 10     0       125       seed 24     1       137       seed 38     0       140
+seed 11     0       125       seed 25     0       137       seed 39     0       140
+seed 12     1       126       seed 26     0       137       seed 40     0       140
+seed 13     1       127       seed 27     0       137
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+
+140 of the 153 windows were drawn. The 13 that no draw reached, with what
+covers them (column and row from the south-west corner; share of the
+window's area):
+
+=======  ====================  ====================  =================================
+Window   x (um)                y (um)                Covered by
+=======  ====================  ====================  =================================
+6, 3     58.9 to 68.8          28.5 to 38.0          keep-out 100%
+4, 4     39.3 to 49.1          38.0 to 47.5          keep-out 100%
+6, 4     58.9 to 68.8          38.0 to 47.5          keep-out 100%
+4, 5     39.3 to 49.1          47.5 to 57.1          keep-out 100%
+5, 5     49.1 to 58.9          47.5 to 57.1          keep-out 100%
+6, 5     58.9 to 68.8          47.5 to 57.1          keep-out 100%
+14, 3    137.5 to 147.3        28.5 to 38.0          macro 3 85%
+16, 3    157.1 to 167.0        28.5 to 38.0          macro 4 67%
+12, 4    117.9 to 127.7        38.0 to 47.5          macro 2 80%
+16, 5    157.1 to 167.0        47.5 to 57.1          macro 4 67%
+0, 5     0.0 to 9.8            47.5 to 57.1          nothing: the encoder strip at the
+                                                     west edge
+1, 5     9.8 to 19.6           47.5 to 57.1          nothing: the encoder strip
+0, 6     0.0 to 9.8            57.1 to 66.6          nothing: the encoder strip at the
+                                                     west edge
+=======  ====================  ====================  =================================
+
+The last three hold standard cells and wiring like their drawn neighbours,
+and were not checked on this layout.
+
+6 Continuous integration
+------------------------
+
+A fresh clone of commit c3050b9 with an empty home folder ran ``.ci/run``
+at four threads (``THREADS=4``), beside the release run of section 7 at
+eight: 28 steps passed, none failed, in 8 minutes 32 seconds, against the 20
+minutes that CI aims at. The step times, in seconds:
+
+========================================  =====  ========================================  =====
+Step                                      Time   Step                                      Time
+========================================  =====  ========================================  =====
+test-model                                3      col-place                                 19
+function (release 1.3)                    156    col-check-floorplan, -fault, -spares      8
+place                                     14     rf128-function                            145
+placed.v                                  1      collision                                 11
+early                                     59     fault-read-priority                       32
+check-floorplan, -fault                   4      rf128-place                               20
+check-spares, -fault                      6      rf128-check-floorplan, -fault             5
+check-gating, -vt, -reset-rtl             3      rf128-check-spares, -gating,              5
+                                                 -reset-rtl
+check-scan                                5      rf128-equiv                               7
+equiv                                     8
+========================================  =====  ========================================  =====
+
+The two function steps (lock, design, bench, mutants and coverage of each
+design) take 60% of the time. The same CI on a clone of the same commit
+with ``tests/faults/rf128_read_priority.patch`` applied to the derivative's
+RTL failed, as it must: 25 passed, 3 failed (``rf128-function``: the locked
+bench's ``test=protocol`` fails and with it coverage and mutants;
+``collision``: the derivative fails failed_stored, completions and chains
+with lines no rule explains; ``fault-read-priority``: the patch no longer
+applies to the patched copy), in 6 minutes.
+
+7 Release run (run 26)
+----------------------
+
+A fresh clone of commit c3050b9 (run 25's record committed) beside the
+locked limits, with an empty build folder and an empty home folder, ran at
+eight threads::
+
+    make signoff VARIANT=rf128 THREADS=8 SIGNOFF_ARGS=--release
+    make default-layout-checks THREADS=8
+    make column-layout-checks THREADS=8
+    make handoff VARIANT=rf128 THREADS=8
+    make handoff VARIANT=col THREADS=8
+    make handoff THREADS=8
+
+- ``SIGNOFF PASS niort_ecc_rf128: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults``, with the record 25 of 25; the
+  derivative's own checks 13 of 13, among them ``check-handoff-lef`` and
+  both DEF comparisons (``build/niort_ecc/final/niort_ecc.def: OK``,
+  ``build/niort_ecc_col/final/niort_ecc.def: OK``).
+- Release 1.3's layout: sign-off's power and drop, then its own checks
+  13 of 13 (40.07 mW at full load, drop 1.61% and 1.47%, abstract's 2,480
+  pins equal to release 1.2's).
+- The column derivative's layout: the same, 13 of 13 (42.07 mW, 1.36% and
+  1.34%, 2,478 pins on their edges).
+- The three hand-off sets, 16 files and a manifest each, naming their
+  layout, commit c3050b9 and a clean checkout.
+
+The final DEFs equal run 25's and the working build's: register-file
+derivative 7d1f8935..., release 1.3 353b3051..., column derivative
+6ee80cd1.... The run took 70 minutes: 30 for the derivative's flow, sign-off
+and own checks (both other layouts built within them), 14 and 15 for the
+other layouts' checks, and 3 to 4 for each hand-off set. The commits after
+c3050b9 change only documents, run records and the tools' README.

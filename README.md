@@ -46,10 +46,17 @@ named only by `design_rf128.json`, its settings live in `flow/rf128`, and the
 release run builds both other layouts and compares their final DEFs with the
 released ones.
 
-The derivative is signed off: run 25 at commit c8ce9a0 with `--record` gave
-SIGNOFF PASS (28 checks, goals 12 of 12, among them the die area of
-14,291 um2). The figures below are run 25's; its final DEF equals the
-working build's. The release run is recorded in run 25's record, section 7.
+The derivative is signed off: run 25 at commit c8ce9a0 with `--record`
+gave SIGNOFF PASS (28 checks, goals 12 of 12, among them the die area of
+14,291 um2); of its own checks, 12 of 13 passed there, and the abstract
+check, which could not build the abstract, passes since commit 7120461. The
+release run, run 26 at commit c3050b9 with `--release`, gave SIGNOFF PASS
+(29 checks, record 25 of 25) with the same final DEF, the derivative's own
+checks 13 of 13, release 1.3's and the column derivative's layouts rebuilt
+to their released final DEFs with their own checks 13 of 13 each, and the
+three hand-off sets. The derivative meets every target of the requirements,
+the grade and its own (specification, section 16.1). The figures below are
+run 25's.
 
 | Figure | Release 1.3 (run 18) | Column derivative (run 21) | Register-file derivative (run 25) |
 |---|---|---|---|
@@ -66,7 +73,7 @@ working build's. The release run is recorded in run 25's record, section 7.
 | Standard cells at full load, TT | 40.07 mW, 66.8 pJ a line | 42.07 mW, 70.1 pJ a line | 39.09 mW, 65.1 pJ a line |
 | Sign-off power, cells and macros | 73.34 mW | 75.20 mW | 71.63 mW |
 | Static drop VDD / VSS | 1.61% / 1.47% | 1.36% / 1.34% | 1.16% / 1.28% |
-| Routed signal wire (clock nets apart) | 347,775 um | 356,199 um | 303,697 um |
+| Routed wire, sign-off figure | 347,775 um | 356,199 um | 324,283 um |
 
 Hold-repair cells by class (release 1.3, then the register-file
 derivative): input ports 1,004 and 794, scan links 88 and 139, SRAM pins 14
@@ -96,6 +103,45 @@ For the integrator, the derivative has its own hand-off set
 (`build/niort_ecc_rf128/handoff/`), and the integration notes, section 14,
 give its macros, pin map by edge, keep-out box, supply pins, drop and the
 chip's shares.
+
+## Targets and results: the register-file derivative
+
+Each figure comes from run 25 at commit c8ce9a0
+([runs/025_register_file_signoff.rst](runs/025_register_file_signoff.rst)),
+a fresh clone beside the locked limits with an empty build folder and an
+empty home folder, which ran `make signoff VARIANT=rf128 THREADS=8
+SIGNOFF_ARGS=--record`: the sign-off command's report, or the own check
+named in the last column. The macros and outline are the project's own
+targets (specification, section 16.1); every other target is the
+requirements' and the grade's, as for release 1.3. Figures that include the
+register files rest on the kit's typical-only view and are estimates.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 27 ps uncertainty | grade: 833 ps | setup slack +20.4 ps | sign-off slack, goals |
+| Register clock | grade: 1,666 ps | met | sign-off slack, goals |
+| Hold at FF (and SS), both modes | 0 ps | +7.8 ps (+20.1 ps) | sign-off slack |
+| Scan shift mode at 200 MHz | 5 ns | setup +2,194.5 ps, hold +7.8 ps | sign-off slack |
+| Port registers within the skew window | 41.7 ps | 26.6 ps | sign-off clocks |
+| Read latency, throughput | grade: 7 cycles, 2 cycles a line, 4 codewords | 7 cycles, 2 cycles a line each way, 4 codewords | bench workload, goals |
+| Die area (frozen outline) | 14,291 um2 | 14,290.8 um2, die 166.968 x 85.590 um | sign-off size, goals |
+| Outline and starting utilization | 2:1 at 52% of release 1.3's cells | core 162.648 x 81.270 um, 52.0% (51.6% on its own cells) | floorplan stage, `scripts/check_floorplan.py` |
+| Alignment buffer | five `fakeregfile_128x64`, one row east of the box, unmirrored, a pin channel of 6 um each | five in one row in bit order, channels of 7.27 um | `scripts/check_floorplan.py` |
+| Pin edges | release 1.3's: PHY south at 89.6 nm or more, host north, the rest east | 2,478 pins on their edges and stretches, PHY write pitch 89.6 nm | `scripts/check_floorplan.py`, `scripts/lef_digest.py` |
+| Keep-out: release 1.3's box, a third in and halfway up; no cells, no signal wire below M6 | 641 sites by 128 rows, 1 um | 641 by 128, centre 0.14 um off; 0 cells, 0 segments | `scripts/check_floorplan.py` |
+| Static IR drop per rail, full load | 2.12% VDD, 1.79% VSS | 1.16% VDD, 1.28% VSS, estimate | sign-off ir, `scripts/ir_rails.py` |
+| SLVT share of cells | 35% | 0% | `scripts/vt_mix.py` |
+| Flops behind clock gates | 90% | 97.6% of 9,105 | `scripts/clock_gating.py` |
+| Full-load power, standard cells | grade: 42.4 mW at TT | 39.09 mW, 65.1 pJ a line | `scripts/power_windows.sh` |
+| Idle and 25% load, standard cells | 15% and 40% of full load | 6.2% and 31.9% | `scripts/power_windows.sh` |
+| Spare cells | about 1%, every point within 20 um | 543 in 34 sets (1.32%), every point within 19.5 um | `scripts/check_spares.py` |
+| host_rd_ready on no clock gate enable | 0 | 0 | `scripts/ready_endpoints.tcl` |
+| Abstract | pins on their edges, keep-out open on every implant, release 1.3's obstruction layers | 2,478 pins on their edges and layers; keep-out open on LVTN, LVTP, SLVTN, SLVTP and M1 to M5 (since commit 7120461) | `scripts/lef_digest.py` |
+| Releases 1.3 and 1.4 unmoved | final DEFs 353b3051... and 6ee80cd1... | equal, both built from commit c8ce9a0 in run 25's clone | `make check-release-1.3-def`, `check-release-1.4-def` |
+| Responses against release 1.3 | every difference a rule of interface section 3.6 | 92 lines in 5 tests, each explained; random in-order traffic none | `make collision` (run 24) |
+| Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | sign-off coverage, mutants |
+| DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; 140 of 153 windows drawn by 41 passing draws, 13 not reached (keep-out 6, register files 4, encoder strip 3) | sign-off drc, lvs, routing |
+| Scan chains, reset | 16 chains; no control output unknown | 16 chains shift; 0 | `scripts/scan_shift.sh`, `scripts/reset_check.sh` |
 
 ## Release 1.4
 
@@ -277,30 +323,40 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 ## Releases
 
-Release 1.4 is built from this checkout: its release run is run 22 at
-commit 00593ab (section 7 of run 21's record); it is tagged `v1.4`, and
+Release 1.5 is built from this checkout: its release run is run 26 at
+commit c3050b9 (section 7 of run 25's record); it is tagged `v1.5`, and
 should the tag not come through, the commit names it; the commits after it
-change only documents and run records. To rebuild it from a fresh
-clone beside the locked limits, with the derivative's hand-off set and
-release 1.3's:
+change only documents and run records. To rebuild it from a fresh clone
+beside the locked limits, with the three hand-off sets:
 
-    make signoff VARIANT=col THREADS=8 SIGNOFF_ARGS=--release
+    make signoff VARIANT=rf128 THREADS=8 SIGNOFF_ARGS=--release
     make default-layout-checks THREADS=8
+    make column-layout-checks THREADS=8
+    make handoff VARIANT=rf128 THREADS=8
     make handoff VARIANT=col THREADS=8
     make handoff THREADS=8
 
-The first command builds the derivative to GDS, runs the whole sign-off and
-the derivative's own checks, among them `check-release-1.3-def`, which builds
-release 1.3's layout from this checkout and compares its final DEF with
-release 1.3's (SHA-256 353b3051...). The second runs sign-off's power and
-drop on release 1.3's layout and every own check on it. The hand-off sets
-land in `build/niort_ecc_col/handoff/` and `build/niort_ecc/handoff/`: merged
-GDS, abstract LEF, Liberty at SS and FF, the final netlist, SPEF at SS and
-FF, standalone constraints of both modes, the clock insertion delays, the
-idle, 25% and full-load power reports at 1.2 GHz with the VCD of each
-window, and a manifest naming the layout, each file's hash and the commit.
-[doc/integration.rst](doc/integration.rst) is the integration team's guide
-to both (section 13 for the derivative).
+The first command builds the register-file derivative to GDS, runs the whole
+sign-off and the derivative's own checks, among them
+`check-release-1.3-def` and `check-release-1.4-def`, which build release
+1.3's and the column derivative's layouts from this checkout and compare
+their final DEFs with the released ones (SHA-256 353b3051... and
+6ee80cd1...). The next two run sign-off's power and drop on those layouts
+and every own check on each. The hand-off sets land in
+`build/niort_ecc_rf128/handoff/`, `build/niort_ecc_col/handoff/` and
+`build/niort_ecc/handoff/`: merged GDS, abstract LEF, Liberty at SS and FF,
+the final netlist, SPEF at SS and FF, standalone constraints of both modes,
+the clock insertion delays, the idle, 25% and full-load power reports at
+1.2 GHz with the VCD of each window, and a manifest naming the layout, each
+file's hash and the commit. [doc/integration.rst](doc/integration.rst) is
+the integration team's guide to all three (section 13 for the column
+derivative, 14 for the register-file derivative).
+
+Release 1.4 is rebuilt from its own commit, 00593ab (tag `v1.4`, release run
+22), by `make signoff VARIANT=col THREADS=8 SIGNOFF_ARGS=--release`, `make
+default-layout-checks THREADS=8`, `make handoff VARIANT=col THREADS=8` and
+`make handoff THREADS=8`; this checkout builds the same layout (the DEF
+comparison above).
 
 Release 1.3 is rebuilt from its own commit, 2d3f99f (tag `v1.3`, release run
 19), by `make signoff THREADS=8 SIGNOFF_ARGS=--release` and `make handoff
@@ -331,7 +387,41 @@ typical-only Liberty and no layout. Every figure that includes SRAM timing
 an estimate, and the SRAMs are empty cells in the GDS.
 
 Open or weak, and listed here rather than in `signoff/pending` because
-nothing fails. The column derivative:
+nothing fails. The register-file derivative:
+
+- Its responses differ from release 1.3's in the cases listed above, all
+  outside the interface's tag order; the collision bench shows each one and
+  none in random in-order traffic. The case in which only ORDER differs
+  (row 1 with U's later half broken) is described in the interface document
+  but not in the bench, which holds each case to equal counts where the
+  responses are equal. The bench's random traffic keeps the tag order; its
+  out-of-order cases are directed.
+- DRC: the deck checks 36 of the derivative's 153 windows a draw. 41
+  passing draws (the default one and seeds 1 to 40) reached 140 windows,
+  and the last eight added none. The 13 windows not reached lie over the
+  monitor keep-out (6), a register file (4), or in the encoder strip at the
+  west edge, over nothing that would explain it (3); they are listed in run
+  25's record, section 5, and were not checked on this layout.
+- CI proves the placed netlists only. The scan reorder fault of the clock
+  tree stage (review X3) passed CI and was caught by sign-off's
+  equivalence, rtl and gate-level checks; CI does not run the later stages.
+- The syndrome trees and the locator sit in the band south of the register
+  file row, beside the align register that feeds them, not north of the row
+  as the data flow's order past the macros would put them; a fence that put
+  them there lost 13.7 ps at placement (run 23). Each placement trial ran
+  with one seed.
+- The two spare grid points in the middle of the keep-out get no set; the
+  worst core point is 19.5 um from a set, against 20 um.
+- The register file is the kit's `fakeregfile_128x64`, with an abstract LEF,
+  a typical-only Liberty and no layout, and its M4 supply stripes stand
+  24 nm from its pins; the cut blockages over its pin column keep the
+  router's vias off them. Figures that include its timing, power or
+  currents are estimates.
+- Sign-off's bench and gate-level checks run the locked bench alone; the
+  collision and replay benches count in the mutation and coverage checks
+  and in CI.
+
+The column derivative:
 
 - Hold at FF is +2.4 ps on the derivative (release 1.3: +5.8 ps). The 7 ps
   post-route floor assumes the flow's extraction reads at most 3.3 ps above
@@ -397,19 +487,22 @@ Release 1.3's layout, and both where not said otherwise:
 | Path | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL with release 1.2's function, one module per file |
+| `rtl/rf128/` | the register-file derivative's alignment buffer and register file wrapper, named only by `design_rf128.json` |
+| `design.json`, `design_rf128.json` | design descriptions: RTL and bench files, clocks, macros of release 1.3's design and of the register-file derivative |
 | `tb/` | self-checking testbench of release 1.2 (locked), SRAM model, check benches |
+| `tests/macros/` | the project's own model of the 128-word register file |
 | `model/` | Python reference model and vector generator |
 | `tests/cases/` | generated test vectors |
 | `tests/faults/` | deliberate faults that the own checks must catch |
-| `tests/bench/` | a second bench of the block: replay responses under stalls and resets |
+| `tests/bench/` | further benches of the block: replay responses under stalls and resets, and the collision bench of the register-file derivative's port rules |
 | `tests/reference/` | digest of release 1.2's abstract LEF, against which the hand-off LEF is checked |
-| `tests/targets/` | each layout's own-check targets: outline, settings, keep-out, pin edges, abstract |
+| `tests/targets/` | each layout's own-check targets: outline, settings, keep-out in sites and rows, pin edges, macros, spare grid, abstract |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, hold repair, view and picture scripts; release 1.3's layout settings (`flow/config.mk`) |
-| `flow/col/` | the column derivative's settings, floorplan and placement region, read only with `VARIANT=col` |
+| `flow/col/`, `flow/rf128/` | each derivative's settings, floorplan and placement region, read only with `VARIANT=col` or `VARIANT=rf128` |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configurations of both layouts, their shared part and the locked limits |
+| `signoff/` | sign-off configurations of the three layouts, their shared part and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and records |
 
@@ -419,16 +512,19 @@ The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 OpenROAD and KLayout for pictures, reports and the GDS merge, and Python 3.
 Outputs go to `build/`: release 1.3's layout to `build/niort_ecc/`, the
-derivative's to `build/niort_ecc_col/`. Every layout command below builds
-release 1.3's layout; with `VARIANT=col` it builds the derivative.
+derivatives' to `build/niort_ecc_col/` and `build/niort_ecc_rf128/`. Every
+layout command below builds release 1.3's layout; with `VARIANT=col` or
+`VARIANT=rf128` it builds that derivative.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants, both layouts through placement with their floorplan and spare checks, early sign-off, scan checks and equivalence |
+| `make ci` | the test command: model tests, bench and mutants of both designs, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks and equivalence of both designs; it prints each step's time |
 | `make synth floorplan place cts route eco final gds` | the layout stages, each restarted only when its inputs change (`eco` is the post-route hold stage) |
 | `make signoff` | builds the layout to GDS, runs the whole sign-off and the own checks |
-| `make default-layout-checks` | in a derivative's release: release 1.3's layout, sign-off's power and drop on it, and its own checks |
-| `make check-release-1.3-def check-release-1.3-def-fault` | release 1.3's layout built from this checkout against release 1.3's final DEF, and its seen failure |
+| `make default-layout-checks column-layout-checks` | in a derivative's release: release 1.3's or the column derivative's layout, sign-off's power and drop on it, and its own checks |
+| `make check-release-1.3-def check-release-1.4-def check-release-1.3-def-fault` | release 1.3's and the column derivative's layouts built from this checkout against their released final DEFs, and the comparison's seen failure |
+| `make collision` | the collision bench on the register-file derivative and release 1.3's RTL, every differing response held to interface section 3.6 |
+| `make fault-read-priority` | the derivative's benches on a copy with its read priority swapped, which must fail |
 | `make handoff` | the hand-off set in the layout's `handoff/` folder |
 | `make report-hold report-paths` | hold buffers by endpoint class and the worst SRAM paths |
 | `make report-ready` | every endpoint that `host_rd_ready` reaches, failing on a clock gate enable |
