@@ -1348,7 +1348,7 @@ South, west stretch     phy_a_wr, phy_b_wr (2 x 322)         644       57.7     
 South, the rest         phy_a_rd, phy_b_rd (2 x 328)         656      104.9         160
 North, west stretch     host_wr                              515       57.7         112
 North, the rest         host_rd                              523      104.9         201
-East                    scan, AXI4-Lite, clocks, resets,     140        85.6    96 in runs
+East                    scan, AXI4-Lite, clocks, resets,     140       85.6          96
                         reg_irq
 ======================  =================================  =====  =========  ==========
 

@@ -166,7 +166,7 @@ Layout                                 Setup SS    Hold FF    Drop VDD / VSS    
 7 by 4 spares, release 1.3's grid      --          --         --                  equiv, rtl, gatesim, power,
                                                                                   ir failed (scan reorder)
 8 by 4 spares, scan reorder fixed      +22.7 ps    +0.6 ps    2.21% / 1.74%       drop goal failed (2.21%)
-Final settings (section 7)             see the sign-off record (run 24)
+Final settings (section 7)             +20.4 ps    +7.8 ps    1.16% / 1.28%       pass (run 25, same DEF)
 =====================================  ==========  =========  ==================  ==========================
 
 Every other check passed on the second layout, the locked bench's

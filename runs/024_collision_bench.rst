@@ -51,7 +51,8 @@ chains           five and six completions a cycle apart; a    PASS        PASS  
                  line one cycle after row 1's U; T's and U's
                  later halves in one cycle
 resets           core resets of 1 to 3 cycles at skews 0 to   PASS        PASS        FAIL        30
-                 3 among overlapping halves, then new traffic
+                 3 among overlapping halves, then new
+                 traffic
 random, seed 1   in-order lockstep traffic, skew of either    PASS        PASS        PASS        0
                  sign, gaps, short stalls
 random, seed 2   as seed 1                                    PASS        PASS        PASS        0
