@@ -28,7 +28,13 @@ section 5 ran. The flow took about 6 minutes and the sign-off 17.
 rebuilt, levels, faults, record``, with the goals 12 of 12 (periods 833 and
 1,666 ps, latency 7 cycles, 4 codewords, drop 2.12%, die area 14,291 um2,
 and the locked goals). The figures went to ``runs/signoff.csv`` under
-``niort_ecc_rf128``.
+``niort_ecc_rf128``. The goals as the report gives them: ``period_ns`` 0.833
+(at most 0.833), ``period_reg_clk_ns`` 1.666 (at most 1.666), read latency
+7 cycles (at most 7), 4 codewords a cycle (at least 4), ``ir_drop_pct``
+1.284 (at most 2.12), ``die_area_um2`` 14,291 (at most 14,291, and at most
+16,098 by the locked limits). ``signoff validate`` reads all three
+configurations (release 1.3's, the column derivative's and this one) as
+valid, each naming its own design description and macro.
 
 The derivative's own checks then ran on the same layout: 12 passed, 1
 failed. ``check-handoff-lef`` could not build the abstract: the script
