@@ -409,7 +409,10 @@ nothing fails. The register-file derivative:
   file row, beside the align register that feeds them, not north of the row
   as the data flow's order past the macros would put them; a fence that put
   them there lost 13.7 ps at placement (run 23). Each placement trial ran
-  with one seed.
+  with one seed. The 5.4 um bands that the encoder's fence leaves at the
+  south and north edges of the west strip, for the write ports' buffers,
+  also took locator cells, away from the rest of the locator (see the
+  picture).
 - The two spare grid points in the middle of the keep-out get no set; the
   worst core point is 19.5 um from a set, against 20 um.
 - The register file is the kit's `fakeregfile_128x64`, with an abstract LEF,
