@@ -149,8 +149,12 @@ $(BUILD)/views_%.sha256: FORCE | $(FINAL).def
 # Stages
 # ----------------------------------------------------------------------------
 
+# An ECO layout (ECO_OF set) takes its netlist and its layout ahead of the
+# final stage from eco.mk.
+ifeq ($(ECO_OF),)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha256
 	$(PNR) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(BUILD)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -174,8 +178,12 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 $(BUILD)/routed.odb: $(BUILD)/route.sha256
 	$(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
+ifeq ($(ECO_OF),)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	$(PNR) flow/hold_eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+else
+include eco.mk
+endif
 
 $(FINAL).def: $(BUILD)/final.sha256
 	$(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0

@@ -440,6 +440,61 @@ defined from the second edge after the reset edge (E0 + 2) and are 0 in the cycl
 after it. The valid and ready outputs of section 6 are defined from the reset
 edge itself.
 
+5.4 Error injection
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 can inject an error into one line on its way to the PHY, so that
+firmware can exercise the read path's correction, poison, counters, STATUS and
+log on working devices. The pattern and devices are set in the registers
+INJECT_DEVICE_A, INJECT_DEVICE_B and INJECT_PATTERN (section 7), and a write of
+1 to ARM (INJECT_CONTROL bit 0) arms one injection. Releases 1.4 and 1.5 have no
+injection and read ID 0x4E450002.
+
+A device is selected by INJECT_DEVICE_A or INJECT_DEVICE_B when the register's
+bit 7 is 1 and its bits 4:0 hold the device number d (0 to 19, numbered as
+DEVICE_COUNT[d] and the specification, section 2.1). Indices 20 to 31 select no
+device, and both registers on one index select that one device. The mask of a
+line has INJECT_PATTERN in the symbol of each selected device in each of the
+eight codewords, with pattern bit i on symbol bit i (bits 3:0 in the low
+nibble, bits 7:4 in the high nibble of the specification, section 2.2), and 0
+elsewhere. The injected line's groups are the encoded groups XORed with the
+mask, data and check symbols alike, so the line carries the error on its
+way to the DRAM and its check symbols are those of the line as written.
+
+The arm is taken by the first line whose group 0 is launched into the PHY output
+registers (section 5.2) at a ``clk`` edge one core cycle or more after the
+arm write's effect edge (section 8.1). Group 0 is XORed with the mask formed
+from the three registers as they stand in the cycle that ends at that launch
+edge, and group 1, in the next cycle, with the same mask, whatever is written
+to the registers in between. The line that takes the arm is injected in both
+groups and no other line is changed. A line launched at the effect edge itself
+does not take the arm. ARM reads 1 while the arm is pending and 0 once a line
+has taken it. A read whose data edge is two core cycles or more after that
+launch edge reads 0, and one whose data edge is the launch edge or the next
+``clk`` edge still reads 1.
+
+The arm is taken only at a launch edge at which ``reg_reset`` was inactive in
+the cycle that ends there (section 6.3). A line with no selected device, or
+with INJECT_PATTERN at 0, still takes the arm and leaves unchanged. A beat 0
+that is dropped by a framing error (section 5.1) is never launched, so it
+never takes the arm. Without an arm every line leaves exactly as it would
+without injection, and injection adds no cycle to the write path.
+
+The host write port carries no address or tag, so the arm is taken by the next
+line written on the pair, whatever its address. The sequence that firmware
+must follow is given in the integration notes, section 15.
+
+The scheme behind this is a toggle pair. A write of 1 to ARM while no arm is
+pending inverts the ``reg_clk`` flop ARM_TOGGLE, and a line that takes the arm
+inverts the ``clk`` flop TAKEN_TOGGLE at the ``clk`` edge after its launch edge.
+An arm is pending while the two differ. No line is launched at that edge,
+because lines are launched at least two cycles apart. The core reads
+ARM_TOGGLE, the register reset and the three registers directly, as
+synchronous paths, and the register file reads TAKEN_TOGGLE in the same way. Both toggles are cleared by the register reset
+alone, TAKEN_TOGGLE one core cycle before ARM_TOGGLE, which is why the core
+also checks the register reset before it takes an arm. The selected devices
+and the pattern are held in ``clk`` flops at the launch edge for group 1.
+
 --------
 6 Resets
 --------
@@ -485,15 +540,22 @@ affected.
      - ``host_rd_valid`` and the side-band bits 0
      - 0 until a line completes after the reset
    * - ``phy_*_wr``
-     - group 0 launched if beat 1 is accepted here
-     - ``phy_*_wr_valid`` 0, except group 1 of a launched group 0
-     - 0 until a line is accepted after the reset
+     - group 0 launched if beat 1 is accepted here, and it can take a pending
+       arm (release 1.6)
+     - ``phy_*_wr_valid`` 0, except group 1 of a launched group 0, which
+       carries the mask of its group 0
+     - 0 until a line is accepted after the reset, and that line takes an arm
+       still pending
 
 A core reset clears the read path, the write path, the tag table, the return
 queue, the replay list and the clk-side event registers. Halves and lines in
 flight are discarded without a response. A line can be cut after its beat 0 on
 ``host_rd_*``. Events still in the clk-side event registers when they are cleared
 do not reach the register file, and no event is counted twice.
+
+A core reset alone leaves the injection registers as they are (release 1.6). A
+pending arm stays pending and is taken by the first line launched after the
+release edge, and a taken arm stays taken.
 
 6.3 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,6 +570,36 @@ protocol errors produced while the register file is in reset are not counted,
 with the boundary given in section 9. In the first cycle after the release edge
 the readies are high and an access is taken.
 
+In release 1.6 the register reset also cancels error injection (section 5.4).
+With the reset edge at R, the release edge at E and the ``clk`` edges between
+them counted from R, the injection behaves as listed below. The four injection
+registers and ARM_TOGGLE are cleared at the ``reg_clk`` edge after R, and
+TAKEN_TOGGLE at the ``clk`` edge after R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Line launched at R with an arm pending
+     - Takes the arm. Both groups carry the mask, group 1 at R + 1 (one core
+       cycle after R). The reset clears TAKEN_TOGGLE at R + 1 all the same, and
+       ARM reads 0 after the reset.
+   * - Line launched at any ``clk`` edge after R up to and including E
+     - Takes no arm and leaves unchanged, whatever the arm and toggles show
+       in those cycles.
+   * - Arm pending at R and not taken at R
+     - Cancelled. ARM reads 0 after the reset.
+   * - Finished injection before R (both toggles at 1)
+     - No line is injected. TAKEN_TOGGLE is cleared one core cycle before
+       ARM_TOGGLE, but the core takes no arm while ``reg_reset`` is active.
+   * - Arm write whose effect edge is R
+     - ARM_TOGGLE is inverted at R and cleared at the next ``reg_clk`` edge.
+       No line takes it.
+   * - First line launched after E
+     - Leaves unchanged until ARM is written again.
+
 ---------------
 7 Register map
 ---------------
@@ -519,8 +611,8 @@ The registers are listed below. They are 32 bits wide at byte addresses, and
 =========================  ====================  =================  ===============================
 Address                    Name                  Access             Content
 =========================  ====================  =================  ===============================
-0x000                      ID                    RO                 0x4E450002: bits 31:16 0x4E45,
-                                                                    bits 15:0 revision 2
+0x000                      ID                    RO                 0x4E450003: bits 31:16 0x4E45,
+                                                                    bits 15:0 revision 3
 0x004                      STATUS                W1C                sticky bits 7:0, listed below
 0x008                      IRQ_ENABLE            RW                 bits 7:0 enable the STATUS
                                                                     bits of the same number
@@ -533,6 +625,14 @@ Address                    Name                  Access             Content
                                                                     corrected line
 0x018                      LAST_POISONED         RO                 bit 31 valid, bits 5:0 tag of
                                                                     the last poisoned line
+0x020                      INJECT_CONTROL        RW                 bit 0 ARM, one injection
+                                                                    (release 1.6, section 5.4)
+0x024                      INJECT_DEVICE_A       RW                 bit 7 enable, bits 4:0 device
+                                                                    (release 1.6)
+0x028                      INJECT_DEVICE_B       RW                 bit 7 enable, bits 4:0 device
+                                                                    (release 1.6)
+0x02C                      INJECT_PATTERN        RW                 bits 7:0, error value
+                                                                    (release 1.6)
 0x040 + 4d, d = 0 to 19    DEVICE_COUNT[d]       RO, write clears   bits 15:0, corrected lines of
                                                                     device d, saturating
 =========================  ====================  =================  ===============================
@@ -541,7 +641,16 @@ The DEVICE_COUNT registers lie at 0x040 to 0x08C. A write to a counter clears it
 whatever the data. Write data above bit 7 is ignored, and IRQ_ENABLE reads back
 bits 7:0 as written. The revision in ID is 2 for release 1.2, which adds STATUS
 bit 7 and IRQ_ENABLE bit 7. Releases 1.0 and 1.1 read 0x4E450001 and have
-neither bit (both read 0 there).
+neither bit (both read 0 there). Release 1.6 reads 0x4E450003 and adds the
+four injection registers at 0x020 to 0x02C. Releases 1.2 to 1.5 read
+0x4E450002, and there these four addresses are unmapped (SLVERR).
+
+The injection registers are reset by the register reset alone and keep their
+values through a core reset. INJECT_DEVICE_A and INJECT_DEVICE_B hold bits 7
+and 4:0 and read bits 6:5 as 0. INJECT_PATTERN holds bits 7:0. A write of 1 to
+ARM arms one injection when none is pending. A write of 0 does nothing, and a
+write of 1 while an arm is pending leaves that one arm pending. Bits 31:1 of
+INJECT_CONTROL read 0 and ignore writes.
 
 The STATUS bits are listed below. Bits 2 to 6 are protocol errors, and each such
 error also adds one to PROTOCOL_COUNT.
@@ -634,6 +743,26 @@ addresses, are listed below.
      - Both bits are cleared, with the rest of STATUS and IRQ_ENABLE.
    * - Core reset (``rst_n``) alone with SATURATED or IRQ_ENABLE bit 7 set
      - Both bits keep their values.
+   * - Write of 1 to ARM whose effect edge is a launch edge, with no arm
+       pending (release 1.6)
+     - The line launched at that edge leaves unchanged. The arm is taken by the
+       next line, launched one core cycle or more later.
+   * - Write of 1 to ARM whose effect edge is the launch edge of the line that
+       takes the pending arm, or the ``clk`` edge after it
+     - The write finds the arm pending and is ignored. That line is injected,
+       and no arm is pending afterwards, so ARM reads 0.
+   * - Write of 1 to ARM while an arm is pending
+     - Ignored. One arm stays pending.
+   * - Write to INJECT_DEVICE_A, INJECT_DEVICE_B or INJECT_PATTERN whose effect
+       edge is a launch edge
+     - The line launched at that edge uses the values before the write.
+   * - Write to those registers between the launch edges of group 0 and group 1
+     - Group 1 keeps the mask of group 0. The new values apply from the next
+       line that takes an arm.
+   * - Read of INJECT_CONTROL whose data edge is the launch edge of the line
+       that takes the arm, or the ``clk`` edge after it
+     - ARM reads 1. A read whose data edge is two core cycles or more after
+       the launch edge reads 0.
    * - Write to ID, LAST_CORRECTED or LAST_POISONED
      - Ignored, response OKAY.
    * - Unmapped address, or ``addr[1:0]`` not 0
@@ -651,7 +780,7 @@ free-running toggle, and each window's result is held for the next two core
 cycles. A window holds at most one line verdict (corrected or poisoned, device
 and tag), because decoded lines complete at least two cycles apart. It also
 holds the number of protocol errors in it, 0 to 16 (5 bits), and the OR of their
-STATUS bits. There are no signals from the register file to the core.
+STATUS bits.
 
 Every ``reg_clk`` edge falls on a ``clk`` edge and ``reg_clk`` has twice the
 period, so exactly one ``reg_clk`` edge falls in the two cycles for which a
@@ -669,3 +798,10 @@ Verdicts and protocol errors that reach the window registers in core cycles
 ending at or before the release edge are therefore not counted. Those in the
 first core cycle after the release edge are counted or not depending on the
 phase of the toggle, and all later ones are counted.
+
+Since release 1.6 the register file also drives the core, for error injection
+(section 5.4). The core reads ARM_TOGGLE, INJECT_DEVICE_A, INJECT_DEVICE_B,
+INJECT_PATTERN and ``reg_reset`` at its own edges, and the register file reads
+TAKEN_TOGGLE at ``reg_clk`` edges. Both clocks come from one source, so these
+are timed as synchronous paths of one ``clk`` period, like the window
+registers above.

@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# eco.mk: release 1.6, error injection as an ECO on release 1.3's layout
+# ----------------------------------------------------------------------------
+
+# Included by the Makefile for VARIANT=inject in place of synthesis and the
+# stages before the final one. Release 1.3 is rebuilt from its frozen RTL
+# and scripts in its own build folder and must be release 1.3 itself.
+INJECT_BASE            = build/$(ECO_OF)
+INJECT_BASE_FINAL      = $(INJECT_BASE)/final/$(DESIGN_NAME)
+INJECT_BASE_SYNTH      = $(INJECT_BASE)/synth/$(DESIGN_NAME).v
+INJECT_BASE_DEF_SHA256 = 353b30517e41638094a44d71610ac599398fe867d931abca58585c7fd455cfc1
+INJECT_SRC             = $(BUILD)/src
+INJECT_PATCHES         = eco/rtl.patch eco/tb.patch
+INJECT_FROZEN_TB      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+INJECT_FROZEN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: inject-src inject-base inject-patch inject-route inject-function inject-equiv
+
+inject-src:   $(INJECT_SRC)/patched.sha256
+inject-base:  $(BUILD)/base.sha256
+inject-patch: $(BUILD)/patched.def
+inject-route: $(BUILD)/routed.def
+
+signoff: inject-src
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# A copy of rtl/ and tb/ with the patches applied; the frozen files stay
+$(INJECT_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(INJECT_FROZEN_RTL) $(INJECT_FROZEN_TB) $(INJECT_PATCHES),)
+
+$(INJECT_SRC)/patched.sha256: $(INJECT_SRC)/inputs.sha256
+	rm -rf $(INJECT_SRC)/rtl $(INJECT_SRC)/tb
+	mkdir -p $(INJECT_SRC)
+	cp -r rtl tb $(INJECT_SRC)/
+	for patch in $(INJECT_PATCHES); do patch -d $(INJECT_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cat $(RTL_FILES) $(BENCH_FILES) | sha256sum > $@
+
+# The patched design and bench, as CI runs them beside the base's
+inject-function: $(INJECT_SRC)/patched.sha256
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(LAYOUT)_function
+
+# ----------------------------------------------------------------------------
+# Base layout
+# ----------------------------------------------------------------------------
+
+$(BUILD)/base.sha256: FORCE
+	$(MAKE) --no-print-directory VARIANT= final
+	@echo "$(INJECT_BASE_DEF_SHA256)  $(INJECT_BASE_FINAL).def" | sha256sum --check --strict \
+	  || { echo "the base is not release 1.3's layout"; exit 1; }
+	$(call stamp,$(INJECT_BASE_FINAL).def $(INJECT_BASE_FINAL).odb $(INJECT_BASE_SYNTH),)
+
+# ----------------------------------------------------------------------------
+# Netlist patch and the ECO netlist
+# ----------------------------------------------------------------------------
+
+# The committed patch must be the generator's output
+$(BUILD)/netlist.patch: eco/netlist_patch.py eco/netlist.patch
+	@mkdir -p $(@D)
+	python3 eco/netlist_patch.py --output $@
+	diff eco/netlist.patch $@
+
+# Release 1.3's synthesized netlist with the patch: files.synth of sign-off
+$(SYNTH_NETLIST): $(BUILD)/base.sha256 $(BUILD)/netlist.patch eco/apply_netlist.py
+	@mkdir -p $(@D)
+	python3 eco/apply_netlist.py --netlist $(INJECT_BASE_SYNTH) --patch eco/netlist.patch --output $@
+
+# Proof of the ECO netlist against the patched RTL, with release 1.3's
+# synthesis stages as hints
+inject-equiv: $(SYNTH_NETLIST) $(INJECT_SRC)/patched.sha256
+	$(call equiv_proof,$(SYNTH_NETLIST),$(RTL_FILES),$(realpath $(BUILD))/equiv,$(INJECT_BASE)/synth/stages)
+
+# ----------------------------------------------------------------------------
+# Patch on the routed layout of release 1.3
+# ----------------------------------------------------------------------------
+
+INJECT_PATCH_SETTINGS = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS FILL_CELLS
+
+$(BUILD)/patch.sha256: FORCE | $(BUILD)/base.sha256
+	$(call stamp,$(BUILD)/base.sha256 eco/netlist.patch flow/open.tcl flow/scan_nets.tcl flow/inject_eco.tcl \
+	             $(SDC_FILE),$(INJECT_PATCH_SETTINGS))
+
+$(BUILD)/patched.def: $(BUILD)/patch.sha256 | $(BUILD)/netlist.patch
+	@mkdir -p $(REPORTS_DIR)
+	cp $(INJECT_BASE_FINAL).odb $(BUILD)/base.odb
+	INJECT_PATCH=eco/netlist.patch $(PNR) flow/inject_eco.tcl 2>&1 | tee $(BUILD)/patch.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Routing of the new and changed nets alone
+# ----------------------------------------------------------------------------
+
+# Every other net is held as special wiring while these are routed, and only
+# their wiring is spliced into the patched DEF; the check then holds every
+# other net's wiring to release 1.3's text.
+INJECT_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(BUILD)/route.sha256: FORCE | $(BUILD)/patched.def
+	$(call stamp,$(BUILD)/patched.def $(BUILD)/inject_nets.txt flow/eco_route.tcl scripts/eco_splice.py \
+	             scripts/eco_route_check.py scripts/def_nets.py,$(INJECT_ROUTE_SETTINGS))
+
+$(BUILD)/routed.def: $(BUILD)/route.sha256
+	@mkdir -p $(BUILD)/eco_route
+	ECO_DEF=$(BUILD)/patched.def ECO_NETS=$(BUILD)/inject_nets.txt ECO_ROUTED_DEF=$(BUILD)/eco_route/routed.def \
+	ECO_THREADS=$(THREADS) $(PNR) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/eco_splice.py --patched $(BUILD)/patched.def --routed $(BUILD)/eco_route/routed.def \
+	  --nets $(BUILD)/inject_nets.txt --output $@.new
+	python3 scripts/eco_route_check.py --base $(INJECT_BASE_FINAL).def --eco $@.new --nets $(BUILD)/inject_nets.txt \
+	  | tee $(BUILD)/route_check.txt; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
+
+$(BUILD)/eco.odb: $(BUILD)/routed.def flow/eco_load.tcl
+	ECO_ROUTED_DEF=$< $(PNR) flow/eco_load.tcl 2>&1 | tee $(BUILD)/load.log; test $${PIPESTATUS[0]} -eq 0
