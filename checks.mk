@@ -101,7 +101,7 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
                check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
-               check-handoff-lef check-release-1.3-def check-release-1.4-def
+               check-handoff-lef check-release-1.3-def check-release-1.4-def $(if $(ECO_OF),check-release-1.5-def)
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -186,15 +186,18 @@ check-handoff-lef-fault: $(HANDOFF)/$(DESIGN_NAME).lef
 # ----------------------------------------------------------------------------
 
 # A setting shared by the layouts and changed for a derivative would move a
-# released layout. Release 1.3's layout (runs 18 and 19, commit 2d3f99f) and
-# the column derivative of release 1.4 (runs 21 and 22, commit 00593ab) are
-# built from this checkout and their final DEFs compared with the released
-# ones. check-release-1.3-def-fault shows the comparison failing on a copy
+# released layout. Release 1.3's layout (runs 18 and 19, commit 2d3f99f), the
+# column derivative of release 1.4 (runs 21 and 22, commit 00593ab) and, in
+# release 1.6's own checks, the register-file derivative of release 1.5 (runs
+# 25 and 26, commit c3050b9) are built from this checkout and their final
+# DEFs compared with the released ones. check-release-1.3-def-fault shows the comparison failing on a copy
 # with one coordinate changed.
 RELEASE_1_3_DEF        = build/niort_ecc/final/niort_ecc.def
 RELEASE_1_3_DEF_SHA256 = 353b30517e41638094a44d71610ac599398fe867d931abca58585c7fd455cfc1
 RELEASE_1_4_DEF        = build/niort_ecc_col/final/niort_ecc.def
 RELEASE_1_4_DEF_SHA256 = 6ee80cd1978af9602a4c89b0ba80c85331f8b2fd29a85f7bf63743d4f32878b8
+RELEASE_1_5_DEF        = build/niort_ecc_rf128/final/niort_ecc.def
+RELEASE_1_5_DEF_SHA256 = 7d1f893551b5d9b19affee55e4da5ad55e5bb4ecc1b1bb7739e893d62204010c
 
 .PHONY: check-release-1.3-def check-release-1.3-def-fault check-release-1.4-def default-layout-checks \
         column-layout-checks
@@ -206,6 +209,10 @@ check-release-1.3-def:
 check-release-1.4-def:
 	$(MAKE) --no-print-directory VARIANT=col final
 	echo "$(RELEASE_1_4_DEF_SHA256)  $(RELEASE_1_4_DEF)" | sha256sum --check --strict
+
+check-release-1.5-def:
+	$(MAKE) --no-print-directory VARIANT=rf128 final
+	echo "$(RELEASE_1_5_DEF_SHA256)  $(RELEASE_1_5_DEF)" | sha256sum --check --strict
 
 check-release-1.3-def-fault:
 	mkdir -p $(CHECKS_DIR)
@@ -232,12 +239,14 @@ column-layout-checks:
 # Each step runs even when an earlier one failed, and the closing line counts
 # them with each step's time. The flow goes through placement on every
 # layout; equivalence proves the placed netlists of release 1.3 and the
-# register-file derivative.
+# register-file derivative, and release 1.6's ECO netlist against its
+# patched RTL. Release 1.6's function checks run on the patched copy.
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
            check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv \
            col-place col-check-floorplan col-check-floorplan-fault col-check-spares \
            rf128-function collision fault-read-priority rf128-place rf128-check-floorplan \
-           rf128-check-floorplan-fault rf128-check-spares rf128-check-gating rf128-check-reset-rtl rf128-equiv
+           rf128-check-floorplan-fault rf128-check-spares rf128-check-gating rf128-check-reset-rtl rf128-equiv \
+           inject-function inject-eco-equiv inject-check-gating inject-check-reset-rtl
 
 # A step of a derivative: col-place is 'make VARIANT=col place'
 col-%:
@@ -245,6 +254,9 @@ col-%:
 
 rf128-%:
 	$(MAKE) --no-print-directory VARIANT=rf128 $*
+
+inject-%:
+	$(MAKE) --no-print-directory VARIANT=inject $*
 
 ci:
 	@passed=0; failed=0; failures=""; times=""; \

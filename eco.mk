@@ -14,14 +14,14 @@ INJECT_PATCHES         = eco/rtl.patch eco/tb.patch
 INJECT_FROZEN_TB      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 INJECT_FROZEN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: inject-src inject-base inject-patch inject-route inject-function inject-equiv
+.PHONY: eco-src eco-base eco-patch eco-route eco-equiv
 
-inject-src:   $(INJECT_SRC)/patched.sha256
-inject-base:  $(BUILD)/base.sha256
-inject-patch: $(BUILD)/patched.def
-inject-route: $(BUILD)/routed.def
+eco-src:   $(INJECT_SRC)/patched.sha256
+eco-base:  $(BUILD)/base.sha256
+eco-patch: $(BUILD)/patched.def
+eco-route: $(BUILD)/routed.def
 
-signoff: inject-src
+signoff: eco-src
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -38,9 +38,8 @@ $(INJECT_SRC)/patched.sha256: $(INJECT_SRC)/inputs.sha256
 	for patch in $(INJECT_PATCHES); do patch -d $(INJECT_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	cat $(RTL_FILES) $(BENCH_FILES) | sha256sum > $@
 
-# The patched design and bench, as CI runs them beside the base's
-inject-function: $(INJECT_SRC)/patched.sha256
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(LAYOUT)_function
+# The function checks and the RTL's reset check read the patched copy
+function check-reset-rtl: eco-src
 
 # ----------------------------------------------------------------------------
 # Base layout
@@ -69,7 +68,7 @@ $(SYNTH_NETLIST): $(BUILD)/base.sha256 $(BUILD)/netlist.patch eco/apply_netlist.
 
 # Proof of the ECO netlist against the patched RTL, with release 1.3's
 # synthesis stages as hints
-inject-equiv: $(SYNTH_NETLIST) $(INJECT_SRC)/patched.sha256
+eco-equiv: $(SYNTH_NETLIST) $(INJECT_SRC)/patched.sha256
 	$(call equiv_proof,$(SYNTH_NETLIST),$(RTL_FILES),$(realpath $(BUILD))/equiv,$(INJECT_BASE)/synth/stages)
 
 # ----------------------------------------------------------------------------

@@ -869,3 +869,71 @@ Both rails stay below release 1.2's 2.12% and 1.79%, on which the chip
 grid's shares of 0.88% (VDD) and 1.21% (VSS) rest, so those shares stand
 for this block. The worst places lie in the channel between the keep-out
 and macro 0: a correction register (VDD) and a clock buffer (VSS).
+
+15 Error injection (release 1.6)
+--------------------------------
+
+15.1 Block
+~~~~~~~~~~
+
+Release 1.6 is release 1.3's part with write-path error injection. Its
+ports, pins, outline, keep-out, supplies, power grid and abstract are
+release 1.3's, and every cell of release 1.3 keeps its place: the change
+adds cells in free sites and routes the new and changed nets. ID reads
+0x4E450003; releases 1.4 and 1.5 keep 0x4E450002 and have no injection, so a
+driver tells them apart by ID. Its timing views, netlist, SPEF, standalone
+constraints and power reports are its own, in
+``build/niort_ecc_inject/handoff/`` (``make handoff VARIANT=inject``).
+
+15.2 Registers
+~~~~~~~~~~~~~~
+
+The registers are specified in the interface document, sections 5.4, 6.3, 7
+and 8.2. All four reset to 0 on the register reset and keep their values
+through a core reset.
+
+==========  ===============  ==============================================
+Address     Register         Use
+==========  ===============  ==============================================
+0x020       INJECT_CONTROL   bit 0 ARM: write 1 to arm one injection; reads
+                             1 while it is pending and 0 once a line took it
+0x024       INJECT_DEVICE_A  bit 7 enable, bits 4:0 device 0 to 19
+0x028       INJECT_DEVICE_B  bit 7 enable, bits 4:0 device 0 to 19
+0x02C       INJECT_PATTERN   bits 7:0, XORed into the selected devices'
+                             symbol in all eight codewords
+==========  ===============  ==============================================
+
+One device with a non-zero pattern gives a line that the read path
+corrects: it counts in DEVICE_COUNT[d] and sets STATUS bit 0 and
+LAST_CORRECTED. Two devices give a poisoned line: it counts in
+UNCORRECTABLE_COUNT and sets STATUS bit 1 and LAST_POISONED. The error is
+stored in the DRAM, so the line reads back with it until it is written
+again.
+
+15.3 Firmware sequence
+~~~~~~~~~~~~~~~~~~~~~~
+
+The host write port carries no address or tag, so an arm is taken by the
+next line written on the pair, whatever its address. Injection therefore
+needs a pair with one writer, and firmware must follow this sequence:
+
+1. Stop every other agent that writes to the pair, and drain the
+   controller's write queue for the pair.
+2. Write INJECT_DEVICE_A, INJECT_DEVICE_B and INJECT_PATTERN.
+3. Write 1 to INJECT_CONTROL.
+4. Write the test line and flush it to the controller.
+5. Poll INJECT_CONTROL until ARM reads 0.
+6. Resume the other writers.
+
+Read the test line back to see the response, counters and log. To inject
+again, start from step 2 once ARM reads 0: a write of 1 while an arm is
+pending, or at the edge at which a line takes it, is ignored.
+
+15.4 Limitation
+~~~~~~~~~~~~~~~
+
+The arm cannot select a line. On a pair whose writers are not stopped, the
+arm is taken by whichever line the controller sends next, which then stores
+bad devices in the DRAM and poisons the program that reads it, while the
+test line leaves clean. Choosing the line would need an address or tag at
+the host write port, which this change keeps as it is.

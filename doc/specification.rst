@@ -1410,3 +1410,69 @@ also feeds logic on its flop (the other layouts have none). Each release run
 builds both other layouts from its commit and compares their final DEFs
 with the released ones (``check-release-1.3-def``,
 ``check-release-1.4-def``), so a shared change cannot move them unseen.
+
+17 Release 1.6: error injection as an ECO
+------------------------------------------
+
+Release 1.6 is release 1.3's part with write-path error injection, which
+lets firmware exercise the read path's correction, poison, counters, STATUS
+and log on working devices (interface, section 5.4). It was asked for after
+release 1.3's layout was closed, so it is carried as a change in all layers
+on release 1.3's routed database. Release 1.3's RTL and scripts stay as they
+are and rebuild that database; the RTL and bench changes are the patches in
+``eco/``, and ``make VARIANT=inject`` applies them to a copy, patches the
+netlist and the layout and signs the result off with its own configuration.
+Releases 1.4 and 1.5 have no injection.
+
+17.1 Function
+~~~~~~~~~~~~~
+
+The register file holds INJECT_DEVICE_A, INJECT_DEVICE_B and INJECT_PATTERN
+(21 bits in all) and the arm toggle, all on ``reg_clk`` and cleared by the
+register reset alone. The write path holds the taken toggle, a flag that the
+line launched at the last edge took the arm, and the selected devices and
+pattern of that line (30 flops on ``clk``). An arm is pending while the two
+toggles differ. The core reads the register file's flops and ``reg_reset``
+directly and the register file reads the taken toggle directly: the clocks
+have one source, so these are synchronous paths of one core period, with no
+exception in the constraints.
+
+The write path forms a 640-bit mask in front of the PHY output register:
+each bit is the select of its device (section 2.2) and the pattern bit of
+its symbol bit. While an arm is ready (pending, and ``reg_reset`` inactive
+in the cycle that ends at the edge), the mask comes from the registers, and
+every edge that loads group 0 loads it XORed with that mask, so a line
+launched at that edge leaves injected. The launch edge also loads the
+selects and pattern into the held flops, whose clock gate is open at every
+edge but the follow one while an arm is ready. In the follow cycle the mask
+comes from the held flops and the flag, so group 1 carries the same mask
+whatever the register file does in between. The flag and the held flops
+have no core reset, like ``follow_q``, so group 1 keeps its mask through a
+core reset. The taken toggle moves at the follow edge from the flag, so that
+no port input reaches a clock gate enable or a toggle; no line can be
+launched at that edge, because lines are launched at least two cycles apart.
+
+Without an arm the mask is 0 and every line leaves as in release 1.3. The
+XOR stands in front of each PHY output register's D pin, whose paths kept
+163 ps of setup slack or more in release 1.3, so no cycle is added.
+
+17.2 Register reset against a finished injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both toggles are cleared by the register reset, but at different edges.
+With the reset edge at R (a ``reg_clk`` edge, and so a ``clk`` edge), the
+taken toggle, a ``clk`` flop, is cleared at R + 1 (one core cycle later),
+and the arm toggle, a ``reg_clk`` flop, at R + 2. After one finished
+injection both toggles are 1. In the cycle from R + 1 to R + 2 the arm
+toggle still reads 1 and the taken toggle 0, so the pair looks pending. A
+line launched at R + 2 would take that phantom arm, with device and pattern
+registers that are cleared only at that same edge, and a line that took an
+arm at R would be followed by a second injected line. The core therefore
+takes an arm only where ``reg_reset`` was inactive in the cycle that ends at
+the launch edge. ``reg_reset`` rises after R, so a line launched at R still
+takes a pending arm, and from R + 1 up to and including the release edge no
+line takes one. After the release edge both toggles and the registers read
+0. A line that takes the arm at R, or one core cycle before R, would move
+the taken toggle at its follow edge. The reset clears the toggle at R + 1
+in either case, ahead of the flag where both fall on R + 1, so the pair
+reads 0 after the release and no arm is left over.
