@@ -19,7 +19,7 @@ INJECT_FROZEN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.lo
 eco-src:   $(INJECT_SRC)/patched.sha256
 eco-base:  $(BUILD)/base.sha256
 eco-patch: $(BUILD)/patched.def
-eco-route: $(BUILD)/routed.def
+eco-route: $(BUILD)/eco_first.def
 
 signoff: eco-src
 
@@ -77,11 +77,11 @@ eco-equiv: $(SYNTH_NETLIST) $(INJECT_SRC)/patched.sha256
 
 INJECT_PATCH_SETTINGS = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS FILL_CELLS
 
-$(BUILD)/patch.sha256: FORCE | $(BUILD)/base.sha256
-	$(call stamp,$(BUILD)/base.sha256 eco/netlist.patch flow/open.tcl flow/scan_nets.tcl flow/inject_eco.tcl \
+$(BUILD)/eco_patch.sha256: FORCE | $(BUILD)/base.sha256
+	$(call stamp,$(BUILD)/base.sha256 eco/netlist.patch flow/open.tcl flow/scan_nets.tcl flow/inject_lib.tcl flow/inject_eco.tcl \
 	             $(SDC_FILE),$(INJECT_PATCH_SETTINGS))
 
-$(BUILD)/patched.def: $(BUILD)/patch.sha256 | $(BUILD)/netlist.patch
+$(BUILD)/patched.def: $(BUILD)/eco_patch.sha256 | $(BUILD)/netlist.patch
 	@mkdir -p $(REPORTS_DIR)
 	cp $(INJECT_BASE_FINAL).odb $(BUILD)/base.odb
 	INJECT_PATCH=eco/netlist.patch $(PNR) flow/inject_eco.tcl 2>&1 | tee $(BUILD)/patch.log; \
@@ -92,23 +92,72 @@ $(BUILD)/patched.def: $(BUILD)/patch.sha256 | $(BUILD)/netlist.patch
 # ----------------------------------------------------------------------------
 
 # Every other net is held as special wiring while these are routed, and only
-# their wiring is spliced into the patched DEF; the check then holds every
-# other net's wiring to release 1.3's text.
+# their wiring is spliced into the patched DEF. Held nets over a new cell's
+# pins are routed again too (flow/eco_route.tcl), and the route list of
+# each session is written beside it. Arguments: the patched DEF, the nets
+# and the cells of the change, the session's folder and the routed DEF.
+define eco_route
+	@mkdir -p $(4)
+	ECO_DEF=$(1) ECO_NETS=$(2) ECO_CELLS=$(3) ECO_ROUTED_NETS=$(4)/nets.txt ECO_ROUTED_DEF=$(4)/routed.def \
+	ECO_THREADS=$(THREADS) $(PNR) flow/eco_route.tcl 2>&1 | tee $(4)/route.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/eco_splice.py --patched $(1) --routed $(4)/routed.def --nets $(4)/nets.txt --output $(5)
+endef
+
+# The check holds every net that no session routed to release 1.3's text
+define eco_route_check
+	sort -u $(1) > $(BUILD)/routed_nets.txt
+	python3 scripts/eco_route_check.py --base $(INJECT_BASE_FINAL).def --eco $(2) --nets $(BUILD)/routed_nets.txt \
+	  | tee $(BUILD)/route_check.txt; test $${PIPESTATUS[0]} -eq 0
+endef
+
+INJECT_ROUTE_FILES = flow/eco_route.tcl scripts/eco_splice.py scripts/eco_route_check.py scripts/def_nets.py
 INJECT_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-$(BUILD)/route.sha256: FORCE | $(BUILD)/patched.def
-	$(call stamp,$(BUILD)/patched.def $(BUILD)/inject_nets.txt flow/eco_route.tcl scripts/eco_splice.py \
-	             scripts/eco_route_check.py scripts/def_nets.py,$(INJECT_ROUTE_SETTINGS))
+$(BUILD)/eco_route.sha256: FORCE | $(BUILD)/patched.def
+	$(call stamp,$(BUILD)/patched.def $(BUILD)/inject_nets.txt $(BUILD)/inject_cells.txt $(INJECT_ROUTE_FILES),$(INJECT_ROUTE_SETTINGS))
 
-$(BUILD)/routed.def: $(BUILD)/route.sha256
-	@mkdir -p $(BUILD)/eco_route
-	ECO_DEF=$(BUILD)/patched.def ECO_NETS=$(BUILD)/inject_nets.txt ECO_ROUTED_DEF=$(BUILD)/eco_route/routed.def \
-	ECO_THREADS=$(THREADS) $(PNR) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log; test $${PIPESTATUS[0]} -eq 0
-	python3 scripts/eco_splice.py --patched $(BUILD)/patched.def --routed $(BUILD)/eco_route/routed.def \
-	  --nets $(BUILD)/inject_nets.txt --output $@.new
-	python3 scripts/eco_route_check.py --base $(INJECT_BASE_FINAL).def --eco $@.new --nets $(BUILD)/inject_nets.txt \
-	  | tee $(BUILD)/route_check.txt; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/eco_first.def: $(BUILD)/eco_route.sha256
+	$(call eco_route,$(BUILD)/patched.def,$(BUILD)/inject_nets.txt,$(BUILD)/inject_cells.txt,$(BUILD)/eco_route1,$@.new)
+	$(call eco_route_check,$(BUILD)/eco_route1/nets.txt,$@.new)
 	mv $@.new $@
 
-$(BUILD)/eco.odb: $(BUILD)/routed.def flow/eco_load.tcl
-	ECO_ROUTED_DEF=$< $(PNR) flow/eco_load.tcl 2>&1 | tee $(BUILD)/load.log; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/eco_first.odb: $(BUILD)/eco_first.def flow/eco_load.tcl
+	ECO_ROUTED_DEF=$< ECO_ODB=$@ $(PNR) flow/eco_load.tcl 2>&1 | tee $(BUILD)/load_first.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair on the routed ECO, and the second routing
+# ----------------------------------------------------------------------------
+
+# Setup is repaired to 25 ps at SS, which leaves room for sign-off's 20 ps
+# goal; hold to the flow's floor at FF.
+export INJECT_SETUP_MARGIN = 25
+# Hold of the ECO's endpoints is repaired to 12 ps on the flow's extraction
+# of the first routing, ahead of the second: with the flow's 7 ps floor,
+# sign-off found 0.1 ps on a path from the register file into the held
+# flops.
+export INJECT_HOLD_FLOOR = 12
+INJECT_REPAIR_SETTINGS = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS INJECT_HOLD_FLOOR INJECT_SETUP_MARGIN FILL_CELLS
+
+$(BUILD)/eco_repair.sha256: FORCE | $(BUILD)/eco_first.odb
+	$(call stamp,$(BUILD)/eco_first.odb flow/open.tcl flow/scan_nets.tcl flow/hold_cells.tcl flow/inject_lib.tcl \
+	             flow/inject_repair.tcl $(SDC_FILE),$(INJECT_REPAIR_SETTINGS))
+
+# Setup at SS, then hold at FF, one corner a session
+$(BUILD)/repair_setup.odb: $(BUILD)/eco_repair.sha256
+	INJECT_REPAIR_SIDE=setup $(PNR) flow/inject_repair.tcl 2>&1 | tee $(BUILD)/repair_setup.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/repaired.def: $(BUILD)/repair_setup.odb
+	INJECT_REPAIR_SIDE=hold LIB_FILES="$(FAST_LIB_FILES)" $(PNR) flow/inject_repair.tcl 2>&1 | tee $(BUILD)/repair_hold.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/eco_route2.sha256: FORCE | $(BUILD)/repaired.def
+	$(call stamp,$(BUILD)/repaired.def $(BUILD)/repair_nets.txt $(BUILD)/repair_cells.txt $(INJECT_ROUTE_FILES),$(INJECT_ROUTE_SETTINGS))
+
+$(BUILD)/eco_second.def: $(BUILD)/eco_route2.sha256
+	$(call eco_route,$(BUILD)/repaired.def,$(BUILD)/repair_nets.txt,$(BUILD)/repair_cells.txt,$(BUILD)/eco_route2,$@.new)
+	$(call eco_route_check,$(BUILD)/eco_route1/nets.txt $(BUILD)/eco_route2/nets.txt,$@.new)
+	mv $@.new $@
+
+$(BUILD)/eco.odb: $(BUILD)/eco_second.def flow/eco_load.tcl
+	ECO_ROUTED_DEF=$< ECO_ODB=$@ $(PNR) flow/eco_load.tcl 2>&1 | tee $(BUILD)/load.log; test $${PIPESTATUS[0]} -eq 0

@@ -30,10 +30,11 @@ OUTPUT_SLICE_BITS = 40
 LIBRARY = "_ASAP7_75t_L"
 
 # Output pin of each kind used
-OUTPUT = {"INVx1": "Y", "AND2x2": "Y", "AND3x1": "Y", "AND4x1": "Y", "AND5x1": "Y", "OR2x2": "Y", "OR3x1": "Y",
+OUTPUT = {"INVx1": "Y", "INVx2": "Y", "BUFx4": "Y", "AO22x2": "Y", "ICGx3": "GCLK", "AND2x2": "Y", "AND3x1": "Y", "AND4x1": "Y", "AND5x1": "Y", "OR2x2": "Y", "OR3x1": "Y",
           "NOR2x1": "Y", "NAND2x1": "Y", "XOR2x2": "Y", "AO22x1": "Y", "AO21x1": "Y", "AO222x2": "Y",
           "DFFHQNx1": "QN", "ICGx2": "GCLK"}
-INPUTS = {"INVx1": ["A"], "AND2x2": ["A", "B"], "AND3x1": ["A", "B", "C"], "AND4x1": ["A", "B", "C", "D"],
+INPUTS = {"INVx1": ["A"], "INVx2": ["A"], "BUFx4": ["A"], "AO22x2": ["A1", "A2", "B1", "B2"],
+          "ICGx3": ["CLK", "ENA", "SE"], "AND2x2": ["A", "B"], "AND3x1": ["A", "B", "C"], "AND4x1": ["A", "B", "C", "D"],
           "AND5x1": ["A", "B", "C", "D", "E"], "OR2x2": ["A", "B"], "OR3x1": ["A", "B", "C"], "NOR2x1": ["A", "B"],
           "NAND2x1": ["A", "B"], "XOR2x2": ["A", "B"], "AO22x1": ["A1", "A2", "B1", "B2"], "AO21x1": ["A1", "A2", "B"],
           "AO222x2": ["A1", "A2", "B1", "B2", "C1", "C2"], "DFFHQNx1": ["CLK", "D"], "ICGx2": ["CLK", "ENA", "SE"]}
@@ -62,6 +63,36 @@ class Patch:
 
     def move(self, instance, pin, net):
         self.lines.append(f"move {instance} {pin} {net}")
+
+    def buffer_shared_taps(self, prefixes):
+        """Give a tap that feeds several new pins a buffer of its own.
+
+        An existing net then gains one load, and the repair of the layout
+        stage, which may buffer only new nets, never moves its old loads.
+        Clock and scan enable taps stay direct. prefixes maps the tapped
+        instance's unit to the buffer's name prefix.
+        """
+        uses = {}
+        for line in self.lines:
+            words = line.split()
+            if words[0] == "pin" and words[3].startswith("tap:") and not words[3].endswith(("/CLK", "/SE")):
+                uses[words[3]] = uses.get(words[3], 0) + 1
+        buffers = {}
+        lines = []
+        for line in self.lines:
+            words = line.split()
+            if words[0] == "pin" and uses.get(words[3], 0) > 1:
+                reference = words[3]
+                if reference not in buffers:
+                    unit = reference[4:].split(".")[0] if "." in reference else "top"
+                    name = f"{prefixes.get(unit, unit)}.inject_tap{len(buffers)}"
+                    self.names.add(name)
+                    lines += [f"cell {name} BUFx2{LIBRARY}", f"pin {name} A {reference}", f"pin {name} Y {net_of(name)}"]
+                    buffers[reference] = net_of(name)
+                line = f"pin {words[1]} {words[2]} {buffers[reference]}"
+            lines.append(line)
+        self.lines = lines
+        return len(buffers)
 
 
 def tap(instance, pin):
@@ -95,8 +126,8 @@ def main():
     write_data_n = [inverted(f"u_regs.write_data_q[{i}]$_DFF_P_") for i in range(8)]
     follow_n = inverted("u_encode.follow_q$_SDFF_PP0_")
 
-    # launch is the D input of follow_q; the clocks come from the gates that
-    # already serve the register file and the PHY output register
+    # launch is the D input of follow_q; the clocks are the leaf nets of the
+    # gates that already serve the register file and the PHY output register
     launch = tap("u_encode.follow_q$_SDFF_PP0_", "D")
     reg_clock = tap("u_regs.u_write_data_gate.u_icg", "CLK")
     core_clock = tap("u_encode.g_output[0].u_clock_gate.u_icg", "CLK")
@@ -132,10 +163,10 @@ def main():
     # Register file: the four registers
     # ------------------------------------------------------------------------
 
-    def flop(name, label, clock, data):
+    def flop(name, label, clock, data, inverter="INVx1"):
         """New flop: its QN net and its value."""
         qn = gate(name, "DFFHQNx1", clock, data)
-        return qn, gate(f"{name.split('.')[0]}.inject_{label}", "INVx1", qn)
+        return qn, gate(f"{name.split('.')[0]}.inject_{label}", inverter, qn)
 
     def clock_gate(name, clock, enable, scan):
         return gate(name, "ICGx2", clock, enable, scan)
@@ -158,10 +189,10 @@ def main():
         enable = gate(f"u_regs.inject_{name}_enable", "AO21x1", write_now, write_word[word], reg_reset)
         return clock_gate(f"u_regs.u_{name}_gate.u_icg", reg_clock, enable, scan_enable)
 
-    def register_bit(clock, name, label, bit):
+    def register_bit(clock, name, label, bit, inverter="INVx1"):
         # write data bit, 0 in reset
         data = gate(f"u_regs.inject_{label}_next", "NOR2x1", reg_reset, write_data_n[bit])
-        return flop(name, label, clock, data)
+        return flop(name, label, clock, data, inverter)
 
     device = {}
     for word, side in ((1, "a"), (2, "b")):
@@ -171,7 +202,7 @@ def main():
                  for bit in range(5)]
         device[side] = (enable, index)
     pattern_clock = loaded(3, "pattern")
-    pattern = [register_bit(pattern_clock, f"u_regs.pattern_q[{bit}]$_DFF_P_", f"pattern{bit}", bit)[1]
+    pattern = [register_bit(pattern_clock, f"u_regs.pattern_q[{bit}]$_DFF_P_", f"pattern{bit}", bit, "INVx2")[1]
                for bit in range(8)]
 
     # ------------------------------------------------------------------------
@@ -223,8 +254,14 @@ def main():
 
     a_low, a_high = predecode("a", a_enable, a_index)
     b_low, b_high = predecode("b", b_enable, b_index)
-    select = [gate(f"u_regs.inject_select{d}", "AO22x1", a_high[d // 4], a_low[d % 4], b_high[d // 4], b_low[d % 4])
+    select = [gate(f"u_regs.inject_select{d}", "AO22x2", a_high[d // 4], a_low[d % 4], b_high[d // 4], b_low[d % 4])
               for d in range(DEVICES)]
+
+    # The selects and the pattern cross the die to the PHY output register,
+    # over 100 um: each gets a buffer of its own, which the placement puts
+    # midway
+    select_far = [gate(f"u_regs.inject_select{d}_far", "BUFx4", select[d]) for d in range(DEVICES)]
+    pattern_far = [gate(f"u_regs.inject_pattern{k}_far", "BUFx4", pattern[k]) for k in range(8)]
 
     # ------------------------------------------------------------------------
     # Write path: arm, taken toggle and held mask
@@ -248,11 +285,11 @@ def main():
     taken_clock = clock_gate("u_encode.u_taken_gate.u_icg", core_clock, taken_enable, core_scan_enable)
     gate(taken_name, "DFFHQNx1", taken_clock, gate("u_encode.inject_taken_next", "AND2x2", reg_reset_n, taken_n))
 
-    held_clock = clock_gate("u_encode.u_held_gate.u_icg", core_clock,
-                            gate("u_encode.inject_held_enable", "AND2x2", ready, follow_n), core_scan_enable)
-    held_select = [flop(f"u_encode.held_select_q[{d}]$_DFF_P_", f"held_select{d}", held_clock, select[d])[1]
+    held_clock = gate("u_encode.u_held_gate.u_icg", "ICGx3", core_clock,
+                gate("u_encode.inject_held_enable", "AND2x2", ready, follow_n), core_scan_enable)
+    held_select = [flop(f"u_encode.held_select_q[{d}]$_DFF_P_", f"held_select{d}", held_clock, select_far[d])[1]
                    for d in range(DEVICES)]
-    held_pattern = [flop(f"u_encode.held_pattern_q[{k}]$_DFF_P_", f"held_pattern{k}", held_clock, pattern[k])[1]
+    held_pattern = [flop(f"u_encode.held_pattern_q[{k}]$_DFF_P_", f"held_pattern{k}", held_clock, pattern_far[k])[1]
                     for k in range(8)]
 
     # ------------------------------------------------------------------------
@@ -261,9 +298,9 @@ def main():
 
     group1 = gate("u_encode.inject_group1", "AND2x2", follow, follow_inject)
     group0 = gate("u_encode.inject_group0", "AND2x2", follow_n, ready)
-    mask_select = [gate(f"u_encode.inject_select{d}", "AO22x1", group1, held_select[d], group0, select[d])
+    mask_select = [gate(f"u_encode.inject_select{d}", "AO22x2", group1, held_select[d], group0, select_far[d])
                    for d in range(DEVICES)]
-    mask_pattern = [gate(f"u_encode.inject_pattern{k}", "AO22x1", follow, held_pattern[k], follow_n, pattern[k])
+    mask_pattern = [gate(f"u_encode.inject_pattern{k}", "AO22x2", follow, held_pattern[k], follow_n, pattern_far[k])
                     for k in range(8)]
     mask = {}
     for d in range(DEVICES):
@@ -278,6 +315,9 @@ def main():
         register = f"u_encode.g_output[{b // OUTPUT_SLICE_BITS}].slice_q[{b % OUTPUT_SLICE_BITS}]$_DFF_P_"
         flipped = gate(f"u_encode.inject_xor{b}", "XOR2x2", tap(register, "D"), mask[d, k])
         patch.move(register, "D", flipped)
+
+    shared = patch.buffer_shared_taps({"u_regs": "u_regs", "u_encode": "u_encode", "top": "u_regs"})
+    print(f"{shared} taps buffered")
 
     with open(args.output, "w") as out:
         out.write("# Generated by eco/netlist_patch.py: error injection of release 1.6.\n")

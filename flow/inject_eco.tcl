@@ -12,36 +12,12 @@ set corners     {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/scan_nets.tcl
+source flow/inject_lib.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-proc um {value} {
-    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc is_scan_flop {inst} {
-    return [string match SDFH* [[$inst getMaster] getName]]
-}
-
-# Inverter pairs of the repair stand on some scan paths too
-proc is_buffer {inst} {
-    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-
-proc is_fill {inst} {
-    return [expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}]
-}
-
-proc pin_count {net} {
-    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-}
-
-proc pin_location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -155,10 +131,6 @@ foreach inst $new_cells {
 set core [$block getCoreArea]
 set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 
-proc box_centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set neighbours {}
 foreach inst $new_cells {
     set fixed {}
@@ -172,7 +144,12 @@ foreach inst $new_cells {
             lappend fixed [concat [box_centre [[$driver getInst] getBBox]] 500]
             continue
         }
+        # A tap of an existing net pulls harder, so that the net gains little
+        # wire
         set weight [expr {$pin in {CLK GCLK} ? 10 : 1}]
+        if {[lsearch -exact $new_nets $net] < 0} {
+            set weight [expr {max($weight, 4)}]
+        }
         if {[pin_count $net] > 40} continue
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
@@ -234,9 +211,10 @@ dict for {name entry} $neighbours {
 }
 settle 60
 
-# A clock gate and its flops move as one cluster to the nearest window of
-# 16 rows whose fill covers 1.2 times their width, since the sites beside
-# the clock buffer are mostly taken. The window is at least 8 um wide and
+# A clock gate stays beside the buffer that drives its clock, so that the
+# leaf net it joins grows by a short branch only, and its flops move as one
+# cluster to the nearest window of 16 rows whose fill covers 1.2 times their
+# width, since the sites beside the clock buffer are mostly taken. The window is at least 8 um wide and
 # wide enough for that at 30% fill. The other cells then settle again
 # around the clusters.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -244,9 +222,11 @@ set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set bins_x [expr {([$core xMax] - $core_x0) / $dbu + 1}]
 set bins_y [expr {([$core yMax] - $core_y0) / $row_height + 1}]
+set fill_kept [clock_wire_fill]
+puts [format "fill: %d cells under clock wiring stay" [dict size $fill_kept]]
 set fill_bins {}
 foreach inst [$block getInsts] {
-    if {![is_fill $inst]} continue
+    if {![is_fill $inst] || [dict exists $fill_kept [$inst getName]]} continue
     set box [$inst getBBox]
     set row [expr {([$box yMin] - $core_y0) / $row_height}]
     for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $dbu + 1) * $dbu}]} {
@@ -281,7 +261,7 @@ proc take_window {bin_x0 row0 width_bins rows} {
 set cluster_windows {}
 foreach gate $new_cells {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set members [list $gate]
+    set members {}
     foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$pin getInst] ne $gate} {
             lappend members [$pin getInst]
@@ -328,6 +308,7 @@ foreach gate $new_cells {
         dict set place [$inst getName] [list $cx $cy]
         dict set pinned [$inst getName] 1
     }
+    dict set pinned [$gate getName] 1
     puts [format "cluster %s: %d cells in %.1f by %.2f um at (%.1f, %.1f), %.1f um from its wanted place" \
               [$gate getName] [llength $members] [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [um $cx] [um $cy] \
               [um $best_distance]]
@@ -615,70 +596,13 @@ foreach inst $all_new {
 }
 set fill_removed {}
 
-proc remove_fill_around {cells half_x half_y} {
-    global block fill_removed targets dbu
-    set fill_by_row {}
-    foreach inst [$block getInsts] {
-        if {[is_fill $inst]} {
-            dict lappend fill_by_row [[$inst getBBox] yMin] $inst
-        }
-    }
-    set half_x [expr {int($half_x * $dbu)}]
-    set half_y [expr {int($half_y * $dbu)}]
-    set doomed {}
-    foreach inst $cells {
-        lassign [dict get $targets [$inst getName]] x y
-        dict for {row fills} $fill_by_row {
-            if {abs($row - $y) > $half_y} continue
-            foreach fill $fills {
-                set box [$fill getBBox]
-                if {[$box xMax] > $x - $half_x && [$box xMin] < $x + $half_x} {
-                    dict set doomed [$fill getName] [[$fill getMaster] getName]
-                }
-            }
-        }
-    }
-    dict for {name master} $doomed {
-        dict set fill_removed $name $master
-        odb::dbInst_destroy [$block findInst $name]
-    }
-}
-
-proc legalize {} {
-    global block is_new
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $is_new [$inst getName]]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-proc displaced {cells limit} {
-    global targets dbu
-    set far {}
-    foreach inst $cells {
-        lassign [dict get $targets [$inst getName]] x y
-        lassign [$inst getLocation] px py
-        if {abs($px - $x) + abs($py - $y) > $limit * $dbu} {
-            lappend far $inst
-        }
-    }
-    return $far
-}
 
 # The clusters' windows are cleared whole
 set doomed {}
 foreach window $cluster_windows {
     lassign $window x0 y0 x1 y1
     foreach inst [$block getInsts] {
-        if {![is_fill $inst]} continue
+        if {![is_fill $inst] || [dict exists $fill_kept [$inst getName]]} continue
         set box [$inst getBBox]
         if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMin] >= $y0 && [$box yMin] < $y1} {
             dict set doomed [$inst getName] [[$inst getMaster] getName]
@@ -690,34 +614,7 @@ dict for {name master} $doomed {
     odb::dbInst_destroy [$block findInst $name]
 }
 
-set pending $all_new
-foreach {half_x half_y} {3.0 0.6 8.0 2.0} {
-    remove_fill_around $pending $half_x $half_y
-    foreach inst $pending {
-        $inst setLocation {*}[dict get $targets [$inst getName]]
-    }
-    legalize
-    set pending [displaced $all_new 8.0]
-    puts [format "legalized with windows of +-%.1f by +-%.1f um: %d cells farther than 8 um" \
-              $half_x $half_y [llength $pending]]
-    if {![llength $pending]} break
-}
-puts [format "fill: %d cells removed around the new cells" [dict size $fill_removed]]
-
-set worst 0
-set sum 0
-foreach inst $all_new {
-    lassign [dict get $targets [$inst getName]] x y
-    lassign [$inst getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    set sum [expr {$sum + $distance}]
-    if {$distance > $worst} {
-        set worst $distance
-        set worst_name [$inst getName]
-    }
-}
-puts [format "legalized: mean %.2f um, worst %.2f um (%s) from the target places" \
-          [um [expr {$sum / [llength $all_new]}]] [um $worst] $worst_name]
+legalize_new $all_new
 
 filler_placement -prefix INJECT_FILL_ $::env(FILL_CELLS)
 global_connect
@@ -731,13 +628,13 @@ set route_nets {}
 foreach inst $all_new {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set route_nets [$net getName] 1
         }
     }
 }
 dict for {name net} $changed {
-    if {[$net getSigType] eq "SIGNAL"} {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
         dict set route_nets $name 1
     }
 }
