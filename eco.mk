@@ -13,6 +13,7 @@ INJECT_SRC             = $(BUILD)/src
 INJECT_PATCHES         = eco/rtl.patch eco/tb.patch
 INJECT_FROZEN_TB      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 INJECT_FROZEN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+INJECT_FROZEN_BENCHES  = $(wildcard tests/bench/*.sv)
 
 .PHONY: eco-src eco-base eco-patch eco-route eco-equiv
 
@@ -27,16 +28,18 @@ signoff: eco-src
 # Patched sources
 # ----------------------------------------------------------------------------
 
-# A copy of rtl/ and tb/ with the patches applied; the frozen files stay
+# A copy of rtl/, tb/ and the extra benches with the patches applied; the
+# frozen files stay
 $(INJECT_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(INJECT_FROZEN_RTL) $(INJECT_FROZEN_TB) $(INJECT_PATCHES),)
+	$(call stamp,$(INJECT_FROZEN_RTL) $(INJECT_FROZEN_TB) $(INJECT_FROZEN_BENCHES) $(INJECT_PATCHES),)
 
 $(INJECT_SRC)/patched.sha256: $(INJECT_SRC)/inputs.sha256
-	rm -rf $(INJECT_SRC)/rtl $(INJECT_SRC)/tb
-	mkdir -p $(INJECT_SRC)
+	rm -rf $(INJECT_SRC)/rtl $(INJECT_SRC)/tb $(INJECT_SRC)/tests
+	mkdir -p $(INJECT_SRC)/tests
 	cp -r rtl tb $(INJECT_SRC)/
+	cp -r tests/bench $(INJECT_SRC)/tests/
 	for patch in $(INJECT_PATCHES); do patch -d $(INJECT_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	cat $(RTL_FILES) $(BENCH_FILES) | sha256sum > $@
+	cat $(RTL_FILES) $(BENCH_FILES) $(addprefix $(INJECT_SRC)/,$(INJECT_FROZEN_BENCHES)) | sha256sum > $@
 
 # The function checks and the RTL's reset check read the patched copy
 function check-reset-rtl: eco-src

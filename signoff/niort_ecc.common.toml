@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Each layout's own file names its design description and macros, since
-# included files cannot override each other.
+# included files cannot override each other. The replay bench is in
+# niort_ecc.replay.toml, since release 1.6 runs a patched copy of it.
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -57,31 +58,6 @@ names  = [
           "axi_wdata[31]"
 ]
 reason = "the widest writable registers, STATUS and IRQ_ENABLE, hold eight bits; write data above bit 7 has no register"
-
-# ----------------------------------------------------------------------------
-# Replay bench
-# ----------------------------------------------------------------------------
-
-# A second testbench of the read-return port, written from the interface
-# document: replays offered and held while host_rd_ready is low, many replays
-# under irregular ready, stalls at full load and the overflow they cause, and
-# core and register resets around pending replays.
-[[extra_bench]]
-top       = "niort_replay_tb"
-files     = [
-             "tb/niort_codec_tb_pkg.sv",
-             "tests/bench/niort_replay_tb_pkg.sv",
-             "tests/bench/niort_replay_tb.sv"
-]
-plusargs  = [
-             "+test=idle_replay",
-             "+test=replay_storm +seed=1",
-             "+test=replay_storm +seed=2",
-             "+test=stall_mix",
-             "+test=overflow",
-             "+test=replay_reset"
-]
-timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------
 # Coverage

@@ -26,6 +26,29 @@ def   = "$layout"
 gds   = "build/niort_ecc_inject/final/niort_ecc.gds"
 
 # ----------------------------------------------------------------------------
+# Replay bench
+# ----------------------------------------------------------------------------
+
+# The replay bench of niort_ecc.replay.toml, from the patched copy, whose
+# register-reset test reads the new ID
+[[extra_bench]]
+top       = "niort_replay_tb"
+files     = [
+             "build/niort_ecc_inject/src/tb/niort_codec_tb_pkg.sv",
+             "build/niort_ecc_inject/src/tests/bench/niort_replay_tb_pkg.sv",
+             "build/niort_ecc_inject/src/tests/bench/niort_replay_tb.sv"
+]
+plusargs  = [
+             "+test=idle_replay",
+             "+test=replay_storm +seed=1",
+             "+test=replay_storm +seed=2",
+             "+test=stall_mix",
+             "+test=overflow",
+             "+test=replay_reset"
+]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Change on release 1.3's layout
 # ----------------------------------------------------------------------------
 
