@@ -101,7 +101,8 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
                check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
-               check-handoff-lef check-release-1.3-def check-release-1.4-def $(if $(ECO_OF),check-release-1.5-def)
+               check-handoff-lef check-release-1.3-def check-release-1.4-def \
+               $(if $(ECO_OF),check-release-1.5-def check-eco-route-fault)
 
 .PHONY: own-checks $(FINAL_CHECKS)
 

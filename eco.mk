@@ -164,3 +164,71 @@ $(BUILD)/eco_second.def: $(BUILD)/eco_route2.sha256
 
 $(BUILD)/eco.odb: $(BUILD)/eco_second.def flow/eco_load.tcl
 	ECO_ROUTED_DEF=$< ECO_ODB=$@ $(PNR) flow/eco_load.tcl 2>&1 | tee $(BUILD)/load.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Reports on the ECO
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-report-layers eco-report-paths eco-report-hold-moved eco-report-gds check-eco-route-fault
+
+ECO_REPORTS = $(REPORTS_DIR)/eco
+ECO_CELLS   = $(ECO_REPORTS)/cells.txt
+
+$(ECO_CELLS): $(FINAL).def
+	@mkdir -p $(@D)
+	cat $(BUILD)/inject_cells.txt $(BUILD)/repair_cells.txt | awk '{print $$1}' | sort -u > $@
+
+# Wiring of the rerouted and new nets by layer, and the sign-off DRC windows
+# that it crosses
+eco-report-layers: $(FINAL).def
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_layers.py --base $(INJECT_BASE_FINAL).def --eco $(FINAL).def --nets $(BUILD)/routed_nets.txt \
+	  | tee $(ECO_REPORTS)/layers.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Worst setup at SS and hold at FF through each new cell, mode func, on the
+# sign-off run's extraction
+eco-report-paths: $(FINAL).def $(ECO_CELLS)
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,SS) \
+	  REPORT_SDC=constraints/func.sdc ECO_PATH_DELAY=max ECO_CELLS=$(ECO_CELLS) \
+	  $(PNR) scripts/eco_paths.tcl > $(ECO_REPORTS)/paths_ss.txt 2>&1 || { tail $(ECO_REPORTS)/paths_ss.txt; exit 1; }
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
+	  REPORT_SDC=constraints/func.sdc ECO_PATH_DELAY=min ECO_CELLS=$(ECO_CELLS) \
+	  $(PNR) scripts/eco_paths.tcl > $(ECO_REPORTS)/paths_ff.txt 2>&1 || { tail $(ECO_REPORTS)/paths_ff.txt; exit 1; }
+	sed -n '/^Worst .* slack through/,$$p' $(ECO_REPORTS)/paths_ss.txt $(ECO_REPORTS)/paths_ff.txt
+
+# Hold of every endpoint on release 1.3's final layout and on the ECO's,
+# both with the flow's extraction, a corner a session
+ECO_HOLD_DIR = $(ECO_REPORTS)/hold_moved
+
+define eco_hold_table
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(HOLD_GAP_LIBS_$(2))" REPORT_DEF=$(1).def REPORT_SPEF=$(1).spef \
+	  REPORT_SDC=constraints/func.sdc HOLD_GAP_STAGE=final HOLD_GAP_CORNER=$(2) HOLD_GAP_OUT=$(ECO_HOLD_DIR)/$(3)_$(2).txt \
+	  $(OPENROAD) scripts/hold_gap.tcl > $(ECO_HOLD_DIR)/$(3)_$(2).log 2>&1 || { tail $(ECO_HOLD_DIR)/$(3)_$(2).log; exit 1; }
+
+endef
+
+eco-report-hold-moved: THREADS = 4
+eco-report-hold-moved: $(FINAL).def
+	@mkdir -p $(ECO_HOLD_DIR)
+	rm -f $(ECO_HOLD_DIR)/*.txt
+	$(foreach corner,FF SS,$(call eco_hold_table,$(INJECT_BASE_FINAL),$(corner),base)$(call eco_hold_table,$(FINAL),$(corner),eco))
+	set -o pipefail; for corner in FF SS; do \
+	  python3 scripts/hold_moved.py --base $(ECO_HOLD_DIR)/base_$$corner.txt --changed $(ECO_HOLD_DIR)/eco_$$corner.txt \
+	    --corner $$corner || exit 1; \
+	done | tee $(ECO_REPORTS)/hold_moved.txt
+
+# Merged GDS of release 1.3 against the ECO's, layer by layer
+eco-report-gds: $(FINAL).gds
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/gds_layer_diff.py --before $(INJECT_BASE_FINAL).gds --after $(FINAL).gds | tee $(ECO_REPORTS)/gds_layers.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The route check must fail on a copy of the ECO's DEF with one held wire
+# moved by 36 nm
+check-eco-route-fault: $(FINAL).def
+	@mkdir -p $(CHECKS_DIR)
+	cp $(BUILD)/eco_second.def $(CHECKS_DIR)/moved_held_wire.def
+	python3 tests/faults/move_held_wire.py $(CHECKS_DIR)/moved_held_wire.def $(BUILD)/routed_nets.txt
+	! python3 scripts/eco_route_check.py --base $(INJECT_BASE_FINAL).def --eco $(CHECKS_DIR)/moved_held_wire.def \
+	    --nets $(BUILD)/routed_nets.txt > $(CHECKS_DIR)/moved_held_wire.log
+	grep -q 'wiring differs' $(CHECKS_DIR)/moved_held_wire.log

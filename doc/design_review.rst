@@ -899,3 +899,148 @@ layout shares, while it was built.
      - low
      - It starts at 0.
      - Replay bench in both simulators (run 24)
+
+14 Review of the release 1.6 plan
+---------------------------------
+
+The plan for release 1.6 (write-path error injection: four register-file
+registers, an armed injection that XORs an 8-bit pattern into one or two
+chosen device symbols of every codeword of one line on its way to the PHY,
+carried as an all-layer ECO on release 1.3's closed database, with
+releases 1.3, 1.4 and 1.5 kept as released) was read against the
+requirements, the interface document, the encoder, register file and top
+RTL, the functional constraints, the scan stitch script, the floorplan
+check, the run records of releases 1.2 and 1.3 and the locked bench's
+register tests. Its findings are listed below, each with the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - An arm toggle on ``reg_clk`` and a taken toggle on ``clk``, both
+       cleared by the register reset, clear at different edges: after one
+       finished injection the pair looks pending for one core cycle, so a
+       line launched then is injected with registers not yet cleared, and a
+       line that took an arm at the reset edge is followed by a second
+       injected one.
+     - high
+     - The core takes an arm only where ``reg_reset`` was inactive in the
+       cycle that ends at the launch edge (interface sections 5.4 and 6.3,
+       specification section 17.2).
+     - ``test=inject``: register resets at an injected launch edge and
+       after a finished injection, both clock phases, each followed by
+       lines that must leave unchanged; gate-level run on the final netlist
+   * - Y2
+     - The host write port has no address or tag: on a running pair another
+       writer's line takes the arm and is stored with bad devices, while the
+       test line reads back clean.
+     - high
+     - The interface and integration notes state that the next line takes
+       the arm and give the firmware sequence (stop the other writers,
+       drain, arm, write, poll); the README lists it as a limitation.
+     - Integration notes section 15.3; ``test=inject``, lines back to back
+       after one arm
+   * - Y3
+     - A fresh synthesis of the patched RTL rebuilds the encoder's check
+       trees with the mask inside them, so equiv compares unlike structures
+       and leaves points undecided; resynthesizing the cones breaks the
+       kept placement.
+     - medium
+     - ``files.synth`` is release 1.3's synthesized netlist with the netlist
+       patch; rtl compares the final netlist with the patched RTL, with its
+       random points named; the equivalence checker proves the ECO netlist
+       against the patched RTL in CI.
+     - Sign-off equiv and rtl (run 27); CI step ``inject-eco-equiv``
+   * - Y4
+     - Release 1.3's 15 clk chains are equal strips; the new flops beside
+       the PHY write register would make chains of 573 to 581 flops, and the
+       floorplan check fails unless they differ by at most one.
+     - medium
+     - Each chain's cut moves along the chain order, three links a cut, so
+       that every clk chain gains exactly two flops (575 and 576); the new
+       register-clock flops join the register-clock chain only (514).
+     - Own floorplan and scan shift checks on the ECO layout (run 27)
+
+15 Findings of the release 1.6 work
+-----------------------------------
+
+The findings below changed the ECO's design or its stages while it was
+built, in the working build before run 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Toggling the taken flag at the launch edge puts ``host_wr_last`` and
+       ``host_wr_valid``, which arrive 490 ps into the cycle, through the
+       take gate into two clock gate enables.
+     - medium
+     - The taken toggle moves at the follow edge from a registered flag; the
+       interface states the read and write outcomes at the launch edge and
+       the edge after it. The bench's first text of three cases (ARM read
+       one cycle after the launch edge, and a re-arm there) was written to
+       the earlier wording and was brought to the current one.
+     - ``test=inject``; sign-off setup (follow flag +29.5 ps at SS)
+   * - Z2
+     - With both corners in one session, the repair read the paths from the
+       register file into the held flops with the slow clock latency at the
+       fast corner too, and showed hold met; sign-off found -16.8 ps on
+       eight of them.
+     - high
+     - Setup is repaired at SS and hold at FF in sessions of their own, with
+       a 12 ps floor on the ECO's endpoints.
+     - Sign-off slack (hold +5.1 ps at FF)
+   * - Z3
+     - New wires routed beside clock trunks under the non-default rule kept
+       only the default spacing: the trunk nets gained up to 7 fF and hold
+       into the input registers fell from +5.8 to +2.3 ps at FF.
+     - high
+     - In the routing session each held trunk segment gets an obstruction at
+       the rule's extra spacing; the trunks' capacitance is release 1.3's
+       again and those paths keep +5.1 ps.
+     - Sign-off slack; ``make eco-report-hold-moved``
+   * - Z4
+     - Held nets over a new cell's pins left 22 pins without an access
+       point, and a held wire across a new flop's own M2 shapes left two
+       violations.
+     - medium
+     - Such nets are routed again with the ECO's nets (about 950); clock
+       nets stay held, and fill under their M1 and M2 wiring stays, so that
+       no new cell lands under a clock wire.
+     - The routing session's violation check and the route check
+   * - Z5
+     - A tap of ``follow_q`` fed nine new pins, so the repair buffered that
+       existing net and moved its old loads behind the buffer.
+     - medium
+     - Every tap that feeds several new pins gets a buffer of its own in the
+       patch, so an existing net gains one load and the repair buffers new
+       nets alone.
+     - eco/netlist.patch (13 tap buffers); route check
+   * - Z6
+     - Moving each clock gate with its flops to a free window left it 55 um
+       from its clock buffer: the leaf net grew from 2.9 to 15 fF.
+     - medium
+     - The clock gate stays beside its clock buffer; only its flops go to the
+       free window.
+     - Sign-off slack and clocks
+   * - Z7
+     - Taking the register clock from the leaf of the window sample
+       registers, one buffer deeper, put 50 ps more latency on the paths
+       from the register file into the mask and cost 58 ps of setup.
+     - medium
+     - The register clock is taken from the leaf of the write data gate,
+       whose AXI input paths keep +3.1 ps or more of hold at FF.
+     - Sign-off slack

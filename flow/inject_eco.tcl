@@ -35,6 +35,21 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# The database spells the brackets of a flattened name escaped, as reading
+# the netlist left release 1.3's; a new cell named with bare brackets was
+# read back from the DEF as a bus bit, and its pins lost their parasitics.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_cell {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst $name]
+    }
+    return $inst
+}
+
 # Taps are read before any pin moves
 set taps {}
 foreach record $records {
@@ -42,7 +57,7 @@ foreach record $records {
     if {[string match tap:* $reference] && ![dict exists $taps $reference]} {
         set pin_name [string range $reference 4 end]
         set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set inst [find_cell [string range $pin_name 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
             error "patch: no instance for $reference"
         }
@@ -84,22 +99,22 @@ foreach record $records {
                 set master_name [dict get $scan_master_of $master_name]
             }
             set master [[ord::get_db] findMaster $master_name]
-            if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+            if {$master eq "NULL" || [find_cell $name] ne "NULL"} {
                 error "patch: cannot add $name ($master_name)"
             }
-            lappend new_cells [odb::dbInst_create $block $master $name]
+            lappend new_cells [odb::dbInst_create $block $master [db_name $name]]
         }
         pin {
             lassign $record - name pin reference
             set net [patch_net $reference]
-            [[$block findInst $name] findITerm $pin] connect $net
+            [[find_cell $name] findITerm $pin] connect $net
             if {[string match tap:* $reference]} {
                 dict set changed [$net getName] $net
             }
         }
         move {
             lassign $record - name pin reference
-            set iterm [[$block findInst $name] findITerm $pin]
+            set iterm [[find_cell $name] findITerm $pin]
             set old [$iterm getNet]
             dict set changed [$old getName] $old
             $iterm disconnect
