@@ -22,7 +22,7 @@ eco-base:  $(BUILD)/base.sha256
 eco-patch: $(BUILD)/patched.def
 eco-route: $(BUILD)/eco_first.def
 
-signoff: eco-src
+signoff: eco-src $(SYNTH_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -48,6 +48,12 @@ function check-reset-rtl: eco-src
 # Base layout
 # ----------------------------------------------------------------------------
 
+# The netlist patch needs only release 1.3's synthesized netlist, so that CI
+# proves the ECO netlist without the base's layout
+$(BUILD)/base_synth.sha256: FORCE
+	$(MAKE) --no-print-directory VARIANT= synth
+	$(call stamp,$(INJECT_BASE_SYNTH),)
+
 $(BUILD)/base.sha256: FORCE
 	$(MAKE) --no-print-directory VARIANT= final
 	@echo "$(INJECT_BASE_DEF_SHA256)  $(INJECT_BASE_FINAL).def" | sha256sum --check --strict \
@@ -65,7 +71,7 @@ $(BUILD)/netlist.patch: eco/netlist_patch.py eco/netlist.patch
 	diff eco/netlist.patch $@
 
 # Release 1.3's synthesized netlist with the patch: files.synth of sign-off
-$(SYNTH_NETLIST): $(BUILD)/base.sha256 $(BUILD)/netlist.patch eco/apply_netlist.py
+$(SYNTH_NETLIST): $(BUILD)/base_synth.sha256 $(BUILD)/netlist.patch eco/apply_netlist.py
 	@mkdir -p $(@D)
 	python3 eco/apply_netlist.py --netlist $(INJECT_BASE_SYNTH) --patch eco/netlist.patch --output $@
 
