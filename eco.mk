@@ -78,7 +78,7 @@ $(SYNTH_NETLIST): $(BUILD)/base_synth.sha256 $(BUILD)/netlist.patch eco/apply_ne
 # Proof of the ECO netlist against the patched RTL, with release 1.3's
 # synthesis stages as hints
 eco-equiv: $(SYNTH_NETLIST) $(INJECT_SRC)/patched.sha256
-	$(call equiv_proof,$(SYNTH_NETLIST),$(RTL_FILES),$(realpath $(BUILD))/equiv,$(INJECT_BASE)/synth/stages)
+	$(call equiv_proof,$(SYNTH_NETLIST),$(RTL_FILES),$(EQUIV_DIR),$(INJECT_BASE)/synth/stages)
 
 # ----------------------------------------------------------------------------
 # Patch on the routed layout of release 1.3
