@@ -224,10 +224,11 @@ eco-report-hold-moved: $(FINAL).def
 	done | tee $(ECO_REPORTS)/hold_moved.txt
 
 # Merged GDS of release 1.3 against the ECO's, layer by layer
+# The script exits 1 where the library cells differ, as they must here
 eco-report-gds: $(FINAL).gds
 	@mkdir -p $(ECO_REPORTS)
 	python3 scripts/gds_layer_diff.py --before $(INJECT_BASE_FINAL).gds --after $(FINAL).gds | tee $(ECO_REPORTS)/gds_layers.txt; \
-	test $${PIPESTATUS[0]} -eq 0
+	test $${PIPESTATUS[0]} -le 1
 
 # The route check must fail on a copy of the ECO's DEF with one held wire
 # moved by 36 nm

@@ -166,8 +166,83 @@ Window   x (um)                y (um)                Covered by
                                                      west edge
 =======  ====================  ====================  =================================
 
-The last three hold standard cells and wiring like their drawn neighbours,
-and were not checked on this layout.
+Windows 0,5 and 0,6 hold no logic cell and window 1,5 logic cells on 2.1%
+of its area; what the three hold is mostly fill, the power grid and some
+signal wiring. They were not checked on this layout.
+
+Further draws with seeds 41 to 60 ran one at a time on the same DEF (SHA-256
+7d1f8935... checked before and after), each with its own ``--out``
+(``build/signoff/rf128_drc_sN``), until twenty draws in a row had added none
+of the three encoder-strip windows. Every draw passed (``PASS  drc  3 of 3``,
+0 violations), in 116 to 226 s each.
+
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+Draw        New     In all    Draw        New     In all    Draw        New     In all
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+seed 41     0       140       seed 48     0       141       seed 55     0       144
+seed 42     0       140       seed 49     0       141       seed 56     0       144
+seed 43     1       141       seed 50     2       143       seed 57     0       144
+seed 44     0       141       seed 51     0       143       seed 58     0       144
+seed 45     0       141       seed 52     0       143       seed 59     1       145
+seed 46     0       141       seed 53     0       143       seed 60     0       145
+seed 47     0       141       seed 54     1       144
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+
+Seed 43 reached window 16,5, seed 50 windows 4,4 and 4,5, seed 54 window
+14,3 and seed 59 window 6,5. 145 of the 153 windows are drawn. The eight that
+no draw of the 61 reached are 6,3, 6,4 and 5,5 (keep-out), 16,3 and 12,4
+(macros) and the three encoder-strip windows 0,5, 1,5 and 0,6, which stay
+unchecked on this layout.
+
+5.1 Locator cells in the write strip's pin bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder's fence (region ``write``) runs from the core's west edge to the
+keep-out (x 2.160 to 39.096 um) and from y 7.560 to 78.030 um, 20 rows short
+of the core's south and north edges. The two bands it leaves, 199.5 um2
+each, are the only rows west of the keep-out that the read path may use,
+since the fence is exclusive and the encoder fills 42.1% of it. The south
+band lies beside the PHY write pins (413 output buffers) and the north band
+beside the host write pins (330 input buffers). ``scripts/band_cells.tcl``,
+run on the final DEF with the sign-off run's SS extraction in mode func,
+names what they hold:
+
+=============================  =========================  =========================
+Figure                         South band                 North band
+=============================  =========================  =========================
+Box (um)                       x 2.160 to 39.096,         x 2.160 to 39.096,
+                               y 2.160 to 7.560           y 78.030 to 83.430
+Cells named ``u_locate.``      26: codeword 1's step      25: codeword 0's step
+                               registers (24), its        registers (24, one
+                               ``nonzero_reg`` and its    SDFHx2) and its
+                               clock gate                 ``nonzero_reg``
+Locator cells, unit table      1,308, 130.7 um2 (65.5%)   1,264, 126.1 um2 (63.2%)
+Band area used, all cells      86.9%                      85.5%
+Fan-in                         codeword 1's 32 syndrome   codeword 0's 32 syndrome
+                               registers: 31 east of the  registers: 27 east of the
+                               strip, 1 in the band       strip, 5 in the band
+Fan-out                        single-symbol test in the  the same, and the end of
+                               band; held and verdict     chain 0 at ``scan_out[0]``
+                               registers at x 83 to 95 um
+Worst setup slack, SS, func    +27.9 ps (step_reg[3])     +40.3 ps (step_reg[7])
+Function nets (D, QN, ENA)     51 nets, 400.6 um          50 nets, 390.6 um
+Longest function net           124.2 um (clock gate       52.9 um (step_reg[2]
+                               enable, shared with        output)
+                               codewords 2 and 3)
+All nets, scan and clock too   60 nets, 787.3 um,         57 nets, 597.9 um,
+                               longest 206.9 um (scan     longest 64.6 um (scan
+                               enable)                    link from the encoder)
+=============================  =========================  =========================
+
+These are the last stages of two codewords' log tables. Codewords 0 and 1
+have their syndrome registers at the strip's east edge, and after the port
+buffers each band kept about 130 um2 free, about one codeword's tables, so
+the placer spread codeword 1's tables into the south band and codeword 0's
+into the north one. That is read from the placement; the placer gives no
+reason of its own, and run 23 saw the same pull into the strip without a
+fence. The placement costs no timing: the same registers of codewords 2 and
+3, east of the strip, have +20.4 ps (the layout's worst path) and +22.4 ps.
+Hold at FF and the shift mode were not looked at for these cells.
 
 6 Continuous integration
 ------------------------

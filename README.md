@@ -140,7 +140,7 @@ register files rest on the kit's typical-only view and are estimates.
 | Releases 1.3 and 1.4 unmoved | final DEFs 353b3051... and 6ee80cd1... | equal, both built from commit c8ce9a0 in run 25's clone | `make check-release-1.3-def`, `check-release-1.4-def` |
 | Responses against release 1.3 | every difference a rule of interface section 3.6 | 92 lines in 5 tests, each explained; random in-order traffic none | `make collision` (run 24) |
 | Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | sign-off coverage, mutants |
-| DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; 140 of 153 windows drawn by 41 passing draws, 13 not reached (keep-out 6, register files 4, encoder strip 3) | sign-off drc, lvs, routing |
+| DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; 145 of 153 windows drawn by 61 passing draws, 8 not reached (keep-out 3, register files 2, encoder strip 3) | sign-off drc, lvs, routing |
 | Scan chains, reset | 16 chains; no control output unknown | 16 chains shift; 0 | `scripts/scan_shift.sh`, `scripts/reset_check.sh` |
 
 ## Release 1.4
@@ -396,12 +396,13 @@ nothing fails. The register-file derivative:
   but not in the bench, which holds each case to equal counts where the
   responses are equal. The bench's random traffic keeps the tag order; its
   out-of-order cases are directed.
-- DRC: the deck checks 36 of the derivative's 153 windows a draw. 41
-  passing draws (the default one and seeds 1 to 40) reached 140 windows,
-  and the last eight added none. The 13 windows not reached lie over the
-  monitor keep-out (6), a register file (4), or in the encoder strip at the
-  west edge, over nothing that would explain it (3); they are listed in run
-  25's record, section 5, and were not checked on this layout.
+- DRC: the deck checks 36 of the derivative's 153 windows a draw. 61
+  passing draws (the default one and seeds 1 to 60) reached 145 windows;
+  seeds 41 to 60 added five and none of the three encoder-strip windows. The
+  8 windows not reached lie over the monitor keep-out (3), a register file
+  (2), or in the encoder strip at the west edge (3, mostly fill and the
+  power grid); they are listed in run 25's record, section 5, and were not
+  checked on this layout.
 - CI proves the placed netlists only. The scan reorder fault of the clock
   tree stage (review X3) passed CI and was caught by sign-off's
   equivalence, rtl and gate-level checks; CI does not run the later stages.
@@ -411,8 +412,12 @@ nothing fails. The register-file derivative:
   them there lost 13.7 ps at placement (run 23). Each placement trial ran
   with one seed. The 5.4 um bands that the encoder's fence leaves at the
   south and north edges of the west strip, for the write ports' buffers,
-  also took locator cells, away from the rest of the locator (see the
-  picture).
+  hold the last stages of the log tables of codewords 1 (south, 26 registers
+  and a clock gate, 1,308 locator cells) and 0 (north, 25 registers, 1,264
+  cells), whose syndrome registers sit at the strip's east edge; their
+  worst setup is +27.9 and +40.3 ps, against +20.4 ps for codeword 2 east of
+  the strip, and their function nets carry 401 and 391 um of wire (run 25's
+  record, section 5.1, from `scripts/band_cells.tcl`).
 - The two spare grid points in the middle of the keep-out get no set; the
   worst core point is 19.5 um from a set, against 20 um.
 - The register file is the kit's `fakeregfile_128x64`, with an abstract LEF,
