@@ -175,7 +175,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco_second.def flow/eco_load.tcl
 # Reports on the ECO
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-report-layers eco-report-paths eco-report-hold-moved eco-report-gds check-eco-route-fault
+.PHONY: eco-picture eco-report-layers eco-report-paths eco-report-hold-moved eco-report-gds check-eco-route-fault
 
 ECO_REPORTS = $(REPORTS_DIR)/eco
 ECO_CELLS   = $(ECO_REPORTS)/cells.txt
@@ -183,6 +183,12 @@ ECO_CELLS   = $(ECO_REPORTS)/cells.txt
 $(ECO_CELLS): $(FINAL).def
 	@mkdir -p $(@D)
 	cat $(BUILD)/inject_cells.txt $(BUILD)/repair_cells.txt | awk '{print $$1}' | sort -u > $@
+
+# The final layout with the ECO's cells marked
+eco-picture: $(FINAL)_eco.png
+
+$(FINAL)_eco.png: $(FINAL).def $(ECO_CELLS) flow/unit_picture.py
+	python3 flow/unit_picture.py --def $(FINAL).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) --mark $(ECO_CELLS) --output $@
 
 # Wiring of the rerouted and new nets by layer, and the sign-off DRC windows
 # that it crosses

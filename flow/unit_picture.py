@@ -31,8 +31,10 @@ CLOCK_TREE = "clock tree"
 PHYSICAL = "fill and taps"
 SPARE = "spare cells"
 USED_SPARE = "spares in use"
+MARKED = "cells of the change"
 OTHER = "other"
-NEUTRAL_COLORS = {CLOCK_TREE: 0x9a9a9a, PHYSICAL: 0x262626, SPARE: 0xff00ff, USED_SPARE: 0x00ff00, OTHER: 0xffffff}
+NEUTRAL_COLORS = {CLOCK_TREE: 0x9a9a9a, PHYSICAL: 0x262626, SPARE: 0xff00ff, USED_SPARE: 0x00ff00, OTHER: 0xffffff,
+                  MARKED: 0x00ff00}
 USED_MARK_UM = 0.8
 TIE_NET = re.compile(r"^spare_\d+_low$")
 PHYSICAL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
@@ -403,7 +405,7 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
         shapes.insert(label)
 
     # Cells by class, fill and taps at the bottom
-    names = [PHYSICAL] + [name for prefix, name, color in UNITS] + [CLOCK_TREE, SPARE, OTHER, USED_SPARE]
+    names = [PHYSICAL] + [name for prefix, name, color in UNITS] + [CLOCK_TREE, SPARE, OTHER, USED_SPARE, MARKED]
     colors = dict(NEUTRAL_COLORS, **{name: color for prefix, name, color in UNITS})
     cell_layers = {name: layer(colors[name]) for name in names}
     srams = {}
@@ -415,8 +417,8 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
         match = SRAM_NAME.match(cell)
         if match:
             srams[int(match.group(1))] = box
-        elif labels[cell] == USED_SPARE:
-            cell_layers[USED_SPARE].insert(box.enlarged(round(USED_MARK_UM * units)))
+        elif labels[cell] in (USED_SPARE, MARKED):
+            cell_layers[labels[cell]].insert(box.enlarged(round(USED_MARK_UM * units)))
         else:
             cell_layers[labels[cell]].insert(box)
     if not srams or sorted(srams) != list(range(len(srams))):
@@ -459,7 +461,7 @@ def draw(path, width, units, die, components, sizes, labels, pins, keepouts):
     # Legend entries, the read path in order on the first line
     legend = [[name for prefix, name, color in UNITS[:6]],
               [name for prefix, name, color in UNITS[6:]] + [CLOCK_TREE, PHYSICAL, SPARE],
-              [OTHER] + ([USED_SPARE] if not cell_layers[USED_SPARE].is_empty() else []) + ["SRAM (alignment)"]]
+              [OTHER] + [name for name in (USED_SPARE, MARKED) if not cell_layers[name].is_empty()] + ["SRAM (alignment)"]]
 
     # Label sizes in pixels, every label on one baseline
     extents = measure_labels({label for label, side in groups} | {name for line in legend for name in line})
@@ -569,6 +571,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=960)
+    parser.add_argument("--mark", help="file naming cells to mark, one a line (an ECO's cells)")
     args = parser.parse_args()
 
     # A failed run must not leave an older picture in place
@@ -581,6 +584,13 @@ def main():
     if missing:
         sys.exit(f"masters not in the LEF files: {' '.join(missing)}")
     labels = assign_units(components, nets, outputs)
+    if args.mark:
+        marked = [line.split()[0] for line in open(args.mark) if line.strip()]
+        unknown = [cell for cell in marked if cell not in components]
+        if unknown:
+            sys.exit(f"cells to mark not in the DEF: {' '.join(unknown[:5])}")
+        for cell in marked:
+            labels[cell] = MARKED
 
     counts = collections.Counter("SRAM" if SRAM_NAME.match(cell) else labels[cell] for cell in components)
     names = [name for prefix, name, color in UNITS] + [CLOCK_TREE, PHYSICAL, SPARE, OTHER, "SRAM"]
