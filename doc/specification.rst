@@ -1476,3 +1476,78 @@ line takes one. After the release edge both toggles and the registers read
 the taken toggle at its follow edge. The reset clears the toggle at R + 1
 in either case, ahead of the flag where both fall on R + 1, so the pair
 reads 0 after the release and no arm is left over.
+
+17.3 Netlist patch
+~~~~~~~~~~~~~~~~~~
+
+The change is a netlist patch, written once by ``eco/netlist_patch.py`` into
+``eco/netlist.patch``: cells to add, their pins, and existing pins to move,
+each named by instance and pin. ``eco/apply_netlist.py`` applies it to
+release 1.3's synthesized netlist, which gives the ECO netlist that sign-off
+takes as ``files.synth``, and the layout stage applies the same file to
+release 1.3's routed database. No unit is synthesized again.
+
+Existing logic is patched in place. Each of ``rdata_q[7:0]`` gets an OR in
+front of its D pin with the new registers' read values, and bit 0 with the
+ID read select too, which gives revision 3. ``rresp_q[1]`` and
+``bresp_q[1]`` get an AND that clears SLVERR for the four new words. Each
+of the 640 PHY output register bits gets an XOR2x2 in front of its D pin,
+fed by one of 160 mask ANDs (device select and pattern bit). Everything
+else is new logic fed from existing register outputs: the write and read
+address, write data, AXI handshake and register reset flops, and the
+``follow_q`` flop and its D input (``launch``). A tap that feeds several
+new pins gets a buffer of its own, so an existing net gains one load. The
+selects and pattern cross about 100 um from the register file to the write
+path, each through a buffer of its own.
+
+=========================================  =====  ============================
+Cells                                      Count  Kind
+=========================================  =====  ============================
+XOR in front of the PHY output register      640  XOR2x2
+Mask                                         160  AND2x2
+Mask sources (selects, pattern, group)        48  AO22x2
+New registers                                 51  scan flop: 21 on ``reg_clk``,
+                                                  30 on ``clk``
+Clock gates                                    7  ICGx2, one ICGx3
+Decode, read data, responses, toggles        155  simple gates
+Buffers: taps 13, cross-die 28, repair 14     55  BUF
+Hold delay cells                              17  HB1, HB2
+Total                                      1,133  (run 27)
+=========================================  =====  ============================
+
+17.4 Layout
+~~~~~~~~~~~
+
+Every cell of release 1.3 keeps its place, size and orientation (sign-off
+frozen check: 0 moved, 0 removed, 0 resized), and so do the ports, pins and
+outline. The stages are ``eco.mk``'s:
+
+1. The patch is applied to the routed database. Each new cell goes to the
+   weighted mean of the pins it connects to, settled over all new cells;
+   a clock gate stays beside the buffer that drives its clock, and its
+   flops go to the nearest free window of 16 rows. Fill is taken out around
+   each target (3 by 0.6 um, then 8 by 2 um for a cell that landed further
+   than 8 um away) and the new cells are legalized with every other cell
+   locked; fill under clock wiring stays, so that no new cell lands under a
+   clock wire. New fill goes into the gaps.
+2. The 51 new flops are scan flops. Each joins the chain of its nearest
+   flop of its own clock as a short run; then the cut between clk chains i
+   and i+1 moves along the chain order, three links a cut, so that every clk
+   chain holds its old length plus two (575 or 576) and the register-clock
+   chain grows by 21 to 514.
+3. The new and changed nets are routed in a session in which every other
+   net is held as special wiring, and only their wiring is spliced into
+   the layout. Held nets over a new cell's pins, or across a new flop or
+   clock gate, are routed again with them, clock nets aside. Trunks under
+   the clock tree's non-default rule get obstructions at the rule's extra
+   spacing for the session. A check then holds every other net's wiring to
+   release 1.3's text.
+4. Setup is repaired at SS, then hold at FF with a 12 ps floor, each on the
+   flow's extraction in a session of one corner, with every cell and
+   untouched net of release 1.3 dont_touch. The cells that the repair adds
+   or sizes are placed and their nets routed as in steps 1 and 3.
+
+The clocks of the new gates come from two existing leaf nets, the one that
+serves the PHY output register's gates and the one of the write data gate;
+those two nets are routed again. The run record of run 27 gives the figures
+and what moved.

@@ -5,12 +5,19 @@ lockstep pair of channels. It decodes each 128-byte line as eight interleaved
 Reed-Solomon (20,16) codewords over GF(2^8), corrects any one failed x4
 device, returns any two-device error with poison, and encodes the write path
 at one line every two cycles in each direction. It is hardened as one flat
-ASAP7 block, `niort_ecc`, at 1.2 GHz (releases 1.3 to 1.5; releases 1.0 to
+ASAP7 block, `niort_ecc`, at 1.2 GHz (releases 1.3 to 1.6; releases 1.0 to
 1.2 ran at 1.125 GHz), in three layouts: release 1.3's for the first die's
 slot with ten 64x64 two-port SRAMs as the alignment buffer, the column
 derivative of release 1.4 for the next die's slot, and the register-file
 derivative of release 1.5, release 1.3's slot with the buffer in five
-128-word register files on an outline 11% smaller.
+128-word register files on an outline 11% smaller. Release 1.6 is release
+1.3's layout with write-path error injection, carried as an all-layer ECO
+on its routed database.
+
+| Release 1.6 (release 1.3 with error injection, its cells in green) |
+|---|
+| ![Release 1.6's final layout, the ECO's cells marked in green](doc/niort_ecc_inject.png) |
+
 
 | Release 1.3 (2:1, PHY south, host north) | Register-file derivative (2:1, five register files) |
 |---|---|
@@ -31,6 +38,66 @@ correction logic between the register files, and leaves through the return
 queue at the host pins on the north edge; the write path runs from the host
 pins through the encoder, fenced into the strip west of the monitor
 keep-out, to the PHY pins.
+
+## Release 1.6
+
+Release 1.6 adds write-path error injection, so that firmware can exercise
+the read path's correction, poison, counters, STATUS and log on working
+devices (interface, section 5.4; specification, section 17). Four
+registers at 0x020 to 0x02C (INJECT_CONTROL with ARM, INJECT_DEVICE_A,
+INJECT_DEVICE_B, INJECT_PATTERN) arm one injection, which XORs an 8-bit
+pattern into one or two devices' symbols of all eight codewords of the next
+line sent to the PHY, in both groups. ID reads 0x4E450003.
+
+For the driver: a driver tells release 1.6 from releases 1.4 and 1.5
+(0x4E450002) by ID; the four addresses answer SLVERR on those. The arm is
+taken by the next line written on the pair whatever its address, because the
+host write port carries no address or tag: firmware must stop every other
+writer to the pair, drain the controller's write queue, program the
+registers, arm, write and flush the test line, poll until ARM reads 0 and
+resume (integration notes, section 15.3). This is a limitation of the
+release. For the integrator: ports, pins, outline, keep-out, supplies,
+power grid and abstract are release 1.3's; the timing views, netlist,
+SPEF, standalone constraints and power reports are new (`make handoff
+VARIANT=inject`).
+
+The change is an ECO on release 1.3's routed database (`make
+VARIANT=inject`, `eco.mk`): release 1.3 is rebuilt from its frozen RTL and
+scripts (final DEF 353b3051...), the RTL and bench patches in `eco/` are
+applied to a copy, the netlist patch written by `eco/netlist_patch.py`
+(1,089 cells, 650 pins moved) is applied to release 1.3's synthesized
+netlist, which sign-off takes as its synthesized netlist, and to the routed
+database, where every cell of release 1.3 keeps its place. Run 27 at commit
+a30c1ce with `--record` signed it off (see the table); runs/027 has the
+change list, the before-and-after table, the paths through the new logic
+and what moved.
+
+| Figure | Target | Release 1.3 (run 18) | Release 1.6 (run 27) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record written |
+| Cells added / removed / moved / resized | moved 0 | -- | 1,133 / 0 / 0 / 0 (fill 6,349 out, 5,680 in) |
+| Nets routed again, of release 1.3's | as few as the change needs | -- | 1,765 of 44,008 (1,133 new nets) |
+| Setup at SS, func / shift | +20 ps | +27.3 / +2,195 ps | +28.4 / +2,184.9 ps |
+| Hold at FF / SS, both modes | +2.7 ps | +5.8 / +19.3 ps | +3.4 / +16.4 ps |
+| Port registers against the skew window | 41.7 ps | 37.1 ps | 37.8 ps |
+| Placed cells, cell area | -- | 42,563, 6,867.0 um2 | 43,696, 7,029.3 um2 |
+| Flops behind clock gates | 90% | 97.6% of 9,100 | 97.7% of 9,151 |
+| SLVT share | 35% | 0.6% | 0.6% |
+| Standard cells at full load, TT | 42.4 mW | 40.07 mW | 41.05 mW (68.4 pJ a line) |
+| Quarter load / idle, share of full | 40% / 15% | 30.9% / 5.2% | 30.9% / 5.2% |
+| Sign-off power, cells and macros | -- | 73.34 mW | 74.27 mW |
+| Static drop VDD / VSS | 2.12% / 1.79% | 1.61% / 1.47% | 1.61% / 1.51% |
+| Routed wire | -- | 347,775 um | 375,015 um |
+| Scan chains (clk, reg_clk) | within one flop | 573-574, 493 | 575-576, 514 |
+| Abstract pins | release 1.3's | -- | equal |
+
+Still open for release 1.6: the DRC windows that the change crosses (177 of
+the die's 180) are drawn by seeded sign-off draws on this layout, listed in
+run 27's record with those not reached; hold at FF is +3.4 ps, on the
+register reset input's path, which the register clock's new load took from
+release 1.3's margin; the XOR after the encoder leaves the encoder's check
+trees on 244 compare points to random cycles in sign-off's rtl check, as
+before; and the arm cannot select a line (above).
 
 ## Release 1.5
 
