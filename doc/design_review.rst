@@ -1030,8 +1030,9 @@ built, in the working build before run 27.
        nets alone.
      - eco/netlist.patch (13 tap buffers); route check
    * - Z6
-     - Moving each clock gate with its flops to a free window left it 55 um
-       from its clock buffer: the leaf net grew from 2.9 to 15 fF.
+     - Moving each clock gate with its flops to a free window left the held
+       flops' gate over 40 um from its clock buffer: the leaf net grew from
+       2.9 to 15 fF.
      - medium
      - The clock gate stays beside its clock buffer; only its flops go to the
        free window.

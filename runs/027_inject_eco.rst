@@ -321,7 +321,47 @@ to 20,000 random cycles, as in release 1.2.
 7 Own checks
 ------------
 
-OWN_LINES
+The ECO's own checks ran on the same layout after sign-off, 15 of 15
+passing, 41 minutes for the run in all. ``check-release-1.4-def`` and
+``check-release-1.5-def`` built the column and register-file derivatives
+from this clone to their released final DEFs.
+
+.. code-block:: text
+
+   PASS die outline is the frozen 0.000 0.000 177.444 90.720 um
+   PASS every scan flop on a chain (9151 of 9151)
+   PASS clk chains balanced (575 to 576)
+   PASS every core point within 20.0 um of a spare set (0 farther, worst 17.0 um at (125.7, 24.7))
+   PASS gated flip-flops 97.7% of 9151
+   PASS SLVT cells 0.6% of 43696
+   PASS no control output unknown after reset
+   PASS 16 chains shift through their netlist length
+   PASS quarter load 30.9%, idle 5.2% of full (TT corner)
+   PASS full load 41.05 mW (68.4 pJ a line), within 42.40 mW
+   PASS host_rd_ready reaches no clock gate enable
+   PASS VDD worst drop 11.29 mV (1.61%, limit 2.12%) at hold8165 (174.9600, 4.0500) um
+   PASS VSS worst drop 10.55 mV (1.51%, limit 1.79%) at input1912 (42.3900, 88.0200) um
+   PASS func.sdc at SS: every port within 1.0 ps of the reference
+   PASS shift.sdc at FF: every port within 1.0 ps of the reference
+   PASS 2480 pins equal to the reference in name, direction, use, layer and shape, obstructions added on SLVTN SLVTP
+   build/niort_ecc/final/niort_ecc.def: OK
+   build/niort_ecc_col/final/niort_ecc.def: OK
+   build/niort_ecc_rf128/final/niort_ecc.def: OK
+   own checks: 15 passed, 0 failed
+
+The spare check counts 512 spares, none in use, each in its place: the ECO
+took new cells and left release 1.3's spares for the next metal-only
+change. The route check's fault (``check-eco-route-fault``: a held wire
+moved by 36 nm on a copy of the routed DEF) fails the check as it must.
+
+Continuous integration ran ``.ci/run`` on a fresh clone of commit a30c1ce
+with an empty home folder and four threads beside this run: 32 steps
+passed, none failed, in 13 minutes 57 seconds, against the 20 minute aim.
+Release 1.6's steps took ``inject-function`` 182 s (lock, design, bench,
+mutants and coverage of the patched copy), ``inject-eco-equiv`` 18 s (the
+equivalence checker's proof of the ECO netlist, EQUIVALENT),
+``inject-check-gating`` 5 s and ``inject-check-reset-rtl`` 1 s; the longest
+others were ``rf128-function`` 226 s and ``function`` 133 s.
 
 8 DRC windows
 -------------

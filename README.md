@@ -30,8 +30,9 @@ on its routed database.
 Each picture shows a final layout with each placed cell colored by its unit
 (written by `flow/unit_picture.py`) and the spare cells in magenta, drawn
 from the final DEF of the working build: release 1.3's equals run 19's,
-the column derivative's run 22's, and the register-file derivative's run
-25's. In the register-file derivative, read data enters from the PHY pins on
+the column derivative's run 22's, the register-file derivative's run 25's,
+and release 1.6's run 27's, with the ECO's 1,133 cells drawn enlarged in
+green (`make eco-picture VARIANT=inject`). In the register-file derivative, read data enters from the PHY pins on
 the south edge, passes the ingress registers, the align register, the
 syndrome and locator logic in the band south of the register file row, the
 correction logic between the register files, and leaves through the return
@@ -390,6 +391,22 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 ## Releases
 
+Release 1.6 is built from this checkout with `VARIANT=inject`; its record
+run is run 27 at commit a30c1ce. To rebuild it from a fresh clone beside
+the locked limits:
+
+    make signoff VARIANT=inject THREADS=8 SIGNOFF_ARGS=--release
+    make handoff VARIANT=inject THREADS=8
+
+The first command rebuilds release 1.3 to its final DEF (SHA-256
+353b3051..., checked), applies the patches and the netlist patch, runs the
+ECO stages, the final stage and the GDS merge, the whole sign-off of
+`signoff/niort_ecc_inject.toml` and the ECO's own checks, among them
+`check-release-1.3-def`, `check-release-1.4-def` and `check-release-1.5-def`,
+which build the three released layouts from this checkout and compare their
+final DEFs with the released ones (353b3051..., 6ee80cd1..., 7d1f8935...).
+The hand-off set lands in `build/niort_ecc_inject/handoff/`.
+
 Release 1.5 is built from this checkout: its release run is run 26 at
 commit c3050b9 (section 7 of run 25's record); it is tagged `v1.5`, and
 should the tag not come through, the commit names it; the commits after it
@@ -575,9 +592,10 @@ Release 1.3's layout, and both where not said otherwise:
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, hold repair, view and picture scripts; release 1.3's layout settings (`flow/config.mk`) |
 | `flow/col/`, `flow/rf128/` | each derivative's settings, floorplan and placement region, read only with `VARIANT=col` or `VARIANT=rf128` |
+| `eco/`, `eco.mk`, `flow/inject/` | release 1.6: RTL and bench patches, the netlist patch and its generator and applier, the ECO's make stages and its selector (`VARIANT=inject`) |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configurations of the three layouts, their shared part and the locked limits |
+| `signoff/` | sign-off configurations of the three layouts and of release 1.6, their shared parts and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and records |
 
@@ -587,13 +605,16 @@ The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 OpenROAD and KLayout for pictures, reports and the GDS merge, and Python 3.
 Outputs go to `build/`: release 1.3's layout to `build/niort_ecc/`, the
-derivatives' to `build/niort_ecc_col/` and `build/niort_ecc_rf128/`. Every
+derivatives' to `build/niort_ecc_col/` and `build/niort_ecc_rf128/`, and
+release 1.6's ECO to `build/niort_ecc_inject/`. Every
 layout command below builds release 1.3's layout; with `VARIANT=col` or
 `VARIANT=rf128` it builds that derivative.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants of both designs, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks and equivalence of both designs; it prints each step's time |
+| `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks, equivalence of both designs and of release 1.6's ECO netlist against its patched RTL; it prints each step's time |
+| `make signoff VARIANT=inject` | release 1.6: release 1.3 rebuilt and checked, the ECO stages, sign-off and the ECO's own checks |
+| `make eco-report-layers eco-report-paths eco-report-hold-moved eco-report-gds VARIANT=inject` | the ECO's wiring by layer and DRC windows, paths through the new cells, hold of every endpoint against release 1.3, and the merged GDS layer by layer |
 | `make synth floorplan place cts route eco final gds` | the layout stages, each restarted only when its inputs change (`eco` is the post-route hold stage) |
 | `make signoff` | builds the layout to GDS, runs the whole sign-off and the own checks |
 | `make default-layout-checks column-layout-checks` | in a derivative's release: release 1.3's or the column derivative's layout, sign-off's power and drop on it, and its own checks |
