@@ -315,8 +315,13 @@ Coverage is 100% of lines and branches. The equivalence checker proves the
 ECO netlist equal to the patched RTL (EQUIVALENT, exit 0, CI step
 ``inject-eco-equiv``), sign-off's equiv compares the final netlist with the
 ECO netlist (6 of 6), and its rtl check compares it with the patched RTL (7
-of 7), with 244 of 30,051 compare points of the encoder's check trees left
-to 20,000 random cycles, as in release 1.2.
+of 7), with 244 of 30,051 compare points left to 64 random runs of 20,000
+cycles, which found no difference: bits 32 to 39 of each of the 16 PHY
+output register slices (128 points, the check symbols of devices 8 and 9
+behind the encoder's check trees and the new XOR) and 116 of the syndrome
+registers (``u_syndrome.g_codeword[0..3].value_q``, 28 to 30 each), the
+kind that release 1.2's ECO left too (247 points there). The list is the rtl
+check's ``points.txt``.
 
 7 Own checks
 ------------
@@ -395,3 +400,45 @@ Trial  Change                                      Setup, SS    Hold, FF
 Trial 5's hold figure was sign-off's with the new flops' pins unannotated;
 with their parasitics found (trial 6, this run's layout), the worst hold at
 FF is the register reset's input path at +3.4 ps.
+
+10 Release run (run 28)
+-----------------------
+
+A fresh clone of commit d3a1343, beside the locked limits, with an empty
+build folder and an empty home folder, ran ``make signoff VARIANT=inject
+THREADS=8 SIGNOFF_ARGS=--release`` (36 minutes) and then ``make handoff
+VARIANT=inject THREADS=8`` (4 minutes). The commit adds run 27's figures to
+``runs/signoff.csv``, the ECO's picture and documents; the ECO's stages and
+configuration are run 27's. The ECO's final DEF equals run 27's (SHA-256
+25d4e8d2...), and the three released layouts rebuilt in this clone equal
+their released final DEFs.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 87 s
+   PASS  equiv        6 of 6 items passed, 133 s
+   PASS  frozen       5 of 5 items passed, 133 s
+   PASS  rtl          7 of 7 items passed, 298 s
+   PASS  drc          3 of 3 items passed, 463 s
+   PASS  mutants      2 of 2 items passed, 477 s
+   PASS  gatesim      24 of 24 items passed, 555 s
+   PASS  sdc          21 of 21 items passed, 897 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS niort_ecc_inject: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   build/niort_ecc/final/niort_ecc.def: OK
+   build/niort_ecc_col/final/niort_ecc.def: OK
+   build/niort_ecc_rf128/final/niort_ecc.def: OK
+   own checks: 15 passed, 0 failed
+
+The other checks passed as in run 27 (placement, grid, macros, size,
+structure, crossings, design, electrical, parasitics, coverage, slack,
+corners, lvs, routing, power, ir, exceptions, clocks, constrained).
+``make handoff`` built release 1.6's set in ``build/niort_ecc_inject/handoff/``:
+16 files and a manifest that names layout ``niort_ecc_inject``, commit
+d3a1343 and a clean checkout. The LEF has release 1.3's 2,480 pins with the
+same shapes and obstructions (own check); the netlist, Liberty at SS and FF,
+SPEF, standalone constraints, clock insertion delays and the three power
+reports with their activity are new. The full-load report reads 41.05 mW of
+standard cells at TT, as the own check.

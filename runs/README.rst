@@ -41,6 +41,7 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 25     ``025_register_file_signoff.rst``          sign-off     +20.4    0        +7.8 FF   0         0      41,570 / 6,770 um2
 26     ``025_register_file_signoff.rst``, sec. 7  release      +20.4    0        +7.8 FF   0         0      41,570 / 6,770 um2
 27     ``027_inject_eco.rst``                     ECO          +28.4    0        +3.4 FF   0         0      43,696 / 7,029 um2
+28     ``027_inject_eco.rst``, section 10         release      +28.4    0        +3.4 FF   0         0      43,696 / 7,029 um2
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -73,4 +74,4 @@ RTL and release 1.3's, run 25 its whole sign-off from a clean clone, and run
 26 release 1.5. Run 27 is release 1.6, write-path error injection as an ECO
 in all layers on release 1.3's routed layout (``VARIANT=inject``), signed
 off from a clean clone with its own configuration; its record lists the
-working build's trials.
+working build's trials. Run 28 is release 1.6.

@@ -68,10 +68,15 @@ scripts (final DEF 353b3051...), the RTL and bench patches in `eco/` are
 applied to a copy, the netlist patch written by `eco/netlist_patch.py`
 (1,089 cells, 650 pins moved) is applied to release 1.3's synthesized
 netlist, which sign-off takes as its synthesized netlist, and to the routed
-database, where every cell of release 1.3 keeps its place. Run 27 at commit
-a30c1ce with `--record` signed it off (see the table); runs/027 has the
-change list, the before-and-after table, the paths through the new logic
-and what moved.
+database, where every cell of release 1.3 keeps its place. Release 1.6 is
+signed off: run 27 at commit a30c1ce with `--record` gave SIGNOFF PASS (29
+checks, goals 14 of 14) and its own checks 15 of 15; the release run, run 28
+at commit d3a1343 with `--release`, gave SIGNOFF PASS (30 checks, record 25
+of 25) with the same final DEF (25d4e8d2...), own checks 15 of 15 with the
+three released layouts rebuilt to their released final DEFs, and the
+hand-off set. runs/027 has the change list, the before-and-after table, the
+paths through the new logic and what moved. CI ran 32 steps in 14 minutes
+at four threads.
 
 | Figure | Target | Release 1.3 (run 18) | Release 1.6 (run 27) |
 |---|---|---|---|
@@ -392,7 +397,9 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 ## Releases
 
 Release 1.6 is built from this checkout with `VARIANT=inject`; its record
-run is run 27 at commit a30c1ce. To rebuild it from a fresh clone beside
+run is run 27 at commit a30c1ce and its release run is run 28 at commit
+d3a1343 (section 10 of run 27's record); it is tagged `v1.6`, and the commits
+after d3a1343 change only documents and run records. To rebuild it from a fresh clone beside
 the locked limits:
 
     make signoff VARIANT=inject THREADS=8 SIGNOFF_ARGS=--release
