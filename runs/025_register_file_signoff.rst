@@ -222,8 +222,8 @@ Fan-in                         codeword 1's 32 syndrome   codeword 0's 32 syndro
                                registers: 31 east of the  registers: 27 east of the
                                strip, 1 in the band       strip, 5 in the band
 Fan-out                        single-symbol test in the  the same, and the end of
-                               band; held and verdict     chain 0 at ``scan_out[0]``
-                               registers at x 83 to 95 um
+                               band; held and verdict     chain 0 at scan_out[0]
+                               registers, x 83 to 95 um
 Worst setup slack, SS, func    +27.9 ps (step_reg[3])     +40.3 ps (step_reg[7])
 Function nets (D, QN, ENA)     51 nets, 400.6 um          50 nets, 390.6 um
 Longest function net           124.2 um (clock gate       52.9 um (step_reg[2]

@@ -131,23 +131,23 @@ obstructions that keep new wiring at the trunks' rule spacing are not
 counted (flow/eco_route.tcl). Wiring of the routed nets by layer, from
 ``make eco-report-layers VARIANT=inject`` (segments and vias):
 
-=====  ========  ================  =====
-Layer  New nets  Existing, before  after
-=====  ========  ================  =====
-M1            0                 0      0
-V1        2,688             7,980  8,743
-M2        4,051            10,886 12,224
-V2        5,184            11,212 12,076
-M3        5,361             9,647 10,311
-V3        4,658             4,644  5,148
-M4        4,747             4,510  4,430
-V4        3,454             2,619  2,514
-M5        5,185             3,435  2,820
-V5        2,227             1,341    996
-M6        2,066             1,307    728
-V6        1,645             1,044    403
-M7          849               541    204
-=====  ========  ================  =====
+=====  ========  ================  ======
+Layer  New nets  Existing, before   after
+=====  ========  ================  ======
+M1            0                 0       0
+V1        2,688             7,980   8,743
+M2        4,051            10,886  12,224
+V2        5,184            11,212  12,076
+M3        5,361             9,647  10,311
+V3        4,658             4,644   5,148
+M4        4,747             4,510   4,430
+V4        3,454             2,619   2,514
+M5        5,185             3,435   2,820
+V5        2,227             1,341     996
+M6        2,066             1,307     728
+V6        1,645             1,044     403
+M7          849               541     204
+=====  ========  ================  ======
 
 The merged GDS files of releases 1.3 and 1.6 differ on every layer from the
 diffusion and implants up to M7 and V6 (``make eco-report-gds
@@ -371,7 +371,54 @@ others were ``rf128-function`` 226 s and ``function`` 133 s.
 8 DRC windows
 -------------
 
-DRC_TEXT
+The new and rerouted nets' wiring crosses 177 of the die's 180 sign-off DRC
+windows (an 18 x 10 grid of 9.858 x 9.072 um; ``make eco-report-layers``),
+all but windows 0,7 to 0,9 at the west edge. Each sign-off DRC run checks 36
+windows; besides the full sign-off run's own draw on this layout, draws with
+seeds 1 to 21 ran one at a time on the working build's final DEF (SHA-256
+25d4e8d2..., checked before every draw and after the last), each with its
+own ``--out`` (``build/signoff/inject_drc_sN``, four threads). Every draw
+passed (``PASS  drc  3 of 3``, 0 violations, 16,155 to 18,344 stock markers
+in the rules that stock blocks break too), in 278 to 349 s each. The series
+stopped at its two-hour limit.
+
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+Draw        New     In all    Draw        New     In all    Draw        New     In all
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+sign-off    36      36        seed 7      2       141       seed 15     0       164
+seed 1      24      60        seed 8      5       146       seed 16     2       166
+seed 2      23      83        seed 9      6       152       seed 17     0       166
+seed 3      21      104       seed 10     1       153       seed 18     1       167
+seed 4      15      119       seed 11     3       156       seed 19     0       167
+seed 5      11      130       seed 12     3       159       seed 20     1       168
+seed 6      9       139       seed 13     1       160       seed 21     0       168
+                              seed 14     4       164
+==========  ======  ========  ==========  ======  ========  ==========  ======  ========
+
+168 of the 180 windows were drawn, 165 of the 177 that the change crosses.
+The 12 that no draw reached lie over the monitor keep-out or an SRAM:
+
+=======  ==========  ===========================
+Window   Over        Share of the window covered
+=======  ==========  ===========================
+5, 3     keep-out    90.5%
+5, 5     keep-out    100%
+6, 4     keep-out    100%
+6, 5     keep-out    100%
+6, 6     keep-out    90.5%
+13, 3    u_sram_7    84.8%
+15, 2    u_sram_4    63.6%
+15, 3    u_sram_4    63.6%
+15, 6    u_sram_8    84.8%
+15, 7    u_sram_8    84.8%
+17, 2    u_sram_9    67.1%
+17, 3    u_sram_9    67.1%
+=======  ==========  ===========================
+
+They were not checked on this layout. The draws favour windows of dense
+wiring: windows with neither the keep-out nor an SRAM over them were drawn
+about six times each, those at least half covered about 1.4 times, and the
+last seven draws added five windows between them.
 
 9 Trials
 --------

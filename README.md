@@ -80,7 +80,7 @@ at four threads.
 
 | Figure | Target | Release 1.3 (run 18) | Release 1.6 (run 27) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record written |
+| Sign-off | SIGNOFF PASS | PASS | PASS (run 27: 29 checks; run 28: 30, record 25 of 25) |
 | Cells added / removed / moved / resized | moved 0 | -- | 1,133 / 0 / 0 / 0 (fill 6,349 out, 5,680 in) |
 | Nets routed again, of release 1.3's | as few as the change needs | -- | 1,765 of 44,008 (1,133 new nets) |
 | Setup at SS, func / shift | +20 ps | +27.3 / +2,195 ps | +28.4 / +2,184.9 ps |
@@ -97,13 +97,28 @@ at four threads.
 | Scan chains (clk, reg_clk) | within one flop | 573-574, 493 | 575-576, 514 |
 | Abstract pins | release 1.3's | -- | equal |
 
-Still open for release 1.6: the DRC windows that the change crosses (177 of
-the die's 180) are drawn by seeded sign-off draws on this layout, listed in
-run 27's record with those not reached; hold at FF is +3.4 ps, on the
-register reset input's path, which the register clock's new load took from
-release 1.3's margin; the XOR after the encoder leaves the encoder's check
-trees on 244 compare points to random cycles in sign-off's rtl check, as
-before; and the arm cannot select a line (above).
+Open or weak in release 1.6:
+
+- DRC: the change's wiring crosses 177 of the die's 180 sign-off windows.
+  22 passing draws (sign-off's own and seeds 1 to 21, run 27's record,
+  section 8) reached 168 windows, 165 of the 177; the 12 not reached lie
+  over the monitor keep-out (5) or an SRAM (7) and were not checked on this
+  layout.
+- Hold at FF is +3.4 ps against the 2.7 ps target, on the register reset
+  input into ``port_reg_reset``: the register clock's leaf that the four new
+  register-clock gates joined arrives about 7 ps later at its flops, and
+  took that from release 1.3's margin on the AXI and reset input paths.
+- About 1,020 of the 1,765 rerouted nets of release 1.3 were routed again
+  only because they ran over a new cell's pins or across a new flop; new
+  wiring keeps the clock trunks' rule spacing through obstructions in the
+  routing session, whose 1,309 markers against held wires are not counted
+  (sign-off routing and DRC pass).
+- Sign-off's rtl check leaves 244 of 30,051 compare points to random runs
+  (the check-symbol bits of the PHY output register and syndrome registers),
+  as release 1.2's ECO did; no difference was found.
+- The arm cannot select a line (above). A mutant draw with seed 2 left one
+  survivor on an old line (``niort_sram.sv`` line 35); the default draw
+  catches every mutant.
 
 ## Release 1.5
 
