@@ -96,6 +96,7 @@ at four threads.
 | Routed wire | -- | 347,775 um | 375,015 um |
 | Scan chains (clk, reg_clk) | within one flop | 573-574, 493 | 575-576, 514 |
 | Abstract pins | release 1.3's | -- | equal |
+| DRC, LVS, routing | no violation; every window the change crosses drawn | 0, clean, 0 | 0, clean, 0; 165 of the 177 windows drawn by 22 passing draws, 12 not reached (keep-out 5, SRAMs 7) |
 
 Open or weak in release 1.6:
 
@@ -105,7 +106,7 @@ Open or weak in release 1.6:
   over the monitor keep-out (5) or an SRAM (7) and were not checked on this
   layout.
 - Hold at FF is +3.4 ps against the 2.7 ps target, on the register reset
-  input into ``port_reg_reset``: the register clock's leaf that the four new
+  input into `port_reg_reset`: the register clock's leaf that the four new
   register-clock gates joined arrives about 7 ps later at its flops, and
   took that from release 1.3's margin on the AXI and reset input paths.
 - About 1,020 of the 1,765 rerouted nets of release 1.3 were routed again
@@ -117,7 +118,7 @@ Open or weak in release 1.6:
   (the check-symbol bits of the PHY output register and syndrome registers),
   as release 1.2's ECO did; no difference was found.
 - The arm cannot select a line (above). A mutant draw with seed 2 left one
-  survivor on an old line (``niort_sram.sv`` line 35); the default draw
+  survivor on an old line (`niort_sram.sv` line 35); the default draw
   catches every mutant.
 
 ## Release 1.5
