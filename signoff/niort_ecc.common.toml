@@ -4,20 +4,10 @@
 # ----------------------------------------------------------------------------
 
 # Each layout's own file names its design description and macros, since
-# included files cannot override each other. The replay bench is in
-# niort_ecc.replay.toml, since release 1.6 runs a patched copy of it.
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
+# included files cannot override each other. The modes and periods of the
+# 1.2 GHz layouts are in niort_ecc.g1200.toml, since the 1.3 GHz grade has
+# constraints of its own. The replay bench is in niort_ecc.replay.toml,
+# since releases 1.6 and 1.7 run a patched copy of it.
 
 # ----------------------------------------------------------------------------
 # Scan, added in layout
@@ -71,20 +61,10 @@ module = "niort_gf"
 reason = "constant functions of GF(2^8), evaluated only at elaboration for localparams and generate loops"
 
 # ----------------------------------------------------------------------------
-# The 1.2 GHz speed grade
+# Every grade
 # ----------------------------------------------------------------------------
 
-# The locked limits allow periods up to 889 and 1,778 ps. This grade runs the
-# core clock at 833 ps and the register clock at twice that.
-[[goal]]
-figure = "period_ns"
-max    = 0.833
-
-[[goal]]
-figure = "period_reg_clk_ns"
-max    = 1.666
-
-# No stage is added at the higher clock: a line is still returned 7 cycles
+# No stage is added at a higher clock: a line is still returned 7 cycles
 # after its last beat, with four codewords a cycle.
 [[goal]]
 figure = "bench_read_latency_cycles"

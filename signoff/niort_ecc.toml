@@ -3,7 +3,7 @@
 # 1.3's layout (2:1, PHY on the south edge, host on the north edge)
 # ----------------------------------------------------------------------------
 
-include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.replay.toml"]
+include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.g1200.toml", "signoff/niort_ecc.replay.toml"]
 
 design = "design.json"
 

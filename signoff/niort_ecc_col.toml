@@ -3,7 +3,7 @@
 # column derivative (1:2, PHY on the west edge, host on the east edge)
 # ----------------------------------------------------------------------------
 
-include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.replay.toml"]
+include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.g1200.toml", "signoff/niort_ecc.replay.toml"]
 
 design = "design.json"
 

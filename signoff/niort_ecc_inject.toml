@@ -3,7 +3,7 @@
 # as an all-layer ECO on release 1.3's routed layout
 # ----------------------------------------------------------------------------
 
-include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml"]
+include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.g1200.toml"]
 
 # The RTL and bench of release 1.3 with the patches of eco/ applied
 design = "eco/design.json"

@@ -2,7 +2,7 @@
 # niort_ecc_rf128.toml: sign-off configuration of the register-file derivative
 # ----------------------------------------------------------------------------
 
-include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.replay.toml"]
+include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.g1200.toml", "signoff/niort_ecc.replay.toml"]
 
 design = "design_rf128.json"
 
