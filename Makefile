@@ -324,3 +324,8 @@ signoff: $(FINAL).def $(FINAL).gds
 	exit $$status
 
 include checks.mk
+
+# A layout's own rules, if it has any
+ifneq ($(wildcard flow/$(VARIANT)/rules.mk),)
+include flow/$(VARIANT)/rules.mk
+endif
