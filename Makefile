@@ -262,22 +262,25 @@ $(HANDOFF)/$(DESIGN_NAME).gds: $(FINAL).gds
 # reference register and removes clock pessimism from the output paths.
 SDC_RECORDS   = $(BUILD)/handoff_sdc
 HANDOFF_MODES = func shift
+export MODE_SDC_func  = $(SDC_FILE)
+export MODE_SDC_shift = constraints/shift.sdc
 SIGNOFF_SDC   = /opt/signoff/sdc.tcl
 RECORD_MODE   = $(firstword $(subst _, ,$(1)))
 RECORD_CORNER = $(lastword $(subst _, ,$(1)))
 
 .PRECIOUS: $(SDC_RECORDS)/%.sha256 $(SDC_RECORDS)/%.txt
 $(SDC_RECORDS)/%.sha256: FORCE | $(FINAL).def
-	$(call stamp,$(FINAL).def $(FINAL).spef constraints/$(call RECORD_MODE,$*).sdc $(SIGNOFF_SDC) \
+	$(call stamp,$(FINAL).def $(FINAL).spef $(MODE_SDC_$(call RECORD_MODE,$*)) $(SIGNOFF_SDC) \
 	             scripts/load_final.tcl scripts/handoff_open.tcl scripts/handoff_sdc.tcl,VIEW_LIBS_$(call RECORD_CORNER,$*) \
 	             TECH_LEF SC_LEF ADDITIONAL_LEFS)
 
 $(SDC_RECORDS)/%.txt: $(SDC_RECORDS)/%.sha256
 	REPORT_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" REPORT_LIBS="$(VIEW_LIBS_$(call RECORD_CORNER,$*))" \
-	REPORT_DEF=$(FINAL).def REPORT_SPEF=$(FINAL).spef REPORT_SDC=constraints/$(call RECORD_MODE,$*).sdc HANDOFF_RECORD=$@ \
+	REPORT_DEF=$(FINAL).def REPORT_SPEF=$(FINAL).spef REPORT_SDC=$(MODE_SDC_$(call RECORD_MODE,$*)) HANDOFF_RECORD=$@ \
 	    $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(SDC_RECORDS)/$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(HANDOFF)/%.sdc: constraints/%.sdc $(SDC_RECORDS)/%_ss.txt $(SDC_RECORDS)/%_ff.txt scripts/handoff_sdc_write.tcl
+.SECONDEXPANSION:
+$(HANDOFF)/%.sdc: $$(MODE_SDC_$$*) $(SDC_RECORDS)/%_ss.txt $(SDC_RECORDS)/%_ff.txt scripts/handoff_sdc_write.tcl
 	@mkdir -p $(HANDOFF)
 	tclsh scripts/handoff_sdc_write.tcl sdc $< $(SDC_RECORDS)/$*_ss.txt $(SDC_RECORDS)/$*_ff.txt $@
 
@@ -294,12 +297,13 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 $(BUILD)/power.sha256: FORCE | $(FINAL).def $(CELL_MODELS)
 	$(call stamp,$(FINAL).v $(FINAL).spef $(BENCH_FILES) tb/icg_cell_model.sv $(MACRO_MODEL) $(CELL_MODELS) \
-	             scripts/power_windows.sh scripts/power_windows.tcl scripts/cell_classes.tcl constraints/func.sdc,POWER_CORNER)
+	             scripts/power_windows.sh scripts/power_windows.tcl scripts/cell_classes.tcl $(SDC_FILE),POWER_CORNER)
 
 # A missed power target (exit 1) is still handed off; the reports carry the
 # FAIL line.
 $(POWER_DIR)/power.log: $(BUILD)/power.sha256
-	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef -c $(POWER_CORNER) $(addprefix -b ,$(BENCH_FILES)) -w $(POWER_DIR) \
+	DESIGN_DESCRIPTION=$(DESIGN_JSON) POWER_SDC=$(SDC_FILE) \
+	  scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef -c $(POWER_CORNER) $(addprefix -b ,$(BENCH_FILES)) -w $(POWER_DIR) \
 	  $(FINAL).v; \
 	[ $$? -le 1 ] || { rm -f $@; exit 1; }
 

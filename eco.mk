@@ -201,10 +201,10 @@ eco-report-layers: $(FINAL).def
 # sign-off run's extraction
 eco-report-paths: $(FINAL).def $(ECO_CELLS)
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,SS) \
-	  REPORT_SDC=constraints/func.sdc ECO_PATH_DELAY=max ECO_CELLS=$(ECO_CELLS) \
+	  REPORT_SDC=$(SDC_FILE) ECO_PATH_DELAY=max ECO_CELLS=$(ECO_CELLS) \
 	  $(PNR) scripts/eco_paths.tcl > $(ECO_REPORTS)/paths_ss.txt 2>&1 || { tail $(ECO_REPORTS)/paths_ss.txt; exit 1; }
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
-	  REPORT_SDC=constraints/func.sdc ECO_PATH_DELAY=min ECO_CELLS=$(ECO_CELLS) \
+	  REPORT_SDC=$(SDC_FILE) ECO_PATH_DELAY=min ECO_CELLS=$(ECO_CELLS) \
 	  $(PNR) scripts/eco_paths.tcl > $(ECO_REPORTS)/paths_ff.txt 2>&1 || { tail $(ECO_REPORTS)/paths_ff.txt; exit 1; }
 	sed -n '/^Worst .* slack through/,$$p' $(ECO_REPORTS)/paths_ss.txt $(ECO_REPORTS)/paths_ff.txt
 
@@ -214,7 +214,7 @@ ECO_HOLD_DIR = $(ECO_REPORTS)/hold_moved
 
 define eco_hold_table
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(HOLD_GAP_LIBS_$(2))" REPORT_DEF=$(1).def REPORT_SPEF=$(1).spef \
-	  REPORT_SDC=constraints/func.sdc HOLD_GAP_STAGE=final HOLD_GAP_CORNER=$(2) HOLD_GAP_OUT=$(ECO_HOLD_DIR)/$(3)_$(2).txt \
+	  REPORT_SDC=$(SDC_FILE) HOLD_GAP_STAGE=final HOLD_GAP_CORNER=$(2) HOLD_GAP_OUT=$(ECO_HOLD_DIR)/$(3)_$(2).txt \
 	  $(OPENROAD) scripts/hold_gap.tcl > $(ECO_HOLD_DIR)/$(3)_$(2).log 2>&1 || { tail $(ECO_HOLD_DIR)/$(3)_$(2).log; exit 1; }
 
 endef

@@ -32,8 +32,16 @@ for name in LIB_FILES FAST_LIB_FILES RESULTS_DIR DESIGN_NAME TECH_LEF SC_LEF ADD
     fi
 done
 standalone=$(readlink -f "$standalone")
+
+# A mode's own constraints, constraints/MODE.sdc unless MODE_SDC_MODE names
+# another file (a grade of its own)
+mode_sdc() {
+    local name="MODE_SDC_$1"
+    echo "${!name:-constraints/$1.sdc}"
+}
+
 for mode in "${modes[@]}"; do
-    for file in "$root/constraints/$mode.sdc" "$standalone/$mode.sdc"; do
+    for file in "$root/$(mode_sdc "$mode")" "$standalone/$mode.sdc"; do
         if [ ! -f "$file" ]; then
             echo "handoff_sdc_check: $file not found" >&2
             exit 2
@@ -79,10 +87,10 @@ for mode in "${modes[@]}"; do
         rm -f "$base".*
         echo "=== $mode $corner"
 
-        session "$libs" REPORT_SDC="constraints/$mode.sdc" CHECK_CORNER=$corner \
+        session "$libs" REPORT_SDC="$(mode_sdc "$mode")" CHECK_CORNER=$corner \
             CHECK_TABLE="$base.reference.tsv" > "$base.reference.log" 2>&1
         if [ $? -ne 0 ] || [ ! -s "$base.reference.tsv" ]; then
-            echo "handoff_sdc_check: $mode $corner with constraints/$mode.sdc did not finish; see $base.reference.log" >&2
+            echo "handoff_sdc_check: $mode $corner with $(mode_sdc "$mode") did not finish; see $base.reference.log" >&2
             tail -5 "$base.reference.log" >&2
             errors=$((errors + 1))
             continue

@@ -52,7 +52,7 @@ esac
 # The workload runs at the core clock's period, as in sign-off
 if [ -z "$period" ]; then
     period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
-             "$root/design.json") || exit 2
+             "$root/${DESIGN_DESCRIPTION:-design.json}") || exit 2
 fi
 if [ ${#bench[@]} -eq 0 ]; then
     mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
@@ -262,7 +262,7 @@ rm -f "$work/workload.vcd"
 scope="niort_power_top/bench/$instance"
 POWER_NETLIST=$(readlink -f "$netlist") \
 POWER_SPEF=${spef:+$(readlink -f "$spef")} \
-POWER_SDC="$root/constraints/func.sdc" \
+POWER_SDC="$root/${POWER_SDC:-constraints/func.sdc}" \
 POWER_CORNER=$corner \
 POWER_WINDOWS="$work" \
 POWER_SCOPE=$scope \

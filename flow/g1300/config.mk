@@ -18,3 +18,11 @@ export SDC_FILE  = constraints/g1300/func.sdc
 # grade aims at on sign-off's extraction.
 export SETUP_SLACK_MARGIN = 15
 export SLVT_MARGIN_ROUTE  = 25
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Full-load budget of the grade at TT: 72.3 pJ a line at one line every two
+# cycles of 769 ps
+POWER_MAX_FULL_MW = 47.0
