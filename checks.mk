@@ -51,6 +51,7 @@ check-floorplan: $(BUILD)/placed.def
 FLIPPED_SRAM_FAIL_niort_ecc       = FAIL u_sram_0 mirrored
 FLIPPED_SRAM_FAIL_niort_ecc_col   = FAIL u_sram_0 mirrored
 FLIPPED_SRAM_FAIL_niort_ecc_rf128 = FAIL u_sram_0 unmirrored
+FLIPPED_SRAM_FAIL_niort_ecc_g1300 = FAIL u_sram_0 mirrored
 
 check-floorplan-fault: $(BUILD)/placed.def
 	test -n "$(FLIPPED_SRAM_FAIL_$(LAYOUT))"
@@ -102,7 +103,8 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
                check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
                check-handoff-lef check-release-1.3-def check-release-1.4-def \
-               $(if $(ECO_OF),check-release-1.5-def check-eco-route-fault)
+               $(if $(ECO_OF),check-release-1.5-def check-eco-route-fault) \
+               $(if $(filter g1300,$(VARIANT)),check-release-1.5-def check-release-1.6-def)
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -134,11 +136,11 @@ check-final-scan: $(FINAL).def $(CELL_MODELS)
 	scripts/scan_shift.sh -m $(CELL_MODELS) -w $(CHECKS_DIR)/scan_final $(FINAL).v
 
 # Full-load budget of the 1.2 GHz grade at TT: 65.4 pJ a line plus 8%, at one
-# line every two cycles of 833 ps
-POWER_MAX_FULL_MW = 42.4
+# line every two cycles of 833 ps. A grade of its own sets its budget.
+POWER_MAX_FULL_MW ?= 42.4
 
 check-final-power: $(FINAL).def $(CELL_MODELS)
-	scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
+	DESIGN_DESCRIPTION=$(DESIGN_JSON) POWER_SDC=$(SDC_FILE) scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
 	  -x $(POWER_MAX_FULL_MW) $(if $(POWER_REFERENCE_MW),-r $(POWER_REFERENCE_MW)) -w $(CHECKS_DIR)/power $(FINAL).v
 
 # ----------------------------------------------------------------------------
@@ -200,7 +202,8 @@ RELEASE_1_4_DEF_SHA256 = 6ee80cd1978af9602a4c89b0ba80c85331f8b2fd29a85f7bf63743d
 RELEASE_1_5_DEF        = build/niort_ecc_rf128/final/niort_ecc.def
 RELEASE_1_5_DEF_SHA256 = 7d1f893551b5d9b19affee55e4da5ad55e5bb4ecc1b1bb7739e893d62204010c
 
-.PHONY: check-release-1.3-def check-release-1.3-def-fault check-release-1.4-def default-layout-checks \
+.PHONY: check-release-1.3-def check-release-1.3-def-fault check-release-1.4-def check-release-1.5-def check-release-1.6-def \
+        default-layout-checks \
         column-layout-checks
 
 check-release-1.3-def:
@@ -214,6 +217,14 @@ check-release-1.4-def:
 check-release-1.5-def:
 	$(MAKE) --no-print-directory VARIANT=rf128 final
 	echo "$(RELEASE_1_5_DEF_SHA256)  $(RELEASE_1_5_DEF)" | sha256sum --check --strict
+
+# Release 1.6's ECO (runs 27 and 28, commit d3a1343), in the grade's own checks
+RELEASE_1_6_DEF        = build/niort_ecc_inject/final/niort_ecc.def
+RELEASE_1_6_DEF_SHA256 = 25d4e8d2152f6ccffb7375a0abf5e836b575d63018821e869a5028800e9e2d62
+
+check-release-1.6-def:
+	$(MAKE) --no-print-directory VARIANT=inject final
+	echo "$(RELEASE_1_6_DEF_SHA256)  $(RELEASE_1_6_DEF)" | sha256sum --check --strict
 
 check-release-1.3-def-fault:
 	mkdir -p $(CHECKS_DIR)
@@ -241,13 +252,16 @@ column-layout-checks:
 # them with each step's time. The flow goes through placement on every
 # layout; equivalence proves the placed netlists of release 1.3 and the
 # register-file derivative, and release 1.6's ECO netlist against its
-# patched RTL. Release 1.6's function checks run on the patched copy.
+# patched RTL. Release 1.6's function checks run on the patched copy, and
+# the 1.3 GHz grade's on its own RTL with the patched bench.
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
            check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv \
            col-place col-check-floorplan col-check-floorplan-fault col-check-spares \
            rf128-function collision fault-read-priority rf128-place rf128-check-floorplan \
            rf128-check-floorplan-fault rf128-check-spares rf128-check-gating rf128-check-reset-rtl rf128-equiv \
-           inject-function inject-eco-equiv inject-check-gating inject-check-reset-rtl
+           inject-function inject-eco-equiv inject-check-gating inject-check-reset-rtl \
+           g1300-function grade-compare grade-compare-fault sram-reads sram-reads-fault g1300-place \
+           g1300-check-floorplan g1300-check-spares g1300-check-gating g1300-check-reset-rtl
 
 # A step of a derivative: col-place is 'make VARIANT=col place'
 col-%:
@@ -258,6 +272,9 @@ rf128-%:
 
 inject-%:
 	$(MAKE) --no-print-directory VARIANT=inject $*
+
+g1300-%:
+	$(MAKE) --no-print-directory VARIANT=g1300 $*
 
 ci:
 	@passed=0; failed=0; failures=""; times=""; \
@@ -318,7 +335,7 @@ REPORT_SPEF = $(firstword $(wildcard build/signoff/$(SIGNOFF_NAME)/parasitics/$(
 report-hold: $(FINAL).def
 	@mkdir -p $(REPORTS_DIR)
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
-	  REPORT_SDC=constraints/func.sdc HOLD_OUT=$(REPORTS_DIR)/hold_buffers.txt \
+	  REPORT_SDC=$(SDC_FILE) HOLD_OUT=$(REPORTS_DIR)/hold_buffers.txt \
 	  $(OPENROAD) scripts/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.txt 2>&1
 	sed -n '/^Class/,$$p' $(REPORTS_DIR)/hold_classes.txt
 
@@ -341,7 +358,7 @@ check-final-ready: report-ready
 report-ready: $(FINAL).def
 	@mkdir -p $(REPORTS_DIR)
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,SS) \
-	  REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/ready_endpoints.tcl > $(REPORTS_DIR)/ready_endpoints.txt 2>&1; \
+	  REPORT_SDC=$(SDC_FILE) $(OPENROAD) scripts/ready_endpoints.tcl > $(REPORTS_DIR)/ready_endpoints.txt 2>&1; \
 	status=$$?; sed -n '/^Endpoints reached/,$$p' $(REPORTS_DIR)/ready_endpoints.txt; exit $$status
 
 # Cell counts and areas, wire length and hold repair by endpoint class at FF.
@@ -350,7 +367,7 @@ report-figures: $(FINAL).def
 	@mkdir -p $(REPORTS_DIR)
 	rm -f $(REPORTS_DIR)/layout_figures.txt
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
-	  REPORT_SDC=constraints/func.sdc SIGNOFF_REPORT=build/signoff/$(SIGNOFF_NAME)/report.json \
+	  REPORT_SDC=$(SDC_FILE) SIGNOFF_REPORT=build/signoff/$(SIGNOFF_NAME)/report.json \
 	  FIGURES_OUT=$(REPORTS_DIR)/layout_figures.txt \
 	  $(OPENROAD) scripts/layout_figures.tcl > $(REPORTS_DIR)/layout_figures.log 2>&1 \
 	  || { tail -20 $(REPORTS_DIR)/layout_figures.log; exit 1; }
@@ -360,9 +377,9 @@ report-figures: $(FINAL).def
 report-paths: $(FINAL).def
 	@mkdir -p $(REPORTS_DIR)
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,SS) \
-	  REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/worst_paths.tcl > $(REPORTS_DIR)/worst_paths_ss.txt 2>&1
+	  REPORT_SDC=$(SDC_FILE) $(OPENROAD) scripts/worst_paths.tcl > $(REPORTS_DIR)/worst_paths_ss.txt 2>&1
 	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,FF) \
-	  REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/worst_paths.tcl > $(REPORTS_DIR)/worst_paths_ff.txt 2>&1
+	  REPORT_SDC=$(SDC_FILE) $(OPENROAD) scripts/worst_paths.tcl > $(REPORTS_DIR)/worst_paths_ff.txt 2>&1
 	sed -n '/^Worst slack of each SRAM/,$$p' $(REPORTS_DIR)/worst_paths_ss.txt $(REPORTS_DIR)/worst_paths_ff.txt
 
 # ----------------------------------------------------------------------------
@@ -406,3 +423,84 @@ report-hold-gap:
 	$(foreach corner,FF SS,$(call hold_gap_final,$(corner),func,extracted,$(FINAL).spef))
 	$(foreach corner,FF SS,$(call hold_gap_final,$(corner),func,final,$(call HOLD_GAP_SPEF,$(corner))))
 	python3 scripts/hold_gap.py $(HOLD_GAP_DIR) --output $(REPORTS_DIR)/hold_gap.txt
+
+# ----------------------------------------------------------------------------
+# Placed trial: setup classes on global routes
+# ----------------------------------------------------------------------------
+
+# Class tables at the route stage's global route, before repair, after the
+# repair with LVT alone and after the SLVT swap (reports/trial_global_route_*)
+.PHONY: trial-route-classes
+trial-route-classes: $(BUILD)/cts.odb
+	$(PNR) scripts/trial_route_classes.tcl 2>&1 | tee $(BUILD)/trial_route_classes.log; test $${PIPESTATUS[0]} -eq 0
+	@for table in unrepaired lvt slvt_table; do cat $(REPORTS_DIR)/trial_global_route_$$table.txt; echo; done
+
+# A script of one's own on a layout's databases, with the flow's settings
+# (make pnr-script SCRIPT=FILE)
+.PHONY: pnr-script
+pnr-script:
+	$(PNR) $(SCRIPT)
+
+# ----------------------------------------------------------------------------
+# A routed layout timed under another grade's constraints
+# ----------------------------------------------------------------------------
+
+# make report-grade-classes VARIANT=inject GRADE_SDC=constraints/g1300/func.sdc:
+# failing SS setup endpoints by clock, unit and class, and the worst hold, on
+# the sign-off run's extraction where there is one
+GRADE_SDC ?= $(SDC_FILE)
+GRADE_SPEF_SS ?= $(call REPORT_SPEF,SS)
+GRADE_SPEF_FF ?= $(call REPORT_SPEF,FF)
+GRADE_OUT ?= $(REPORTS_DIR)/grade_classes_$(notdir $(basename $(GRADE_SDC)))_$(subst /,_,$(dir $(GRADE_SDC))).txt
+
+.PHONY: report-grade-classes
+report-grade-classes: $(FINAL).def
+	@mkdir -p $(REPORTS_DIR)
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(GRADE_SPEF_SS) \
+	  REPORT_SDC=$(GRADE_SDC) REPORT_CORNER=SS CLASS_OUT=$(GRADE_OUT) \
+	  $(PNR) scripts/layout_classes.tcl > $(GRADE_OUT:.txt=_ss.log) 2>&1 || { tail -20 $(GRADE_OUT:.txt=_ss.log); exit 1; }
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(FAST_LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(GRADE_SPEF_FF) \
+	  REPORT_SDC=$(GRADE_SDC) REPORT_CORNER=FF \
+	  $(PNR) scripts/layout_classes.tcl > $(GRADE_OUT:.txt=_ff.log) 2>&1 || { tail -20 $(GRADE_OUT:.txt=_ff.log); exit 1; }
+	cat $(GRADE_OUT); grep -h "^worst " $(GRADE_OUT:.txt=_ss.log) $(GRADE_OUT:.txt=_ff.log)
+
+# ----------------------------------------------------------------------------
+# Alignment SRAM reads
+# ----------------------------------------------------------------------------
+
+# Every alignment SRAM must read and write exactly where the traffic calls
+# for it, and never while idle or shifting. sram-reads-fault repeats the run
+# with the read enable pin of u_sram_7's macro stuck at 1 (the clock gate
+# keeps the true enable), which must fail in the shift phase alone.
+SRAM_READS_DIR = build/checks/sram_reads
+
+.PHONY: sram-reads sram-reads-fault
+
+sram-reads:
+	scripts/sram_reads.sh -w $(SRAM_READS_DIR)/design
+
+sram-reads-fault:
+	mkdir -p $(SRAM_READS_DIR)
+	scripts/sram_reads.sh -m u_sram_7 -w $(SRAM_READS_DIR)/fault > $(SRAM_READS_DIR)/fault.log 2>&1; \
+	  test $$? -eq 1 || { cat $(SRAM_READS_DIR)/fault.log; exit 1; }
+	grep -x "FAIL u_sram_7 shift: 64 reads, expected 0" $(SRAM_READS_DIR)/fault.log
+	test $$(grep -c "^FAIL u_sram_" $(SRAM_READS_DIR)/fault.log) -eq 1
+
+# ----------------------------------------------------------------------------
+# The 1.3 GHz grade against release 1.6
+# ----------------------------------------------------------------------------
+
+# Release 1.6's RTL (release 1.3's with the ECO's RTL patch) and the grade's
+# RTL take one random stimulus, and every output is compared at every clk
+# edge. grade-compare-fault must see the compare fail on a copy of the grade
+# whose return queue admits a line with a backlog of three beats on a stall.
+GRADE_COMPARE_DIR = $(abspath build/checks/compare)
+
+.PHONY: grade-compare grade-compare-fault
+grade-compare:
+	scripts/grade_compare.sh -w $(GRADE_COMPARE_DIR)
+
+grade-compare-fault:
+	mkdir -p $(GRADE_COMPARE_DIR)
+	! scripts/grade_compare.sh -f -w $(GRADE_COMPARE_DIR) > $(GRADE_COMPARE_DIR)/fault.log 2>&1
+	grep '^COMPARE FAIL: outputs differ' $(GRADE_COMPARE_DIR)/fault.log
