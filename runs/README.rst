@@ -42,6 +42,8 @@ Run    Record                                     Stage        WNS ps   TNS ps  
 26     ``025_register_file_signoff.rst``, sec. 7  release      +20.4    0        +7.8 FF   0         0      41,570 / 6,770 um2
 27     ``027_inject_eco.rst``                     ECO          +28.4    0        +3.4 FF   0         0      43,696 / 7,029 um2
 28     ``027_inject_eco.rst``, section 10         release      +28.4    0        +3.4 FF   0         0      43,696 / 7,029 um2
+29     ``029_grade_feasibility.rst``              timing       -35.6    --       +3.4 FF   --        --     release 1.6 at 769 ps
+30     ``029_grade_feasibility.rst``, section 2   global route -11.1    --       --        --        --     release 1.6's RTL at 769 ps
 =====  =========================================  ===========  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -74,4 +76,6 @@ RTL and release 1.3's, run 25 its whole sign-off from a clean clone, and run
 26 release 1.5. Run 27 is release 1.6, write-path error injection as an ECO
 in all layers on release 1.3's routed layout (``VARIANT=inject``), signed
 off from a clean clone with its own configuration; its record lists the
-working build's trials. Run 28 is release 1.6.
+working build's trials. Run 28 is release 1.6. Runs 29 and 30 are the 1.3 GHz grade's feasibility
+(release 1.6's layout timed at 769 ps) and its placed trial, with the
+grade's first layout in section 3 of the same record.

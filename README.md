@@ -14,6 +14,40 @@ derivative of release 1.5, release 1.3's slot with the buffer in five
 1.3's layout with write-path error injection, carried as an all-layer ECO
 on its routed database.
 
+## Status of the 1.3 GHz grade (release 1.7, in progress, not released)
+
+The 1.3 GHz grade (`niort_ecc_g1300`, `make ... VARIANT=g1300`, sign-off
+configuration `signoff/niort_ecc_g1300.toml`) runs release 1.6's function at
+769 ps (core clock) and 1,538 ps (register clock) in release 1.3's slot,
+outline, pins, keep-out and grid. Its RTL is release 1.6's with timing
+changes in `rtl/g1300` (specification of the changes: run 29's record,
+`runs/029_grade_feasibility.rst`). It is not signed off and not released.
+What stands, from the working build of commit 4bd9f43 plus the flow
+settings of the commit that adds this section:
+
+| Item | Result |
+|---|---|
+| Release 1.6's layout at 769 ps (run 29) | setup -35.6 ps (174 endpoints), output setup -17.2 ps (57 endpoints), hold +3.4 ps |
+| Grade's first layout, `signoff run` without `--record` | 28 passed; `record` failed (no record row yet, needs the record run from a clean clone) |
+| Setup SS func / hold | +20.7 ps / +5.5 ps (goals +20 and +2.7 ps met) |
+| Full load TT (own check) | 44.79 mW (68.9 pJ a line), limit 47.0; quarter 31.9%, idle 6.5% |
+| Static drop (own check `check-final-ir`) | VDD 1.67% (limit 2.12), VSS 1.83% (limit 1.79): FAIL, at one trunk clock buffer beside SRAM 6 |
+| Other own checks | 14 of 15 passed, releases 1.3 to 1.6 rebuilt equal to their released DEFs |
+| Compare bench against release 1.6 | COMPARE PASS, 15 tests, 4.4 million cycles; its fault entry fails it |
+| SRAM port activity test (seed 2's survivor) | passes on the design, fails with the survivor's change |
+
+Open for the grade: the VSS drop (a flow setting that moves such buffers
+onto a whole strap pair is committed and not yet judged by sign-off), the
+record and release runs from a clean clone, the hand-off set, the unit
+proofs by the equivalence checker, the SRAM port table in the
+specification, the grade's sections of the specification and integration
+notes, its review table entries (G1 to G4), CI step times with the new
+steps, and the DRC window draws. `signoff lock` in fresh clones of release
+1.3's (2d3f99f), 1.4's (00593ab) and 1.5's (c3050b9) commits now fails the
+lock item beside the grown lock, as for releases 1.0 to 1.2: 2, 2 and 1 of
+17 locked files differ (`eco/tb.patch`, and the replay bench's package for
+the first two). Those layouts still rebuild as released.
+
 | Release 1.6 (release 1.3 with error injection, its cells in green) |
 |---|
 | ![Release 1.6's final layout, the ECO's cells marked in green](doc/niort_ecc_inject.png) |
