@@ -139,10 +139,13 @@ grade's 1.79% at three pins only, one BUFx12f trunk buffer beside SRAM 6
 and two row-end cells next to it, 0.5 um from the macro: the nearest VSS
 M5 strap lies over the macro and is left out of the strap search of
 ``flow/clock_buffer_straps.tcl``, so the buffer was not moved onto a pair.
-``CLOCK_BUFFER_PAIR_SEARCH = 1`` in the grade's settings moves such a buffer
-to the nearest whole pair; that layout had not been judged when this record
-was written. The SRAM clock lead's tolerance is held by the clock tree stage
-(15 ps about the 40 ps aim in the grade). Worst SRAM port slacks on this
+A setting that moves such a buffer to the nearest whole strap pair, and a
+check in the clock tree stage that stops it when an SRAM clock's lead
+misses the 40 ps aim by more than 15 ps, were tried in the working build
+and taken out again: the check stopped the stage at the read gate of SRAM
+0, whose lead had drifted to 60.5 ps once the other gates were hung on the
+same trunk, so the strap setting was never judged. Both stay open.
+Worst SRAM port slacks on this
 layout (``make report-paths``, sign-off's extraction): write setup +353.0
 ps (SRAM 3), read setup +412.4 ps (SRAM 1), write hold +6.6 ps (SRAM 5),
 read hold +163.2 ps (SRAM 3).

@@ -22,8 +22,7 @@ configuration `signoff/niort_ecc_g1300.toml`) runs release 1.6's function at
 outline, pins, keep-out and grid. Its RTL is release 1.6's with timing
 changes in `rtl/g1300` (specification of the changes: run 29's record,
 `runs/029_grade_feasibility.rst`). It is not signed off and not released.
-What stands, from the working build of commit 4bd9f43 plus the flow
-settings of the commit that adds this section:
+What stands, from the working build of commit 4bd9f43:
 
 | Item | Result |
 |---|---|
@@ -36,8 +35,9 @@ settings of the commit that adds this section:
 | Compare bench against release 1.6 | COMPARE PASS, 15 tests, 4.4 million cycles; its fault entry fails it |
 | SRAM port activity test (seed 2's survivor) | passes on the design, fails with the survivor's change |
 
-Open for the grade: the VSS drop (a flow setting that moves such buffers
-onto a whole strap pair is committed and not yet judged by sign-off), the
+Open for the grade: the VSS drop (a strap-pair move for that buffer was
+tried and not yet judged), the SRAM clock leads' tolerance (built leads
+drift up to 20.5 ps from the 40 ps aim once every gate is hung), the
 record and release runs from a clean clone, the hand-off set, the unit
 proofs by the equivalence checker, the SRAM port table in the
 specification, the grade's sections of the specification and integration
