@@ -37,3 +37,4 @@ tools-check:
 	done
 
 include tools/equiv.mk
+include tools/unit_equiv.mk
