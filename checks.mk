@@ -139,8 +139,8 @@ check-final-scan: $(FINAL).def $(CELL_MODELS)
 # line every two cycles of 833 ps. A grade of its own sets its budget.
 POWER_MAX_FULL_MW ?= 42.4
 
-check-final-power: $(FINAL).def $(CELL_MODELS)
-	DESIGN_DESCRIPTION=$(DESIGN_JSON) POWER_SDC=$(SDC_FILE) scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
+check-final-power: $(FINAL).def $(FINAL)_units.png $(CELL_MODELS)
+	DESIGN_DESCRIPTION=$(DESIGN_JSON) POWER_SDC=$(SDC_FILE) POWER_CELL_UNITS=$(abspath $(FINAL)_cell_units.txt) scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
 	  -x $(POWER_MAX_FULL_MW) $(if $(POWER_REFERENCE_MW),-r $(POWER_REFERENCE_MW)) -w $(CHECKS_DIR)/power $(FINAL).v
 
 # ----------------------------------------------------------------------------

@@ -50,12 +50,47 @@ proc nearest_column {columns x y} {
     return $best
 }
 
+# A buffer whose nearest VDD and VSS straps are no pair (it sits between
+# two pairs, or beside straps cut by a macro) is left where it is. With
+# CLOCK_BUFFER_PAIR_REACH set (um), it goes to the centre of the nearest
+# pair within that reach.
+proc nearest_pair {power ground x y gap reach} {
+    set best {}
+    foreach vdd $power {
+        lassign $vdd vdd_x vdd_bottom vdd_top
+        if {$y < $vdd_bottom || $y > $vdd_top} continue
+        foreach vss $ground {
+            lassign $vss vss_x vss_bottom vss_top
+            if {$y < $vss_bottom || $y > $vss_top || abs($vdd_x - $vss_x) > $gap} continue
+            set centre [expr {($vdd_x + $vss_x) / 2}]
+            if {abs($centre - $x) > $reach} continue
+            if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+                set best $centre
+            }
+        }
+    }
+    return $best
+}
+
 proc buffers_on_straps {masters} {
     set block [ord::get_db_block]
     set site  [[lindex [$block getRows] 0] getSite]
     set step  [$site getWidth]
     set power  [strap_columns VDD M5]
     set ground [strap_columns VSS M5]
+    set reach 0
+    if {[info exists ::env(CLOCK_BUFFER_PAIR_REACH)] && $::env(CLOCK_BUFFER_PAIR_REACH) ne ""} {
+        set reach [expr {round($::env(CLOCK_BUFFER_PAIR_REACH) * [$block getDbUnitsPerMicron])}]
+    }
+    # A pair's straps stand 0.19 um apart. With a reach set, two straps up
+    # to 2.16 um apart count as a pair too: in the SRAM row's channels the
+    # core grid is cut by the macros, and the worst VSS buffer of the first
+    # layout had only a lone VDD strap at SRAM 9's edge and a VSS strap 1.82
+    # um from it.
+    set gap [expr {2 * $step * 10}]
+    if {$reach > 0} {
+        set gap [expr {2 * $step * 20}]
+    }
     set moved 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $masters} continue
@@ -64,12 +99,55 @@ proc buffers_on_straps {masters} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set vdd [nearest_column $power $x $y]
         set vss [nearest_column $ground $x $y]
-        if {$vdd eq "" || $vss eq "" || abs($vdd - $vss) > 2 * $step * 10} continue
-        set centre [expr {($vdd + $vss) / 2}]
+        if {$vdd eq "" || $vss eq "" || abs($vdd - $vss) > $gap} {
+            if {$reach <= 0} continue
+            set centre [nearest_pair $power $ground $x $y $gap $reach]
+            if {$centre eq ""} continue
+        } else {
+            set centre [expr {($vdd + $vss) / 2}]
+        }
         set left [expr {$centre - [$box getDX] / 2}]
-        set left [expr {int(round(double($left) / $step)) * $step}]
+        if {$reach > 0} {
+            set left [held_position $block $inst $left $step]
+            if {$left eq ""} {
+                lappend ::strap_left [$inst getName]
+                continue
+            }
+        } else {
+            set left [expr {int(round(double($left) / $step)) * $step}]
+        }
         $inst setLocation $left [$box yMin]
         incr moved
     }
     return $moved
+}
+
+# With a reach set, a buffer goes onto its pair only where it lies whole in
+# its row, on the row's sites and clear of the buffers already moved; it is
+# then held in place through the legalization that follows
+# (::strap_held), so that the cells in its way move instead. In the first
+# layout the worst VSS buffer was pushed back off its pair by the legalizer,
+# since SRAM 9's read clock gate filled the rest of its row segment.
+set ::strap_held {}
+set ::strap_left {}
+
+proc held_position {block inst left step} {
+    set box [$inst getBBox]
+    set width [$box getDX]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] != [$box yMin]} continue
+        set origin [lindex [$row getOrigin] 0]
+        set left [expr {$origin + int(round(double($left - $origin) / $step)) * $step}]
+        if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} continue
+        foreach other $::strap_held {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] == [$box yMin] && $left < [$other_box xMax] && $left + $width > [$other_box xMin]} {
+                return ""
+            }
+        }
+        lappend ::strap_held $inst
+        return $left
+    }
+    return ""
 }

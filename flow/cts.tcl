@@ -134,9 +134,12 @@ hang_sram_gates 3
 # placement of each gate is picked among the best candidate nets by the lead
 # that it actually gives, in two passes, because gates that share a trunk
 # net load it for each other.
-proc settle_sram_gates {count} {
+proc settle_sram_gates {count {names {}}} {
     global block sram_gates tree_nets gate_delay
-    foreach name $sram_gates {
+    if {![llength $names]} {
+        set names $sram_gates
+    }
+    foreach name $names {
         set gate      [$block findInst $name]
         set sram      [sram_of_gate $gate]
         set pin       "[$sram getName]/[gate_kind $gate]clk"
@@ -192,6 +195,50 @@ hang_sram_gates 2
 settle_sram_gates 16
 settle_sram_gates 16
 
+# Gates that share a trunk or leaf net with the registers of another SRAM
+# move that SRAM's lead once they are hung: the last pass above printed 38.6
+# ps for SRAM 0's read gate, which read 60.5 ps once every gate was hung,
+# and 61.2 ps at SS on the routed layout. Where the layout states a
+# tolerance, the leads are measured once every gate is hung, the gates that
+# miss the aim by more than it are settled again, up to three times, and
+# the stage stops if one still misses.
+proc sram_lead {name} {
+    global block
+    set gate [$block findInst $name]
+    set sram [sram_of_gate $gate]
+    return [expr {[mean_arrival [driving_registers $sram [gate_kind $gate]]] \
+                  - [pin_arrival "[$sram getName]/[gate_kind $gate]clk"]}]
+}
+
+proc lead_misses {} {
+    global sram_gates
+    set misses {}
+    foreach name $sram_gates {
+        set lead [sram_lead $name]
+        if {abs($lead - $::env(SRAM_CLOCK_LEAD)) > $::env(SRAM_CLOCK_LEAD_TOLERANCE)} {
+            dict set misses $name $lead
+        }
+    }
+    return $misses
+}
+
+if {[info exists ::env(SRAM_CLOCK_LEAD_TOLERANCE)] && $::env(SRAM_CLOCK_LEAD_TOLERANCE) ne ""} {
+    set misses [lead_misses]
+    for {set round 1} {$round <= 3 && [dict size $misses]} {incr round} {
+        puts "SRAM clock leads, round $round: [dict size $misses] outside $::env(SRAM_CLOCK_LEAD) +- $::env(SRAM_CLOCK_LEAD_TOLERANCE) ps"
+        settle_sram_gates 16 [dict keys $misses]
+        set misses [lead_misses]
+    }
+    if {[dict size $misses]} {
+        set text [lmap {name lead} $misses {format "%s %.1f ps" $name $lead}]
+        error "SRAM clock leads outside $::env(SRAM_CLOCK_LEAD) +- $::env(SRAM_CLOCK_LEAD_TOLERANCE) ps: [join $text {, }]"
+    }
+    set leads [lmap name $sram_gates {sram_lead $name}]
+    puts [format "SRAM clock leads: all %d within %s +- %s ps (%.1f to %.1f ps)" [llength $sram_gates] \
+        $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_LEAD_TOLERANCE) \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
 # The port delays' reference register was picked on the tree before setup
 # repair, which left it 16 ps late at SS. It is picked again for the sizing.
 read_sdc $::env(SDC_FILE)
@@ -200,8 +247,17 @@ source flow/port_hold.tcl
 source flow/clock_buffer_straps.tcl
 set moved [buffers_on_straps [list $::env(CTS_ROOT_BUF) [lindex $::env(CTS_BUF_LIST) 0]]]
 puts "clock buffers: $moved moved onto the M5 strap pairs"
+if {[llength $::strap_left]} {
+    puts "clock buffers left off their pairs (row end or another buffer): [join $::strap_left {, }]"
+}
 
+foreach inst $::strap_held {
+    $inst setPlacementStatus FIRM
+}
 detailed_placement
+foreach inst $::strap_held {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/cts.odb

@@ -572,6 +572,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=960)
     parser.add_argument("--mark", help="file naming cells to mark, one a line (an ECO's cells)")
+    parser.add_argument("--labels", help="file to write each cell's unit to, one 'cell unit' a line")
     args = parser.parse_args()
 
     # A failed run must not leave an older picture in place
@@ -600,6 +601,12 @@ def main():
     for name in names:
         share = 100.0 * slvt[name] / counts[name] if counts[name] else 0.0
         print(f"{name:<16} {counts[name]:>7} {slvt[name]:>7} {share:6.1f}%")
+
+    if args.labels:
+        with open(args.labels, "w") as handle:
+            for cell in sorted(components):
+                unit = "SRAM" if SRAM_NAME.match(cell) else labels[cell]
+                handle.write(f"{cell} {unit.replace(' ', '_')}\n")
 
     height = draw(args.output, args.width, units, die, components, sizes, labels, pins, keepouts)
     print(f"wrote {args.output}, {args.width} x {height} pixels")

@@ -274,7 +274,7 @@ POWER_PERIOD_NS=$period \
     > "$work/power.log" 2>&1
 status=$?
 
-grep -E '^(window|FIGURE|PASS|FAIL) ' "$work/power.log"
+grep -E '^(window|leakage|FIGURE|PASS|FAIL) ' "$work/power.log"
 if ! grep -q '^FIGURE idle_over_full_pct ' "$work/power.log"; then
     echo "power_windows: the power run did not finish (exit $status); see $work/power.log" >&2
     tail -20 "$work/power.log" >&2

@@ -99,11 +99,72 @@ proc window_power {name} {
         set sum [expr {$sum + $class_watts}]
         puts [format "split %s %s %.4f" $name $class [expr {1e3 * $class_watts}]]
     }
+    # Leakage of the full-load window by threshold voltage (the master's
+    # suffix) and by unit
+    if {$name eq "full"} {
+        set by_vt {}
+        set by_unit {}
+        foreach class $cell_classes {
+            foreach cell [dict get $class_cells $class] {
+                set leakage [expr {1e3 * [lindex [sta::instance_power $cell $scene] 2]}]
+                if {![regexp {_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> suffix]} {
+                    error "no threshold voltage in [get_property $cell ref_name]"
+                }
+                set vt [dict get {L LVT R RVT SL SLVT SRAM SRAM} $suffix]
+                set unit [cell_unit [get_full_name $cell]]
+                if {![dict exists $by_vt $vt]} {
+                    dict set by_vt $vt 0.0
+                }
+                dict set by_vt $vt [expr {[dict get $by_vt $vt] + $leakage}]
+                if {![dict exists $by_unit $unit]} {
+                    dict set by_unit $unit 0.0
+                }
+                dict set by_unit $unit [expr {[dict get $by_unit $unit] + $leakage}]
+            }
+        }
+        foreach {vt mw} $by_vt {
+            puts [format "leakage vt %-6s %.4f mW" $vt $mw]
+        }
+        foreach unit [lsort [dict keys $by_unit]] {
+            puts [format "leakage unit %-10s %.4f mW" $unit [dict get $by_unit $unit]]
+        }
+        puts [format "FIGURE power_full_leakage_mw %.4f" [::tcl::mathop::+ 0.0 {*}[dict values $by_vt]]]
+    }
     if {abs(1e3 * ($sum - $watts)) > $split_tolerance_mw} {
         error [format "%s: the classes add up to %.4f mW, the standard cells to %.4f mW" \
                    $name [expr {1e3 * $sum}] [expr {1e3 * $watts}]]
     }
     return [expr {1e3 * $watts}]
+}
+
+# Unit of each cell from the unit picture's labels where they are given
+# (POWER_CELL_UNITS, 'cell unit' a line), else the instance's first name
+set cell_units {}
+if {[info exists ::env(POWER_CELL_UNITS)] && $::env(POWER_CELL_UNITS) ne ""} {
+    set handle [open $::env(POWER_CELL_UNITS)]
+    foreach line [split [read $handle] \n] {
+        if {[llength $line] == 2} {
+            dict set cell_units [string map {\\ {}} [lindex $line 0]] [lindex $line 1]
+        }
+    }
+    close $handle
+    if {![dict size $cell_units]} {
+        error "no cell units in $::env(POWER_CELL_UNITS)"
+    }
+}
+
+proc cell_unit {name} {
+    global cell_units
+    set name [string map {\\ {}} $name]
+    if {[dict size $cell_units]} {
+        if {![dict exists $cell_units $name]} {
+            error "no unit for $name"
+        }
+        return [dict get $cell_units $name]
+    }
+    set unit top
+    regexp {^(u_[a-z]+)[./]} $name -> unit
+    return $unit
 }
 
 # Cell classes first, for the split of every window

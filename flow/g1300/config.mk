@@ -26,3 +26,26 @@ export SLVT_MARGIN_ROUTE  = 25
 # Full-load budget of the grade at TT: 72.3 pJ a line at one line every two
 # cycles of 769 ps
 POWER_MAX_FULL_MW = 47.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The first layout's worst VSS drop (1.83% against 1.79%) sat at the trunk
+# buffer clkbuf_4_8__f_clk in the channel between SRAMs 4 and 9, where the
+# core grid is cut by the macros: its nearest straps were a lone VDD strap
+# at SRAM 9's edge and a VSS strap 1.82 um from it, which the clock tree
+# stage did not take for a pair, and the rest of its row segment is SRAM 9's
+# read clock gate. With a reach set (um), straps up to 2.16 um apart count
+# as a pair, a buffer whose nearest straps are no pair goes to the nearest
+# pair within the reach, and the buffers moved are held in place through
+# the legalization, so that the cells in their way move instead
+# (flow/clock_buffer_straps.tcl).
+export CLOCK_BUFFER_PAIR_REACH = 2.8
+
+# SRAM clock leads at the clock tree stage: the aim stays 40 ps, and the
+# stage stops if one misses it by more than 10 ps. On the routed layout the
+# leads at SS read 0 to 21 ps above the stage's own figures; the ports'
+# window (write hold at FF at least +2.7 ps, write, read and gate setup at
+# SS at least +20 ps) is stated in the specification.
+export SRAM_CLOCK_LEAD_TOLERANCE = 10
