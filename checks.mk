@@ -290,6 +290,19 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Cost of SLVT
+# ----------------------------------------------------------------------------
+
+# The power check's windows on the final layout with every SLVT cell taken
+# back to its LVT twin; against check-final-power, the difference is what
+# the SLVT cells cost at full load.
+.PHONY: report-power-slvt
+report-power-slvt: $(FINAL).def $(FINAL)_units.png $(CELL_MODELS)
+	DESIGN_DESCRIPTION=$(DESIGN_JSON) POWER_SDC=$(SDC_FILE) POWER_CELL_UNITS=$(abspath $(FINAL)_cell_units.txt) POWER_SLVT_AS_LVT=1 \
+	  scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
+	  -w $(CHECKS_DIR)/power_slvt_as_lvt $(FINAL).v
+
+# ----------------------------------------------------------------------------
 # Collision bench
 # ----------------------------------------------------------------------------
 

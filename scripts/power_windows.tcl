@@ -43,6 +43,23 @@ if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
 }
 
+# For the cost of SLVT, the same layout with every SLVT cell taken back to
+# its LVT twin (POWER_SLVT_AS_LVT=1): same wires, same activity
+if {[info exists ::env(POWER_SLVT_AS_LVT)] && $::env(POWER_SLVT_AS_LVT) eq "1"} {
+    set swapped 0
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {![string match *_ASAP7_75t_SL $master]} continue
+        set twin [get_lib_cells -quiet */[string range $master 0 end-2]L]
+        if {![llength $twin]} {
+            error "no LVT twin of $master"
+        }
+        replace_cell $cell [lindex $twin 0]
+        incr swapped
+    }
+    puts "swapped $swapped SLVT cells to LVT"
+}
+
 # ----------------------------------------------------------------------------
 # Windows
 # ----------------------------------------------------------------------------
