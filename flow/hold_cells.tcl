@@ -68,3 +68,33 @@ proc mend_endpoints {floor} {
     }
     return $added
 }
+
+# Hold buffers that the repair ahead of detailed routing put on paths which
+# now bind setup are taken out where the hold slack through them, less the
+# buffer's own least delay, keeps the floor. In the 1.3 GHz grade's layout
+# every one of the five worst setup paths at sign-off (+17.8 to +19.9 ps,
+# host_rd_ready to the select copies and the entry count) ran through such a
+# buffer or delay cell of 27 to 44 ps at SS; the worst had +33.3 ps of
+# hold at FF. Returns the
+# driver pins (instance and pin names) of the nets that the removals
+# joined, to be routed again.
+proc release_hold_cells {setup_below floor} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold[0-9]+$} $name]} continue
+        set setup [get_property [get_pins $name/Y] slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup >= $setup_below} continue
+        set edge  [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+        set delay [expr {max([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+        if {[hold_slack $inst] - $delay < $floor} continue
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL"} continue
+        puts [format "released %s: setup %.1f ps, hold %.1f ps less its %.1f ps" $name $setup [hold_slack $inst] $delay]
+        lappend drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        remove_buffers [list $name]
+    }
+    puts "hold cells released from setup paths: [llength $drivers]"
+    return $drivers
+}

@@ -50,6 +50,13 @@ proc eco_round {hold trim} {
     remove_fillers
     global_route -start_incremental
 
+    # Where the layout sets HOLD_SETUP_RELEASE (ps), the first round takes
+    # hold buffers off the setup paths below it first (hold_cells.tcl)
+    set joined {}
+    if {$trim && [info exists ::env(HOLD_SETUP_RELEASE)] && $::env(HOLD_SETUP_RELEASE) ne ""} {
+        set joined [release_hold_cells $::env(HOLD_SETUP_RELEASE) $::env(HOLD_ECO_FLOOR)]
+    }
+
     mend_endpoints $::env(HOLD_ECO_FLOOR)
     set trimmed {}
     if {$trim} {
@@ -81,8 +88,16 @@ proc eco_round {hold trim} {
         $inst setPlacementStatus PLACED
     }
 
-    # Nets on a new or resized cell lose their wires and are routed again
+    # Nets on a new or resized cell, and nets joined by a released hold
+    # buffer, lose their wires and are routed again
     set nets {}
+    foreach driver $joined {
+        lassign $driver inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            lappend nets [[$inst findITerm $pin_name] getNet]
+        }
+    }
     foreach inst $changed {
         foreach pin [$inst getITerms] {
             if {[$pin getNet] ne "NULL"} {

@@ -49,3 +49,16 @@ export CLOCK_BUFFER_PAIR_REACH = 2.8
 # window (write hold at FF at least +2.7 ps, write, read and gate setup at
 # SS at least +20 ps) is stated in the specification.
 export SRAM_CLOCK_LEAD_TOLERANCE = 10
+
+# ----------------------------------------------------------------------------
+# Hold ECO
+# ----------------------------------------------------------------------------
+
+# The routed layout's five worst setup paths at sign-off (+17.8 to +19.9
+# ps, host_rd_ready to the select copies and the entry count) each ran
+# through a hold buffer of 27 to 44 ps at SS, put there by the repair ahead
+# of detailed routing, with +33.3 ps of hold at FF. The ECO's first round
+# takes hold buffers off setup paths below 30 ps (the flow's timer read
+# that layout's worst path 3.7 ps above sign-off) where the hold through
+# them, less their own delay, keeps the ECO's floor.
+export HOLD_SETUP_RELEASE = 30
