@@ -125,9 +125,9 @@ proc buffers_on_straps {masters} {
 # With a reach set, a buffer goes onto its pair only where it lies whole in
 # its row, on the row's sites and clear of the buffers already moved; it is
 # then held in place through the legalization that follows
-# (::strap_held), so that the cells in its way move instead. In the first
-# layout the worst VSS buffer was pushed back off its pair by the legalizer,
-# since SRAM 9's read clock gate filled the rest of its row segment.
+# (::strap_held), so that the cells in its way move instead: in the 1.3 GHz
+# grade the worst VSS buffer's row segment was filled by it and SRAM 9's
+# read clock gate.
 set ::strap_held {}
 set ::strap_left {}
 

@@ -123,6 +123,13 @@ export CTS_CLUSTER_DIAMETER = 60
 export SRAM_CLOCK_LEAD   = 40
 export SRAM_GATE_CELL    = ICGx8DC_ASAP7_75t_L
 
+# Settings that only a layout's own config.mk gives a value (the 1.3 GHz
+# grade's): empty here, so that a release layout built from the grade's own
+# checks does not take the grade's values from the environment
+export SRAM_CLOCK_LEAD_TOLERANCE =
+export CLOCK_BUFFER_PAIR_REACH   =
+export HOLD_SETUP_RELEASE        =
+
 # Hold at the input ports costs 20 to 40 ps at FF. The HB delay cells,
 # which the *xp* pattern bars, give that delay in less area than chains of
 # buffers, and serve as the input port buffers too.
