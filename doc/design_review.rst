@@ -1045,3 +1045,148 @@ built, in the working build before run 27.
      - The register clock is taken from the leaf of the write data gate,
        whose AXI input paths keep +3.1 ps or more of hold at FF.
      - Sign-off slack
+
+16 Review of the release 1.7 plan
+---------------------------------
+
+The plan for release 1.7 (the 1.3 GHz grade for pairs at DDR5-10400: core
+clock 769 ps and register clock 1,538 ps, release 1.6's function cycle for
+cycle, as a full-layer implementation in release 1.3's slot with its
+outline, pins, keep-out and grid, SLVT spent where paths need it) was read
+against the requirements, the locked limits, the specification (sections
+10, 12, 14 and 17), the interface's read-return sections, the run records
+of the 1.2 GHz grade (runs 15 to 18) and of release 1.6 (run 27), the kit's
+SS Liberty of LVT and SLVT cells, the constraints, the sign-off
+configurations and the tags of releases 1.3 to 1.6. Not read in that
+review: the RTL beyond the SRAM wrapper and parts of the alignment buffer,
+the predictor, release 1.6's RTL patch, the flow scripts, the interface
+outside the read-return sections, and runs 1 to 14 and 20 to 26. Its
+findings are listed below, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The host port budgets are absolute (490 ps), so 769 - 490 - 27 =
+       252 ps remain inside against 316 ps at 833 ps, and release 1.6's
+       worst host paths (``host_wr_valid`` to ``follow_inject_q``,
+       ``host_rd_ready`` to the replay list, the select copies to
+       ``host_rd_data``) go to about -35 ps; a register on ready adds a
+       cycle, ready on gate enables was -153.4 ps at 833 ps, and skewing the
+       select copies' clock only trades their input path against their
+       output path.
+     - high
+     - Feasibility before the layout: release 1.6's layout timed at the new
+       clocks, a placed trial with the select copies' two sides budgeted as
+       one port-to-port path, and a structural fix named for each host
+       class (specification section 18.4); the 800 ps fallback only after
+       three attempts.
+     - Run 29 (release 1.6's layout at 769 ps, sign-off timing group and
+       class table), run 30 (placed trial before and after repair, LVT and
+       SLVT), ``make report-ready`` on the grade's layout; sign-off slack of
+       run 31
+   * - G2
+     - At 769 ps the SRAM write ports of release 1.3 would keep a lead
+       window of about 6 ps (29 to 35 ps) against built leads of 34.6 to
+       52.9 ps that miss their aim by up to 17.9 ps when routed; taking the
+       tag lookup a cycle early moves the worst path onto the PHY tag port.
+     - high
+     - A one-hot copy of each ingress tag for the tag table's hits
+       (specification section 18.4); the window derived again from the
+       grade's port table, and the clock tree stage holding every lead
+       within 40 +- 10 ps once every gate is hung (section 18.5).
+     - The SRAM port table of section 18.5 (sign-off's extraction, every
+       port +20 ps setup and +2.7 ps hold or more); the clock tree stage's
+       lead check, seen to stop the stage at a 1 ps tolerance
+   * - G3
+     - The common configuration part set mode ``func`` with the 833 ps
+       constraints, and included parts cannot override it, so a grade
+       configuration would be timed at 833 ps; editing it changes releases
+       1.3 to 1.6.
+     - medium
+     - The modes and the 833 ps goals moved into a part for the 1.2 GHz
+       layouts (``signoff/niort_ecc.g1200.toml``); the grade has its own
+       constraints and configuration.
+     - ``signoff validate`` on every configuration; the grade's period
+       figure 0.769 ns (run 31); the release run's four DEF comparisons
+       (run 32)
+   * - G4
+     - The lock gained release 1.6's bench patch and the replay bench, so
+       sign-off of releases 1.3 to 1.5 from their own commits fails the lock
+       item.
+     - medium
+     - The README says so, as for releases 1.0 to 1.2; those layouts
+       rebuild as released.
+     - ``signoff lock`` in fresh clones of 2d3f99f, 00593ab and c3050b9:
+       LOCK FAIL on 2, 2 and 1 of 17 files (run 29's record); the release
+       run's DEF comparisons
+
+17 Findings of the release 1.7 work
+-----------------------------------
+
+The findings below changed the grade's design or its flow while it was
+built, in the working build before run 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - ``follow_inject_q`` sat behind a clock gate of its own that drove it
+       directly, so its clock arrived 67 ps ahead of the leaves and
+       ``host_wr_valid`` to it was the block's worst path at 769 ps
+       (-35.6 ps).
+     - high
+     - The flag is a plain flop loading ``take`` every cycle (equal, since
+       the gate was closed only while the flag and its D were both 0).
+     - Compare bench against release 1.6; sign-off slack
+   * - X2
+     - The flow's own timer reads the output-port paths about 36 ps below
+       sign-off, because it picks another reference register for the port
+       budgets, so its class tables overstate the output class.
+     - medium
+     - Output-port figures in the run records are sign-off's; the flow's
+       tables are read as relative.
+     - Run 29's record, section 1
+   * - X3
+     - The SRAM clock gates share trunk and leaf nets with the registers of
+       other SRAMs, so a gate hung late moves another SRAM's lead: SRAM 0's
+       read lead read 38.6 ps when settled and 60.5 ps once every gate was
+       hung (61.2 ps routed).
+     - medium
+     - The clock tree stage measures every lead once all gates are hung and
+       settles the ones that miss again, then stops if one is outside 40
+       +- 10 ps.
+     - The stage's lead check (all 20 at 32.9 to 49.7 ps; stops at a 1 ps
+       tolerance); the SRAM port table
+   * - X4
+     - In the SRAM row's channels the core grid is cut by the macros: the
+       trunk buffer ``clkbuf_4_8__f_clk`` between SRAMs 4 and 9 had no strap
+       pair within the stage's rule, and the rest of its row segment was a
+       clock gate, so the VSS drop read 1.83% against 1.79%.
+     - medium
+     - Straps up to 2.16 um apart count as a pair in the grade, buffers with
+       no pair move to the nearest within 2.8 um, and moved buffers are
+       held through legalization.
+     - Own drop check per rail (VSS 1.46%)
+   * - X5
+     - Every one of the five worst setup paths at sign-off (+17.8 to +19.9
+       ps, below the grade's +20 ps) ran from ``host_rd_ready`` through a
+       hold cell of 27 to 44 ps at SS that the repair ahead of detailed
+       routing had put there; the worst had +33.3 ps of hold at FF.
+     - medium
+     - The hold ECO's first round takes hold cells off setup paths below
+       30 ps where the hold through them, less their own delay, keeps the
+       ECO's floor (10 cells on the grade's layout).
+     - Sign-off slack (setup and hold) of run 31

@@ -38,7 +38,8 @@ inside one device and is corrected as a device error.
 
 The block is hardened as one flat ASAP7 block at 1.2 GHz (833 ps), closed at the
 SS corner (0.63 V, 100 C) with 5% OCV and with hold also closed at FF. Releases
-1.0 to 1.2 ran at 1.125 GHz (889 ps). It contains
+1.0 to 1.2 ran at 1.125 GHz (889 ps); release 1.7 is a 1.3 GHz grade (769 ps) of
+release 1.6's function (section 18). It contains
 about 50,000 placed cells and ten ``fakeregfile_64x64`` two-port SRAMs, which form
 the alignment buffer. The read path takes 320 bits a cycle from each channel,
 aligns the two halves of a line by tag, decodes the line and returns it to the
@@ -1551,3 +1552,395 @@ The clocks of the new gates come from two existing leaf nets, the one that
 serves the PHY output register's gates and the one of the write data gate;
 those two nets are routed again. The run record of run 27 gives the figures
 and what moved.
+
+18 Release 1.7: the 1.3 GHz grade
+---------------------------------
+
+18.1 Grade
+~~~~~~~~~~
+
+Release 1.7 (``niort_ecc_g1300``, built with ``VARIANT=g1300``) serves one
+lockstep pair at DDR5-10400: 2 channels x 4 bytes x 10.4 GT/s = 83.2 GB/s,
+650 million lines a second in each direction, which at one line every two
+cycles asks for a core clock of 1.3 GHz. It runs release 1.6's function
+(release 1.3 with write-path error injection, ID 0x4E450003) cycle for cycle
+at a core period of 769 ps and a register clock of 1,538 ps, still divided by
+two from the same source. It is a full-layer implementation in release 1.3's
+slot: the outline (2:1, 16,098 um2), the pins in their edges, order, layers
+and positions, the monitor keep-out, the supply pins and the power grid are
+release 1.3's, so the abstract's pins equal release 1.3's. The RTL is in a
+tree of its own, ``rtl/g1300``, named only by the grade's design description
+(``design_g1300.json``); its constraints are ``constraints/g1300/func.sdc``
+(the shift mode keeps ``constraints/shift.sdc``) and its flow settings
+``flow/g1300/config.mk``.
+
+Every requirement of the earlier releases stands (section 12): SS 0.63 V
+100 C with 5% OCV, hold at FF as well, 27 ps setup and 8 ps hold
+uncertainty, shift at 200 MHz, the port budgets in absolute time. The
+grade's own targets are goals of its sign-off configuration and own checks:
+
+==========================================  =============================================
+Target                                      Value
+==========================================  =============================================
+Periods, ``func``                           769 ps (``clk``), 1,538 ps (``reg_clk``)
+Setup at SS, ``func``                       at least +20 ps
+Hold at FF and SS, both modes               at least +2.7 ps
+Read latency, throughput                    7 cycles of 769 ps; 4 codewords a cycle
+Registers on port paths                     within 38.5 ps (5% of the period)
+Each SRAM port                              setup at SS +20 ps, hold at FF +2.7 ps
+SLVT share of cells                         at most 35%
+Flops behind clock gates                    at least 90%
+Standard cells at TT, full load             47.0 mW (72.3 pJ a line)
+Idle and quarter load                       15% and 40% of full load at most
+Static drop, full load                      VDD 2.12%, VSS 1.79%, each SRAM at 2.31 mW
+Die area, abstract                          release 1.3's
+==========================================  =============================================
+
+Each SRAM is taken at 2.31 mW in the drop analysis: 2 mW at 1.125 GHz
+scaled to 1.3 GHz.
+
+18.2 Port budgets at 769 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours' delays stay as locked in picoseconds, so the time inside
+falls by the whole 64 ps against release 1.3 (128 ps on the register clock):
+
+========================  ===========  ===========  ===========  ==================
+Ports                     Period (ps)  Budget (ps)  Inside (ps)  Release 1.3 (ps)
+========================  ===========  ===========  ===========  ==================
+phy_*_rd in, wr out               769          400          342                406
+host_* in and out                 769          490          252                316
+axi_* in and out                1,538          890          621                749
+rst_n (50%)                       769        384.5        357.5              389.5
+reg_rst_n, reg_irq (50%)        1,538          769          742                806
+all ports, shift                5,000        2,500        2,473              2,473
+========================  ===========  ===========  ===========  ==================
+
+The return queue's select copies take ``host_rd_ready`` in and drive
+``host_rd_data`` out, so their two sides are one port-to-port budget of
+2 x 252 ps less the copy's clock-to-output and setup, about 420 ps.
+
+18.3 Feasibility
+~~~~~~~~~~~~~~~~
+
+Release 1.6's routed layout timed at 769 and 1,538 ps by sign-off's timing
+group missed setup at SS by 35.6 ps (``host_wr_valid`` to
+``u_encode.follow_inject_q``, 174 endpoints) and output setup by 17.2 ps
+(a select copy to ``host_rd_data[33]``, 57 endpoints); hold at FF (+3.4 ps)
+and the shift mode do not depend on the core period. Its RTL placed on
+release 1.3's floorplan at 769 ps had 356 endpoints below 0 ps at global
+route before repair; the repair with LVT alone gained nothing, and the SLVT
+swap left the write-valid input gates at -11.1 ps. The run records of runs
+29 and 30 give the class tables. No class needed the 800 ps fallback: the
+grade is 769 ps.
+
+18.4 RTL changes
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is release 1.3's with release 1.6's RTL patch merged, then
+the changes below. None adds a cycle at a port or inside: each moves logic
+across existing registers, duplicates registers or re-encodes state. The
+path report that asked for each is named with it (section 1 of run 29's
+record for release 1.6's layout at 769 ps, section 2 for the placed trial).
+
+``host_wr_valid`` to ``u_encode.follow_inject_q``
+   -35.6 ps at sign-off on release 1.6's layout, the block's worst path.
+   The flag sat behind a clock gate of its own, which drove it directly, so
+   its clock arrived 67 ps ahead of the leaves, and the path ran through
+   ``accept``, which also drives the eight input register gates. The flag is
+   now a plain flop that loads ``take`` every cycle (equal, since the gate
+   was closed only while the flag and its D were both 0), and the launch and
+   take terms of registers (``launch_ready``, ``take_ready``) are gathered
+   ahead of ``host_wr_valid`` and ``host_wr_last``.
+
+``host_wr_valid`` to the encoder's input register gates
+   -30.5 ps on release 1.6's layout, -24.8 ps at global route in the trial
+   (-11.1 ps after the SLVT swap). The gates' enable was ``accept``
+   (valid and not in core reset) behind two buffers, ahead of an ICG whose
+   enable setup is 60 to 85 ps at SS. The gates now open on
+   ``host_wr_valid`` alone. A beat taken in during a core reset is never
+   used: ``beat_held_q`` is clear after the reset, and the output register
+   loads only behind a held beat 0 or in a follow cycle. The input register
+   therefore differs from release 1.6's during a core reset, which is why
+   the equivalence checker finds no answer for this unit (section 18.9).
+
+``host_rd_ready`` to the replay list and the held tag
+   -25.7 ps on release 1.6's layout (ready to a select copy, 71 endpoints),
+   -25.3 ps at global route in the trial. The list's clear came from
+   ``replay_send``, which takes ready through ``output_free``, so ready
+   crossed four gates and a fanout of 64. The list's and the held tag's
+   next states are now formed for both values of ready, the core reset
+   folded in, and ready picks one in front of the flops.
+
+Select copies to ``host_rd_data``
+   -17.2 ps at sign-off on release 1.6's layout (output setup, 57
+   endpoints), -20.9 ps at global route in the trial. Each of the eight
+   data copies drove 64 mux bits through a buffer ahead of the two-level AND-OR and the
+   port buffer. There is now one copy for each 32 data bits (16 copies, 
+   ``COPY_BITS``), so that a copy drives its mux bits without a buffer, and
+   the reset is taken ahead of ready in the copies' next state.
+
+Ingress tag to the SRAM write and gate enables (review finding G2)
+   -22.5 ps on release 1.6's layout (ingress tag to SRAM 4's read gate),
+   -11.7 ps at global route in the trial. Each ingress register keeps a
+   one-hot copy of its tag (``ingress_tag_hot``, 64 flops a channel),
+   loaded from the port's decoder in the same cycle as the binary tag, and
+   the tag table's hits, ``hit_a``, ``hit_b`` and ``read_a`` are AND-OR
+   terms of it in place of a 64-to-1 select of the binary tag. Taking the
+   lookup a cycle early from the PHY tag was not repeated: at 769 ps it put
+   ``phy_a_rd_tag[3]`` to ``write_select_b`` at -34.6 ps.
+
+The locator class (syndrome to the locator's step register, -38.5 ps on
+release 1.6's layout, -21.1 ps at global route) closed in the layout with
+the SLVT rule, without an RTL change.
+
+18.5 SRAM ports at 769 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clocks lead the registers that drive them, as in section 12.4, by
+an aim of 40 ps over the mean late arrival at SS of the driving registers.
+At 833 ps the write ports left a window of about 30 to 65 ps; at 769 ps,
+with release 1.3's write path, +20 ps of setup and +2.7 ps of hold would
+have left about 29 to 35 ps. The one-hot tag of section 18.4 takes the
+64-to-1 select of the tag table's hits off the write path: on the grade's
+layout the least setup into a write port is 103.3 ps at SS (SRAM 4), where
+release 1.3 had 76.3 ps at 833 ps, with 64 ps less period.
+
+Every port on the final layout of run 31, with sign-off's extraction of
+that run (``scripts/worst_paths.tcl``, as ``make report-paths`` runs it):
+the lead at SS and at FF, the worst setup at SS of the paths into the port
+and, for a read port, out of its data, the worst hold at FF of the same
+paths, and the setup at SS of the port's clock gate enable.
+
+=====  =====  ========  ========  =========  ========  ==============
+SRAM   Port   Lead SS   Lead FF   Setup SS   Hold FF   Gate setup SS
+=====  =====  ========  ========  =========  ========  ==============
+0      write  48.8      28.2      121.9      40.0      97.9
+0      read   36.1      18.6      139.1      38.4      161.9
+1      write  39.1      24.5      116.5      25.9      78.5
+1      read   45.3      24.9      117.0      63.6      80.9
+2      write  38.6      24.0      120.2      25.6      78.5
+2      read   33.8      22.2      116.8      60.6      85.9
+3      write  40.0      23.2      109.5      22.9      76.3
+3      read   41.5      20.8      103.0      70.6      77.0
+4      write  45.7      30.4      103.3      34.0      71.0
+4      read   43.2      29.7      99.5       74.8      74.4
+5      write  40.7      22.8      202.3      18.2      138.1
+5      read   40.1      25.0      259.0      28.9      434.3
+6      write  42.8      26.0      141.2      26.0      120.3
+6      read   41.2      26.2      251.9      35.0      358.2
+7      write  42.4      18.1      155.8      18.9      72.9
+7      read   42.6      26.4      243.1      42.4      335.0
+8      write  40.4      17.9      143.3      24.0      59.7
+8      read   32.2      16.1      254.1      30.0      359.2
+9      write  52.9      30.0      141.5      26.8      59.8
+9      read   34.8      20.2      245.0      42.1      330.3
+=====  =====  ========  ========  =========  ========  ==============
+
+All times in ps. Every port keeps at least +99.5 ps of setup, +59.7 ps of
+gate enable setup and +18.2 ps of hold, against +20 and +2.7 ps. Taking
+each port's slack as moving ps for ps with its lead, the write ports hold
+with their leads 15.5 ps lower (SRAM 5) and meet setup and gate setup with
+them 39.7 ps higher (SRAM 8's gate); the read ports' data hold falls as the
+lead grows and allows 26.2 ps more (SRAM 5), and their setup allows 79.5 ps
+less. About the aim of 40 ps the window is therefore about 25 to 66 ps.
+The clock tree stage holds every lead within 40 +- 10 ps of its own
+estimate once every gate is hung: it measures all 20 leads, settles the
+gates that miss again (up to three rounds) and stops if one still misses
+(``SRAM_CLOCK_LEAD_TOLERANCE``). The gates share trunk and leaf nets with
+the registers of other SRAMs, so a gate hung late moves another SRAM's
+lead: without the rounds, SRAM 0's read lead read 38.6 ps when its gate was
+settled and 60.5 ps once every gate was hung (61.2 ps at SS routed). On the
+final layout the stage's leads are 32.9 to 49.7 ps and the routed leads at
+SS 32.2 to 52.9 ps. Run with a tolerance of 1 ps, the stage stops.
+
+18.6 Layout
+~~~~~~~~~~~
+
+The floorplan is release 1.3's: macro positions, fences, guides, pin bands,
+the return queue and the select copies under the host pins, spare cells and
+scan chains are placed by the same scripts and settings; no path report
+asked for a floorplan change. The 512 spare cells stand in their 32 sets
+on release 1.3's grid, every core point within 16.9 um of a set (limit 20
+um); the 15 ``clk`` scan chains hold 587 flops each and the ``reg_clk``
+chain the 514 register-clock flops; 97.3% of the 9,319 flops are behind
+clock gates. Repair keeps 15 ps of setup in hand (``SETUP_SLACK_MARGIN``). The hold ECO keeps release 1.3's floor of 7 ps on
+the flow's extraction; sign-off's hold at FF on the final layout is +6.0
+ps, so the flow-to-sign-off gap at this clock is about 1 ps, as before.
+
+SLVT follows the rule of section 10 with a threshold of 25 ps: after the
+repair on global routes, the cells on the worst path to each setup endpoint
+below 25 ps become SLVT; clock gates, delay cells and spare cells stay LVT.
+On the final layout 2,381 cells are SLVT, 5.4% of the 44,016 cells that
+the Vt check counts (limit 35%). By unit, from the unit picture's
+log:
+
+==============  ======  ======  =======
+Unit            Cells   SLVT    Share
+==============  ======  ======  =======
+return          7,194   2,089   29.0%
+locator         6,498   273     4.2%
+syndrome        3,550   9       0.3%
+encoder         8,443   9       0.1%
+correction      4,571   1       0.0%
+every other     13,760  0       0%
+==============  ======  ======  =======
+
+The return queue's SLVT cells are on the select copies' paths to
+``host_rd_*`` and the ready paths into the copies, the replay list and the
+entry count; the locator's on the syndrome to locator step paths. SLVT fill
+stands beside them, so each implant stays whole, and the abstract obstructs
+SLVTN and SLVTP as in release 1.3.
+
+The five worst setup paths of the first complete layout at sign-off (+17.8
+to +19.9 ps, ``host_rd_ready`` to the select copies and the entry count)
+each ran through a hold cell of 27 to 44 ps at SS that the repair ahead of
+detailed routing had put there for the input's hold at FF, where the worst
+of them had +33.3 ps. The grade's hold ECO first takes hold cells off setup
+paths below 30 ps where the hold through them, less their own least delay,
+keeps the floor (``HOLD_SETUP_RELEASE``); it took off 10, and sign-off's
+setup at SS rose to +21.2 ps with hold at FF +6.0 ps.
+
+18.7 Clock buffers and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grade's first layout the worst VSS drop, 1.83% (limit 1.79%), sat at
+the trunk buffer ``clkbuf_4_8__f_clk`` in the channel between SRAMs 4 and
+9. There the core grid is cut by the macros: the buffer's nearest straps
+were a lone VDD strap at SRAM 9's edge and a VSS strap 1.82 um from it,
+which the clock tree stage did not take for a pair (section 14.6); the
+rest of the buffer's row segment is SRAM 9's read clock gate. The grade's
+clock tree stage counts
+two straps up to 2.16 um apart as a pair, moves a buffer with no pair to the
+nearest pair within 2.8 um, and holds the moved buffers in place through
+legalization, so that the cells in their way move instead
+(``CLOCK_BUFFER_PAIR_REACH``; releases 1.3 to 1.6 leave it unset; whether
+the move would stand without the hold was not tried): 188
+buffers moved, 8 stayed (their pair's place ran past a row end or onto
+another moved buffer). The worst drop is now 1.74% on VDD, at a fill cell
+beside the south pins (175.07, 3.51), and 1.46% on VSS, at a fill cell
+beside the north pins (42.80, 88.02), against the limits of 2.12% and
+1.79%. Sign-off's drop analysis takes each SRAM at its Liberty power in the
+full-load window, 3.67 mW, above the 2.31 mW of the target; since the
+grid is resistive and every load draws current, more current at a load
+lowers no node, so the figures bound the drop at 2.31 mW from above.
+
+18.8 Power
+~~~~~~~~~~
+
+Standard cells at full load, TT, from the workload's activity (own check,
+``make check-final-power VARIANT=g1300``): 45.28 mW, 69.6 pJ a line (limit
+47.0 mW, 72.3 pJ); quarter load 31.9% and idle 6.5% of it (limits 40% and
+15%). By cell class, against release 1.6 (41.05 mW at 833 ps, run 27),
+release 1.6's figures at 769 ps with the same energy a cycle, and the
+grade's layout with every SLVT cell taken back to LVT
+(``make report-power-slvt``):
+
+==============  ===========  ============  =========  ================
+mW              Release 1.6  1.6 scaled    Grade      Grade, SLVT as
+                (833 ps)     to 769 ps                LVT
+==============  ===========  ============  =========  ================
+Flops           18.11        19.62         19.97      19.89
+Clock tree      6.74         7.30          8.24       8.23
+Delay cells     0.95         1.03          1.20       1.20
+Other buffers   3.13         3.39          3.31       3.22
+Logic           12.12        13.13         12.57      12.40
+Total           41.05        44.47         45.28      44.95
+==============  ===========  ============  =========  ================
+
+The increase of 4.23 mW, by cause:
+
+====================================================  ========
+Cause                                                 mW
+====================================================  ========
+Clock: 833 to 769 ps at release 1.6's energy a cycle  +3.42
+SLVT: 2,381 cells, the swap above                     +0.33
+Clock tree beyond the rate                            +0.93
+Sizing, hold cells and the RTL changes (the rest)     -0.45
+Total                                                 +4.23
+====================================================  ========
+
+The clock tree's share beyond the rate goes with more flops on the tree
+(9,319 against 9,151) and more ungated sinks (256, the 16 select copies
+among them); it is not split further. The rest is the logic and the buffers
+at LVT, 0.90 mW below release 1.6 scaled, against the added flops and
+delay cells; the one-hot hits of the tag table replace the 64-to-1 selects
+of the binary tag.
+
+Leakage at full load, TT, is 0.094 mW: LVT 0.056 mW and SLVT 0.038 mW (the
+SLVT cells leak 0.034 mW more than their LVT twins). By unit (the unit
+picture's assignment): return 0.043, locator 0.012, encoder 0.009,
+correction 0.007, alignment 0.006, ingress 0.005, registers 0.005,
+syndrome 0.004, clock tree 0.002 and spare cells 0.001 mW.
+
+18.9 Function checks
+~~~~~~~~~~~~~~~~~~~~
+
+The bench of record is the locked bench with the locked bench patch
+applied, ``test=inject`` included, unchanged; sign-off runs it on the RTL
+and, at gate level, on the final netlist (run 31). Sign-off's mutants on
+the grade's RTL were all caught (30 of 30 on the whole logic, 20 of 20 on
+the control logic, one control mutant proven equivalent and two set aside
+by rule) and its coverage is 100% of lines and branches by the design's own
+bench.
+
+A compare bench outside the locked files (``tests/compare``,
+``make grade-compare``) runs release 1.6's patched RTL and the grade's RTL
+side by side on the same stimulus and compares every output port 1 ps
+before every rising edge of ``clk``: random reads on both channels with
+skew, lost halves, framing errors and order violations, writes with host
+stalls, host read stalls, AXI4-Lite traffic with injection arms, core and
+register resets at random phases and both clock phases, over 15 tests and
+4.4 million cycles. The grade passes it. A copy of the grade's RTL with the
+return queue's admission limit raised from two entries to three
+(``make grade-compare-fault``) fails 13 of the 15 tests. Scan mode is not
+compared (``scan_en`` is 0); sign-off's scan shift check and the own scan
+check cover the chains.
+
+The equivalence checker proves ``niort_align`` equal to release 1.6's, with
+the one-hot tag constrained to the decoded binary tag
+(``make unit-equiv-align``). ``niort_encode`` is left without an answer
+(``make unit-equiv-encode`` exits 2): its input register loads
+``host_wr_data`` during a core reset, where release 1.6's did not, so the
+register states differ although no output does; ``make unit-equiv``
+therefore fails and is not in CI, and the compare bench stands for that
+unit. ``niort_return`` and ``niort_ingress`` changed their registers (select
+copies, one-hot tag) and have no unit proof; the compare bench covers them.
+A copy of ``niort_align`` with one changed lookup fails the proof
+(``make unit-equiv-fault``).
+
+A mutant draw with seed 2 on release 1.6's build left a survivor, the read
+enable pin of ``u_align.u_sram_7`` stuck at 1, which no output shows with
+``scan_en`` at 0. A test of each SRAM port's activity (``make sram-reads``,
+``tests/sram_reads``) counts reads, read edges and writes of every SRAM in
+each phase of a short workload against the reads that section 5 calls for,
+since a needless read costs the macro's read power. It passes on the design
+and fails with the survivor's change: 64 reads of SRAM 7 in the shift phase
+where none are called for (``make sram-reads-fault``). The sign-off draw
+and the design are left as they are.
+
+18.10 Pins and abstract
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins are release 1.3's table. The hand-off LEF of the grade is checked
+against release 1.3's digest: the 2,480 pins equal release 1.3's in name,
+direction, use, layer and shape, and the obstructions are release 1.3's
+with SLVTN and SLVTP added. The integration notes, section 16, list what
+changes for the chip.
+
+18.11 Open and weak
+~~~~~~~~~~~~~~~~~~~
+
+- The setup margin is thin: +21.2 ps at SS against the grade's +20 ps,
+  on ``host_wr_valid`` into the encoder's input gate enables and on
+  ``host_rd_ready`` into the select copies, some of them through hold cells
+  that the input's hold at FF needs.
+- The equivalence checker proves one of the four changed units
+  (``niort_align``); ``niort_encode`` has no answer and ``niort_return``
+  and ``niort_ingress`` no proof; the compare bench stands for them
+  (section 18.9).
+- Hold at FF is +6.0 ps (target +2.7 ps).
+- Whether the strap move of section 18.7 would stand without holding the
+  buffer through legalization was not tried.
+- The DRC windows of the grade's layout and the draws that reached them are
+  in the run records of runs 31 and 32.

@@ -6,6 +6,7 @@
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -41,11 +42,42 @@ def window_of(path, die, columns, rows):
     return best[1]
 
 
+def def_covers(path, macro_size):
+    """Placement blockages and macros of a DEF, as (name, box in um)"""
+    covers = []
+    scale = None
+    macro = re.compile(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;")
+    with open(path) as handle:
+        section = None
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith(("COMPONENTS", "BLOCKAGES")):
+                section = line.split()[0]
+            elif line.startswith("END "):
+                section = None
+            elif section == "COMPONENTS":
+                found = macro.match(line)
+                if found and found.group(2).startswith("fakeregfile"):
+                    x, y = int(found.group(3)) / scale, int(found.group(4)) / scale
+                    w, h = macro_size if found.group(5) in ("N", "S", "FN", "FS") else macro_size[::-1]
+                    covers.append((found.group(1).split(".")[1], (x, y, x + w, y + h)))
+            elif section == "BLOCKAGES" and "PLACEMENT" in line:
+                numbers = [int(value) / scale for value in re.findall(r"-?\d+", line)]
+                covers.append(("keep-out", tuple(numbers[:4])))
+    if scale is None or not covers:
+        raise SystemExit(f"FAIL {path}: no units, macros or placement blockages")
+    return covers
+
+
 def main():
     parser = argparse.ArgumentParser(description="Die windows that sign-off DRC draws have checked.")
     parser.add_argument("--die", required=True, help="die width x height in um")
     parser.add_argument("--windows", default="18x10", help="columns x rows")
     parser.add_argument("--wanted", default="", help="windows to reach, as column,row pairs with spaces")
+    parser.add_argument("--def", dest="def_file", help="final DEF: list each window not drawn with the share "
+                        "of it under the placement blockage (keep-out) and each macro")
+    parser.add_argument("--macro-size", default="8.36x28.0", help="macro width x height in um, for --def")
     parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -67,6 +99,20 @@ def main():
         print(f"wanted windows drawn: {len(wanted) - len(missing)} of {len(wanted)}")
         for column, row in missing:
             print(f"  not drawn: column {column} row {row}")
+    if args.def_file:
+        covers = def_covers(args.def_file, tuple(float(value) for value in args.macro_size.split("x")))
+        width, height = die[0] / columns, die[1] / rows
+        missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
+        print(f"windows not drawn: {len(missing)} of {columns * rows}")
+        for column, row in missing:
+            box = (column * width, row * height, (column + 1) * width, (row + 1) * height)
+            shares = []
+            for name, cover in covers:
+                x = max(0.0, min(box[2], cover[2]) - max(box[0], cover[0]))
+                y = max(0.0, min(box[3], cover[3]) - max(box[1], cover[1]))
+                if x * y > 0:
+                    shares.append(f"{name} {100.0 * x * y / (width * height):.1f}%")
+            print(f"  not drawn: column {column} row {row}: {', '.join(shares) if shares else 'standard cells only'}")
     for row in reversed(range(rows)):
         line = "".join("#" if (column, row) in union else ("o" if (column, row) in wanted else ".")
                        for column in range(columns))
