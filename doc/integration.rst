@@ -937,3 +937,85 @@ arm is taken by whichever line the controller sends next, which then stores
 bad devices in the DRAM and poisons the program that reads it, while the
 test line leaves clean. Choosing the line would need an address or tag at
 the host write port, which this change keeps as it is.
+
+16 The 1.3 GHz grade (release 1.7)
+----------------------------------
+
+16.1 Block
+~~~~~~~~~~
+
+Release 1.7 (``niort_ecc_g1300``) is release 1.6's part at a core clock of
+769 ps (1.3 GHz) and a register clock of 1,538 ps, still divided by two from
+the same source and rising together. Its function, ports, register map and
+ID (0x4E450003) are release 1.6's, cycle for cycle: read latency 7 cycles,
+one line every two cycles each way, so one pair at DDR5-10400 (650 million
+lines a second) is served. The slot, outline (177.444 x 90.720 um), pins in
+their edges, order, layers and positions, monitor keep-out, supply pins and
+power grid are release 1.3's, and the hand-off LEF's 2,480 pins equal
+release 1.3's; the abstract obstructs the SLVT implants over the outline as
+release 1.3's does. The part therefore drops into release 1.3's place on the
+die. Its timing views, netlist, SPEF, standalone constraints, clock
+insertion delays and power reports are its own, in
+``build/niort_ecc_g1300/handoff/`` (``make handoff VARIANT=g1300``).
+
+16.2 Port budgets
+~~~~~~~~~~~~~~~~~
+
+The neighbours' budgets are unchanged in picoseconds: PHY 400 ps, host 490
+ps, AXI4-Lite 890 ps, counted as before from the mean clock arrival at the
+block's registers (section 7). At 769 ps the block keeps 342 ps inside on
+the PHY ports, 252 ps on the host ports and 621 ps on the AXI4-Lite ports
+(specification, section 18.2). A top that runs the pair at 1.3 GHz must
+itself meet the neighbours' budgets at that clock; nothing in them moves
+for this block.
+
+16.3 Insertion delay
+~~~~~~~~~~~~~~~~~~~~
+
+The insertion delays from the clock ports to the block's registers, as
+``clock_insertion.txt`` of the grade's hand-off set gives them for the
+``func`` mode, computed as in section 5.3 on the final layout of runs 31
+and 32 with its extracted parasitics, one corner a session (times in ps):
+
+=======  ======  ========  ========  ========
+Clock    Corner  Mean      Early     Late
+=======  ======  ========  ========  ========
+clk      SS      268.8     246.3     291.3
+reg_clk  SS      271.5     250.3     292.5
+clk      FF      156.6     143.5     169.6
+reg_clk  FF      161.7     149.7     173.7
+=======  ======  ========  ========  ========
+
+They are about 35 ps (SS) and 17 ps (FF) longer than release 1.3's
+(section 5.3); the hand-off constraints fold them in as section 7
+describes, so a top that uses them needs no change beyond the new files.
+
+16.4 Static IR drop and the chip's shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Computed as in section 8 (sign-off IR check, TT, the workload's full-load
+window at 1.3 GHz, each rail fed at its M9 straps), in run 31. The analysis
+takes each SRAM at its Liberty power in that window, 3.67 mW, above the 2.31
+mW (2 mW at 1.125 GHz scaled to 1.3 GHz) that the target assumes, so the
+figures bound the drop at 2.31 mW from above:
+
+=====  ==========  ============  ======================  =======================
+Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
+=====  ==========  ============  ======================  =======================
+VDD    12.2        1.74          (175.068, 3.510)        1.26% (8.8 mV)
+VSS    10.2        1.46          (42.795, 88.020)        1.54% (10.8 mV)
+=====  ==========  ============  ======================  =======================
+
+Both rails stay below release 1.2's 2.12% and 1.79%, on which the chip
+grid's shares of 0.88% (VDD) and 1.21% (VSS) rest, so those shares stand.
+The worst places are fill cells beside the south pins (VDD) and beside the
+north pins (VSS). The window's power is 81.1 mW at TT, 36.7 mW of it the
+SRAMs' estimate.
+
+16.5 Power
+~~~~~~~~~~
+
+Standard cells at full load, TT: 45.28 mW (69.6 pJ a line), against 41.05
+mW for release 1.6 at 1.2 GHz; quarter load 31.9% and idle 6.5% of it. The
+SRAMs' share is the kit's estimate (36.6 mW at full load). The split by
+class and cause is in the specification, section 18.8.

@@ -1942,5 +1942,7 @@ changes for the chip.
 - Hold at FF is +6.0 ps (target +2.7 ps).
 - Whether the strap move of section 18.7 would stand without holding the
   buffer through legalization was not tried.
-- The DRC windows of the grade's layout and the draws that reached them are
-  in the run records of runs 31 and 32.
+- 27 passing DRC draws reached 168 of the 180 sign-off windows, every
+  window without the keep-out or an SRAM over it; the 12 not reached lie
+  over the monitor keep-out (6) or an SRAM (6) and were not checked (run
+  31's record, section 5).

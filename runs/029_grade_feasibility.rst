@@ -95,17 +95,17 @@ endpoints failed (output ports -78.7 ps, ready to the replay list -73.0 ps,
 SRAM gate enables -65.7 ps, write valid to the input gates -42.1 ps, the
 locator -28.7 ps); after the stage's repair the worst was -26.4 ps.
 
-==========================  =========  =========  =========
-Worst ps by class           Unrepaired LVT repair SLVT
-==========================  =========  =========  =========
-ready to the replay list    -25.3      -25.3      +8.5
-write valid to input gates  -24.8      -24.8      -11.1
-write valid to registers    -22.6      -22.6      +14.7
-syndrome to locator         -21.1      -21.1      +9.4
-register to output port     -20.9      -20.9      +5.9
-SRAM gate enables           -11.7      -11.7      +8.7
-Endpoints below 0 / 20 ps   356 / 744  744 < 20   404 < 20
-==========================  =========  =========  =========
+==========================  ==========  ==========  ==========
+Worst ps by class           Unrepaired  LVT repair  SLVT
+==========================  ==========  ==========  ==========
+ready to the replay list    -25.3       -25.3       +8.5
+write valid to input gates  -24.8       -24.8       -11.1
+write valid to registers    -22.6       -22.6       +14.7
+syndrome to locator         -21.1       -21.1       +9.4
+register to output port     -20.9       -20.9       +5.9
+SRAM gate enables           -11.7       -11.7       +8.7
+Endpoints below 0 / 20 ps   356 / 744   744 < 20    404 < 20
+==========================  ==========  ==========  ==========
 
 The repair with LVT alone gained nothing and was taken back by the router
 ("ended worse than it began"); the SLVT swap put 1,755 cells on the paths
@@ -115,7 +115,7 @@ and +5.1 ps (worst class after SLVT: output ports, flow's timer), with the
 input gates at +14.0 ps and ready at +14.7 ps.
 
 3 First layout of the grade
---------------------------
+---------------------------
 
 With every fix of section 1, the repair margin at 15 ps and the SLVT
 threshold at 25 ps (``flow/g1300/config.mk``), the full flow on release

@@ -12,41 +12,110 @@ derivative of release 1.4 for the next die's slot, and the register-file
 derivative of release 1.5, release 1.3's slot with the buffer in five
 128-word register files on an outline 11% smaller. Release 1.6 is release
 1.3's layout with write-path error injection, carried as an all-layer ECO
-on its routed database.
+on its routed database. Release 1.7 is a 1.3 GHz grade of release 1.6's
+function, a full-layer layout in release 1.3's slot.
 
-## Status of the 1.3 GHz grade (release 1.7, in progress, not released)
+## Release 1.7: the 1.3 GHz grade
 
-The 1.3 GHz grade (`niort_ecc_g1300`, `make ... VARIANT=g1300`, sign-off
-configuration `signoff/niort_ecc_g1300.toml`) runs release 1.6's function at
-769 ps (core clock) and 1,538 ps (register clock) in release 1.3's slot,
-outline, pins, keep-out and grid. Its RTL is release 1.6's with timing
-changes in `rtl/g1300` (specification of the changes: run 29's record,
-`runs/029_grade_feasibility.rst`). It is not signed off and not released.
-What stands, from the working build of commit 4bd9f43:
+Release 1.7 (`niort_ecc_g1300`, built with `VARIANT=g1300`, sign-off
+configuration `signoff/niort_ecc_g1300.toml`) runs release 1.6's function
+(ID 0x4E450003) cycle for cycle at 769 ps (core clock, 1.3 GHz) and 1,538
+ps (register clock), for lockstep pairs at DDR5-10400 (650 million lines a
+second each way). It is a full-layer implementation in release 1.3's slot:
+outline, pins, keep-out, supply pins and power grid are release 1.3's. Its
+RTL is release 1.6's with five timing changes in `rtl/g1300` (specification,
+section 18.4). Release 1.7 is signed off: run 31 at commit 8aef224 with
+`--record` gave SIGNOFF PASS (28 checks, goals 14 of 14); the release run,
+run 32 at commit 8069173 with `--release`, gave SIGNOFF PASS (29 checks,
+record 25 of 25) with the same final DEF (510706cb...), own checks 15 of 15
+with releases 1.3 to 1.6 rebuilt to their released final DEFs, and the
+hand-off set. The figures below are run 31's (runs/031_grade_signoff.rst;
+specification, section 18). CI, with the grade's function checks, compare
+bench, SRAM port activity test and placement added, ran its 42 steps in a
+clean clone in 12 minutes 49 seconds at four threads (run 31's record,
+section 4).
 
-| Item | Result |
-|---|---|
-| Release 1.6's layout at 769 ps (run 29) | setup -35.6 ps (174 endpoints), output setup -17.2 ps (57 endpoints), hold +3.4 ps |
-| Grade's first layout, `signoff run` without `--record` | 28 passed; `record` failed (no record row yet, needs the record run from a clean clone) |
-| Setup SS func / hold | +20.7 ps / +5.5 ps (goals +20 and +2.7 ps met) |
-| Full load TT (own check) | 44.79 mW (68.9 pJ a line), limit 47.0; quarter 31.9%, idle 6.5% |
-| Static drop (own check `check-final-ir`) | VDD 1.67% (limit 2.12), VSS 1.83% (limit 1.79): FAIL, at one trunk clock buffer beside SRAM 6 |
-| Other own checks | 14 of 15 passed, releases 1.3 to 1.6 rebuilt equal to their released DEFs |
-| Compare bench against release 1.6 | COMPARE PASS, 15 tests, 4.4 million cycles; its fault entry fails it |
-| SRAM port activity test (seed 2's survivor) | passes on the design, fails with the survivor's change |
+| Figure | Target | Release 1.6 (run 27, 833 ps) | Release 1.7 (run 31, 769 ps) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS (run 31: 28 checks, goals 14 of 14; run 32: 29 checks, record 25 of 25) |
+| Periods, func | 769 / 1,538 ps | 833 / 1,666 ps | 769 / 1,538 ps |
+| Setup at SS, func | +20 ps | +28.4 ps | +21.2 ps |
+| Hold at FF / SS, both modes | +2.7 ps | +3.4 / +16.4 ps | +6.0 / +18.5 ps |
+| Port registers against the skew window | 38.5 ps (5%) | 37.8 of 41.7 ps | 14.1 ps |
+| Each SRAM port: setup at SS / hold at FF | +20 / +2.7 ps | -- | +99.5 / +18.2 ps at the least (specification, section 18.5) |
+| Read latency, codewords a cycle | 7 cycles, 4 | 7, 4 | 7, 4 |
+| Placed cells, cell area | -- | 43,696, 7,029.3 um2 | 44,016, 7,120.8 um2 |
+| Flops behind clock gates | 90% | 97.7% of 9,151 | 97.3% of 9,319 |
+| SLVT share | 35% | 0.6% | 5.4% (2,381 cells: return queue 2,089, locator 273) |
+| Standard cells at full load, TT | 47.0 mW (72.3 pJ a line) | 41.05 mW (68.4 pJ) | 45.28 mW (69.6 pJ) |
+| Quarter load / idle, share of full | 40% / 15% | 30.9% / 5.2% | 31.9% / 6.5% |
+| Leakage at full load, TT | -- | -- | 0.094 mW (LVT 0.056, SLVT 0.038) |
+| Sign-off power, cells and macros | -- | 74.27 mW | 81.14 mW |
+| Static drop VDD / VSS | 2.12% / 1.79%, SRAMs at 2.31 mW | 1.61% / 1.51% | 1.74% / 1.46%, SRAMs at 3.67 mW (a bound) |
+| Routed wire | -- | 375,015 um | 362,675 um |
+| Scan chains (clk, reg_clk) | within one flop | 575-576, 514 | 587, 514 |
+| Abstract pins | release 1.3's | equal | equal (2,480 pins) |
+| Die area | release 1.3's | 16,098 um2 | 16,098 um2 |
+| DRC, LVS, routing | no violation | 0, clean, 0 | 0, clean, 0; 168 of the 180 windows drawn by 27 passing draws, 12 not reached (keep-out 6, SRAMs 6) |
 
-Open for the grade: the VSS drop (a strap-pair move for that buffer was
-tried and not yet judged), the SRAM clock leads' tolerance (built leads
-drift up to 20.5 ps from the 40 ps aim once every gate is hung), the
-record and release runs from a clean clone, the hand-off set, the unit
-proofs by the equivalence checker, the SRAM port table in the
-specification, the grade's sections of the specification and integration
-notes, its review table entries (G1 to G4), CI step times with the new
-steps, and the DRC window draws. `signoff lock` in fresh clones of release
-1.3's (2d3f99f), 1.4's (00593ab) and 1.5's (c3050b9) commits now fails the
-lock item beside the grown lock, as for releases 1.0 to 1.2: 2, 2 and 1 of
-17 locked files differ (`eco/tb.patch`, and the replay bench's package for
-the first two). Those layouts still rebuild as released.
+The increase of 4.23 mW over release 1.6 is +3.42 mW from the faster clock
+at release 1.6's energy a cycle, +0.33 mW from SLVT (measured by taking the
+2,381 cells back to LVT), +0.93 mW from the clock tree beyond the rate, and
+-0.45 mW from sizing, hold cells and the RTL changes (specification,
+section 18.8).
+
+For the integrator: the slot, outline, pins (edges, order, layers,
+positions), keep-out, supply pins, power grid and abstract pins are release
+1.3's, so the part drops into the same place; the neighbours' port budgets
+are unchanged in picoseconds (PHY 400 ps, host 490 ps, AXI4-Lite 890 ps),
+which leaves the block 342, 252 and 621 ps inside; the timing views,
+netlist, SPEF, standalone constraints, clock insertion delays and power
+reports are new (`make handoff VARIANT=g1300`); the chip's supply shares
+stand, since the drop stays within 2.12% and 1.79% with each SRAM taken at
+3.67 mW, above the 2.31 mW of the target (integration notes, section 16).
+
+Sign-off of releases 1.3, 1.4 and 1.5 from their own commits now fails the
+lock item beside the grown lock, as it does for releases 1.0 to 1.2: the
+lock gained release 1.6's bench patch and the replay bench. `signoff lock`
+in fresh clones of 2d3f99f (1.3), 00593ab (1.4) and c3050b9 (1.5) gave LOCK
+FAIL on 2, 2 and 1 of 17 files (`eco/tb.patch`, and the replay bench's
+package for the first two). Those layouts still rebuild from this checkout
+to their released final DEFs, which the grade's release run checks.
+
+Open or weak in release 1.7:
+
+- Setup at SS is +21.2 ps against the grade's +20 ps: `host_wr_valid` into
+  the encoder's input gate enables and `host_rd_ready` into the select
+  copies, some of them through hold cells that the input's hold at FF
+  needs. Hold at FF is +6.0 ps.
+- Unit proofs by the equivalence checker: `niort_align` is proved equal to
+  release 1.6's; `niort_encode` gets no answer (its input register loads
+  during a core reset, where release 1.6's did not), so `make unit-equiv`
+  fails and is not in CI; `niort_return` and `niort_ingress` changed their
+  registers and have no unit proof. The compare bench stands for them; it
+  does not cover scan mode.
+- DRC: 27 passing draws (sign-off's own and seeds 1 to 26, run 31's
+  record, section 5) reached 168 of the die's 180 windows, every window
+  without the keep-out or an SRAM over it; the 12 not reached lie 90 to
+  100% over the monitor keep-out (6) or 67 to 85% over an SRAM (6) and were
+  not checked on this layout.
+- The drop figures take each SRAM at its full-load Liberty power, 3.67 mW,
+  not at the target's 2.31 mW; they bound the drop at 2.31 mW from above.
+- The SRAM lead window (about 25 to 66 ps) takes each port's slack as
+  moving ps for ps with its lead; it was not timed at shifted leads.
+- Whether the strap move of the buffer beside SRAM 9 would stand without
+  holding it through legalization was not tried.
+- Run 31's own checks failed the four release DEF rebuilds (the grade's
+  settings reached them through the environment); the fix is in 6f8e0af and
+  run 32 passed them.
+- Mutant draw with seed 2 on release 1.6's build: its survivor (`niort_sram.sv`
+  line 35) is caught by `make sram-reads`, not by the locked bench; the draw
+  and the design stay as they are. Release 1.6's own open items (hold at FF
+  +3.4 ps, 12 DRC windows not drawn) stay listed under release 1.6.
+
+| Release 1.7, the 1.3 GHz grade (cells colored by unit) |
+|---|
+| ![Release 1.7's final layout, cells colored by unit](doc/niort_ecc_g1300.png) |
 
 | Release 1.6 (release 1.3 with error injection, its cells in green) |
 |---|
@@ -65,8 +134,8 @@ Each picture shows a final layout with each placed cell colored by its unit
 (written by `flow/unit_picture.py`) and the spare cells in magenta, drawn
 from the final DEF of the working build: release 1.3's equals run 19's,
 the column derivative's run 22's, the register-file derivative's run 25's,
-and release 1.6's run 27's, with the ECO's 1,133 cells drawn enlarged in
-green (`make eco-picture VARIANT=inject`). In the register-file derivative, read data enters from the PHY pins on
+release 1.6's run 27's, with the ECO's 1,133 cells drawn enlarged in
+green (`make eco-picture VARIANT=inject`), and release 1.7's run 31's. In the register-file derivative, read data enters from the PHY pins on
 the south edge, passes the ingress registers, the align register, the
 syndrome and locator logic in the band south of the register file row, the
 correction logic between the register files, and leaves through the return
@@ -446,6 +515,22 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 ## Releases
 
+Release 1.7 is built from this checkout with `VARIANT=g1300`; its record
+run is run 31 at commit 8aef224 and its release run is run 32 at commit
+8069173 (section 6 of run 31's record); it is tagged `v1.7`, and the commits
+after 8069173 change only documents, run records and the tools' notes. To
+rebuild it from a fresh clone beside the locked limits:
+
+    make signoff VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release
+    make handoff VARIANT=g1300 THREADS=8
+
+The first command builds the grade from synthesis to GDS, runs the whole
+sign-off of `signoff/niort_ecc_g1300.toml` and the grade's own checks,
+among them `check-release-1.3-def` to `check-release-1.6-def`, which build
+releases 1.3 to 1.6 from this checkout and compare their final DEFs with
+the released ones (353b3051..., 6ee80cd1..., 7d1f8935..., 25d4e8d2...). The
+hand-off set lands in `build/niort_ecc_g1300/handoff/`.
+
 Release 1.6 is built from this checkout with `VARIANT=inject`; its record
 run is run 27 at commit a30c1ce and its release run is run 28 at commit
 d3a1343 (section 10 of run 27's record); it is tagged `v1.6`, and the commits
@@ -650,9 +735,11 @@ Release 1.3's layout, and both where not said otherwise:
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, hold repair, view and picture scripts; release 1.3's layout settings (`flow/config.mk`) |
 | `flow/col/`, `flow/rf128/` | each derivative's settings, floorplan and placement region, read only with `VARIANT=col` or `VARIANT=rf128` |
 | `eco/`, `eco.mk`, `flow/inject/` | release 1.6: RTL and bench patches, the netlist patch and its generator and applier, the ECO's make stages and its selector (`VARIANT=inject`) |
+| `rtl/g1300/`, `design_g1300.json`, `constraints/g1300/`, `flow/g1300/` | release 1.7, the 1.3 GHz grade: the changed RTL units, design description, constraints at 769 and 1,538 ps, settings and rules (`VARIANT=g1300`) |
+| `tests/compare/`, `tests/sram_reads/`, `tests/equiv/` | the compare bench of release 1.6 and the grade, the SRAM port activity test, the unit proof wrapper of the grade's alignment unit |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configurations of the three layouts and of release 1.6, their shared parts and the locked limits |
+| `signoff/` | sign-off configurations of the three layouts, of release 1.6 and of the 1.3 GHz grade, their shared parts (the 1.2 GHz modes and goals in `niort_ecc.g1200.toml`) and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and records |
 
@@ -669,7 +756,12 @@ layout command below builds release 1.3's layout; with `VARIANT=col` or
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks, equivalence of both designs and of release 1.6's ECO netlist against its patched RTL; it prints each step's time |
+| `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks, equivalence of both designs and of release 1.6's ECO netlist against its patched RTL, and the 1.3 GHz grade's bench, mutants and coverage, compare bench, SRAM port activity test (each with its seen failure), placement and its checks; it prints each step's time |
+| `make signoff VARIANT=g1300` | release 1.7: the grade built to GDS, sign-off, its own checks and releases 1.3 to 1.6 rebuilt against their released DEFs |
+| `make grade-compare grade-compare-fault` | release 1.6 and the grade side by side, every output every cycle, and the compare's seen failure |
+| `make sram-reads sram-reads-fault` | each SRAM port's reads and writes against those the specification calls for, and the seen failure |
+| `make unit-equiv-align unit-equiv-encode unit-equiv-fault` | unit proofs of the grade against release 1.6 (the encoder's has no answer, section 18.9 of the specification) |
+| `make report-power-slvt VARIANT=g1300` | the power check's windows with every SLVT cell taken back to LVT |
 | `make signoff VARIANT=inject` | release 1.6: release 1.3 rebuilt and checked, the ECO stages, sign-off and the ECO's own checks |
 | `make eco-report-layers eco-report-paths eco-report-hold-moved eco-report-gds VARIANT=inject` | the ECO's wiring by layer and DRC windows, paths through the new cells, hold of every endpoint against release 1.3, and the merged GDS layer by layer |
 | `make synth floorplan place cts route eco final gds` | the layout stages, each restarted only when its inputs change (`eco` is the post-route hold stage) |
