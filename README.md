@@ -518,7 +518,8 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 Release 1.7 is built from this checkout with `VARIANT=g1300`; its record
 run is run 31 at commit 8aef224 and its release run is run 32 at commit
 8069173 (section 6 of run 31's record); it is tagged `v1.7`, and the commits
-after 8069173 change only documents, run records and the tools' notes. To
+after 8069173 change only documents, run records, the tools' notes and the
+DRC window report (`scripts/drc_windows.py`). To
 rebuild it from a fresh clone beside the locked limits:
 
     make signoff VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release
