@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// niort_compare_tb.sv: release 1.6 against the 1.3 GHz grade
+// niort_compare_tb.sv: release 1.7 against the grade's current RTL
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -171,7 +171,7 @@ module niort_compare_tb;
       first_port       = port;
     end
     if (cycles_differing < PRINT_LIMIT) begin
-      $display("MISMATCH cycle %0d (%0.3f ns) %s%s: release 1.6 %0h, grade %0h", stimulus.cycle, $realtime, port,
+      $display("MISMATCH cycle %0d (%0.3f ns) %s%s: release 1.7 %0h, grade %0h", stimulus.cycle, $realtime, port,
                stimulus.cycle < 4 ? " (power-up)" : free ? " (valid low)" : "", release_value, grade_value);
     end
   endfunction
