@@ -13,7 +13,7 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config $(LAYOUT_CONFIGS) 
 SCAN_NETLIST   = $(BUILD)/placed.v
 
 .PHONY: test-model function check-floorplan check-floorplan-fault check-spares check-spares-fault check-gating check-vt \
-        check-reset-rtl check-scan ci
+        check-reset-rtl check-scan check-scan-fault ci
 
 # ----------------------------------------------------------------------------
 # Placed netlist, for equivalence and the scan shift
@@ -96,6 +96,18 @@ check-reset-rtl:
 check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
 	scripts/scan_shift.sh -m $(CELL_MODELS) -w $(CHECKS_DIR)/scan $(SCAN_NETLIST)
 
+# The same check must fail on a copy with one clock gate's SE tied low, as
+# the flops behind it then hold during shift. The default is a slice gate
+# of the delay line in the correction unit.
+SCAN_FAULT_GATE ?= u_correct.g_slot[1].g_slice[0].u_clock_gate.u_icg
+
+check-scan-fault: $(SCAN_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/faults/tie_scan_enable.py '$(SCAN_FAULT_GATE)' $(SCAN_NETLIST) $(CHECKS_DIR)/scan_enable_low.v
+	scripts/scan_shift.sh -m $(CELL_MODELS) -w $(CHECKS_DIR)/scan_fault $(CHECKS_DIR)/scan_enable_low.v \
+	  > $(CHECKS_DIR)/scan_fault.log 2>&1; test $$? -eq 1 || { cat $(CHECKS_DIR)/scan_fault.log; exit 1; }
+	grep "^FAIL [1-9][0-9]* chains failed the shift" $(CHECKS_DIR)/scan_fault.log
+
 # ----------------------------------------------------------------------------
 # The same targets on the final layout, after sign-off
 # ----------------------------------------------------------------------------
@@ -104,7 +116,7 @@ FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check
                check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
                check-handoff-lef check-release-1.3-def check-release-1.4-def \
                $(if $(ECO_OF),check-release-1.5-def check-eco-route-fault) \
-               $(if $(filter g1300,$(VARIANT)),check-release-1.5-def check-release-1.6-def)
+               $(if $(filter g1300,$(VARIANT)),check-release-1.5-def check-release-1.6-def check-release-1.7-def check-final-ready-fault)
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -203,6 +215,7 @@ RELEASE_1_5_DEF        = build/niort_ecc_rf128/final/niort_ecc.def
 RELEASE_1_5_DEF_SHA256 = 7d1f893551b5d9b19affee55e4da5ad55e5bb4ecc1b1bb7739e893d62204010c
 
 .PHONY: check-release-1.3-def check-release-1.3-def-fault check-release-1.4-def check-release-1.5-def check-release-1.6-def \
+        check-release-1.7-def \
         default-layout-checks \
         column-layout-checks
 
@@ -225,6 +238,26 @@ RELEASE_1_6_DEF_SHA256 = 25d4e8d2152f6ccffb7375a0abf5e836b575d63018821e869a50288
 check-release-1.6-def:
 	$(MAKE) --no-print-directory VARIANT=inject final
 	echo "$(RELEASE_1_6_DEF_SHA256)  $(RELEASE_1_6_DEF)" | sha256sum --check --strict
+
+# Release 1.7 is the grade's own earlier layout, so it is built in a fresh
+# clone of its release commit (runs 31 and 32, commit 8069173) in the build
+# folder, with a clean environment so that no setting of this checkout
+# reaches it.
+RELEASE_1_7_COMMIT     = 8069173
+RELEASE_1_7_DIR        = $(abspath build/release_1.7)
+RELEASE_1_7_DEF        = $(RELEASE_1_7_DIR)/build/niort_ecc_g1300/final/niort_ecc.def
+RELEASE_1_7_DEF_SHA256 = 510706cb6a9db888fe622b4e329ac28c47c10b7f262a531f814850d82769fdfb
+
+check-release-1.7-def:
+	rm -rf $(RELEASE_1_7_DIR)
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_1_7_DIR)/tree
+	git -C $(RELEASE_1_7_DIR)/tree checkout --quiet $(RELEASE_1_7_COMMIT)
+	mkdir -p $(RELEASE_1_7_DIR)/build
+	ln -s $(RELEASE_1_7_DIR)/build $(RELEASE_1_7_DIR)/tree/build
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+	  $(MAKE) -C $(RELEASE_1_7_DIR)/tree --no-print-directory VARIANT=g1300 THREADS=$(THREADS) final \
+	  > $(RELEASE_1_7_DIR)/final.log 2>&1 || { tail -20 $(RELEASE_1_7_DIR)/final.log; exit 1; }
+	echo "$(RELEASE_1_7_DEF_SHA256)  $(RELEASE_1_7_DEF)" | sha256sum --check --strict
 
 check-release-1.3-def-fault:
 	mkdir -p $(CHECKS_DIR)
@@ -261,7 +294,8 @@ CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check
            rf128-check-floorplan-fault rf128-check-spares rf128-check-gating rf128-check-reset-rtl rf128-equiv \
            inject-function inject-eco-equiv inject-check-gating inject-check-reset-rtl \
            g1300-function grade-compare grade-compare-fault sram-reads sram-reads-fault g1300-place \
-           g1300-check-floorplan g1300-check-spares g1300-check-gating g1300-check-reset-rtl
+           g1300-check-floorplan g1300-check-spares g1300-check-gating g1300-check-scan g1300-check-scan-fault \
+           g1300-check-reset-rtl unit-equiv unit-equiv-fault
 
 # A step of a derivative: col-place is 'make VARIANT=col place'
 col-%:
@@ -301,6 +335,29 @@ report-power-slvt: $(FINAL).def $(FINAL)_units.png $(CELL_MODELS)
 	DESIGN_DESCRIPTION=$(DESIGN_JSON) POWER_SDC=$(SDC_FILE) POWER_CELL_UNITS=$(abspath $(FINAL)_cell_units.txt) POWER_SLVT_AS_LVT=1 \
 	  scripts/power_windows.sh -m $(CELL_MODELS) -s $(FINAL).spef $(addprefix -b ,$(BENCH_FILES)) \
 	  -w $(CHECKS_DIR)/power_slvt_as_lvt $(FINAL).v
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# The power check's three windows on the final layout by unit and class,
+# the clock tree by level, register groups with their clock edges and data
+# changes a line, each clock gate with its enable's duty and its tree, and
+# the flops behind no gate. Reads the windows that check-final-power cut.
+POWER_BREAKDOWN = $(REPORTS_DIR)/power_breakdown.txt
+POWER_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+
+.PHONY: report-power-breakdown
+report-power-breakdown: $(FINAL).def $(FINAL)_units.png
+	@mkdir -p $(REPORTS_DIR)
+	for window in full quarter idle; do test -f $(CHECKS_DIR)/power/$$window.vcd || \
+	  { echo "report-power-breakdown: no $$window window; run check-final-power first"; exit 1; }; done
+	POWER_CORNER=$(POWER_CORNER) POWER_WINDOWS=$(abspath $(CHECKS_DIR)/power) POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
+	  POWER_DEF=$(FINAL).def POWER_SDC=$(SDC_FILE) POWER_SPEF=$(FINAL).spef POWER_CELL_UNITS=$(FINAL)_cell_units.txt \
+	  POWER_SCOPE=niort_power_top/bench/dut BREAKDOWN_OUT=$(POWER_BREAKDOWN) \
+	  $(OPENROAD) scripts/power_breakdown.tcl > $(REPORTS_DIR)/power_breakdown.log 2>&1 \
+	  || { tail -20 $(REPORTS_DIR)/power_breakdown.log; exit 1; }
+	sed -n '/^== full/,/^$$/p' $(POWER_BREAKDOWN)
 
 # ----------------------------------------------------------------------------
 # Collision bench
@@ -352,6 +409,56 @@ report-hold: $(FINAL).def
 	  $(OPENROAD) scripts/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.txt 2>&1
 	sed -n '/^Class/,$$p' $(REPORTS_DIR)/hold_classes.txt
 
+# The layout that report-delay-cells and report-slvt-slack read, with its
+# extraction and their output folder. A saved copy of a release's final
+# folder can stand in (REPORT_FINAL=FOLDER/niort_ecc, REPORT_PARASITICS
+# naming the sign-off run on it), and is then read as it is.
+REPORT_FINAL      ?= $(FINAL)
+REPORT_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
+REPORT_OUT        ?= $(REPORTS_DIR)
+LAYOUT_SPEF        = $(firstword $(wildcard $(REPORT_PARASITICS)/$(1).spef) $(REPORT_FINAL).spef)
+
+# Sign-off goals of the grade: hold at FF and SS, setup at SS, with the
+# margin that setup repair aims at
+HOLD_GOAL_PS    = 2.7
+SETUP_GOAL_PS   = 20
+SETUP_MARGIN_PS = 25
+
+# Delay cells by the class of endpoint they serve, with the hold slack that
+# each one's paths keep when it is taken out alone and that each class's
+# endpoints keep without all of its cells. A port buffer sized for hold is
+# taken back to the plain port buffer instead.
+PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+define delay_cells_corner
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(2)" REPORT_DEF=$(REPORT_FINAL).def REPORT_SPEF=$(call LAYOUT_SPEF,$(1)) \
+	  REPORT_SDC=$(SDC_FILE) DELAY_TARGET=$(HOLD_GOAL_PS) DELAY_PORT_BUFFER=$(PORT_BUFFER_CELL) \
+	  DELAY_OUT=$(REPORT_OUT)/delay_cells_$(1).txt \
+	  $(OPENROAD) scripts/delay_cells.tcl > $(REPORT_OUT)/delay_cells_$(1).log 2>&1 \
+	  || { tail -20 $(REPORT_OUT)/delay_cells_$(1).log; exit 1; }
+	sed -n '/^Delay cells by class/,$$p' $(REPORT_OUT)/delay_cells_$(1).log
+
+endef
+
+.PHONY: report-delay-cells report-slvt-slack
+report-delay-cells: THREADS = 4
+report-delay-cells: $(REPORT_FINAL).def
+	@mkdir -p $(REPORT_OUT)
+	$(call delay_cells_corner,FF,$(FAST_LIB_FILES))
+	$(call delay_cells_corner,SS,$(LIB_FILES))
+
+# Setup slack at SS through each SLVT cell as built, with every SLVT cell
+# taken back to its LVT twin, and with only its own unit's cells taken back
+report-slvt-slack: THREADS = 4
+report-slvt-slack: $(REPORT_FINAL).def
+	@mkdir -p $(REPORT_OUT)
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(REPORT_FINAL).def REPORT_SPEF=$(call LAYOUT_SPEF,SS) \
+	  REPORT_SDC=$(SDC_FILE) SLVT_GOAL=$(SETUP_GOAL_PS) SLVT_MARGIN=$(SETUP_MARGIN_PS) \
+	  SLVT_CELL_UNITS=$(REPORT_FINAL)_cell_units.txt SLVT_OUT=$(REPORT_OUT)/slvt_slack.txt \
+	  $(OPENROAD) scripts/slvt_slack.tcl > $(REPORT_OUT)/slvt_slack.log 2>&1 \
+	  || { tail -20 $(REPORT_OUT)/slvt_slack.log; exit 1; }
+	sed -n '/^SLVT cells by unit/,$$p' $(REPORT_OUT)/slvt_slack.log
+
 # Static drop of each rail, from the pin voltages of the sign-off run's IR
 # analysis, against release 1.2's figures, on which the chip's shares in the
 # integration notes rest. Sign-off's own goal holds the worse rail only.
@@ -362,17 +469,35 @@ IR_VSS_MAX_PCT = 1.79
 check-final-ir:
 	python3 scripts/ir_rails.py build/signoff/$(SIGNOFF_NAME)/ir --vdd-max $(IR_VDD_MAX_PCT) --vss-max $(IR_VSS_MAX_PCT)
 
-# Every endpoint that host_rd_ready reaches, at SS, by register group. It
-# fails if one is a clock gate enable; on release 1.2's layout timed at
-# 833 ps it found 41.
-.PHONY: report-ready check-final-ready
+# Every endpoint that the late host inputs reach, at SS, by endpoint class
+# and register group. It fails if host_rd_ready reaches a clock gate enable
+# (on release 1.2's layout timed at 833 ps it found 41), if host_wr_valid or
+# host_wr_last reaches one other than the encoder's eight input gates, or if
+# a gate enable in a port's fan-out has no timed path from it.
+# check-final-ready-fault puts the enable of the first gate that matches
+# READY_FAULT_GATE (a regular expression) on the host_wr_valid net of a copy
+# of the final DEF, and the check must fail on that gate alone.
+READY_CHECK       = REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_SPEF=$(call REPORT_SPEF,SS) \
+                    REPORT_SDC=$(SDC_FILE) $(OPENROAD) scripts/ready_endpoints.tcl
+READY_FAULT_GATE ?= u_correct\..*u_clock_gate\.u_icg
+READY_FAULT_DIR   = $(CHECKS_DIR)/ready_fault
+
+.PHONY: report-ready check-final-ready check-final-ready-fault
 check-final-ready: report-ready
 
 report-ready: $(FINAL).def
 	@mkdir -p $(REPORTS_DIR)
-	REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(LIB_FILES)" REPORT_DEF=$(FINAL).def REPORT_SPEF=$(call REPORT_SPEF,SS) \
-	  REPORT_SDC=$(SDC_FILE) $(OPENROAD) scripts/ready_endpoints.tcl > $(REPORTS_DIR)/ready_endpoints.txt 2>&1; \
+	REPORT_DEF=$(FINAL).def $(READY_CHECK) > $(REPORTS_DIR)/ready_endpoints.txt 2>&1; \
 	status=$$?; sed -n '/^Endpoints reached/,$$p' $(REPORTS_DIR)/ready_endpoints.txt; exit $$status
+
+check-final-ready-fault: $(FINAL).def
+	mkdir -p $(READY_FAULT_DIR)
+	python3 tests/faults/enable_from_port.py --gate '$(READY_FAULT_GATE)' --port host_wr_valid $(FINAL).def \
+	  $(READY_FAULT_DIR)/$(DESIGN_NAME).def > $(READY_FAULT_DIR)/gate.txt
+	REPORT_DEF=$(READY_FAULT_DIR)/$(DESIGN_NAME).def $(READY_CHECK) > $(READY_FAULT_DIR)/ready_endpoints.txt 2>&1; \
+	  test $$? -eq 1 || { tail -20 $(READY_FAULT_DIR)/ready_endpoints.txt; exit 1; }
+	grep -Fx "FAIL host_wr_valid reaches clock gate $$(cat $(READY_FAULT_DIR)/gate.txt)/ENA" $(READY_FAULT_DIR)/ready_endpoints.txt
+	test $$(grep -c '^FAIL' $(READY_FAULT_DIR)/ready_endpoints.txt) -eq 1
 
 # Cell counts and areas, wire length and hold repair by endpoint class at FF.
 # The old report is removed first, so that a failed run leaves none.
@@ -500,20 +625,24 @@ sram-reads-fault:
 	test $$(grep -c "^FAIL u_sram_" $(SRAM_READS_DIR)/fault.log) -eq 1
 
 # ----------------------------------------------------------------------------
-# The 1.3 GHz grade against release 1.6
+# The 1.3 GHz grade against release 1.7
 # ----------------------------------------------------------------------------
 
-# Release 1.6's RTL (release 1.3's with the ECO's RTL patch) and the grade's
-# RTL take one random stimulus, and every output is compared at every clk
-# edge. grade-compare-fault must see the compare fail on a copy of the grade
-# whose return queue admits a line with a backlog of three beats on a stall.
+# Release 1.7's RTL, assembled from the files and hashes of its release
+# commit, and the grade's RTL take one random stimulus, and every output is
+# compared at every clk edge with scan_en at 0 (the RTL has no scan chains).
+# The compare fails when a file of release 1.7 is missing or altered, or
+# when the grade's RTL is still release 1.7's. grade-compare-fault must see
+# the compare fail on a copy of the grade whose return queue admits a line
+# with a backlog of three beats on a stall.
 GRADE_COMPARE_DIR = $(abspath build/checks/compare)
+RELEASE_1_7_RTL   = tests/compare/release_1_7_rtl.sha256
 
 .PHONY: grade-compare grade-compare-fault
 grade-compare:
-	scripts/grade_compare.sh -w $(GRADE_COMPARE_DIR)
+	scripts/grade_compare.sh -m $(RELEASE_1_7_RTL) -w $(GRADE_COMPARE_DIR)
 
 grade-compare-fault:
 	mkdir -p $(GRADE_COMPARE_DIR)
-	! scripts/grade_compare.sh -f -w $(GRADE_COMPARE_DIR) > $(GRADE_COMPARE_DIR)/fault.log 2>&1
+	! scripts/grade_compare.sh -f -m $(RELEASE_1_7_RTL) -w $(GRADE_COMPARE_DIR) > $(GRADE_COMPARE_DIR)/fault.log 2>&1
 	grep '^COMPARE FAIL: outputs differ' $(GRADE_COMPARE_DIR)/fault.log

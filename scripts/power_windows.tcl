@@ -9,7 +9,6 @@ set quarter_limit_pct  40.0
 set min_annotated_pct  95.0
 set split_tolerance_mw 0.01
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(POWER_CORNER)
 set windows  $::env(POWER_WINDOWS)
 
@@ -17,20 +16,7 @@ set windows  $::env(POWER_WINDOWS)
 # Libraries at the chosen corner, every Vt flavour
 # ----------------------------------------------------------------------------
 
-suppress_message STA 1212
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL SRAM} {
-    read_lef [glob $platform/lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
-}
-read_lef $platform/lef/$::env(MACRO).lef
-
-foreach vt {LVT RVT SLVT SRAM} {
-    foreach group {SIMPLE INVBUF AO OA SEQ} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-    }
-}
-read_liberty $platform/lib/NLDM/$::env(MACRO).lib
+source [file join [file dirname [info script]] power_libraries.tcl]
 
 # ----------------------------------------------------------------------------
 # Design
