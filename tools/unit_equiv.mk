@@ -28,6 +28,21 @@ UNIT_EQUIV_INSTANCE_align = u_align
 UNIT_EQUIV_MODULES_encode = niort_gf niort_clock_gate niort_encode
 UNIT_EQUIV_TOP_encode     = niort_encode
 
+# Held inputs of each proof, for the job's constants. scan_en is 0 for
+# functional mode.
+UNIT_EQUIV_CONSTANTS_align  = scan_en: 0
+
+# Assumption: niort_encode is proved with core_reset held at 0 in every
+# cycle. Its only next-state differences from release 1.6 are the core reset
+# term that the grade took off its input register gates (they open on
+# host_wr_valid alone), and the gate taken off follow_inject_q, which
+# release 1.6 closed only while the flag and its D were both 0. With the
+# reset inactive the registers must therefore agree. Without the assumption
+# the proof ends with no answer, because the input registers differ after a
+# beat taken in during a core reset. Reset behaviour is left to the
+# testbench's reset tests.
+UNIT_EQUIV_CONSTANTS_encode = scan_en: 0, core_reset: 0
+
 # Files of unit $(1) among the files $(2)
 unit_equiv_files = $(foreach module,$(UNIT_EQUIV_MODULES_$(1)),$(filter %/$(module).sv,$(2)))
 
@@ -79,11 +94,12 @@ define unit_equiv_proof
 	{ cat $(UNIT_EQUIV_JOB); \
 	  echo "verilog_design1_top: '$(lastword $(UNIT_EQUIV_MODULES_$(1)))'"; \
 	  echo "verilog_design2_top: '$(UNIT_EQUIV_TOP_$(1))'"; \
+	  echo "constants:           {$(UNIT_EQUIV_CONSTANTS_$(1))}"; \
 	  echo "liberty_files:"; printf "  - '%s'\n" $(UNIT_EQUIV_LIBS); } > $(3)/job.yaml
 	cd -P $(3) && { $(EQUIVALENCE) --config job.yaml 2>&1 | tee eqcheck.out; test $${PIPESTATUS[0]} -eq $(4); }
 endef
 
-.PHONY: unit-equiv unit-equiv-align unit-equiv-encode unit-equiv-fault
+.PHONY: unit-equiv unit-equiv-align unit-equiv-encode
 
 unit-equiv: unit-equiv-align unit-equiv-encode
 
@@ -94,18 +110,41 @@ unit-equiv-align unit-equiv-encode: unit-equiv-%: $(UNIT_EQUIV_RELEASE)/patched.
 # Fault
 # ----------------------------------------------------------------------------
 
+UNIT_EQUIV_FAULT_DIR = $(UNIT_EQUIV_DIR)/fault
+
+.PHONY: unit-equiv-fault unit-equiv-fault-align unit-equiv-fault-encode
+
+unit-equiv-fault: unit-equiv-fault-align unit-equiv-fault-encode
+
 # The proof of niort_align must fail on a copy whose channel A read takes
 # channel B's one-hot tag for the failed lookup, at the read enable of the
 # group 0 SRAMs.
-UNIT_EQUIV_FAULT_DIR = $(UNIT_EQUIV_DIR)/fault
 UNIT_EQUIV_FAULT_RTL = $(UNIT_EQUIV_FAULT_DIR)/rtl/niort_align.sv
 UNIT_EQUIV_ALIGN_RTL = $(filter %/niort_align.sv,$(UNIT_EQUIV_GRADE_FILES))
 
-unit-equiv-fault: $(UNIT_EQUIV_RELEASE)/patched.txt
-	rm -rf $(UNIT_EQUIV_FAULT_DIR)
+unit-equiv-fault-align: $(UNIT_EQUIV_RELEASE)/patched.txt
+	rm -f $(UNIT_EQUIV_FAULT_RTL)
 	mkdir -p $(dir $(UNIT_EQUIV_FAULT_RTL))
 	sed 's/^\(  assign read_a = .*ingress_tag_hot\)\[0\]/\1[1]/' $(UNIT_EQUIV_ALIGN_RTL) > $(UNIT_EQUIV_FAULT_RTL)
 	test $$(diff $(UNIT_EQUIV_ALIGN_RTL) $(UNIT_EQUIV_FAULT_RTL) | grep -c '^>') -eq 1
 	$(call unit_equiv_proof,align,$(patsubst $(UNIT_EQUIV_ALIGN_RTL),$(UNIT_EQUIV_FAULT_RTL),$(call unit_equiv_candidate,align)),$(UNIT_EQUIV_FAULT_DIR)/align,1)
 	grep -F 'Found difference for PO: u_sram_0.u_macro.ren_in' $(UNIT_EQUIV_FAULT_DIR)/align/eqcheck.out
 	grep -F 'Verdict: NOT-EQUIVALENT (exit 1)' $(UNIT_EQUIV_FAULT_DIR)/align/eqcheck.out
+
+# The proof of niort_encode, with core_reset held at 0 as above, must fail
+# on a copy that adds data bit 0 to the XOR tree of check bit 0 in
+# codeword 0.
+UNIT_EQUIV_FAULT_ENCODE_RTL = $(UNIT_EQUIV_FAULT_DIR)/rtl/niort_encode.sv
+UNIT_EQUIV_ENCODE_RTL       = $(filter %/niort_encode.sv,$(UNIT_EQUIV_GRADE_FILES))
+
+unit-equiv-fault-encode: $(UNIT_EQUIV_RELEASE)/patched.txt
+	rm -f $(UNIT_EQUIV_FAULT_ENCODE_RTL)
+	mkdir -p $(dir $(UNIT_EQUIV_FAULT_ENCODE_RTL))
+# patch refuses to write through the build folder's link, so the copy goes
+# to its standard output
+	patch -s -o - $(UNIT_EQUIV_ENCODE_RTL) < tests/faults/encode_check_term.patch > $(UNIT_EQUIV_FAULT_ENCODE_RTL)
+	test $$(diff $(UNIT_EQUIV_ENCODE_RTL) $(UNIT_EQUIV_FAULT_ENCODE_RTL) | grep -c '^>') -eq 1
+	$(call unit_equiv_proof,encode,$(patsubst $(UNIT_EQUIV_ENCODE_RTL),$(UNIT_EQUIV_FAULT_ENCODE_RTL),$(call unit_equiv_candidate,encode)),$(UNIT_EQUIV_FAULT_DIR)/encode,1)
+	grep -F "constants:           {scan_en: 0, core_reset: 0}" $(UNIT_EQUIV_FAULT_DIR)/encode/job.yaml
+	grep -E 'Found difference for PO: phy_[ab]_wr_data' $(UNIT_EQUIV_FAULT_DIR)/encode/eqcheck.out
+	grep -F 'Verdict: NOT-EQUIVALENT (exit 1)' $(UNIT_EQUIV_FAULT_DIR)/encode/eqcheck.out
