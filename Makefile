@@ -78,13 +78,13 @@ FLOORPLAN_SETTINGS = LIB_FILES CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_WIDTH 
 PDN_SETTINGS       = MACRO_HALO_X MACRO_HALO_Y PDN_M8_PITCH PDN_M8_SPACING PDN_M9_PITCH PDN_M9_SPACING
 PLACE_SETTINGS     = LIB_FILES DONT_USE_CELLS PLACE_DENSITY SPARE_COLUMNS SPARE_BANDS SPARE_HOLD SPARE_SKIP PLACE_GUIDES
 CTS_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW \
-                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUF SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE CLOCK_BUFFER_PAIR_REACH SRAM_GATE_CELL HOLD_BUF_CELLS SETUP_SLACK_MARGIN \
+                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUF SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE CLOCK_BUFFER_PAIR_REACH CTS_TREE_OPTIONS PORT_BUDGETS_AS_SIGNOFF SRAM_GATE_CELL HOLD_BUF_CELLS SETUP_SLACK_MARGIN \
                      PORT_HOLD_MARGIN PORT_SETUP_MARGIN
 ROUTE_SETTINGS     = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_SLACK_LIMIT FILL_CELLS SLVT_MARGIN_ROUTE
-ECO_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_ECO_FLOOR HOLD_SETUP_RELEASE \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_SLACK_LIMIT FILL_CELLS SLVT_MARGIN_ROUTE PORT_BUDGETS_AS_SIGNOFF
+ECO_SETTINGS       = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS HOLD_BUF_CELLS SETUP_SLACK_MARGIN HOLD_ECO_FLOOR HOLD_SETUP_RELEASE HOLD_ECO_SETUP_FLOOR PORT_BUDGETS_AS_SIGNOFF \
                      HOLD_TRIM_GUARD MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS
-FINAL_SETTINGS     = LIB_FILES FAST_LIB_FILES PHYSICAL_CELLS
+FINAL_SETTINGS     = LIB_FILES FAST_LIB_FILES PHYSICAL_CELLS PORT_BUDGETS_AS_SIGNOFF
 GDS_SETTINGS       = KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF SC_LEF ADDITIONAL_LEFS
 VIEW_SETTINGS      = LIB_FILES FAST_LIB_FILES
 
@@ -115,18 +115,18 @@ $(BUILD)/units.txt: $(BUILD)/units.sha256
 	python3 scripts/unit_cells.py --def $(BUILD)/floorplan.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) --output $@
 
 $(BUILD)/cts.sha256: FORCE | $(BUILD)/placed.def
-	$(call stamp,$(BUILD)/placed.odb flow/open.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
+	$(call stamp,$(BUILD)/placed.odb flow/open.tcl flow/port_reference.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
 	             flow/scan_reorder.tcl flow/scan_nets.tcl flow/port_hold.tcl flow/stage_report.tcl scripts/setup_classes.tcl flow/clock_buffer_straps.tcl $(SDC_FILE),$(CTS_SETTINGS))
 
 $(BUILD)/route.sha256: FORCE | $(BUILD)/cts.odb
-	$(call stamp,$(BUILD)/cts.odb flow/open.tcl flow/route.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
+	$(call stamp,$(BUILD)/cts.odb flow/open.tcl flow/port_reference.tcl flow/route.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
 	             flow/stage_report.tcl flow/slvt_assign.tcl $(SDC_FILE),$(ROUTE_SETTINGS))
 
 $(BUILD)/eco.sha256: FORCE | $(BUILD)/routed.odb
-	$(call stamp,$(BUILD)/routed.odb flow/open.tcl flow/hold_eco.tcl flow/hold_cells.tcl $(SDC_FILE),$(ECO_SETTINGS))
+	$(call stamp,$(BUILD)/routed.odb flow/open.tcl flow/port_reference.tcl flow/hold_eco.tcl flow/hold_cells.tcl $(SDC_FILE),$(ECO_SETTINGS))
 
 $(BUILD)/final.sha256: FORCE | $(BUILD)/eco.odb
-	$(call stamp,$(BUILD)/eco.odb flow/open.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
+	$(call stamp,$(BUILD)/eco.odb flow/open.tcl flow/port_reference.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl \
 	             flow/stage_report.tcl $(SDC_FILE),$(FINAL_SETTINGS))
 
 $(BUILD)/final_picture.sha256: FORCE | $(FINAL).def
@@ -297,7 +297,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 $(BUILD)/power.sha256: FORCE | $(FINAL).def $(CELL_MODELS)
 	$(call stamp,$(FINAL).v $(FINAL).spef $(BENCH_FILES) tb/icg_cell_model.sv $(MACRO_MODEL) $(CELL_MODELS) \
-	             scripts/power_windows.sh scripts/power_windows.tcl scripts/cell_classes.tcl $(SDC_FILE),POWER_CORNER)
+	             scripts/power_windows.sh scripts/power_windows.tcl scripts/power_libraries.tcl scripts/cell_classes.tcl $(SDC_FILE),POWER_CORNER)
 
 # A missed power target (exit 1) is still handed off; the reports carry the
 # FAIL line.

@@ -131,23 +131,60 @@ proc buffers_on_straps {masters} {
 set ::strap_held {}
 set ::strap_left {}
 
+# Fixed cells (tap cells) cannot make way, so a buffer on a tap cell is
+# shifted along its row by whole sites, at most a quarter of its width, so
+# that the pair stays under it; with no free place it is left where it was.
+proc fixed_boxes {block} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc span_free {block box left width} {
+    if {![info exists ::strap_fixed]} {
+        set ::strap_fixed [fixed_boxes $block]
+    }
+    foreach fixed $::strap_fixed {
+        lassign $fixed x0 y0 x1 y1
+        if {$y0 < [$box yMax] && $y1 > [$box yMin] && $left < $x1 && $left + $width > $x0} {
+            return 0
+        }
+    }
+    foreach other $::strap_held {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] == [$box yMin] && $left < [$other_box xMax] && $left + $width > [$other_box xMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc held_position {block inst left step} {
     set box [$inst getBBox]
     set width [$box getDX]
+    set shift_limit [expr {$width / 4 / $step}]
     foreach row [$block getRows] {
         set row_box [$row getBBox]
         if {[$row_box yMin] != [$box yMin]} continue
         set origin [lindex [$row getOrigin] 0]
-        set left [expr {$origin + int(round(double($left - $origin) / $step)) * $step}]
-        if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} continue
-        foreach other $::strap_held {
-            set other_box [$other getBBox]
-            if {[$other_box yMin] == [$box yMin] && $left < [$other_box xMax] && $left + $width > [$other_box xMin]} {
-                return ""
+        set centred [expr {$origin + int(round(double($left - $origin) / $step)) * $step}]
+        if {$centred < [$row_box xMin] || $centred + $width > [$row_box xMax]} continue
+        for {set shift 0} {$shift <= $shift_limit} {incr shift} {
+            foreach sign {1 -1} {
+                set left [expr {$centred + $sign * $shift * $step}]
+                if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} continue
+                if {[span_free $block $box $left $width]} {
+                    lappend ::strap_held $inst
+                    return $left
+                }
             }
         }
-        lappend ::strap_held $inst
-        return $left
+        return ""
     }
     return ""
 }

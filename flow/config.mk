@@ -129,6 +129,9 @@ export SRAM_GATE_CELL    = ICGx8DC_ASAP7_75t_L
 export SRAM_CLOCK_LEAD_TOLERANCE =
 export CLOCK_BUFFER_PAIR_REACH   =
 export HOLD_SETUP_RELEASE        =
+export CTS_TREE_OPTIONS          =
+export HOLD_ECO_SETUP_FLOOR      =
+export PORT_BUDGETS_AS_SIGNOFF   =
 
 # Hold at the input ports costs 20 to 40 ps at FF. The HB delay cells,
 # which the *xp* pattern bars, give that delay in less area than chains of

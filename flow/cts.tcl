@@ -49,13 +49,18 @@ foreach inst [$block getInsts] {
 
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+set tree_options {}
+if {[info exists ::env(CTS_TREE_OPTIONS)]} {
+    set tree_options $::env(CTS_TREE_OPTIONS)
+}
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUF) \
     -buf_list $::env(CTS_BUF_LIST) \
     -max_skew $::env(CTS_MAX_SKEW) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    {*}$tree_options
 
 estimate_parasitics -placement
 
@@ -186,6 +191,7 @@ read_sdc $::env(SDC_FILE)
 # layout. Repaired here as well, a third of the endpoints near zero slipped
 # by global route and took a second cell there.
 estimate_parasitics -placement
+output_budgets_as_signoff
 source scripts/setup_classes.tcl
 setup_class_table $::env(REPORTS_DIR)/setup_classes_cts_unrepaired.txt
 
@@ -200,8 +206,11 @@ settle_sram_gates 16
 # ps for SRAM 0's read gate, which read 60.5 ps once every gate was hung,
 # and 61.2 ps at SS on the routed layout. Where the layout states a
 # tolerance, the leads are measured once every gate is hung, the gates that
-# miss the aim by more than it are settled again, up to three times, and
-# the stage stops if one still misses.
+# miss the aim by more than it are settled again, up to six times, and the
+# stage stops if one still misses. A tree built without timing-driven skew
+# has a fifth fewer nets: three rounds of 16 candidates left one write gate
+# at 51.9 ps, moved there by another SRAM's gate that the last round took
+# off its net. Later rounds weigh up to 64 candidates.
 proc sram_lead {name} {
     global block
     set gate [$block findInst $name]
@@ -224,9 +233,9 @@ proc lead_misses {} {
 
 if {[info exists ::env(SRAM_CLOCK_LEAD_TOLERANCE)] && $::env(SRAM_CLOCK_LEAD_TOLERANCE) ne ""} {
     set misses [lead_misses]
-    for {set round 1} {$round <= 3 && [dict size $misses]} {incr round} {
+    for {set round 1} {$round <= 6 && [dict size $misses]} {incr round} {
         puts "SRAM clock leads, round $round: [dict size $misses] outside $::env(SRAM_CLOCK_LEAD) +- $::env(SRAM_CLOCK_LEAD_TOLERANCE) ps"
-        settle_sram_gates 16 [dict keys $misses]
+        settle_sram_gates [expr {min(64, 16 << ($round - 1))}] [dict keys $misses]
         set misses [lead_misses]
     }
     if {[dict size $misses]} {
@@ -242,6 +251,7 @@ if {[info exists ::env(SRAM_CLOCK_LEAD_TOLERANCE)] && $::env(SRAM_CLOCK_LEAD_TOL
 # The port delays' reference register was picked on the tree before setup
 # repair, which left it 16 ps late at SS. It is picked again for the sizing.
 read_sdc $::env(SDC_FILE)
+output_budgets_as_signoff
 source flow/port_hold.tcl
 
 source flow/clock_buffer_straps.tcl

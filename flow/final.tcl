@@ -31,6 +31,7 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN_NAME).v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$::env(DESIGN_NAME).spef
 read_spef  $final/$::env(DESIGN_NAME).spef
+output_budgets_as_signoff
 
 set stage final
 stage_report $stage

@@ -54,19 +54,79 @@ proc mend_endpoints {floor} {
         if {[get_property $pin is_port]} {
             error "output port [get_full_name $pin] is below the hold floor"
         }
-        set iterm [$block findITerm [get_full_name $pin]]
+        if {[info exists ::env(HOLD_ECO_SETUP_FLOOR)] && $::env(HOLD_ECO_SETUP_FLOOR) ne ""} {
+            incr added [mend_off_setup_path $pin $floor $::env(HOLD_ECO_SETUP_FLOOR) $masters $added]
+            continue
+        }
         while {[get_property $pin slack_min] < $floor} {
-            set name "hold_eco_[incr added]"
-            insert_buffer -load_pins $pin -buffer_cell [[lindex $masters 0] getName] \
-                -buffer_name $name -net_name ${name}_net
-            set inst [[net_driver [$iterm getNet]] getInst]
-            foreach master $masters {
-                $inst swapMaster $master
-                if {[get_property $pin slack_min] >= $floor} break
-            }
+            hold_cell_at $pin $floor $masters "hold_eco_[incr added]"
         }
     }
     return $added
+}
+
+# One delay cell ahead of an endpoint, the smallest that lifts it to the
+# floor
+proc hold_cell_at {pin floor masters name} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    insert_buffer -load_pins $pin -buffer_cell [[lindex $masters 0] getName] \
+        -buffer_name $name -net_name ${name}_net
+    set inst [[net_driver [$iterm getNet]] getInst]
+    foreach master $masters {
+        $inst swapMaster $master
+        if {[get_property $pin slack_min] >= $floor} break
+    }
+}
+
+# Where the layout sets HOLD_ECO_SETUP_FLOOR (ps), a delay cell goes ahead
+# of the input pin on the short path, nearest the endpoint, that keeps that
+# much setup slack with the cell in place, so that it stays off the setup
+# path where the two paths part: release 1.8's first balanced tree had a
+# cell ahead of u_encode.follow_inject_q's D pin, which took the block's
+# worst setup path from host_wr_valid to +15.0 ps at sign-off, for a hold
+# path from the register clock's arm toggle. Without such a pin the cell
+# goes ahead of the endpoint, as above.
+proc mend_off_setup_path {endpoint floor setup_floor masters added} {
+    set block [ord::get_db_block]
+    set count 0
+    for {set step 0} {$step < 4 && [get_property $endpoint slack_min] < $floor} {incr step} {
+        set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+        set inputs {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+            set inputs [linsert $inputs 0 $pin]
+        }
+        set placed 0
+        foreach pin $inputs {
+            set name "hold_eco_[expr {$added + $count + 1}]"
+            set iterm [$block findITerm [get_full_name $pin]]
+            insert_buffer -load_pins $pin -buffer_cell [[lindex $masters 0] getName] \
+                -buffer_name $name -net_name ${name}_net
+            set inst [[net_driver [$iterm getNet]] getInst]
+            set output [get_pins [$inst getName]/Y]
+            set kept {}
+            foreach master $masters {
+                $inst swapMaster $master
+                if {[get_property $output slack_max] < $setup_floor} break
+                set kept $master
+                if {[get_property $endpoint slack_min] >= $floor} break
+            }
+            if {$kept eq ""} {
+                remove_buffers [list [$inst getName]]
+                continue
+            }
+            $inst swapMaster $kept
+            incr count
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            hold_cell_at $endpoint $floor $masters "hold_eco_[expr {$added + $count + 1}]"
+            incr count
+        }
+    }
+    return $count
 }
 
 # Hold buffers that the repair ahead of detailed routing put on paths which

@@ -28,6 +28,7 @@ proc extracted_hold {round} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     read_spef  $spef
+    output_budgets_as_signoff
     set hold  [worst_slack min]
     set short [llength [find_timing_paths -path_delay min -slack_max $::env(HOLD_ECO_FLOOR) \
                             -group_path_count 1000000 -endpoint_path_count 1]]

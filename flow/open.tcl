@@ -19,6 +19,7 @@ if {[info exists corners]} {
 read_db $::env(RESULTS_DIR)/$stage_input.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/port_reference.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -24,6 +24,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 # New and moved cells get their routes again at the end of the session.
 estimate_parasitics -global_routing
+output_budgets_as_signoff
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
@@ -45,6 +46,7 @@ write_db $::env(RESULTS_DIR)/global_route.odb
 
 set stage global_route
 estimate_parasitics -global_routing
+output_budgets_as_signoff
 stage_report $stage
 source flow/clock_report.tcl
 

@@ -23,9 +23,9 @@ export SLVT_MARGIN_ROUTE  = 25
 # Own checks
 # ----------------------------------------------------------------------------
 
-# Full-load budget of the grade at TT: 72.3 pJ a line at one line every two
-# cycles of 769 ps
-POWER_MAX_FULL_MW = 47.0
+# Full-load budget of the grade at TT: 65.4 pJ a line at one line every two
+# cycles of 769 ps (the grade's first layout was held to 72.3 pJ, 47.0 mW)
+POWER_MAX_FULL_MW = 42.5
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -42,6 +42,14 @@ POWER_MAX_FULL_MW = 47.0
 # the legalization, so that the cells in their way move instead
 # (flow/clock_buffer_straps.tcl).
 export CLOCK_BUFFER_PAIR_REACH = 2.8
+
+# The tree builder's timing-driven skew cost idle power. On the first two
+# layouts of the four-slot delay line it hung 69 top-level buffers over a
+# single clock gate each and built reg_clk with up to 96 buffers in eight
+# levels (26 in five for release 1.7), and the idle window read 3.06 to
+# 3.11 mW against release 1.7's 2.94 mW. Built balanced, without looking at
+# the data paths, the same placement took 599 tree buffers in place of 744.
+export CTS_TREE_OPTIONS = -no_timing
 
 # SRAM clock leads at the clock tree stage: the aim stays 40 ps, and the
 # stage stops if one misses it by more than 10 ps. On the routed layout the
@@ -62,3 +70,14 @@ export SRAM_CLOCK_LEAD_TOLERANCE = 10
 # that layout's worst path 3.7 ps above sign-off) where the hold through
 # them, less their own delay, keeps the ECO's floor.
 export HOLD_SETUP_RELEASE = 30
+
+# The ECO's new delay cells stay off setup paths below 25 ps (the SLVT
+# rule's level): each goes ahead of the short path's input pin nearest the
+# endpoint that keeps 25 ps of setup with it in place (flow/hold_cells.tcl).
+export HOLD_ECO_SETUP_FLOOR = 25
+
+# Output budgets are timed as sign-off times them (flow/port_reference.tcl):
+# on release 1.7's layout the flow read the host outputs 30 to 44 ps below
+# sign-off at SS, and its repair and SLVT rule spent cells on paths with
+# that much to spare.
+export PORT_BUDGETS_AS_SIGNOFF = 1
