@@ -1190,3 +1190,144 @@ built, in the working build before run 31.
        30 ps where the hold through them, less their own delay, keeps the
        ECO's floor (10 cells on the grade's layout).
      - Sign-off slack (setup and hold) of run 31
+
+18 Review of the release 1.8 plan
+---------------------------------
+
+The plan for release 1.8 (power recovery on the 1.3 GHz grade: standard
+cells at full load from 45.28 mW to at most 42.5 mW, 65.4 pJ a line, at
+the same clocks, function, slot and targets, in place of release 1.7's
+layout under the same level) was read against the requirements, the
+specification (sections 11, 14.3 and 18), the grade's RTL, constraints and
+sign-off configuration, the locked bench's workload, the run records of
+releases 1.1 and 1.7 and the flow's clock tree, route and hold stages. Not
+read in that review: the alignment, ingress, locator and syndrome RTL
+beyond their gate enables, the clock tree, port hold and hold ECO scripts
+in detail, whether the own power check counts glitches, the predictor, the
+interface, the integration notes, the hand-off scripts and the tools
+folder. Its findings are listed below, each with the run or test that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - SLVT (0.33 mW), every delay cell (1.20 mW) and the clock tree beyond
+       the rate (0.93 mW) add to 2.46 mW, short of the 2.78 mW, and none can
+       go in full. At full load every datapath gate enable is high every
+       cycle with new data, so the cost is data moving every cycle, such as
+       the delay line shifting 2,048 data bits every beat.
+     - high
+     - A breakdown by unit, class and register group first, with flop
+       loads per line and a ranked list by full-load mW; structural changes
+       that keep every cycle come first (the delay line as four slots read
+       through a 4:1 select).
+     - Run 33's record (ranked list, section 7); the own power check with
+       the 42.5 mW limit and the class split of run 34
+   * - B2
+     - With the target as a sign-off goal on its power figure, a miss
+       leaves the part unsigned, and one figure set in two tools can pass
+       one and fail the other.
+     - high
+     - The target stays in the own power check alone, sign-off's figure is
+       reported beside it; release 1.8 replaces release 1.7 only with
+       SIGNOFF PASS under ``--release`` and every other target held.
+     - Runs 34 and 35 in clean clones; release 1.7 rebuilt from its release
+       commit to its final DEF (``check-release-1.7-def``)
+   * - B3
+     - Host input hold taken by an earlier capture clock, or a host-fed
+       register put behind a gate, costs the block's worst paths
+       (``host_wr_valid`` to the encoder input gates at +21.2 ps).
+     - medium
+     - Host-fed registers stay ungated and the encoder input gates keep
+       their clock pins; the host-port gate check covers ``host_wr_valid``
+       and ``host_wr_last`` beyond the eight encoder input gates.
+     - ``check-final-ready`` and ``check-final-ready-fault`` in run 34's own
+       checks; sign-off slack at SS for both host classes
+   * - B4
+     - The clock tree database has no SLVT cells and no post-route delay
+       cells yet, and its timing read -26.4 ps on a layout that signed off
+       at +20.7 ps, so it cannot judge hold and threshold ideas.
+     - medium
+     - The tree stage is a first filter; every idea is judged on the
+       routed layout with sign-off's slack and clock groups and the own
+       power check.
+     - Run 34's record, per-idea table with the stage of each figure
+   * - B5
+     - A compare of release 1.7's and 1.8's RTL in scan mode checks
+       nothing, since the chains exist only in the layout.
+     - medium
+     - The compare bench runs with ``scan_en`` at 0 and says so; gating in
+       scan is left to the scan shift checks and a fault copy with one new
+       gate's test enable tied low.
+     - ``grade-compare``; ``check-scan`` and ``check-scan-fault`` (CI);
+       ``check-final-scan`` in run 34's own checks
+
+19 Findings of the release 1.8 work
+-----------------------------------
+
+The findings below changed the grade's layout flow while release 1.8 was
+built, in the working build before run 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - With the four-slot delay line the idle window read 3.06 to 3.11 mW,
+       above release 1.7's 2.94 mW: the tree builder's timing-driven skew
+       hung up to 69 top-level buffers over a single clock gate each and
+       built ``reg_clk`` with up to 96 buffers in eight levels (26 in five
+       for release 1.7).
+     - high
+     - The grade's tree is built balanced, without looking at the data
+       paths (599 tree buffers in place of 744 on the same placement).
+     - Own power check of run 34 (idle window)
+   * - Y2
+     - On the balanced tree the post-route hold ECO put a delay cell ahead
+       of ``u_encode.follow_inject_q``'s D pin for a hold path from the
+       register clock's arm toggle, and took the block's worst setup path,
+       from ``host_wr_valid``, to +15.0 ps at sign-off.
+     - high
+     - The grade's ECO puts each new delay cell ahead of the short path's
+       input pin nearest the endpoint that keeps 25 ps of setup with the
+       cell in place (+32.2 ps on the same routed layout).
+     - Sign-off slack of run 34
+   * - Y3
+     - Finding X2's cause was wrong. The flow read host outputs 30 to 44 ps
+       below sign-off mainly because its timer counts an output's setup
+       from the reference register's early arrival with common-path credit,
+       where sign-off takes the late arrival without it (the register's
+       choice adds about 7 ps). Its repair and SLVT rule spent cells on
+       paths with that much to spare.
+     - medium
+     - Output budgets are set again after each parasitics update against
+       the clock alone, less the registers' mean arrival as sign-off takes
+       it (``flow/port_reference.tcl``); inputs keep their budgets, since
+       one value serves both corners of a session.
+     - Run 34's record, offset table by port class
+   * - Y4
+     - On the new placement the strap-pair move put five wide buffers on
+       tap cells and held them there, so legalization failed (DPL-0033).
+     - low
+     - A buffer on a fixed cell shifts along its row by up to a quarter of
+       its width, else stays where it was.
+     - The clock tree stage's placement check in run 34
+   * - Y5
+     - With the balanced tree's fewer nets, three rounds of SRAM lead
+       settling left one write gate at 51.9 ps, moved there by another
+       SRAM's gate that the last round took off its net.
+     - low
+     - Up to six rounds, with up to 64 candidate nets in the later ones.
+     - The stage's lead check in run 34 (all 20 within 40 +- 10 ps)

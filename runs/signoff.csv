@@ -78,19 +78,19 @@ niort_ecc_g1300,bench_quarter_to_ns,5256.9
 niort_ecc_g1300,bench_read_cycles_per_line,2
 niort_ecc_g1300,bench_read_latency_cycles,7
 niort_ecc_g1300,bench_write_cycles_per_line,2
-niort_ecc_g1300,cell_area_um2,7120.76
+niort_ecc_g1300,cell_area_um2,7132.05
 niort_ecc_g1300,core_area_um2,14957.9
 niort_ecc_g1300,die_area_um2,16097.7
 niort_ecc_g1300,excepted_endpoints,0
 niort_ecc_g1300,exceptions,2
-niort_ecc_g1300,hold_slack_ns,0.005978
+niort_ecc_g1300,hold_slack_ns,0.003887
 niort_ecc_g1300,period_ns,0.769
-niort_ecc_g1300,power_mw,81.1356
+niort_ecc_g1300,power_mw,75.7149
 niort_ecc_g1300,read_cycles_per_line_x_codewords,8
-niort_ecc_g1300,setup_slack_ns,0.021231
-niort_ecc_g1300,synth_cells,36819
-niort_ecc_g1300,timed_endpoints,41602
-niort_ecc_g1300,wire_length_um,362675
+niort_ecc_g1300,setup_slack_ns,0.028734
+niort_ecc_g1300,synth_cells,36462
+niort_ecc_g1300,timed_endpoints,41782
+niort_ecc_g1300,wire_length_um,371936
 niort_ecc_inject,bench_codewords_per_cycle,4
 niort_ecc_inject,bench_full_from_ns,25
 niort_ecc_inject,bench_full_to_ns,2849.7
