@@ -1019,3 +1019,51 @@ Standard cells at full load, TT: 45.28 mW (69.6 pJ a line), against 41.05
 mW for release 1.6 at 1.2 GHz; quarter load 31.9% and idle 6.5% of it. The
 SRAMs' share is the kit's estimate (36.6 mW at full load). The split by
 class and cause is in the specification, section 18.8.
+
+17 Power recovery of the 1.3 GHz grade (release 1.8)
+----------------------------------------------------
+
+17.1 Block
+~~~~~~~~~~
+
+Release 1.8 replaces release 1.7's layout of ``niort_ecc_g1300``. Clocks,
+function cycle for cycle, register map and ID (0x4E450003), slot, outline,
+pins, keep-out, supply pins, power grid and the hand-off LEF's 2,480 pins
+are release 1.7's, so nothing changes at the block's edge or in a top that
+used release 1.7. Timing views, netlist, SPEF, standalone constraints,
+clock insertion delays and power reports are new, in
+``build/niort_ecc_g1300/handoff/`` (``make handoff VARIANT=g1300``).
+
+17.2 Insertion delay
+~~~~~~~~~~~~~~~~~~~~
+
+The insertion delays of release 1.8 are those of ``clock_insertion.txt``
+in its hand-off set; they are entered here from the release run.
+
+17.3 Static IR drop and the chip's shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Computed as in section 16.4, in run 34, with each SRAM again at its
+Liberty power of 3.67 mW in the full-load window, a bound for the 2.31 mW
+of the target:
+
+=====  ==========  ============  ======================  =======================
+Rail   Drop (mV)   Drop (%)      Worst place (um)        Left above the block
+=====  ==========  ============  ======================  =======================
+VDD    12.9        1.85          (174.960, 4.050)        1.15% (8.1 mV)
+VSS    8.3         1.19          (86.373, 88.020)        1.81% (12.7 mV)
+=====  ==========  ============  ======================  =======================
+
+Both rails stay below release 1.2's 2.12% and 1.79%, so the chip grid's
+shares of 0.88% (VDD) and 1.21% (VSS) stand. The worst VDD point moved to
+the south-east corner, beside the AXI4-Lite pins.
+
+17.4 Power
+~~~~~~~~~~
+
+Standard cells at full load, TT: 39.73 mW (61.1 pJ a line), 5.55 mW below
+release 1.7; quarter load 12.69 mW and idle 2.63 mW, both below release
+1.7's. The SRAMs' share is unchanged (36.6 mW at full load, the kit's
+estimate). Sign-off's figure for cells and macros is 75.71 mW against
+81.14 mW. The split by class and cause is in the specification, section
+19.5.

@@ -1946,3 +1946,215 @@ changes for the chip.
   window without the keep-out or an SRAM over it; the 12 not reached lie
   over the monitor keep-out (6) or an SRAM (6) and were not checked (run
   31's record, section 5).
+
+---------------------------------------------------
+19 Release 1.8: power recovery on the 1.3 GHz grade
+---------------------------------------------------
+
+Release 1.8 is the 1.3 GHz grade of section 18 with its power taken back:
+the same clocks, function (cycle for cycle), slot, pins, grid and targets,
+under the same level, variant and configuration (``niort_ecc_g1300``,
+``VARIANT=g1300``), with one RTL change and five changes in the grade's
+layout flow. The figures are those of run 34 (commit d9525b2).
+
+19.1 Targets
+~~~~~~~~~~~~
+
+Standard cells at full load, TT, from the workload's activity, are held by
+the own power check alone (``make check-final-power VARIANT=g1300``), with
+sign-off's power figure reported beside it and no goal on it:
+
+=======================================  ===================================
+Figure                                   Target
+=======================================  ===================================
+Full load                                42.5 mW (65.4 pJ a line)
+Quarter load                             14.44 mW and 40% of full load
+Idle                                     2.94 mW and 15% of full load
+=======================================  ===================================
+
+Every other target of section 18 stands.
+
+19.2 Where the power went
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 33's record breaks release 1.7's 45.28 mW down by unit, class, tree
+level and register group. The datapath pipelines carry new data in every
+cycle at full load and half their bits change, so their gate enables are
+high in every cycle and finer gating finds almost nothing there. The cost is
+data moving: a line takes 12.9 clock edges for each of its data bits, 4.19
+of them in the correction unit, whose delay line shifted 2,048 data bits
+and 96 S0 bits through four stages every beat (5.9 mW of flops and 1.9 mW
+of their gates' trees). The record ranks six candidates by full-load mW;
+the delay line alone clears the 2.78 mW.
+
+19.3 Delay line as four slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay line holds each group for the four cycles between the align
+register (cycle 2 or 3) and the correction (cycle 6 or 7). It is now four
+slots of eight 64-bit slices, written in turn: a group goes into the slot
+that ``write_slot`` (one-hot) names when ``align_valid`` is high, its S0
+goes into the same slot one cycle later (``s0_write_slot``, on
+``stage_valid[1]``), and the correction reads the slot that ``read_slot``
+names through a one-hot 4:1 select. ``read_slot`` moves at the end of the
+cycle in which the group's third valid bit is set, so a group written in
+cycle c is read from cycle c+4, as the fourth stage gave it. At most three
+later groups are written before it is read, so no slot is overwritten
+early, and between groups the read slot stays put, so the select holds the
+last group delivered, as the fourth stage held it. The pointers and the
+valid bits sit behind one gate that opens on a core reset, ``align_valid``
+or any valid bit. Each slice and each S0 slot keeps its own gate
+(``u_correct.g_slot[k].g_slice[s].u_clock_gate``,
+``u_correct.g_slot[k].u_s0_clock_gate``); the gates open one cycle in four
+at full load.
+
+Power: each data bit is written once in the unit instead of four times
+(correction unit 4.19 to 1.09 clock edges for each data bit of a line), and
+the unit's power at full load fell from 7.34 to 3.17 mW. Timing: the select
+lies between the slots and the return queue's entries, where release 1.7's
+fourth stage had +540 ps of setup at SS; the gate enables take one AND of
+``align_valid`` and a one-hot pointer bit. No cycle is added at a port or
+inside.
+
+19.4 Layout changes
+~~~~~~~~~~~~~~~~~~~
+
+Each change is a setting of the grade (``flow/g1300/config.mk``) that is
+empty for the released layouts, or a stage change that only such a setting
+reaches, so releases 1.3 to 1.7 rebuild to their released DEFs.
+
+Balanced clock tree (``CTS_TREE_OPTIONS``)
+   With the new delay line the tree builder's timing-driven skew hung up
+   to 69 top-level buffers over a single clock gate each and built
+   ``reg_clk`` with up to 96 buffers in eight levels (26 in five for
+   release 1.7); idle read 3.06 to 3.11 mW. Built balanced, without
+   looking at the data paths, the same placement took 599 tree buffers in
+   place of 744.
+
+SRAM clock lead rounds
+   With fewer tree nets, three rounds left one write gate at 51.9 ps. The
+   stage now settles up to six times, with up to 64 candidate nets.
+
+Strap-pair buffers off tap cells
+   On the new placement the strap move put five wide buffers on tap cells
+   and legalization failed. A buffer on a fixed cell now shifts along its
+   row by up to a quarter of its width, else stays.
+
+Output budgets as sign-off times them (``PORT_BUDGETS_AS_SIGNOFF``)
+   The flow read host outputs 30 to 44 ps below sign-off, because its
+   timer counts an output's setup from the reference register's early
+   arrival with common-path credit, where sign-off takes the late arrival
+   without it (section 19.6). Each output budget is now set again after
+   every parasitics update against its clock alone, less the registers'
+   mean arrival as sign-off takes it. The repair and the SLVT rule no
+   longer spend cells on the output paths' false shortfall.
+
+Delay cells off setup paths (``HOLD_ECO_SETUP_FLOOR``)
+   On the balanced tree the post-route ECO put a delay cell ahead of
+   ``u_encode.follow_inject_q``'s D pin for a hold path from the register
+   clock's arm toggle, and took the block's worst setup path, from
+   ``host_wr_valid``, to +15.0 ps at sign-off. Each new ECO cell now goes
+   ahead of the short path's input pin nearest the endpoint that keeps 25
+   ps of setup with the cell in place.
+
+The encoder's input gates keep their clock pins and no host-fed register is
+gated (review finding B3).
+
+19.5 Power
+~~~~~~~~~~
+
+Standard cells at full load, TT, from the workload's activity (own check):
+39.73 mW, 61.1 pJ a line, against the limit of 42.5 mW and release 1.7's
+45.28 mW; quarter load 12.69 mW (31.9% of full) and idle 2.63 mW (6.6%),
+both below release 1.7's 14.46 and 2.95 mW. Sign-off's power figure,
+cells and macros, is 75.71 mW (release 1.7: 81.14 mW); it carries no goal.
+By class, against release 1.7 (run 31):
+
+==============  ===========  ===========  ======
+mW              Release 1.7  Release 1.8  Change
+==============  ===========  ===========  ======
+Flops           19.97        16.22        -3.75
+Clock tree      8.24         6.43         -1.81
+Delay cells     1.20         0.94         -0.26
+Other buffers   3.31         2.85         -0.47
+Logic           12.57        13.30        +0.73
+Total           45.29        39.73        -5.55
+==============  ===========  ===========  ======
+
+The saving by cause, from the layouts of run 34's record, section 1:
+
+=====================================================  ======
+Cause                                                  mW
+=====================================================  ======
+Delay line as four slots                               -4.87
+Pointer gate, with the timing-driven tree's variation  +0.40
+Balanced clock tree                                    -0.69
+Output budgets as sign-off (SLVT and repair)           -0.39
+Total                                                  -5.55
+=====================================================  ======
+
+Leakage at full load is 0.077 mW: LVT 0.058 and SLVT 0.019 mW (release
+1.7: 0.056 and 0.038 mW). SLVT cells are 1,362 (3.2%), of which 1,072 in
+the return queue and 270 in the locator; with all of them at LVT the
+block's worst setup path would keep +16.9 ps.
+
+19.6 Timing
+~~~~~~~~~~~
+
+Sign-off at SS in ``func``: setup +28.7 ps (a select copy to
+``host_rd_data[253]``); hold at FF +3.9 ps (``host_wr_data[423]`` into the
+encoder's input register) and at SS +17.2 ps; the port registers lie 18.6
+ps apart against the 38.5 ps window. The SRAM ports keep at least +86.6 ps
+of setup, +74.6 ps of gate enable setup and +18.7 ps of hold at FF, with
+leads of 34.2 to 44.7 ps at SS.
+
+The flow reads host outputs as sign-off does to within 1 to 6 ps. On
+release 1.7's layout it read them 30 to 44 ps below sign-off (review
+finding Y3; offsets by port class in run 34's record, section 5). Inputs
+keep their budgets, and the flow still reads input setup about 5 ps above
+sign-off and input hold 3 to 5 ps below it.
+
+19.7 Function checks
+~~~~~~~~~~~~~~~~~~~~
+
+The bench of record, sign-off's mutants and coverage and the gate-level
+simulation of the final netlist pass as in section 18.9. The compare bench
+(``make grade-compare``) now runs release 1.7's RTL, assembled from the
+checkout by the file hashes of its release commit
+(``tests/compare/release_1_7_rtl.sha256``), against the grade's RTL, with
+``scan_en`` at 0 only, since the scan chains exist in the layout alone: 15
+tests, 4.4 million cycles, every output equal at every edge; its fault
+entry fails 13 of 15 tests. Gating in scan is covered by the scan shift
+checks on the placed and final netlists, and by a copy with one slot
+gate's test enable tied low, which fails (``make check-scan-fault``).
+
+The equivalence checker proves ``niort_align`` and ``niort_encode`` equal
+to release 1.6's. ``niort_encode``'s proof holds ``core_reset`` at 0 in
+every cycle: its only next-state differences are the reset term taken off
+the input gates and a gate that was closed only when the flag and its D
+were both 0, so with the reset inactive the registers must agree; its
+reset behaviour is left to the bench's reset tests. Each proof fails on a
+fault copy (``make unit-equiv-fault``), and both run in CI. The correction
+unit changed its registers and has no unit proof; ``niort_return`` and
+``niort_ingress`` (release 1.7) have none either. The compare bench
+covers them.
+
+The host-port gate check (``make check-final-ready``) fails if
+``host_rd_ready`` reaches any clock gate enable, or ``host_wr_valid`` or
+``host_wr_last`` reaches one other than the encoder's eight input gates;
+a copy of the final DEF with a correction gate's enable on
+``host_wr_valid`` fails it (``make check-final-ready-fault``).
+
+19.8 Open and weak
+~~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +3.9 ps against +2.7 ps (host write data into the
+  encoder's input register).
+- Only sign-off's own DRC draw ran on this layout; the windows that
+  release 1.7's 27 draws reached were not drawn again.
+- The flow reads host inputs about 5 ps away from sign-off; outputs match.
+- Unit proofs: none for ``niort_correct``, ``niort_return`` and
+  ``niort_ingress``; the compare bench stands for them, with ``scan_en``
+  at 0 only.
+- The drop figures take each SRAM at 3.67 mW, a bound for the 2.31 mW
+  case; the SRAM lead window was not timed at shifted leads.

@@ -78,24 +78,24 @@ At full load one line passes every two cycles. The register groups with the
 most power, with the clock edges that each flop takes per line and the
 share of those edges that change its output:
 
-=============================================  ======  =====  ========  ===========
-Register group                                 Flops   mW     Edges a   Changes an
-                                                              line      edge
-=============================================  ======  =====  ========  ===========
-``u_correct.g_stage[].g_slice[].data_q``       2,048   5.73   2.0       0.50
-``u_align.g_align_channel[].g_slice[].data_q`` 640     2.33   2.0       0.50
-``u_return.g_entry[].g_slice[].data_q``        2,560   2.19   0.4       0.50
-``u_encode.g_input[].slice_q``                 512     2.02   2.0       0.50
-``u_encode.g_output[].slice_q``                640     1.94   2.0       0.50
-``u_ingress...g_ingress_slice[].data_q``       640     1.79   2.0       0.50
-``u_ingress...g_holding_slice[].data_q``       640     1.78   2.0       0.50
-``u_return.g_output_slice[].head_select_copy`` 80      0.44   2.0       0.40
-``u_syndrome.g_codeword[].value_q``            128     0.27   2.0       0.014
-``u_ingress.g_channel[].ingress_tag_hot_q``    128     0.22   2.0       0.016
-``u_locate.g_codeword[].step_reg``             96      0.17   2.0       0.004
-``u_correct.g_s0_stage[].s0_q``                96      0.16   2.0       0.013
-``u_align`` tag table (pending, owner, failed)  192     0.32   2.0       0.00-0.016
-=============================================  ======  =====  ========  ===========
+==================================================  ======  =====  ========  ============
+Register group                                      Flops   mW     Edges a   Changes an
+                                                                   line      edge
+==================================================  ======  =====  ========  ============
+``u_correct.g_stage[].g_slice[].data_q``            2,048   5.73   2.0       0.50
+``u_align.g_align_channel[].g_slice[].data_q``      640     2.33   2.0       0.50
+``u_return.g_entry[].g_slice[].data_q``             2,560   2.19   0.4       0.50
+``u_encode.g_input[].slice_q``                      512     2.02   2.0       0.50
+``u_encode.g_output[].slice_q``                     640     1.94   2.0       0.50
+``u_ingress...g_ingress_slice[].data_q``            640     1.79   2.0       0.50
+``u_ingress...g_holding_slice[].data_q``            640     1.78   2.0       0.50
+``u_return.g_output_slice[].head_select_copy``      80      0.44   2.0       0.40
+``u_syndrome.g_codeword[].value_q``                 128     0.27   2.0       0.014
+``u_ingress.g_channel[].ingress_tag_hot_q``         128     0.22   2.0       0.016
+``u_locate.g_codeword[].step_reg``                  96      0.17   2.0       0.004
+``u_correct.g_s0_stage[].s0_q``                     96      0.16   2.0       0.013
+``u_align`` tag table (pending, owner, failed)      192     0.32   2.0       0 to 0.016
+==================================================  ======  =====  ========  ============
 
 Over all flops a line takes 13,218 clock edges, 12.9 for each of its 1,024
 data bits. The correction unit takes 4.19 of them (the delay line writes

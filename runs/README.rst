@@ -46,6 +46,9 @@ Run    Record                                     Stage         WNS ps   TNS ps 
 30     ``029_grade_feasibility.rst``, section 2   global route  -11.1    --       --        --        --     release 1.6's RTL at 769 ps
 31     ``031_grade_signoff.rst``                  sign-off      +21.2    0        +6.0 FF   0         0      44,016 / 7,121 um2
 32     ``031_grade_signoff.rst``, section 6       release       +21.2    0        +6.0 FF   0         0      44,016 / 7,121 um2
+33     ``033_power_breakdown.rst``                power         +21.2    0        +6.0 FF   0         0      44,016 / 7,121 um2
+34     ``034_power_signoff.rst``                  sign-off      +28.7    0        +3.9 FF   0         0      43,006 / 7,132 um2
+35     ``034_power_signoff.rst``, section 8       release       +28.7    0        +3.9 FF   0         0      43,006 / 7,132 um2
 =====  =========================================  ============  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -82,4 +85,7 @@ working build's trials. Run 28 is release 1.6. Runs 29 and 30 are the 1.3 GHz gr
 (release 1.6's layout timed at 769 ps) and its placed trial, with the
 grade's first layout in section 3 of the same record. Run 31 is the grade's
 whole sign-off from a clean clone, with the fixes after the first layout,
-and run 32 release 1.7.
+and run 32 release 1.7. Run 33 breaks release 1.7's power down on its
+final layout, run 34 is the grade's power recovery signed off from a clean
+clone, with the working build's ideas by stage in section 1 of its record,
+and run 35 release 1.8.

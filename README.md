@@ -13,7 +13,83 @@ derivative of release 1.5, release 1.3's slot with the buffer in five
 128-word register files on an outline 11% smaller. Release 1.6 is release
 1.3's layout with write-path error injection, carried as an all-layer ECO
 on its routed database. Release 1.7 is a 1.3 GHz grade of release 1.6's
-function, a full-layer layout in release 1.3's slot.
+function, a full-layer layout in release 1.3's slot, and release 1.8 is
+that grade with its power recovered, which replaces release 1.7's layout.
+
+## Release 1.8: power recovery on the 1.3 GHz grade
+
+Release 1.8 takes power back from the 1.3 GHz grade. It replaces release
+1.7's layout under the same level, variant and configuration
+(`niort_ecc_g1300`, `VARIANT=g1300`): the same clocks (769 / 1,538 ps),
+function cycle for cycle, slot, pins and grid, and every target of release
+1.7, with standard cells at full load brought from 45.28 to 39.73 mW (61.1
+pJ a line, limit 42.5 mW). The RTL change is the correction unit's delay
+line, now four slots written in turn and read four cycles later through a
+4:1 select, so each data bit is written once on its way instead of four
+times (specification, section 19.3). The layout flow builds the grade's
+clock tree balanced, times the output budgets as sign-off does, and keeps
+the post-route delay cells off setup paths (section 19.4). Run 34 at commit d9525b2 with `--record` gave SIGNOFF PASS (28 checks, goals 14 of 14) with the own checks 17 of 17, releases 1.3 to 1.6 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each to its released final DEF. The release run (run 35, `--release`, commit ee5ec03) was running when this was written; until its result is entered here, release 1.7 stays the part.
+The figures below are run 34's (commit d9525b2; runs/034_power_signoff.rst),
+and the breakdown that chose the changes is run 33's
+(runs/033_power_breakdown.rst).
+
+| Figure | Target | Release 1.7 (run 31) | Release 1.8 (run 34) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS (run 34: 28 checks, goals 14 of 14) |
+| Standard cells at full load, TT | 42.5 mW (65.4 pJ a line) | 45.28 mW (69.6 pJ) | 39.73 mW (61.1 pJ) |
+| Quarter load / idle | 14.44 / 2.94 mW, 40% / 15% of full | 14.46 / 2.95 mW, 31.9% / 6.5% | 12.69 / 2.63 mW, 31.9% / 6.6% |
+| Leakage at full load (LVT / SLVT) | -- | 0.094 mW (0.056 / 0.038) | 0.077 mW (0.058 / 0.019) |
+| Sign-off power, cells and macros | reported, no goal | 81.14 mW | 75.71 mW |
+| Setup at SS, func | +20 ps | +21.2 ps | +28.7 ps |
+| Hold at FF / SS, both modes | +2.7 ps | +6.0 / +18.5 ps | +3.9 / +17.2 ps |
+| Port registers against the skew window | 38.5 ps | 14.1 ps | 18.6 ps |
+| Each SRAM port: setup at SS / hold at FF | +20 / +2.7 ps | +99.5 / +18.2 ps | +86.6 / +18.7 ps (gate enables +74.6) |
+| Read latency, codewords a cycle | 7 cycles, 4 | 7, 4 | 7, 4 |
+| Placed cells, cell area | -- | 44,016, 7,120.8 um2 | 43,006, 7,132.1 um2 |
+| Flops behind clock gates | 90% | 97.3% of 9,319 | 97.3% of 9,363 |
+| SLVT share | 35% | 5.4% (2,381 cells) | 3.2% (1,362 cells) |
+| Static drop VDD / VSS, SRAMs at 3.67 mW (a bound) | 2.12% / 1.79% | 1.74% / 1.46% | 1.85% / 1.19% |
+| Routed wire | -- | 362,675 um | 371,936 um |
+| Scan chains (clk, reg_clk) | within one flop | 587, 514 | 589-590, 514 |
+| Spares | 512, every point within 20 um | 512, 17.0 um | 512, 16.9 um |
+| Abstract pins, die area | release 1.3's | equal (2,480), 16,098 um2 | equal (2,480), 16,098 um2 |
+| DRC, LVS, routing | no violation | 0, clean, 0 | 0, clean, 0 (sign-off's draw) |
+
+The saving of 5.55 mW is 4.87 mW from the delay line, 0.69 mW from the
+balanced clock tree and 0.39 mW from timing the output budgets as sign-off
+does (fewer SLVT and repair cells), against 0.40 mW that the pointer gate's
+layout drew with the timing-driven tree (run 34's record, sections 1 and
+4). By class: flops -3.75, clock tree -1.81, delay cells -0.26, other
+buffers -0.47 and logic +0.73 mW.
+
+For the integrator: nothing changes at the block's edge. Slot, outline,
+pins, keep-out, supply pins, power grid and abstract pins are release 1.3's,
+the port budgets are unchanged, and the function and register map (ID
+0x4E450003) are release 1.7's cycle for cycle. The timing views, netlist,
+SPEF, standalone constraints, clock insertion delays and power reports are
+new (`make handoff VARIANT=g1300`); the block draws 5.55 mW less at full
+load, and the drop stays within the chip's shares (integration notes,
+section 17).
+
+Open or weak in release 1.8:
+
+- Hold at FF is +3.9 ps against +2.7 ps (host write data into the
+  encoder's input register).
+- Only sign-off's own DRC draw ran on release 1.8's layout; the windows
+  that release 1.7's 27 draws reached were not drawn again here.
+- The flow still reads host input paths about 5 ps away from sign-off
+  (setup above, hold below); output paths now match within 1 to 6 ps.
+- Unit proofs: `niort_align` and `niort_encode` are proved (the encoder
+  with `core_reset` held at 0, its reset left to the bench's reset tests);
+  `niort_correct`, `niort_return` and `niort_ingress` changed their
+  registers and have none. The compare bench against release 1.7 stands
+  for them, with `scan_en` at 0 only.
+- The drop figures take each SRAM at 3.67 mW, a bound for the 2.31 mW
+  target; the SRAM lead window was not timed at shifted leads.
+
+| Release 1.8, the 1.3 GHz grade with its power recovered (cells colored by unit) |
+|---|
+| ![Release 1.8's final layout, cells colored by unit](doc/niort_ecc_g1300_release_1.8.png) |
 
 ## Release 1.7: the 1.3 GHz grade
 
@@ -737,7 +813,7 @@ Release 1.3's layout, and both where not said otherwise:
 | `flow/col/`, `flow/rf128/` | each derivative's settings, floorplan and placement region, read only with `VARIANT=col` or `VARIANT=rf128` |
 | `eco/`, `eco.mk`, `flow/inject/` | release 1.6: RTL and bench patches, the netlist patch and its generator and applier, the ECO's make stages and its selector (`VARIANT=inject`) |
 | `rtl/g1300/`, `design_g1300.json`, `constraints/g1300/`, `flow/g1300/` | release 1.7, the 1.3 GHz grade: the changed RTL units, design description, constraints at 769 and 1,538 ps, settings and rules (`VARIANT=g1300`) |
-| `tests/compare/`, `tests/sram_reads/`, `tests/equiv/` | the compare bench of release 1.6 and the grade, the SRAM port activity test, the unit proof wrapper of the grade's alignment unit |
+| `tests/compare/`, `tests/sram_reads/`, `tests/equiv/` | the compare bench of release 1.7 and the grade, the SRAM port activity test, the unit proof wrapper of the grade's alignment unit |
 | `tools/` | tool names, options and the synthesis and equivalence scripts ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | own checks, reports and hand-off scripts |
 | `signoff/` | sign-off configurations of the three layouts, of release 1.6 and of the 1.3 GHz grade, their shared parts (the 1.2 GHz modes and goals in `niort_ecc.g1200.toml`) and the locked limits |
@@ -758,10 +834,13 @@ layout command below builds release 1.3's layout; with `VARIANT=col` or
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks, equivalence of both designs and of release 1.6's ECO netlist against its patched RTL, and the 1.3 GHz grade's bench, mutants and coverage, compare bench, SRAM port activity test (each with its seen failure), placement and its checks; it prints each step's time |
-| `make signoff VARIANT=g1300` | release 1.7: the grade built to GDS, sign-off, its own checks and releases 1.3 to 1.6 rebuilt against their released DEFs |
-| `make grade-compare grade-compare-fault` | release 1.6 and the grade side by side, every output every cycle, and the compare's seen failure |
+| `make signoff VARIANT=g1300` | release 1.8: the grade built to GDS, sign-off, its own checks, releases 1.3 to 1.6 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each against its released DEF |
+| `make grade-compare grade-compare-fault` | release 1.7 (from its release commit's file hashes) and the grade side by side, every output every cycle with `scan_en` at 0, and the compare's seen failure |
 | `make sram-reads sram-reads-fault` | each SRAM port's reads and writes against those the specification calls for, and the seen failure |
-| `make unit-equiv-align unit-equiv-encode unit-equiv-fault` | unit proofs of the grade against release 1.6 (the encoder's has no answer, section 18.9 of the specification) |
+| `make unit-equiv unit-equiv-fault` | unit proofs of the grade's alignment and encoder units against release 1.6 (the encoder's with `core_reset` held at 0), and their seen failures |
+| `make report-power-breakdown VARIANT=g1300` | after `check-final-power`: power by unit, class, tree level, register group, clock gate and ungated sink in the three windows |
+| `make report-delay-cells report-slvt-slack VARIANT=g1300` | delay cells by class with the hold each keeps without them, and SLVT cells with their setup slack at LVT |
+| `make check-scan-fault` | the scan shift check on a copy with one slot gate's test enable tied low, which must fail |
 | `make report-power-slvt VARIANT=g1300` | the power check's windows with every SLVT cell taken back to LVT |
 | `make signoff VARIANT=inject` | release 1.6: release 1.3 rebuilt and checked, the ECO stages, sign-off and the ECO's own checks |
 | `make eco-report-layers eco-report-paths eco-report-hold-moved eco-report-gds VARIANT=inject` | the ECO's wiring by layer and DRC windows, paths through the new cells, hold of every endpoint against release 1.3, and the merged GDS layer by layer |
@@ -773,7 +852,7 @@ layout command below builds release 1.3's layout; with `VARIANT=col` or
 | `make fault-read-priority` | the derivative's benches on a copy with its read priority swapped, which must fail |
 | `make handoff` | the hand-off set in the layout's `handoff/` folder |
 | `make report-hold report-paths` | hold buffers by endpoint class and the worst SRAM paths |
-| `make report-ready` | every endpoint that `host_rd_ready` reaches, failing on a clock gate enable |
+| `make report-ready check-final-ready-fault` | every endpoint that the late host inputs reach, failing on a clock gate enable other than the encoder's input gates for `host_wr_valid` and `host_wr_last`, and its seen failure |
 | `make check-handoff-lef check-handoff-lef-fault` | the hand-off LEF against release 1.2's (release 1.3's layout) or against the layout's pin edges, keep-out and obstruction layers (the derivative), and its seen failure |
 | `make report-figures report-hold-gap` | cells, area, wire length and delay cells by class; hold slack at each repair stage against sign-off |
 | `make check-spares check-spares-fault` | the spare cell check on the placed layout, and its seen failures |
