@@ -1029,16 +1029,33 @@ class and cause is in the specification, section 18.8.
 Release 1.8 replaces release 1.7's layout of ``niort_ecc_g1300``. Clocks,
 function cycle for cycle, register map and ID (0x4E450003), slot, outline,
 pins, keep-out, supply pins, power grid and the hand-off LEF's 2,480 pins
-are release 1.7's, so nothing changes at the block's edge or in a top that
-used release 1.7. Timing views, netlist, SPEF, standalone constraints,
+are release 1.7's, so nothing changes at the block's edge; a top must take
+the new insertion delays (section 17.2). Timing views, netlist, SPEF, standalone constraints,
 clock insertion delays and power reports are new, in
 ``build/niort_ecc_g1300/handoff/`` (``make handoff VARIANT=g1300``).
 
 17.2 Insertion delay
 ~~~~~~~~~~~~~~~~~~~~
 
-The insertion delays of release 1.8 are those of ``clock_insertion.txt``
-in its hand-off set; they are entered here from the release run.
+The insertion delays from the clock ports to the block's registers, as
+``clock_insertion.txt`` of release 1.8's hand-off set gives them for the
+``func`` mode (run 35, computed as in section 5.3, one corner a session,
+times in ps):
+
+=======  ======  ========  ========  ========
+Clock    Corner  Mean      Early     Late
+=======  ======  ========  ========  ========
+clk      SS      238.7     219.1     258.4
+reg_clk  SS      234.3     216.2     252.4
+clk      FF      139.6     127.9     151.4
+reg_clk  FF      140.6     130.3     150.9
+=======  ======  ========  ========  ========
+
+They are about 30 ps (SS) and 17 ps (FF) shorter than release 1.7's
+(section 16.3), since the tree is now built balanced without the tree
+builder's timing-driven delay buffers. The hand-off constraints fold them
+in as section 7 describes; a top balanced to release 1.7's insertion delay
+must take the new figures.
 
 17.3 Static IR drop and the chip's shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

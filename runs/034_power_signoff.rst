@@ -241,9 +241,32 @@ RTL, benches and checks on commit d9525b2:
 8 Release (run 35)
 ------------------
 
-The release run, a fresh clone of commit ee5ec03 with ``make signoff
-VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release`` and ``make handoff
-VARIANT=g1300``, was running when this record was written.
+A fresh clone of commit ee5ec03 (run 34's record row added), with an
+empty build folder and an empty home folder, ran ``make signoff
+VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release`` and then ``make handoff
+VARIANT=g1300``, in 40 minutes:
+
+.. code-block:: text
+
+   PASS  goals        14 of 14 items passed
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS niort_ecc_g1300: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   PASS full load 39.73 mW (61.1 pJ a line), within 42.50 mW
+   build/release_1.7/build/niort_ecc_g1300/final/niort_ecc.def: OK
+   own checks: 17 passed, 0 failed
+   build/niort_ecc_g1300/handoff/manifest.txt: 16 files, commit ee5ec03... (clean checkout)
+
+The final DEF (8d67bfb9...) equals run 34's. Releases 1.3 to 1.6 rebuilt
+from the clone to 353b3051..., 6ee80cd1..., 7d1f8935... and 25d4e8d2...,
+and release 1.7 in a fresh clone of 8069173 to 510706cb.... Release 1.8
+therefore replaces release 1.7's layout.
+
+CI (``.ci/run``) in a clean clone of ee5ec03 with an empty home folder at
+four threads, while the release run shared the machine: 46 passed, 0
+failed, in 12 minutes 39 seconds. The new steps took: grade-compare 36 s,
+grade-compare-fault 36 s, g1300-check-scan 5 s, g1300-check-scan-fault
+4 s, unit-equiv 9 s, unit-equiv-fault 9 s.
 
 9 Not checked
 -------------

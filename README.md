@@ -28,14 +28,14 @@ line, now four slots written in turn and read four cycles later through a
 4:1 select, so each data bit is written once on its way instead of four
 times (specification, section 19.3). The layout flow builds the grade's
 clock tree balanced, times the output budgets as sign-off does, and keeps
-the post-route delay cells off setup paths (section 19.4). Run 34 at commit d9525b2 with `--record` gave SIGNOFF PASS (28 checks, goals 14 of 14) with the own checks 17 of 17, releases 1.3 to 1.6 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each to its released final DEF. The release run (run 35, `--release`, commit ee5ec03) was running when this was written; until its result is entered here, release 1.7 stays the part.
+the post-route delay cells off setup paths (section 19.4). Release 1.8 is signed off and is the part: run 34 at commit d9525b2 with `--record` gave SIGNOFF PASS (28 checks, goals 14 of 14) and the own checks 17 of 17; the release run, run 35 at commit ee5ec03 with `--release`, gave SIGNOFF PASS (29 checks, record 25 of 25) with the same final DEF (8d67bfb9...), the own checks 17 of 17 with releases 1.3 to 1.6 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each to its released final DEF, and the hand-off set. CI ran its 46 steps in a clean clone in 12 minutes 39 seconds at four threads.
 The figures below are run 34's (commit d9525b2; runs/034_power_signoff.rst),
 and the breakdown that chose the changes is run 33's
 (runs/033_power_breakdown.rst).
 
 | Figure | Target | Release 1.7 (run 31) | Release 1.8 (run 34) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (run 34: 28 checks, goals 14 of 14) |
+| Sign-off | SIGNOFF PASS | PASS | PASS (run 34: 28 checks, goals 14 of 14; run 35: 29 checks, record 25 of 25) |
 | Standard cells at full load, TT | 42.5 mW (65.4 pJ a line) | 45.28 mW (69.6 pJ) | 39.73 mW (61.1 pJ) |
 | Quarter load / idle | 14.44 / 2.94 mW, 40% / 15% of full | 14.46 / 2.95 mW, 31.9% / 6.5% | 12.69 / 2.63 mW, 31.9% / 6.6% |
 | Leakage at full load (LVT / SLVT) | -- | 0.094 mW (0.056 / 0.038) | 0.077 mW (0.058 / 0.019) |
@@ -67,9 +67,11 @@ pins, keep-out, supply pins, power grid and abstract pins are release 1.3's,
 the port budgets are unchanged, and the function and register map (ID
 0x4E450003) are release 1.7's cycle for cycle. The timing views, netlist,
 SPEF, standalone constraints, clock insertion delays and power reports are
-new (`make handoff VARIANT=g1300`); the block draws 5.55 mW less at full
-load, and the drop stays within the chip's shares (integration notes,
-section 17).
+new (`make handoff VARIANT=g1300`): the insertion delay of `clk` is about
+30 ps shorter at SS (mean 238.7 ps) and 17 ps at FF (139.6 ps), so a top
+balanced to release 1.7's must take the new figures. The block draws 5.55
+mW less at full load, and the drop stays within the chip's shares
+(integration notes, section 17).
 
 Open or weak in release 1.8:
 
@@ -591,12 +593,30 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 ## Releases
 
-Release 1.7 is built from this checkout with `VARIANT=g1300`; its record
+Release 1.8 is built from this checkout with `VARIANT=g1300`; its record
+run is run 34 at commit d9525b2 and its release run is run 35 at commit
+ee5ec03 (section 8 of run 34's record); it is tagged `v1.8`, and the commits
+after ee5ec03 change only documents, run records and the tools' notes. To
+rebuild it from a fresh clone beside the locked limits:
+
+    make signoff VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release
+    make handoff VARIANT=g1300 THREADS=8
+
+The first command builds the grade from synthesis to GDS, runs the whole
+sign-off of `signoff/niort_ecc_g1300.toml` and the grade's own checks,
+among them `check-release-1.3-def` to `check-release-1.6-def`, which build
+releases 1.3 to 1.6 from this checkout and compare their final DEFs with
+the released ones, and `check-release-1.7-def`, which builds release 1.7
+in a fresh clone of its release commit 8069173 in the build folder and
+compares its final DEF with 510706cb.... The hand-off set lands in
+`build/niort_ecc_g1300/handoff/`.
+
+Release 1.7 was built from this checkout with `VARIANT=g1300`; its record
 run is run 31 at commit 8aef224 and its release run is run 32 at commit
 8069173 (section 6 of run 31's record); it is tagged `v1.7`, and the commits
-after 8069173 change only documents, run records, the tools' notes and the
-DRC window report (`scripts/drc_windows.py`). To
-rebuild it from a fresh clone beside the locked limits:
+after 8069173 up to that tag change only documents, run records, the tools'
+notes and the DRC window report (`scripts/drc_windows.py`). To
+rebuild it, check out its tag in a fresh clone beside the locked limits:
 
     make signoff VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release
     make handoff VARIANT=g1300 THREADS=8
@@ -833,7 +853,7 @@ layout command below builds release 1.3's layout; with `VARIANT=col` or
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks, equivalence of both designs and of release 1.6's ECO netlist against its patched RTL, and the 1.3 GHz grade's bench, mutants and coverage, compare bench, SRAM port activity test (each with its seen failure), placement and its checks; it prints each step's time |
+| `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks, equivalence of both designs and of release 1.6's ECO netlist against its patched RTL, and the 1.3 GHz grade's bench, mutants and coverage, compare bench against release 1.7, SRAM port activity test, scan shift of its placed netlist and the grade's unit proofs (each with its seen failure), placement and its checks; it prints each step's time |
 | `make signoff VARIANT=g1300` | release 1.8: the grade built to GDS, sign-off, its own checks, releases 1.3 to 1.6 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each against its released DEF |
 | `make grade-compare grade-compare-fault` | release 1.7 (from its release commit's file hashes) and the grade side by side, every output every cycle with `scan_en` at 0, and the compare's seen failure |
 | `make sram-reads sram-reads-fault` | each SRAM port's reads and writes against those the specification calls for, and the seen failure |
