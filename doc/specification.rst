@@ -2150,8 +2150,9 @@ a copy of the final DEF with a correction gate's enable on
 
 - Hold at FF is +3.9 ps against +2.7 ps (host write data into the
   encoder's input register).
-- Only sign-off's own DRC draw ran on this layout; the windows that
-  release 1.7's 27 draws reached were not drawn again.
+- 33 passing DRC draws reached 170 of the 180 sign-off windows; the 10
+  not reached lie over the monitor keep-out (4) or an SRAM (6) and were
+  not checked (run 34's record, section 9).
 - The flow reads host inputs about 5 ps away from sign-off; outputs match.
 - Unit proofs: none for ``niort_correct``, ``niort_return`` and
   ``niort_ingress``; the compare bench stands for them, with ``scan_en``

@@ -268,12 +268,37 @@ failed, in 12 minutes 39 seconds. The new steps took: grade-compare 36 s,
 grade-compare-fault 36 s, g1300-check-scan 5 s, g1300-check-scan-fault
 4 s, unit-equiv 9 s, unit-equiv-fault 9 s.
 
-9 Not checked
+9 DRC windows
 -------------
 
-- DRC: sign-off's own draw passed; no further seeds were drawn on this
-  layout, so the windows that release 1.7's 27 draws reached are not
-  known to be reached here.
+Each sign-off DRC run checks 36 of the die's 180 windows (an 18 x 10 grid
+of 9.858 x 9.072 um). Besides run 34's own draw, draws with seeds 1 to 32
+ran on the working build's final DEF (SHA-256 8d67bfb9..., equal to runs
+34 and 35, checked before every draw and after the last), four at a time,
+each with its own ``--out`` and three cores. Every draw passed (``PASS
+drc 3 of 3``), in 310 to 407 s each. ``scripts/drc_windows.py`` with
+``--def`` counted the windows reached: 65 after seed 1, 122 after seed 4,
+159 after seed 10, 167 after seed 16, 169 after seed 21 and 170 after seed
+29; seeds 30 to 32 added none. The 10 windows not reached lie over the
+monitor keep-out or an SRAM and were not checked on this layout:
+
+.. code-block:: text
+
+   not drawn: column 5 row 5: keep-out 100.0%
+   not drawn: column 6 row 4: keep-out 100.0%
+   not drawn: column 6 row 6: keep-out 90.5%
+   not drawn: column 7 row 3: u_sram_0 6.7%, keep-out 74.9%
+   not drawn: column 13 row 2: u_sram_7 84.8%
+   not drawn: column 13 row 3: u_sram_7 84.8%
+   not drawn: column 15 row 6: u_sram_8 84.8%
+   not drawn: column 15 row 7: u_sram_8 84.8%
+   not drawn: column 17 row 2: u_sram_9 67.1%
+   not drawn: column 17 row 3: u_sram_9 67.1%
+
+10 Not checked
+--------------
+
+- DRC: the 10 windows above.
 - The SRAM lead window was not timed at shifted leads.
 - The drop figures take each SRAM at 3.67 mW, not at 2.31 mW.
 - The flow still reads host inputs about 5 ps away from sign-off (section

@@ -28,7 +28,15 @@ line, now four slots written in turn and read four cycles later through a
 4:1 select, so each data bit is written once on its way instead of four
 times (specification, section 19.3). The layout flow builds the grade's
 clock tree balanced, times the output budgets as sign-off does, and keeps
-the post-route delay cells off setup paths (section 19.4). Release 1.8 is signed off and is the part: run 34 at commit d9525b2 with `--record` gave SIGNOFF PASS (28 checks, goals 14 of 14) and the own checks 17 of 17; the release run, run 35 at commit ee5ec03 with `--release`, gave SIGNOFF PASS (29 checks, record 25 of 25) with the same final DEF (8d67bfb9...), the own checks 17 of 17 with releases 1.3 to 1.6 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each to its released final DEF, and the hand-off set. CI ran its 46 steps in a clean clone in 12 minutes 39 seconds at four threads.
+the post-route delay cells off setup paths (section 19.4). Release 1.8 is
+signed off and is the part: run 34 at commit d9525b2 with `--record` gave
+SIGNOFF PASS (28 checks, goals 14 of 14) and the own checks 17 of 17; the
+release run, run 35 at commit ee5ec03 with `--release`, gave SIGNOFF PASS
+(29 checks, record 25 of 25) with the same final DEF (8d67bfb9...), the own
+checks 17 of 17 with releases 1.3 to 1.6 rebuilt from this checkout and
+release 1.7 in a fresh clone of its release commit, each to its released
+final DEF, and the hand-off set. CI ran its 46 steps in a clean clone in 12
+minutes 39 seconds at four threads.
 The figures below are run 34's (commit d9525b2; runs/034_power_signoff.rst),
 and the breakdown that chose the changes is run 33's
 (runs/033_power_breakdown.rst).
@@ -53,7 +61,7 @@ and the breakdown that chose the changes is run 33's
 | Scan chains (clk, reg_clk) | within one flop | 587, 514 | 589-590, 514 |
 | Spares | 512, every point within 20 um | 512, 17.0 um | 512, 16.9 um |
 | Abstract pins, die area | release 1.3's | equal (2,480), 16,098 um2 | equal (2,480), 16,098 um2 |
-| DRC, LVS, routing | no violation | 0, clean, 0 | 0, clean, 0 (sign-off's draw) |
+| DRC, LVS, routing | no violation | 0, clean, 0 | 0, clean, 0; 170 of the 180 windows drawn by 33 passing draws, 10 not reached (keep-out 4, SRAMs 6) |
 
 The saving of 5.55 mW is 4.87 mW from the delay line, 0.69 mW from the
 balanced clock tree and 0.39 mW from timing the output budgets as sign-off
@@ -77,8 +85,10 @@ Open or weak in release 1.8:
 
 - Hold at FF is +3.9 ps against +2.7 ps (host write data into the
   encoder's input register).
-- Only sign-off's own DRC draw ran on release 1.8's layout; the windows
-  that release 1.7's 27 draws reached were not drawn again here.
+- DRC: 33 passing draws (sign-off's own and seeds 1 to 32, run 34's
+  record, section 9) reached 170 of the die's 180 windows; the 10 not
+  reached lie over the monitor keep-out (4) or an SRAM (6) and were not
+  checked on this layout.
 - The flow still reads host input paths about 5 ps away from sign-off
   (setup above, hold below); output paths now match within 1 to 6 ps.
 - Unit proofs: `niort_align` and `niort_encode` are proved (the encoder
@@ -213,7 +223,7 @@ Each picture shows a final layout with each placed cell colored by its unit
 from the final DEF of the working build: release 1.3's equals run 19's,
 the column derivative's run 22's, the register-file derivative's run 25's,
 release 1.6's run 27's, with the ECO's 1,133 cells drawn enlarged in
-green (`make eco-picture VARIANT=inject`), and release 1.7's run 31's. In the register-file derivative, read data enters from the PHY pins on
+green (`make eco-picture VARIANT=inject`), release 1.7's run 31's and release 1.8's run 34's. In the register-file derivative, read data enters from the PHY pins on
 the south edge, passes the ingress registers, the align register, the
 syndrome and locator logic in the band south of the register file row, the
 correction logic between the register files, and leaves through the return
@@ -616,7 +626,7 @@ run is run 31 at commit 8aef224 and its release run is run 32 at commit
 8069173 (section 6 of run 31's record); it is tagged `v1.7`, and the commits
 after 8069173 up to that tag change only documents, run records, the tools'
 notes and the DRC window report (`scripts/drc_windows.py`). To
-rebuild it, check out its tag in a fresh clone beside the locked limits:
+rebuild it, check out its release commit 8069173 in a fresh clone beside the locked limits:
 
     make signoff VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release
     make handoff VARIANT=g1300 THREADS=8
