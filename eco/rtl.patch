@@ -1,6 +1,6 @@
 --- a/rtl/niort_ecc.sv
 +++ b/rtl/niort_ecc.sv
-@@ -283,12 +283,17 @@
+@@ -281,12 +281,17 @@
    // Write path
    // --------------------------------------------------------------------------
  
@@ -19,7 +19,7 @@
      .scan_en             (scan_en),
      .host_wr_valid       (host_wr_valid),
      .host_wr_ready       (host_wr_ready),
-@@ -300,7 +305,11 @@
+@@ -298,7 +303,11 @@
      .phy_b_wr_valid      (phy_b_wr_valid),
      .phy_b_wr_first      (phy_b_wr_first),
      .phy_b_wr_data       (phy_b_wr_data),
@@ -32,7 +32,7 @@
    );
  
    // --------------------------------------------------------------------------
-@@ -324,6 +333,10 @@
+@@ -322,6 +331,10 @@
      .event_order         (event_order),
      .event_overflow      (event_overflow),
      .event_write_framing (event_write_framing),

@@ -722,7 +722,7 @@
        clear_core();
        write_known = 0;
        clear_registers();
-@@ -487,6 +497,12 @@
+@@ -482,6 +492,12 @@
  
              data  = {in.wr_data, held_data};
              words = niort_codec::encode_line(data);
@@ -735,7 +735,7 @@
              write_next[0] = '{valid: 1, first: 1, data: words[319:0]};
              write_next[1] = '{valid: 1, first: 1, data: words[639:320]};
              group0_next   = 1;
-@@ -717,9 +733,41 @@
+@@ -712,9 +728,41 @@
        poisoned_log.push_back('{order: event_order, value: '0});
        irq_must = 0;
        irq_may  = 0;
@@ -777,7 +777,7 @@
      function void clear_axi();
        aw_held = 0;
        w_held  = 0;
-@@ -831,6 +879,7 @@
+@@ -826,6 +874,7 @@
        if (address[1:0] != 0) return 0;
        if (address <= 12'h018) return 1;
        if (address >= 12'h040 && address <= 12'h08C) return 1;
@@ -785,7 +785,7 @@
        return 0;
      endfunction
  
-@@ -866,6 +915,10 @@
+@@ -861,6 +910,10 @@
            item.saturated_may  = saturated_may;
          end
          12'h008: item.value = {25'd0, enable};
@@ -796,7 +796,7 @@
          12'h014: begin
            item.exact    = 0;
            item.log_kind = LOG_CORRECTED;
-@@ -954,6 +1007,10 @@
+@@ -949,6 +1002,10 @@
          12'h004: clear_status(data[6:0]);
          12'h008: enable = data[6:0];
          12'h000, 12'h014, 12'h018: ;
@@ -807,7 +807,7 @@
          default: clear_counter(counter_of(address));
        endcase
        if (address == 12'h004 && data[7]) clear_saturated();
-@@ -1002,6 +1059,7 @@
+@@ -997,6 +1054,7 @@
        bit reg_reset_next;
        bit effect;
  
@@ -817,7 +817,7 @@
          commit_events(edge_cycle);
 --- a/tests/bench/niort_replay_tb_pkg.sv
 +++ b/tests/bench/niort_replay_tb_pkg.sv
-@@ -1337,7 +1337,7 @@
+@@ -1457,7 +1457,7 @@
            reg_cycle_start();
            axi_arvalid = 0;
            reg_cycle_start();

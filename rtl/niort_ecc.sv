@@ -259,8 +259,6 @@ module niort_ecc #(
     .core_reset       (core_reset),
     .port_reset       (port_reset),
     .scan_en          (scan_en),
-    .align_valid      (align_valid),
-    .align_group      (align_group),
     .beat_valid       (beat_valid),
     .beat_last        (beat_last),
     .beat_tag         (beat_tag),

@@ -8,9 +8,6 @@ module niort_return (
   input  logic         port_reset,
   input  logic         scan_en,
 
-  input  logic         align_valid,
-  input  logic         align_group,
-
   input  logic         beat_valid,
   input  logic         beat_last,
   input  logic [5:0]   beat_tag,
@@ -35,22 +32,6 @@ module niort_return (
   localparam int SLICES = 8;
   localparam int ENTRIES = 5;
   localparam int TAGS = 64;
-
-  // --------------------------------------------------------------------------
-  // Beat 0 look-ahead
-  // --------------------------------------------------------------------------
-
-  // Group 0 in the align register (cycle 2) becomes beat 0 in cycle 6, so
-  // the third stage below announces beat 0 one cycle ahead.
-  logic [2:0] line_ahead;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      line_ahead <= '0;
-    end else begin
-      line_ahead <= {line_ahead[1:0], align_valid && !align_group};
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Port state
@@ -169,8 +150,8 @@ module niort_return (
 
   assign replay_tag = level_index[6][0];
 
-  // A replay never takes a cycle in which a decoded beat could enter.
-  assign replay_ready = level_any[6][0] && queue_empty && !beat_valid && !line_ahead[2];
+  // A replay is taken in a cycle in which no decoded beat enters.
+  assign replay_ready = level_any[6][0] && queue_empty && !beat_valid;
   assign replay_send = replay_ready && output_free;
 
   assign replay_set = (replay_set_valid[0] ? (TAGS'(1) << replay_set_tag_0) : '0) | (replay_set_valid[1] ? (TAGS'(1) << replay_set_tag_1) : '0) | (overflow_q ? (TAGS'(1) << overflow_tag) : '0);

@@ -7,7 +7,7 @@ set -uo pipefail
 export LC_ALL=C
 
 usage() {
-    echo "usage: SIM='simulator command' $0 [-w WORK_DIR] [-g GRADE_DESIGN] [-m RELEASE_MANIFEST] [-t 'TEST:SEED ...'] [-l SECONDS] [-f]" >&2
+    echo "usage: SIM='simulator command' $0 [-w WORK_DIR] [-g GRADE_DESIGN] [-m RELEASE_MANIFEST] [-p RELEASE_PATCH] [-t 'TEST:SEED ...'] [-l SECONDS] [-f]" >&2
     exit 2
 }
 
@@ -18,12 +18,14 @@ manifest="$root/tests/compare/release_1_7_rtl.sha256"
 tests="reads:1 reads:2 stalls:1 stalls:2 writes:1 writes:2 registers:1 registers:2 resets:1 resets:2 resets:3 saturate:1 mixed:1 mixed:2 mixed:3"
 time_limit=120
 fault=0
+release_patches=()
 
-while getopts "w:g:m:t:l:f" option; do
+while getopts "w:g:m:p:t:l:f" option; do
     case $option in
         w) work=$OPTARG ;;
         g) grade=$OPTARG ;;
         m) manifest=$OPTARG ;;
+        p) release_patches+=("$OPTARG") ;;
         t) tests=$OPTARG ;;
         l) time_limit=$OPTARG ;;
         f) fault=1 ;;
@@ -40,7 +42,7 @@ fail() {
 }
 
 [ -n "${SIM:-}" ] || fail "SIM is not set"
-for file in "$grade" "$manifest"; do
+for file in "$grade" "$manifest" "${release_patches[@]}"; do
     [ -f "$file" ] || fail "$file not found"
 done
 mkdir -p "$work" || fail "cannot make $work"
@@ -150,6 +152,17 @@ grep -q '^[[:space:]]*module[[:space:]]\+niort_ecc\b' $(cat "$release/files.txt"
     || fail "release 1.7's RTL declares no module niort_ecc"
 echo "release 1.7: $((from_checkout + from_history)) files of commit $commit match $(basename "$manifest")" \
      "($from_checkout from the checkout, $from_history from the history)"
+
+# Changes of function made since release 1.7 go into its copy as patches,
+# each of which must apply exactly and change the copy
+for patch_file in "${release_patches[@]}"; do
+    before=$(cat $(cat "$release/files.txt") | sha256sum)
+    patch -d "$release" -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < "$patch_file" > "$release/patch.log" 2>&1 \
+        || { cat "$release/patch.log" >&2; fail "$(basename "$patch_file") does not apply to release 1.7's RTL"; }
+    [ "$before" != "$(cat $(cat "$release/files.txt") | sha256sum)" ] \
+        || fail "$(basename "$patch_file") changes nothing in release 1.7's RTL"
+    echo "release 1.7: $(basename "$patch_file") applied to $(grep -c '^patching file' "$release/patch.log") files"
+done
 
 # A grade whose files all hold release 1.7's content would pass with nothing
 # compared

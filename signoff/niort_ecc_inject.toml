@@ -44,7 +44,8 @@ plusargs  = [
              "+test=replay_storm +seed=2",
              "+test=stall_mix",
              "+test=overflow",
-             "+test=replay_reset"
+             "+test=replay_reset",
+             "+test=slow_stream"
 ]
 timescale = "1ns/1ps"
 

@@ -378,7 +378,6 @@ package niort_predict_tb_pkg;
       bit          out_free;
       bit          queue_leave;
       int          queue_count;
-      bit          next_enter;
       line_t       kept [$];
       phy_write_t  write_next [2];
       bit          group0_next;
@@ -430,7 +429,6 @@ package niort_predict_tb_pkg;
         queue_count = queue.size();
         queue_leave = (queue_count > 0) && out_free;
         enter       = '0;
-        next_enter  = 0;
         kept.delete();
         foreach (pipe[i]) begin
           if (pipe[i].c0 + 6 == cycle) begin
@@ -448,16 +446,13 @@ package niort_predict_tb_pkg;
               enter = beat_of(pipe[i], 1);
             end
           end
-          if (pipe[i].c0 + 5 == cycle) begin
-            next_enter = 1;
-          end
           if (pipe[i].c0 + 7 > cycle) begin
             kept.push_back(pipe[i]);
           end
         end
         pipe = kept;
 
-        replay_slot = out_free && (queue_count == 0) && !enter.valid && !next_enter;
+        replay_slot = out_free && (queue_count == 0) && !enter.valid;
 
         if (out_free) begin
           if (queue_count > 0) begin

@@ -41,6 +41,10 @@ package niort_replay_tb_pkg;
   localparam int REPLAY_MARGIN = 6;
   localparam int REPLAY_WAIT   = 16;
 
+  // Cycles that slow_stream allows beyond the earliest offer of the
+  // overflowed tag's replay, which is the cycle after the first free one
+  localparam int SLOW_STREAM_ALLOWANCE = 2;
+
   typedef struct packed {
     logic         first;
     logic [5:0]   tag;
@@ -249,6 +253,8 @@ package niort_replay_tb_pkg;
     int         stall_count;
     int         most_due;
     longint     decoded_seen;
+    int         overflow_tag;
+    bit         send_free;
 
     int         protocol_expected;
     logic [7:0] status_expected = '0;
@@ -461,7 +467,7 @@ package niort_replay_tb_pkg;
       beat_t item;
 
       foreach (path[i]) begin
-        if (!path[i].replay && path[i].avail <= cycle + 1) begin
+        if (!path[i].replay && path[i].avail <= cycle) begin
           fail($sformatf("replay of tag %0d sent while a decoded beat of tag %0d was due", tag, path[i].tag));
           break;
         end
@@ -518,6 +524,7 @@ package niort_replay_tb_pkg;
         path.push_back(item);
       end else begin
         overflow_count++;
+        overflow_tag = tag;
         count_error(OVERFLOW);
         replay_due[tag]      = 1;
         replay_cause[tag]    = cycle;
@@ -545,6 +552,7 @@ package niort_replay_tb_pkg;
       bit    leaves;
       int    due;
 
+      send_free = 0;
       if (core_reset_now) begin
         if ({host_rd_valid, host_rd_tag, host_rd_last, host_rd_poison, host_rd_replay} !== 10'd0) begin
           fail("host_rd_valid or side-band not 0 in core reset");
@@ -601,6 +609,12 @@ package niort_replay_tb_pkg;
         admit(admit_tag[cycle], queued, leaves);
         admit_tag.delete(cycle);
         decoded_seen = cycle;
+      end
+
+      // Cycle in which a replay may be sent
+      send_free = (!shown || ready) && queued == 0;
+      foreach (path[i]) begin
+        if (!path[i].replay && path[i].avail == cycle + 1) send_free = 0;
       end
 
       // A bit that an idle port does not offer
@@ -836,6 +850,13 @@ package niort_replay_tb_pkg;
         tag = random_range(0, 63);
         if (!tag_busy[tag]) return tag;
       end
+      for (int t = 0; t < 64; t++) begin
+        if (!tag_busy[t]) return t;
+      end
+      return -1;
+    endfunction
+
+    function int lowest_free_tag();
       for (int t = 0; t < 64; t++) begin
         if (!tag_busy[t]) return t;
       end
@@ -1234,6 +1255,105 @@ package niort_replay_tb_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // test=slow_stream
+    // -------------------------------------------------------------------------
+
+    // Forty lines at full load, skew 0, with host_rd_ready low in cycles 30
+    // to 33 of the stream, so that one line overflows. Then lines every
+    // three cycles, each leaving one cycle in which a replay may be sent. The
+    // overflowed tag must be offered soon after the first such cycle, while
+    // the stream still runs.
+    task test_slow_stream();
+      int     full_lines = 40;
+      int     slow_lines = 24;
+      longint starts [$];
+      longint start;
+      longint free_cycle;
+      longint deadline;
+      int     next_line;
+      int     tag;
+      int     replay_tag;
+      int     decoded_before;
+      int     replays_before;
+      int     stalls_before;
+      int     overflows_before;
+
+      ready_default    = 1;
+      decoded_before   = decoded_count;
+      replays_before   = replay_count;
+      stalls_before    = stall_count;
+      overflows_before = overflow_count;
+      start = cycle + 6;
+      if (start <= busy_a) start = busy_a + 1;
+      if (start <= busy_b) start = busy_b + 1;
+      for (int i = 0; i < full_lines; i++) starts.push_back(start + 2 * i);
+      for (int i = 0; i < slow_lines; i++) starts.push_back(start + 2 * full_lines + 3 * i);
+      for (int i = 30; i <= 33; i++) ready_low[start + i] = 1;
+
+      // Lines issued two cycles ahead, each with the lowest free tag
+      next_line  = 0;
+      replay_tag = -1;
+      free_cycle = -1;
+      deadline   = -1;
+      while (next_line < starts.size() || (free_cycle < 0 && cycle < starts[$] + 8)
+             || (deadline >= 0 && cycle < deadline)) begin
+        while (next_line < starts.size() && starts[next_line] <= cycle + 2) begin
+          tag = lowest_free_tag();
+          if (tag < 0) begin
+            fail("slow stream: no free tag");
+            break;
+          end
+          issue_line(LINE_CLEAN, tag, starts[next_line], starts[next_line]);
+          next_line++;
+        end
+
+        if (replay_tag < 0 && overflow_count > overflows_before) begin
+          replay_tag = overflow_tag;
+          clear_counts(replay_tag);
+        end
+        if (replay_tag >= 0 && free_cycle < 0 && send_free && cycle > replay_cause[replay_tag] + REPLAY_MARGIN) begin
+          free_cycle = cycle;
+          deadline   = cycle + 1 + SLOW_STREAM_ALLOWANCE;
+        end
+        if (deadline >= 0 && cycle == deadline && replay_offers[replay_tag] == 0) begin
+          fail($sformatf("slow stream: replay of tag %0d not offered by cycle %0d, although cycle %0d allowed it",
+                         replay_tag, deadline - start, free_cycle - start));
+        end
+        @(cycle_done);
+      end
+
+      // The stream must still run when the replay is due
+      if (replay_tag < 0) begin
+        fail("slow stream: no line overflows");
+      end else if (free_cycle < 0) begin
+        fail("slow stream: bench found no cycle in which the replay may be sent");
+      end else if (deadline >= starts[$]) begin
+        fail($sformatf("slow stream: bench: first free cycle %0d is after the last line", free_cycle - start));
+      end
+
+      wait_quiet("slow stream");
+      if (replay_tag >= 0) begin
+        $display("BENCH SUMMARY slow stream: tag %0d overflows in cycle %0d, may be sent from cycle %0d, offered in cycle %0d",
+                 replay_tag, replay_cause[replay_tag] - start, free_cycle - start, replay_first_offer[replay_tag] - start);
+      end
+      if (stall_count - stalls_before != 4) begin
+        fail($sformatf("slow stream: %0d stall cycles, expected 4", stall_count - stalls_before));
+      end
+      if (overflow_count - overflows_before != 1) begin
+        fail($sformatf("slow stream: %0d lines overflow, expected 1", overflow_count - overflows_before));
+      end
+      if (decoded_count - decoded_before != starts.size() - 1) begin
+        fail($sformatf("slow stream: %0d lines returned, expected %0d", decoded_count - decoded_before,
+                       starts.size() - 1));
+      end
+      if (replay_count - replays_before != 1) begin
+        fail($sformatf("slow stream: %0d replays taken, expected 1", replay_count - replays_before));
+      end
+      if (replay_tag >= 0) expect_once("slow stream", replay_tag);
+      check_registers("slow stream");
+    endtask
+
+    // -------------------------------------------------------------------------
     // test=replay_reset
     // -------------------------------------------------------------------------
 
@@ -1382,6 +1502,7 @@ package niort_replay_tb_pkg;
         "stall_mix":    test_stall_mix();
         "overflow":     test_overflow();
         "replay_reset": test_replay_reset();
+        "slow_stream":  test_slow_stream();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
