@@ -29,9 +29,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM Liberty has a typical view only, so its arcs take 10% each way.
+# The SRAM Liberty has a typical view only, so its arcs and its pins'
+# setup and hold checks take 10% each way against the design. The timer
+# derates a setup check by the late factor and a hold check by the early
+# one, so both check factors are 1.10: each check's time grows by 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_*]
 
 # ----------------------------------------------------------------------------
 # Mode
