@@ -53,12 +53,19 @@ reason = "the widest writable registers, STATUS and IRQ_ENABLE, hold eight bits;
 # Coverage
 # ----------------------------------------------------------------------------
 
-# Every call of the field package is in a constant expression (the syndrome
-# matrix, the encoder's generator and check matrix, the symbol placement), so
-# its functions run at elaboration and no simulated cycle reaches them.
+# The field arithmetic, the log table and the syndrome and device tables are
+# called only from constant functions and localparams (GF_LOG, MATRIX, the
+# encoder's CHECK_MATRIX, DEVICE_OF_POSITION), so they run at elaboration.
+# gf_log, gf_log_difference, codeword_symbol and the position functions that
+# it calls work on live syndromes and symbols, and stay counted.
 [[coverage.exclude]]
 module = "niort_gf"
-reason = "constant functions of GF(2^8), evaluated only at elaboration for localparams and generate loops"
+text   = [
+          "gf_times_alpha(input", "if (value[7])", "gf_multiply(input", "for (int i = 0; i < 8; i++)",
+          "if (b[i])", "gf_alpha_power(input", "i < n % 255", "gf_log_table()", "n < 255", "syndrome_matrix()",
+          "r < SYNDROMES", "p < SYMBOLS", "b < 8", "position_device(input", "device_table()"
+]
+reason = "constant functions of GF(2^8), evaluated only at elaboration for the GF_LOG, MATRIX, CHECK_MATRIX and DEVICE_OF_POSITION localparams"
 
 # ----------------------------------------------------------------------------
 # Every grade
