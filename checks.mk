@@ -283,19 +283,19 @@ column-layout-checks:
 
 # Each step runs even when an earlier one failed, and the closing line counts
 # them with each step's time. The flow goes through placement on every
-# layout; equivalence proves the placed netlists of release 1.3 and the
-# register-file derivative, and release 1.6's ECO netlist against its
-# patched RTL. Release 1.6's function checks run on the patched copy, and
-# the 1.3 GHz grade's on its own RTL with the patched bench.
+# layout, and early sign-off and equivalence take each placed netlist;
+# release 1.6's ECO netlist is proved against its patched RTL. Release
+# 1.6's function checks run on the patched copy, and the 1.3 GHz grade's on
+# its own RTL with the patched bench.
 CI_STEPS = test-model function place $(SCAN_NETLIST) early check-floorplan check-floorplan-fault check-spares \
            check-spares-fault check-gating check-vt check-reset-rtl check-scan equiv \
-           col-place col-check-floorplan col-check-floorplan-fault col-check-spares \
-           rf128-function collision fault-read-priority rf128-place rf128-check-floorplan \
+           col-place col-early col-check-floorplan col-check-floorplan-fault col-check-spares col-equiv \
+           rf128-function collision fault-read-priority rf128-place rf128-early rf128-check-floorplan \
            rf128-check-floorplan-fault rf128-check-spares rf128-check-gating rf128-check-reset-rtl rf128-equiv \
            inject-function inject-eco-equiv inject-check-gating inject-check-reset-rtl \
-           g1300-function grade-compare grade-compare-fault sram-reads sram-reads-fault g1300-place \
+           g1300-function grade-compare grade-compare-fault sram-reads sram-reads-fault g1300-place g1300-early \
            g1300-check-floorplan g1300-check-spares g1300-check-gating g1300-check-scan g1300-check-scan-fault \
-           g1300-check-reset-rtl unit-equiv unit-equiv-fault
+           g1300-check-reset-rtl g1300-equiv unit-equiv unit-equiv-fault
 
 # A step of a derivative: col-place is 'make VARIANT=col place'
 col-%:
