@@ -114,9 +114,9 @@ check-scan-fault: $(SCAN_NETLIST) $(CELL_MODELS)
 
 FINAL_CHECKS = check-final-floorplan check-final-spares check-final-gating check-final-vt check-final-reset \
                check-final-scan check-final-power check-final-ready check-final-ir check-handoff-sdc \
-               check-handoff-lef check-release-1.3-def check-release-1.4-def \
-               $(if $(ECO_OF),check-release-1.5-def check-eco-route-fault) \
-               $(if $(filter g1300,$(VARIANT)),check-release-1.5-def check-release-1.6-def check-release-1.7-def check-final-ready-fault)
+               check-handoff-lef check-release-1.3.1-def check-release-1.4.1-def \
+               $(if $(ECO_OF),check-release-1.5.1-def check-eco-route-fault) \
+               $(if $(filter g1300,$(VARIANT)),check-release-1.5.1-def check-release-1.6.1-def check-release-1.7-def check-final-ready-fault)
 
 .PHONY: own-checks $(FINAL_CHECKS)
 
@@ -201,43 +201,43 @@ check-handoff-lef-fault: $(HANDOFF)/$(DESIGN_NAME).lef
 # ----------------------------------------------------------------------------
 
 # A setting shared by the layouts and changed for a derivative would move a
-# released layout. Release 1.3's layout (runs 18 and 19, commit 2d3f99f), the
-# column derivative of release 1.4 (runs 21 and 22, commit 00593ab) and, in
-# release 1.6's own checks, the register-file derivative of release 1.5 (runs
-# 25 and 26, commit c3050b9) are built from this checkout and their final
-# DEFs compared with the released ones. check-release-1.3-def-fault shows the comparison failing on a copy
-# with one coordinate changed.
-RELEASE_1_3_DEF        = build/niort_ecc/final/niort_ecc.def
-RELEASE_1_3_DEF_SHA256 = 353b30517e41638094a44d71610ac599398fe867d931abca58585c7fd455cfc1
-RELEASE_1_4_DEF        = build/niort_ecc_col/final/niort_ecc.def
-RELEASE_1_4_DEF_SHA256 = 6ee80cd1978af9602a4c89b0ba80c85331f8b2fd29a85f7bf63743d4f32878b8
-RELEASE_1_5_DEF        = build/niort_ecc_rf128/final/niort_ecc.def
-RELEASE_1_5_DEF_SHA256 = 7d1f893551b5d9b19affee55e4da5ad55e5bb4ecc1b1bb7739e893d62204010c
+# released layout. Release 1.3.1's layout, the column derivative of release
+# 1.4.1 and, in release 1.6.1's and the grade's own checks, the
+# register-file derivative of release 1.5.1 (runs 36 and 37) are built from
+# this checkout and their final DEFs compared with the released ones.
+# check-release-1.3.1-def-fault shows the comparison failing on a copy with
+# one coordinate changed.
+RELEASE_1_3_1_DEF        = build/niort_ecc/final/niort_ecc.def
+RELEASE_1_3_1_DEF_SHA256 = 27d5fa21851566ba1a38d6e63d9e9b6e6f8d9d25492bc014536cc062c9c8dd79
+RELEASE_1_4_1_DEF        = build/niort_ecc_col/final/niort_ecc.def
+RELEASE_1_4_1_DEF_SHA256 = f270d94379e2d23e273026649f5fced0a04efac6627f6479d8ad3ec2abcf14ba
+RELEASE_1_5_1_DEF        = build/niort_ecc_rf128/final/niort_ecc.def
+RELEASE_1_5_1_DEF_SHA256 = 9b9bc961443ad41fa886aecb282d1bfc2deab5d6aee0c7405c96c627fac9a603
 
-.PHONY: check-release-1.3-def check-release-1.3-def-fault check-release-1.4-def check-release-1.5-def check-release-1.6-def \
+.PHONY: check-release-1.3.1-def check-release-1.3.1-def-fault check-release-1.4.1-def check-release-1.5.1-def check-release-1.6.1-def \
         check-release-1.7-def \
         default-layout-checks \
         column-layout-checks
 
-check-release-1.3-def:
+check-release-1.3.1-def:
 	$(MAKE) --no-print-directory VARIANT= final
-	echo "$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_DEF)" | sha256sum --check --strict
+	echo "$(RELEASE_1_3_1_DEF_SHA256)  $(RELEASE_1_3_1_DEF)" | sha256sum --check --strict
 
-check-release-1.4-def:
+check-release-1.4.1-def:
 	$(MAKE) --no-print-directory VARIANT=col final
-	echo "$(RELEASE_1_4_DEF_SHA256)  $(RELEASE_1_4_DEF)" | sha256sum --check --strict
+	echo "$(RELEASE_1_4_1_DEF_SHA256)  $(RELEASE_1_4_1_DEF)" | sha256sum --check --strict
 
-check-release-1.5-def:
+check-release-1.5.1-def:
 	$(MAKE) --no-print-directory VARIANT=rf128 final
-	echo "$(RELEASE_1_5_DEF_SHA256)  $(RELEASE_1_5_DEF)" | sha256sum --check --strict
+	echo "$(RELEASE_1_5_1_DEF_SHA256)  $(RELEASE_1_5_1_DEF)" | sha256sum --check --strict
 
-# Release 1.6's ECO (runs 27 and 28, commit d3a1343), in the grade's own checks
-RELEASE_1_6_DEF        = build/niort_ecc_inject/final/niort_ecc.def
-RELEASE_1_6_DEF_SHA256 = 25d4e8d2152f6ccffb7375a0abf5e836b575d63018821e869a5028800e9e2d62
+# Release 1.6.1's ECO (runs 36 and 37), in the grade's own checks
+RELEASE_1_6_1_DEF        = build/niort_ecc_inject/final/niort_ecc.def
+RELEASE_1_6_1_DEF_SHA256 = 1fa19d0932d0bf33853a8b41c14b7ee0df7f54b826684e72c2dd87d35f5b91c7
 
-check-release-1.6-def:
+check-release-1.6.1-def:
 	$(MAKE) --no-print-directory VARIANT=inject final
-	echo "$(RELEASE_1_6_DEF_SHA256)  $(RELEASE_1_6_DEF)" | sha256sum --check --strict
+	echo "$(RELEASE_1_6_1_DEF_SHA256)  $(RELEASE_1_6_1_DEF)" | sha256sum --check --strict
 
 # Release 1.7 is the grade's own earlier layout, so it is built in a fresh
 # clone of its release commit (runs 31 and 32, commit 8069173) in the build
@@ -259,10 +259,10 @@ check-release-1.7-def:
 	  > $(RELEASE_1_7_DIR)/final.log 2>&1 || { tail -20 $(RELEASE_1_7_DIR)/final.log; exit 1; }
 	echo "$(RELEASE_1_7_DEF_SHA256)  $(RELEASE_1_7_DEF)" | sha256sum --check --strict
 
-check-release-1.3-def-fault:
+check-release-1.3.1-def-fault:
 	mkdir -p $(CHECKS_DIR)
-	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(RELEASE_1_3_DEF) > $(CHECKS_DIR)/changed.def
-	! echo "$(RELEASE_1_3_DEF_SHA256)  $(CHECKS_DIR)/changed.def" | sha256sum --check --strict
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(RELEASE_1_3_1_DEF) > $(CHECKS_DIR)/changed.def
+	! echo "$(RELEASE_1_3_1_DEF_SHA256)  $(CHECKS_DIR)/changed.def" | sha256sum --check --strict
 
 # Another layout's own checks in a derivative's release run: its final DEF
 # and GDS, sign-off's power and drop on it (for the per-rail check) and
@@ -629,7 +629,8 @@ sram-reads-fault:
 # ----------------------------------------------------------------------------
 
 # Release 1.7's RTL, assembled from the files and hashes of its release
-# commit, and the grade's RTL take one random stimulus, and every output is
+# commit with the replay send rule of interface section 4.4 patched in, and
+# the grade's RTL take one random stimulus, and every output is
 # compared at every clk edge with scan_en at 0 (the RTL has no scan chains).
 # The compare fails when a file of release 1.7 is missing or altered, or
 # when the grade's RTL is still release 1.7's. grade-compare-fault must see
@@ -637,12 +638,13 @@ sram-reads-fault:
 # with a backlog of three beats on a stall.
 GRADE_COMPARE_DIR = $(abspath build/checks/compare)
 RELEASE_1_7_RTL   = tests/compare/release_1_7_rtl.sha256
+RETURN_MEND       = tests/compare/return_mend.patch
 
 .PHONY: grade-compare grade-compare-fault
 grade-compare:
-	scripts/grade_compare.sh -m $(RELEASE_1_7_RTL) -w $(GRADE_COMPARE_DIR)
+	scripts/grade_compare.sh -m $(RELEASE_1_7_RTL) -p $(RETURN_MEND) -w $(GRADE_COMPARE_DIR)
 
 grade-compare-fault:
 	mkdir -p $(GRADE_COMPARE_DIR)
-	! scripts/grade_compare.sh -f -m $(RELEASE_1_7_RTL) -w $(GRADE_COMPARE_DIR) > $(GRADE_COMPARE_DIR)/fault.log 2>&1
+	! scripts/grade_compare.sh -f -m $(RELEASE_1_7_RTL) -p $(RETURN_MEND) -w $(GRADE_COMPARE_DIR) > $(GRADE_COMPARE_DIR)/fault.log 2>&1
 	grep '^COMPARE FAIL: outputs differ' $(GRADE_COMPARE_DIR)/fault.log

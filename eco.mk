@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
-# eco.mk: release 1.6, error injection as an ECO on release 1.3's layout
+# eco.mk: release 1.6.1, error injection as an ECO on release 1.3.1
 # ----------------------------------------------------------------------------
 
 # Included by the Makefile for VARIANT=inject in place of synthesis and the
-# stages before the final one. Release 1.3 is rebuilt from its frozen RTL
-# and scripts in its own build folder and must be release 1.3 itself.
+# stages before the final one. Release 1.3.1 is rebuilt from its frozen RTL
+# and scripts in its own build folder and must be release 1.3.1 itself.
 INJECT_BASE            = build/$(ECO_OF)
 INJECT_BASE_FINAL      = $(INJECT_BASE)/final/$(DESIGN_NAME)
 INJECT_BASE_SYNTH      = $(INJECT_BASE)/synth/$(DESIGN_NAME).v
-INJECT_BASE_DEF_SHA256 = 353b30517e41638094a44d71610ac599398fe867d931abca58585c7fd455cfc1
+INJECT_BASE_DEF_SHA256 = 27d5fa21851566ba1a38d6e63d9e9b6e6f8d9d25492bc014536cc062c9c8dd79
 INJECT_SRC             = $(BUILD)/src
 INJECT_PATCHES         = eco/rtl.patch eco/tb.patch
 INJECT_FROZEN_TB      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -48,7 +48,7 @@ function check-reset-rtl: eco-src
 # Base layout
 # ----------------------------------------------------------------------------
 
-# The netlist patch needs only release 1.3's synthesized netlist, so that CI
+# The netlist patch needs only release 1.3.1's synthesized netlist, so that CI
 # proves the ECO netlist without the base's layout
 $(BUILD)/base_synth.sha256: FORCE
 	$(MAKE) --no-print-directory VARIANT= synth
@@ -57,7 +57,7 @@ $(BUILD)/base_synth.sha256: FORCE
 $(BUILD)/base.sha256: FORCE
 	$(MAKE) --no-print-directory VARIANT= final
 	@echo "$(INJECT_BASE_DEF_SHA256)  $(INJECT_BASE_FINAL).def" | sha256sum --check --strict \
-	  || { echo "the base is not release 1.3's layout"; exit 1; }
+	  || { echo "the base is not release 1.3.1's layout"; exit 1; }
 	$(call stamp,$(INJECT_BASE_FINAL).def $(INJECT_BASE_FINAL).odb $(INJECT_BASE_SYNTH),)
 
 # ----------------------------------------------------------------------------
@@ -75,13 +75,13 @@ $(SYNTH_NETLIST): $(BUILD)/base_synth.sha256 $(BUILD)/netlist.patch eco/apply_ne
 	@mkdir -p $(@D)
 	python3 eco/apply_netlist.py --netlist $(INJECT_BASE_SYNTH) --patch eco/netlist.patch --output $@
 
-# Proof of the ECO netlist against the patched RTL, with release 1.3's
+# Proof of the ECO netlist against the patched RTL, with release 1.3.1's
 # synthesis stages as hints
 eco-equiv: $(SYNTH_NETLIST) $(INJECT_SRC)/patched.sha256
 	$(call equiv_proof,$(SYNTH_NETLIST),$(RTL_FILES),$(EQUIV_DIR),$(INJECT_BASE)/synth/stages)
 
 # ----------------------------------------------------------------------------
-# Patch on the routed layout of release 1.3
+# Patch on the routed layout of release 1.3.1
 # ----------------------------------------------------------------------------
 
 INJECT_PATCH_SETTINGS = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS FILL_CELLS
@@ -112,7 +112,7 @@ define eco_route
 	python3 scripts/eco_splice.py --patched $(1) --routed $(4)/routed.def --nets $(4)/nets.txt --output $(5)
 endef
 
-# The check holds every net that no session routed to release 1.3's text
+# The check holds every net that no session routed to release 1.3.1's text
 define eco_route_check
 	sort -u $(1) > $(BUILD)/routed_nets.txt
 	python3 scripts/eco_route_check.py --base $(INJECT_BASE_FINAL).def --eco $(2) --nets $(BUILD)/routed_nets.txt \
@@ -208,7 +208,7 @@ eco-report-paths: $(FINAL).def $(ECO_CELLS)
 	  $(PNR) scripts/eco_paths.tcl > $(ECO_REPORTS)/paths_ff.txt 2>&1 || { tail $(ECO_REPORTS)/paths_ff.txt; exit 1; }
 	sed -n '/^Worst .* slack through/,$$p' $(ECO_REPORTS)/paths_ss.txt $(ECO_REPORTS)/paths_ff.txt
 
-# Hold of every endpoint on release 1.3's final layout and on the ECO's,
+# Hold of every endpoint on release 1.3.1's final layout and on the ECO's,
 # both with the flow's extraction, a corner a session
 ECO_HOLD_DIR = $(ECO_REPORTS)/hold_moved
 
@@ -229,7 +229,7 @@ eco-report-hold-moved: $(FINAL).def
 	    --corner $$corner || exit 1; \
 	done | tee $(ECO_REPORTS)/hold_moved.txt
 
-# Merged GDS of release 1.3 against the ECO's, layer by layer
+# Merged GDS of release 1.3.1 against the ECO's, layer by layer
 # The script exits 1 where the library cells differ, as they must here
 eco-report-gds: $(FINAL).gds
 	@mkdir -p $(ECO_REPORTS)

@@ -438,7 +438,8 @@ proc chain_lengths {} {
     }
     return $lengths
 }
-puts "scan: chain lengths before [chain_lengths]"
+set lengths_before [chain_lengths]
+puts "scan: chain lengths before $lengths_before"
 
 proc move_pin {pin net} {
     global changed
@@ -533,7 +534,6 @@ puts "scan: chain lengths with the new flops [chain_lengths]"
 # chains i and i+1 moves along the chain order, the last flops of chain i
 # becoming the first of chain i+1 or the other way round. Three links move
 # a cut, whatever the count.
-set lengths_before {573 574 574 574 574 573 574 574 574 574 573 574 574 574 574}
 set surplus 0
 for {set chain 0} {$chain < $reg_chain - 1} {incr chain} {
     set order [dict get $chains $chain]

@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
 # niort_ecc_inject.toml: sign-off of release 1.6, write-path error injection
-# as an all-layer ECO on release 1.3's routed layout
+# as an all-layer ECO on release 1.3.1's routed layout
 # ----------------------------------------------------------------------------
 
 include = ["signoff/niort_ecc.limits.toml", "signoff/niort_ecc.common.toml", "signoff/niort_ecc.g1200.toml"]
 
-# The RTL and bench of release 1.3 with the patches of eco/ applied
+# The RTL and bench of release 1.3.1 with the patches of eco/ applied
 design = "eco/design.json"
 
 [[macro]]
@@ -17,7 +17,7 @@ model = ["tb/fakeregfile_64x64.sv"]
 [vars]
 layout = "build/niort_ecc_inject/final/niort_ecc.def"
 
-# The ECO netlist is release 1.3's synthesized netlist with the netlist
+# The ECO netlist is release 1.3.1's synthesized netlist with the netlist
 # patch, so that equiv compares like structures; rtl compares the final
 # netlist with the patched RTL.
 [files]
@@ -50,7 +50,7 @@ plusargs  = [
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------
-# Change on release 1.3's layout
+# Change on release 1.3.1's layout
 # ----------------------------------------------------------------------------
 
 # Release 1.3's ports, pins and outline stay, and no cell of it moves or
