@@ -233,7 +233,7 @@ check-release-1.5.1-def:
 
 # Release 1.6.1's ECO (runs 36 and 37), in the grade's own checks
 RELEASE_1_6_1_DEF        = build/niort_ecc_inject/final/niort_ecc.def
-RELEASE_1_6_1_DEF_SHA256 = 1fa19d0932d0bf33853a8b41c14b7ee0df7f54b826684e72c2dd87d35f5b91c7
+RELEASE_1_6_1_DEF_SHA256 = fddf58923916ebc939a00d8a6b4dfcaf53cc4d64011343412c438feb8516832e
 
 check-release-1.6.1-def:
 	$(MAKE) --no-print-directory VARIANT=inject final

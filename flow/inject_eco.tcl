@@ -574,6 +574,31 @@ for {set chain 0} {$chain < $reg_chain} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flop clock
+# ----------------------------------------------------------------------------
+
+# Release 1.3.1 clocks spare_13_flop from a leaf buffer 100 um away, at 57.8
+# ps of clock slew at TT against 60 ps, and the new wires beside that leaf
+# net took it to 66.1 ps. The spare flop takes the net of the nearest clk
+# leaf buffer instead, so both leaf nets are routed again.
+set spare_flop [$block findInst spare_13_flop]
+lassign [$spare_flop getLocation] sx sy
+set nearest_leaf ""
+set nearest_distance -1
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} continue
+    lassign [$inst getLocation] lx ly
+    set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest_leaf $inst
+        set nearest_distance $distance
+    }
+}
+set leaf_net [pin_net $nearest_leaf Y]
+move_pin [$spare_flop findITerm CLK] $leaf_net
+puts [format "spare clock: spare_13_flop onto %s, %.1f um away" [$leaf_net getName] [um $nearest_distance]]
+
+# ----------------------------------------------------------------------------
 # Buffers on the new nets
 # ----------------------------------------------------------------------------
 
