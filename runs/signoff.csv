@@ -9,19 +9,19 @@ niort_ecc,bench_quarter_to_ns,5694.4
 niort_ecc,bench_read_cycles_per_line,2
 niort_ecc,bench_read_latency_cycles,7
 niort_ecc,bench_write_cycles_per_line,2
-niort_ecc,cell_area_um2,6867.05
+niort_ecc,cell_area_um2,6813.23
 niort_ecc,core_area_um2,14957.9
 niort_ecc,die_area_um2,16097.7
 niort_ecc,excepted_endpoints,0
 niort_ecc,exceptions,2
-niort_ecc,hold_slack_ns,0.005774
+niort_ecc,hold_slack_ns,0.003745
 niort_ecc,period_ns,0.833
-niort_ecc,power_mw,73.3403
+niort_ecc,power_mw,73.0712
 niort_ecc,read_cycles_per_line_x_codewords,8
-niort_ecc,setup_slack_ns,0.027253
-niort_ecc,synth_cells,35706
-niort_ecc,timed_endpoints,40714
-niort_ecc,wire_length_um,347775
+niort_ecc,setup_slack_ns,0.023664
+niort_ecc,synth_cells,35740
+niort_ecc,timed_endpoints,40702
+niort_ecc,wire_length_um,360507
 niort_ecc_col,bench_codewords_per_cycle,4
 niort_ecc_col,bench_full_from_ns,25
 niort_ecc_col,bench_full_to_ns,2849.7
@@ -32,19 +32,19 @@ niort_ecc_col,bench_quarter_to_ns,5694.4
 niort_ecc_col,bench_read_cycles_per_line,2
 niort_ecc_col,bench_read_latency_cycles,7
 niort_ecc_col,bench_write_cycles_per_line,2
-niort_ecc_col,cell_area_um2,6856.03
+niort_ecc_col,cell_area_um2,6825.55
 niort_ecc_col,core_area_um2,13930.1
 niort_ecc_col,die_area_um2,15030.3
 niort_ecc_col,excepted_endpoints,0
 niort_ecc_col,exceptions,2
-niort_ecc_col,hold_slack_ns,0.002366
+niort_ecc_col,hold_slack_ns,0.004616
 niort_ecc_col,period_ns,0.833
-niort_ecc_col,power_mw,75.1969
+niort_ecc_col,power_mw,74.8545
 niort_ecc_col,read_cycles_per_line_x_codewords,8
-niort_ecc_col,setup_slack_ns,0.031152
-niort_ecc_col,synth_cells,35706
-niort_ecc_col,timed_endpoints,40714
-niort_ecc_col,wire_length_um,356199
+niort_ecc_col,setup_slack_ns,0.044955
+niort_ecc_col,synth_cells,35740
+niort_ecc_col,timed_endpoints,40702
+niort_ecc_col,wire_length_um,359492
 niort_ecc_eco,bench_codewords_per_cycle,4
 niort_ecc_eco,bench_full_from_ns,26.7
 niort_ecc_eco,bench_full_to_ns,3041.3
@@ -78,19 +78,19 @@ niort_ecc_g1300,bench_quarter_to_ns,5256.9
 niort_ecc_g1300,bench_read_cycles_per_line,2
 niort_ecc_g1300,bench_read_latency_cycles,7
 niort_ecc_g1300,bench_write_cycles_per_line,2
-niort_ecc_g1300,cell_area_um2,7132.05
+niort_ecc_g1300,cell_area_um2,7190.17
 niort_ecc_g1300,core_area_um2,14957.9
 niort_ecc_g1300,die_area_um2,16097.7
 niort_ecc_g1300,excepted_endpoints,0
 niort_ecc_g1300,exceptions,2
-niort_ecc_g1300,hold_slack_ns,0.003887
+niort_ecc_g1300,hold_slack_ns,0.004717
 niort_ecc_g1300,period_ns,0.769
-niort_ecc_g1300,power_mw,75.7149
+niort_ecc_g1300,power_mw,76.1784
 niort_ecc_g1300,read_cycles_per_line_x_codewords,8
-niort_ecc_g1300,setup_slack_ns,0.028734
-niort_ecc_g1300,synth_cells,36462
-niort_ecc_g1300,timed_endpoints,41782
-niort_ecc_g1300,wire_length_um,371936
+niort_ecc_g1300,setup_slack_ns,0.021245
+niort_ecc_g1300,synth_cells,36441
+niort_ecc_g1300,timed_endpoints,41770
+niort_ecc_g1300,wire_length_um,368287
 niort_ecc_inject,bench_codewords_per_cycle,4
 niort_ecc_inject,bench_full_from_ns,25
 niort_ecc_inject,bench_full_to_ns,2849.7
@@ -124,16 +124,16 @@ niort_ecc_rf128,bench_quarter_to_ns,5694.4
 niort_ecc_rf128,bench_read_cycles_per_line,2
 niort_ecc_rf128,bench_read_latency_cycles,7
 niort_ecc_rf128,bench_write_cycles_per_line,2
-niort_ecc_rf128,cell_area_um2,6770.09
+niort_ecc_rf128,cell_area_um2,6721.66
 niort_ecc_rf128,core_area_um2,13218.4
 niort_ecc_rf128,die_area_um2,14290.8
 niort_ecc_rf128,excepted_endpoints,0
 niort_ecc_rf128,exceptions,2
-niort_ecc_rf128,hold_slack_ns,0.007794
+niort_ecc_rf128,hold_slack_ns,0.004113
 niort_ecc_rf128,period_ns,0.833
-niort_ecc_rf128,power_mw,71.6275
+niort_ecc_rf128,power_mw,70.3726
 niort_ecc_rf128,read_cycles_per_line_x_codewords,8
-niort_ecc_rf128,setup_slack_ns,0.02042
-niort_ecc_rf128,synth_cells,35473
-niort_ecc_rf128,timed_endpoints,39950
-niort_ecc_rf128,wire_length_um,324283
+niort_ecc_rf128,setup_slack_ns,0.039187
+niort_ecc_rf128,synth_cells,35422
+niort_ecc_rf128,timed_endpoints,39938
+niort_ecc_rf128,wire_length_um,314599
