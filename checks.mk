@@ -233,7 +233,7 @@ check-release-1.5.1-def:
 
 # Release 1.6.1's ECO (runs 36 and 37), in the grade's own checks
 RELEASE_1_6_1_DEF        = build/niort_ecc_inject/final/niort_ecc.def
-RELEASE_1_6_1_DEF_SHA256 = fddf58923916ebc939a00d8a6b4dfcaf53cc4d64011343412c438feb8516832e
+RELEASE_1_6_1_DEF_SHA256 = a350747258aadee9ef6bd5e7c1d8571fbb124e93e6787b8fd02bfb594d263ddb
 
 check-release-1.6.1-def:
 	$(MAKE) --no-print-directory VARIANT=inject final

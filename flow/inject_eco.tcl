@@ -577,26 +577,29 @@ for {set chain 0} {$chain < $reg_chain} {incr chain} {
 # Spare flop clock
 # ----------------------------------------------------------------------------
 
-# Release 1.3.1 clocks spare_13_flop from a leaf buffer 100 um away, at 57.8
-# ps of clock slew at TT against 60 ps, and the new wires beside that leaf
-# net took it to 66.1 ps. The spare flop takes the net of the nearest clk
-# leaf buffer instead, so both leaf nets are routed again.
+# Release 1.3.1 clocks spare_13_flop from clkbuf_leaf_63_clk, 100 um away,
+# at 57.8 ps of clock slew at TT against 60 ps, and the new wires beside
+# that leaf net took it to 66.1 ps. A buffer halfway along drives the spare
+# flop's clock. The flop stays on the same leaf, because every clk leaf near
+# it arrives about 60 ps earlier, which misses hold on its scan path into
+# u_return's entry registers.
 set spare_flop [$block findInst spare_13_flop]
-lassign [$spare_flop getLocation] sx sy
-set nearest_leaf ""
-set nearest_distance -1
-foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} continue
-    lassign [$inst getLocation] lx ly
-    set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
-    if {$nearest_distance < 0 || $distance < $nearest_distance} {
-        set nearest_leaf $inst
-        set nearest_distance $distance
-    }
-}
-set leaf_net [pin_net $nearest_leaf Y]
-move_pin [$spare_flop findITerm CLK] $leaf_net
-puts [format "spare clock: spare_13_flop onto %s, %.1f um away" [$leaf_net getName] [um $nearest_distance]]
+set spare_clock_pin [$spare_flop findITerm CLK]
+set leaf_net [$spare_clock_pin getNet]
+set leaf_driver [net_driver $leaf_net]
+lassign [pin_location $leaf_driver] dx dy
+lassign [pin_location $spare_clock_pin] fx fy
+set spare_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] spare_13_clock_buffer]
+set spare_net [odb::dbNet_create $block spare_13_clock]
+$spare_net setSigType CLOCK
+[$spare_buffer findITerm A] connect $leaf_net
+[$spare_buffer findITerm Y] connect $spare_net
+move_pin $spare_clock_pin $spare_net
+$spare_buffer setLocation [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]
+$spare_buffer setPlacementStatus PLACED
+global_connect
+puts [format "spare clock: spare_13_clock_buffer at (%.1f, %.1f) on %s" \
+          [um [expr {($dx + $fx) / 2}]] [um [expr {($dy + $fy) / 2}]] [$leaf_net getName]]
 
 # ----------------------------------------------------------------------------
 # Buffers on the new nets
