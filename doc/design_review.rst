@@ -1331,3 +1331,69 @@ built, in the working build before run 34.
      - low
      - Up to six rounds, with up to 64 candidate nets in the later ones.
      - The stage's lead check in run 34 (all 20 within 40 +- 10 ps)
+
+20 Findings of releases 1.3.1 to 1.8.1
+--------------------------------------
+
+The findings below were found on the released layouts of releases 1.3 to
+1.8 and are mended in releases 1.3.1, 1.4.1, 1.5.1, 1.6.1 and 1.8.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Forty lines at full load with ``host_rd_ready`` low for four cycles
+       overflow one line; a stream of lines every three cycles follows. The
+       overflowed tag got no replay response until the stream ended,
+       because a replay also waited for a cycle whose next cycle took no
+       beat 0, which never comes at a spacing of two or three cycles. The
+       tag stayed withheld from the controller.
+     - high
+     - A replay response is sent in any cycle in which the queue is empty,
+       the port is free and no decoded beat enters (interface document,
+       section 4.4), in every layout.
+     - Replay bench test ``slow_stream`` (fails on the earlier RTL); the
+       predictor of the locked testbench; the compare bench with the same
+       rule patched into release 1.7's RTL
+   * - Z2
+     - CI ran early sign-off and the equivalence proof on release 1.3's
+       placed layout only, so a constraint dropped from or misnamed in the
+       grade's own constraints, or a grade netlist that differs from its
+       RTL, passed CI.
+     - medium
+     - CI runs early sign-off and the equivalence proof on the placed
+       netlist of every layout.
+     - ``make ci``
+   * - Z3
+     - Coverage left out the whole field package, although ``gf_log``,
+       ``gf_log_difference`` and ``codeword_symbol`` run on live data in the
+       locator, syndrome and correction units.
+     - medium
+     - Only the functions that run at elaboration are excluded; coverage
+       is met with the run-time functions counted.
+     - Sign-off coverage of every layout
+   * - Z4
+     - The SRAM Liberty is typical only and its paths were said to take a
+       10% derate, but the constraints derated the SRAM's delay arcs alone,
+       so its pins' setup and hold checks were taken at their typical 50 ps.
+     - medium
+     - Both checks take a factor of 1.10 (the timer derates a setup check
+       by the late factor and a hold check by the early one), so each is
+       taken at 55 ps.
+     - Sign-off slack at SS and FF of every layout; the SRAM port table of
+       run 36
+   * - Z5
+     - With three fewer flops in release 1.3.1's layout, the ECO of release
+       1.6.1 left its last scan chain three flops short, because the
+       chain balancing took release 1.3's chain lengths as written in the
+       script.
+     - low
+     - The ECO takes each chain's length from the base layout before the
+       new flops go in.
+     - The ECO's own chain check; ``check-final-scan`` of release 1.6.1

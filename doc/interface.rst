@@ -129,7 +129,11 @@ pending bit, the owner channel and a failed bit. A half that has a first cycle i
 classified in that first cycle. If it later proves broken, the break is applied
 in the cycle it is detected: a first-arriving half gets its failed bit set, and a
 later half sends its tag to the replay list. A broken half whose first cycle was
-lost is classified in the cycle in which it is detected.
+lost is classified in the cycle in which it is detected, and counts as a half that
+starts in that cycle. With a half of its tag that starts on the other channel in
+that cycle it takes the bypass. It uses neither SRAM port, so it takes no port
+from a half of the other channel (last row of the table in section 3.2, and
+section 3.3).
 
 3.2 Outcomes
 ~~~~~~~~~~~~
@@ -174,7 +178,8 @@ section 3.5.
      - T is handled as above. U is not written, because the SRAMs have one write
        port. U becomes pending with owner B and failed = 1, even if either half
        then breaks, and gets a replay response when its partner arrives.
-     - ORDER if both halves prove good, otherwise FRAMING for each broken half
+     - ORDER if the halves of T and U that started in that cycle both prove
+       good, otherwise FRAMING for each broken half
 
 3.3 Overlapping completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,9 +191,11 @@ When the later halves of two lines start in the same cycle, one on each channel,
 the read port goes to the line whose later half is on channel A, unless that
 line's stored half was marked failed before this cycle. In that case it goes to
 the line on channel B. The line that does not get the port goes into the replay
-list, and ORDER is counted for it if both its halves are good. A stored half that
-breaks in the very cycle in which its partner starts does not give up the port,
-and its own line is then replayed as well.
+list, and ORDER is counted for it if it is good. A line is good here if both its
+halves are good and its stored half is not marked failed (U of the last row of
+the table in section 3.2 is not). A stored half that breaks in the very cycle in
+which its partner starts does not give up the port, and its own line is then
+replayed as well.
 
 A good line that completes one cycle after a decoded line is not decoded. Its tag
 goes into the replay list and ORDER is counted. A line that went to the replay
@@ -215,6 +222,16 @@ A half of which both cycles are lost makes no event, and neither does a
 ``first`` = 0 cycle that directly follows a first cycle of another tag (fourth
 row of section 2.2). In both cases the partner half stays pending and its tag
 gets no response before the next core reset.
+
+A duplicate half that arrives after its partner is taken as the first-arriving
+half of the tag's next line and counts no DUPLICATE. While the other channel
+leads, each later line of the tag then pairs with the previous line's half from
+this channel until a core reset, and such a line is normally poisoned. If this
+channel leads again, its half counts DUPLICATE and is discarded, that line still
+pairs with the previous line's half, and the tag is back in step from its next
+line.
+Once a line's response has been taken, a duplicate of one of its halves cannot
+be told from the first half of a new read.
 
 3.6 Register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,11 +266,10 @@ its channel starts a new half in that cycle (which breaks its later half), or
 it completes one cycle after a decoded line (section 3.3). Otherwise group 1 is read, even if the later half breaks in
 that cycle, and a later half that starts on the other channel in that cycle
 reads nothing. That line goes into the replay list, and ORDER is counted for
-it if both its halves are good and its stored half is not marked failed. A
-line whose first-arriving half was not written (failed = 1) therefore counts
-no second ORDER, here or under section 3.3. A line that goes to the replay list this way
-issues no group 1 read, so the read port is free for the next line. Section
-3.3 applies to the lines that do read. A line is never decoded from another
+it if it is good as defined in section 3.3, so a line whose first-arriving
+half was not written (failed = 1) counts no second ORDER. A line that goes to
+the replay list this way issues no group 1 read, so the read port is free for
+the next line. Section 3.3 applies to the lines that do read. A line is never decoded from another
 line's data.
 
 The cases in which the derivative's responses differ from the ten-SRAM
@@ -367,15 +383,29 @@ makes exactly one line overflow, and that line gets a replay response.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The replay list has one bit per tag. Alignment can set up to two bits in a cycle
-and an overflow one more in the same cycle. A replay response is sent, lowest tag
-first, only in a cycle in which nothing is offered or the offered response is
-accepted, no beat waits, and no decoded beat enters the return path in that
-cycle or the next. It is offered from the next cycle on. A replay response
-therefore never delays a decoded line, and at full load it waits until the load
-falls below full rate. A tag's replay bit clears when its response is taken
-into the return path in this way. Two replay causes on one
-tag, for example a failed half that also loses the read port, set the same bit
-and give one replay response.
+and an overflow one more in the same cycle. A bit can be sent from the third
+cycle after its line completes or its later half shows a break (section 2.2),
+from the fourth when that half's first cycle was lost, and from cycle 8 of a
+line that overflows. Two replay causes on one tag, for example a failed half
+that also loses the read port, set the same bit and give one replay response.
+
+A replay response is sent, lowest tag first, in every cycle in which a bit is
+set, nothing is offered or the offered response is accepted, no beat waits in
+the return queue, and no decoded beat enters the return path. It is offered
+from the next cycle on, and its bit clears when it is sent. At full load a
+replay response waits until the load falls below full rate. A replay response
+delays decoded beats only while the host stalls it, and those stall cycles
+count in the allowance of section 4.3.
+
+While ``host_rd_ready`` stays high, a queue in which no beat waits stays that
+way, and a replay response then waits only for a cycle in which no decoded
+beat enters. With decoded lines completing at least three cycles apart, beats
+enter in at most two cycles of any three. The lowest set bit is then sent
+within three cycles of the first cycle in which it can be sent, and is offered
+in the cycle after. A line replayed by the alignment buffer therefore has its
+replay response on ``host_rd_*`` at most six cycles after it completes or its
+later half shows a break (seven when that half's first cycle was lost), and
+each bit of a lower tag that is sent ahead of it adds at most three cycles.
 
 Decoded lines are returned in the order in which they complete. The order of a
 replay response against the decoded lines is free, so the controller matches
@@ -512,6 +542,9 @@ at E. A transfer presented in the cycle that ends at the reset edge is therefore
 taken, and one presented in the first cycle after the release edge is taken at the
 end of that cycle.
 
+At power-up both resets are asserted together, and they can be released in
+either order.
+
 6.2 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -550,8 +583,10 @@ affected.
 A core reset clears the read path, the write path, the tag table, the return
 queue, the replay list and the clk-side event registers. Halves and lines in
 flight are discarded without a response. A line can be cut after its beat 0 on
-``host_rd_*``. Events still in the clk-side event registers when they are cleared
-do not reach the register file, and no event is counted twice.
+``host_rd_*``. A verdict or protocol error of traffic taken up to the reset
+edge is counted exactly when its counter change (section 9) falls at or before
+the third ``clk`` edge after the reset edge, and is dropped otherwise. No event
+is counted twice.
 
 A core reset alone leaves the injection registers as they are (release 1.6). A
 pending arm stays pending and is taken by the first line launched after the
@@ -787,10 +822,26 @@ period, so exactly one ``reg_clk`` edge falls in the two cycles for which a
 window's result is held. At that edge the register file copies the window into
 its sample registers, whatever the phase of the toggle against ``reg_clk``, and
 the copied value has been stable for at least one core period. The counters,
-STATUS and the log registers take the sample one ``reg_clk`` cycle later. For a
-line whose halves start in the same cycle, the counter changes at the 11th to
-13th ``clk`` edge counted from the start of its first PHY cycle, depending on the
-phase of the toggle against ``reg_clk``.
+STATUS and the log registers take the sample one ``reg_clk`` cycle later.
+
+The ``clk`` edge at which the counter and STATUS change is listed below for each
+kind of event, counted from the start of the cycle named, so that the end of
+that cycle is the first edge. Within each range the edge depends on where that
+cycle falls against the toggle and ``reg_clk``.
+
+=============================  =============================================  =========
+Event                          Counted from                                   Edge
+=============================  =============================================  =========
+Verdict of a line whose        its first PHY cycle                            11 to 13
+halves start in one cycle
+FRAMING, DUPLICATE             the PHY cycle that shows the error             6 to 8
+                               (section 2.2, or the first cycle of the
+                               duplicate)
+ORDER                          the last PHY cycle of the latest half          6 to 8
+                               concerned
+WRITE_FRAMING                  the cycle at whose end the beat is accepted    5 to 7
+OVERFLOW                       cycle 6 of the line (its beat 0)               5 to 7
+=============================  =============================================  =========
 
 The sample taken at the first ``reg_clk`` edge after the release edge of
 ``reg_rst_n`` is dropped, because its window can hold events from the reset.
