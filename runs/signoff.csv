@@ -101,19 +101,19 @@ niort_ecc_inject,bench_quarter_to_ns,5694.4
 niort_ecc_inject,bench_read_cycles_per_line,2
 niort_ecc_inject,bench_read_latency_cycles,7
 niort_ecc_inject,bench_write_cycles_per_line,2
-niort_ecc_inject,cell_area_um2,7029.31
+niort_ecc_inject,cell_area_um2,6974.94
 niort_ecc_inject,core_area_um2,14957.9
 niort_ecc_inject,die_area_um2,16097.7
 niort_ecc_inject,excepted_endpoints,0
 niort_ecc_inject,exceptions,2
-niort_ecc_inject,hold_slack_ns,0.003417
+niort_ecc_inject,hold_slack_ns,0.003733
 niort_ecc_inject,period_ns,0.833
-niort_ecc_inject,power_mw,74.2696
+niort_ecc_inject,power_mw,74.0003
 niort_ecc_inject,read_cycles_per_line_x_codewords,8
-niort_ecc_inject,setup_slack_ns,0.028428
-niort_ecc_inject,synth_cells,36808
-niort_ecc_inject,timed_endpoints,40932
-niort_ecc_inject,wire_length_um,375015
+niort_ecc_inject,setup_slack_ns,0.022003
+niort_ecc_inject,synth_cells,36842
+niort_ecc_inject,timed_endpoints,40920
+niort_ecc_inject,wire_length_um,387776
 niort_ecc_rf128,bench_codewords_per_cycle,4
 niort_ecc_rf128,bench_full_from_ns,25
 niort_ecc_rf128,bench_full_to_ns,2849.7
