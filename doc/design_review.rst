@@ -1397,3 +1397,14 @@ The findings below were found on the released layouts of releases 1.3 to
      - The ECO takes each chain's length from the base layout before the
        new flops go in.
      - The ECO's own chain check; ``check-final-scan`` of release 1.6.1
+   * - Z6
+     - The first release 1.6.1 layout read 66.1 ps of clock slew at
+       ``spare_13_flop/CLK`` (60 ps at most): release 1.3.1 clocks that
+       spare flop from a leaf buffer 100 um away, and the ECO's new wires
+       beside the leaf net added 2.6 fF. Moving the flop to the nearest
+       leaf missed hold on its scan path by 14.1 ps, since every nearby
+       leaf arrives 57 to 78 ps earlier.
+     - medium
+     - The ECO drives the spare flop's clock through a new buffer halfway
+       along its wire, on the same leaf.
+     - Sign-off clocks and slack of release 1.6.1 (run 36)

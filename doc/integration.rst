@@ -285,7 +285,8 @@ instead of being taken as the first half of a new line with its tag.
 history may be lost. The AXI4-Lite master should be reset with it, because a
 transfer taken at the reset edge gets no response.
 
-At power-up ``phy_a_wr_valid`` and ``phy_b_wr_valid`` are defined only from the
+At power-up both resets are asserted together, and they can be released in
+either order. ``phy_a_wr_valid`` and ``phy_b_wr_valid`` are defined only from the
 second edge after the reset edge (interface document, section 5.3). The PHY must
 ignore its write ports in the two cycles that follow the reset edge of the
 power-up reset.
@@ -429,8 +430,8 @@ estimates.
 ===========================  ==================================================================
 Result                       How the SRAM view enters
 ===========================  ==================================================================
-Timing of the SRAM paths     typical arcs at SS and FF, derated by 10% each way (0.90 early,
-                             1.10 late)
+Timing of the SRAM paths     typical arcs and pin checks at SS and FF, derated by 10% each
+                             way: arcs 0.90 early and 1.10 late, setup and hold times 1.10
 Power (section 9)            SRAM energy per clock edge from the typical Liberty
 Static IR drop (section 8)   SRAM currents from the same power
 GDS                          the SRAM is an empty cell
@@ -1084,3 +1085,16 @@ release 1.7; quarter load 12.69 mW and idle 2.63 mW, both below release
 estimate). Sign-off's figure for cells and macros is 75.71 mW against
 81.14 mW. The split by class and cause is in the specification, section
 19.5.
+
+18 Releases 1.3.1 to 1.8.1
+--------------------------
+
+Releases 1.3.1, 1.4.1, 1.5.1, 1.6.1 and 1.8.1 replace releases 1.3, 1.4,
+1.5, 1.6 and 1.8 in the same slots, with the same outlines, pins, supply
+pins, grids, abstracts and port budgets. The host read port sends a replay
+response below full load in the first cycle with the queue empty, the port
+free and no decoded beat entering (interface document, section 4.4); a
+controller that matches responses by tag needs no change. Each hand-off
+set is new (``make handoff`` with the layout's ``VARIANT``), with its own
+insertion delays in ``clock_insertion.txt``. The drop stays within each
+layout's share (specification, section 20.3).

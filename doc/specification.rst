@@ -241,7 +241,9 @@ keeps, for each tag, a pending bit, the owner channel and a failed bit.
 
 Duplicate halves, broken frames, halves of different tags that start together and
 lines that would complete in overlapping cycles break these rules. Each case is
-detected, counted and flagged, and its outcome is given in ``doc/interface.rst``.
+detected, counted and flagged, apart from the limits of the framing check
+(interface, section 3.5), which are lost halves and a duplicate half that
+arrives after its partner. The outcomes are given in the interface, section 3.
 
 5.2 Pipeline
 ~~~~~~~~~~~~
@@ -2159,3 +2161,74 @@ a copy of the final DEF with a correction gate's enable on
   at 0 only.
 - The drop figures take each SRAM at 3.67 mW, a bound for the 2.31 mW
   case; the SRAM lead window was not timed at shifted leads.
+
+20 Releases 1.3.1 to 1.8.1: replay send rule and SRAM check derates
+-------------------------------------------------------------------
+
+Releases 1.3.1, 1.4.1, 1.5.1, 1.6.1 and 1.8.1 are the layouts of releases
+1.3, 1.4, 1.5, 1.6 and 1.8 built again from their RTL with one change of
+function and one of constraints. Clocks, slots, pins, grids, register map
+and ID are unchanged, and so is every target. The figures are those of run
+36.
+
+20.1 Replay send rule
+~~~~~~~~~~~~~~~~~~~~~
+
+The return unit sends a replay response in any cycle in which a replay bit
+is set, no beat waits in the queue, the port is free and no decoded beat
+enters the return path (interface document, section 4.4). The unit no
+longer looks one cycle ahead for a beat 0, so the three look-ahead flops
+and the alignment inputs of ``niort_return`` are gone, in ``rtl/`` and in
+``rtl/g1300/`` alike. A beat that enters in the cycle after a send is
+offered one cycle later, when the replay response has left or, if the host
+stalls, behind it; those stall cycles count in the allowance of section
+4.3 of the interface document as any other.
+
+The replay bench's ``slow_stream`` test holds an overflowed tag's replay
+response to the first free cycle of a stream of lines every three cycles,
+plus two cycles, and the locked testbench's predictor takes the same rule.
+The compare bench patches the change into its copy of release 1.7's RTL
+(``tests/compare/return_mend.patch``).
+
+20.2 SRAM checks and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM and register file Liberty views are typical only, so their arcs
+take 0.90 early and 1.10 late and their setup and hold checks a factor of
+1.10 each, in every mode and layout (55 ps in place of the kit's 50 ps).
+The timer applies a check derate by the path's own side, so the hold
+check's factor is given as an early derate. Coverage counts the field
+package's run-time functions (``gf_log``, ``gf_log_difference``,
+``codeword_symbol`` and the position functions it calls) and leaves out
+only the functions that run at elaboration.
+
+20.3 Results
+~~~~~~~~~~~~
+
+The table below gives sign-off's figures of run 36 and the own checks'
+power and drop.
+
+======================  ==========  ==========  ==========  ==========  ==========
+Figure                  1.3.1       1.4.1       1.5.1       1.6.1       1.8.1
+======================  ==========  ==========  ==========  ==========  ==========
+Setup at SS, func (ps)  +23.7       +45.0       +39.2       +22.0       +21.2
+Hold at FF (ps)         +3.7        +4.6        +4.1        +3.7        +4.7
+SRAM setup at SS (ps)   +84.4       +55.5       +57.6       +82.4       +88.0
+SRAM hold at FF (ps)    +4.8        +10.6       +7.5        +4.8        +13.9
+Full load, TT (mW)      39.82       41.69       37.78       40.80       40.19
+Drop VDD, VSS (%)       1.68, 1.52  1.17, 1.27  1.06, 1.00  1.70, 1.55  1.89, 1.40
+======================  ==========  ==========  ==========  ==========  ==========
+
+Release 1.6.1's ECO adds one buffer to those of release 1.6: it drives
+``spare_13_flop``'s clock from halfway along its 100 um leaf wire, since
+the ECO's new wires took that pin's slew past 60 ps (run 36's record,
+section 3).
+
+20.4 Open and weak
+~~~~~~~~~~~~~~~~~~
+
+- Each layout's DRC was drawn once by sign-off (36 windows); no seed draws
+  were run on these layouts.
+- Hold at FF is +3.7 to +4.7 ps, and the part's setup +21.2 ps.
+- Three one-return arms of the position functions count as missed
+  coverage, although the bench reaches them.

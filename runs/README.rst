@@ -49,6 +49,8 @@ Run    Record                                     Stage         WNS ps   TNS ps 
 33     ``033_power_breakdown.rst``                power         +21.2    0        +6.0 FF   0         0      44,016 / 7,121 um2
 34     ``034_power_signoff.rst``                  sign-off      +28.7    0        +3.9 FF   0         0      43,006 / 7,132 um2
 35     ``034_power_signoff.rst``, section 8       release       +28.7    0        +3.9 FF   0         0      43,006 / 7,132 um2
+36     ``036_return_mend.rst``                    sign-off      +21.2    0        +3.7 FF   0         0      43,325 / 7,190 um2
+37     ``036_return_mend.rst``, section 5         release       +21.2    0        +3.7 FF   0         0      43,325 / 7,190 um2
 =====  =========================================  ============  =======  =======  ========  ========  =====  ============================
 
 Cells in runs 5 to 7 are the sign-off command's logic cells (buffers and
@@ -88,4 +90,8 @@ whole sign-off from a clean clone, with the fixes after the first layout,
 and run 32 release 1.7. Run 33 breaks release 1.7's power down on its
 final layout, run 34 is the grade's power recovery signed off from a clean
 clone, with the working build's ideas by stage in section 1 of its record,
-and run 35 release 1.8.
+and run 35 release 1.8. Run 36 builds and signs off all five layouts
+again with the replay send rule and the SRAM check derates (releases 1.3.1
+to 1.8.1) in the working build, and run 37 is their release run in a
+clean clone; their rows give the part's setup and cell figures and the
+worst hold of the five layouts.

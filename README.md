@@ -15,6 +15,83 @@ derivative of release 1.5, release 1.3's slot with the buffer in five
 on its routed database. Release 1.7 is a 1.3 GHz grade of release 1.6's
 function, a full-layer layout in release 1.3's slot, and release 1.8 is
 that grade with its power recovered, which replaces release 1.7's layout.
+Releases 1.3.1, 1.4.1, 1.5.1, 1.6.1 and 1.8.1 are these five layouts built
+again with the replay send rule of the interface document, section 4.4,
+and with the SRAM pins' setup and hold checks derated, and replace releases
+1.3, 1.4, 1.5, 1.6 and 1.8.
+
+## Releases 1.3.1 to 1.8.1: replay responses below full load
+
+A replay response used to wait for a cycle in which no decoded beat
+entered the return path in that cycle or the next. While lines arrive
+every two or three cycles no such cycle comes, so a tag that overflowed or
+lost its read port got its replay response (and the controller its tag
+back) only when the stream ended. The return unit now sends a replay
+response in any cycle in which the queue is empty, the port is free and no
+decoded beat enters (interface document, section 4.4, which also gives the
+bound). Admission, the stall allowance and the read latency are unchanged;
+a replay response delays decoded beats only while the host stalls it. The
+same change is in every layout's RTL, and the ID register is unchanged.
+
+Three checks were weaker than stated and are restored with it: the SRAM
+pins' setup and hold checks now take the 10% derate that their typical-only
+view calls for (55 ps in place of 50 ps each), coverage counts the field
+package's functions that run on live data, and CI runs early sign-off and
+the equivalence proof on every layout's placed netlist.
+
+Every layout was built again from synthesis and signed off (run 36,
+[runs/036_return_mend.rst](runs/036_return_mend.rst)), the figures below;
+the release run in a clean clone is run 37 (section 5 of the same record).
+
+| Figure | Target | 1.3.1 | 1.4.1 | 1.5.1 | 1.6.1 | 1.8.1 (the part) |
+|---|---|---|---|---|---|---|
+| Sign-off, run 36 | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Period, func | 833 ps; part 769 ps | 833 | 833 | 833 | 833 | 769 |
+| Setup at SS | +20 ps | +23.7 | +45.0 | +39.2 | +22.0 | +21.2 |
+| Hold at FF | +2.7 ps | +3.7 | +4.6 | +4.1 | +3.7 | +4.7 |
+| SRAM ports: setup at SS, hold at FF (estimate) | +20, +2.7 ps | +84.4, +4.8 | +55.5, +10.6 | +57.6, +7.5 | +82.4, +4.8 | +88.0, +13.9 |
+| Standard cells at full load, TT | 42.4 mW; part 42.5 mW | 39.82 | 41.69 | 37.78 | 40.80 | 40.19 |
+| Quarter and idle of full load | 40%, 15% | 31.1, 5.4% | 31.5, 6.2% | 31.1, 5.2% | 31.0, 5.4% | 32.0, 6.6% |
+| Static drop VDD, VSS (estimate) | 2.12%, 1.79% | 1.68, 1.52% | 1.17, 1.27% | 1.06, 1.00% | 1.70, 1.55% | 1.89, 1.40% |
+| Lines, branches covered | 90% | 98.7, 98.2% | 98.7, 98.2% | 98.7, 98.2% | 98.8, 98.3% | 98.8, 98.4% |
+| Final DEF (SHA-256) | -- | 27d5fa21... | f270d943... | 9b9bc961... | a3507472... | 1035179a... |
+
+Release 1.6.1's ECO on release 1.3.1 also drives one spare flop's clock
+through a new buffer, because the ECO's wires took that flop's clock slew
+over 60 ps (run 36's record, section 3).
+
+For the integrator: slot, outline, pins, supply pins, grid, abstract and
+port budgets are those of each layout's earlier release. The host read
+port sends replay responses earlier below full load; a controller that
+matches responses by tag, as section 4.4 requires, needs no change. Timing
+views, netlists, SPEF, constraints, insertion delays and power reports
+are new in each hand-off set (`make handoff VARIANT=...`).
+
+Open or weak in releases 1.3.1 to 1.8.1:
+
+- DRC: each layout's sign-off drew its 36 windows once; the seed draws
+  that reached most of each die's windows on the earlier layouts were not
+  run on these.
+- Hold at FF is +3.7 to +4.7 ps against +2.7 ps; the part's setup is
+  +21.2 ps against +20 ps.
+- Coverage: three one-return arms of the field package's position
+  functions are reached by the bench but not recorded by the simulator's
+  coverage counter, so they count as missed.
+- The SRAM and drop figures rest on the typical-only SRAM view and are
+  estimates.
+- Unit proofs: as for release 1.8 (`niort_return` has none; the compare
+  bench with the replay change patched into release 1.7's RTL stands for
+  it, with `scan_en` at 0).
+- Releases 1.3 to 1.8 are rebuilt only from their own commits, and their
+  figures below were measured with the SRAM checks at their typical values
+  and with the field package out of coverage.
+
+| Release 1.8.1, the part (cells colored by unit) |
+|---|
+| ![Release 1.8.1's final layout, cells colored by unit](doc/niort_ecc_g1300_release_1.8.1.png) |
+
+The picture is `flow/final_picture.tcl`'s drawing of run 36's final DEF of
+the part (1035179a...).
 
 ## Release 1.8: power recovery on the 1.3 GHz grade
 
@@ -29,7 +106,7 @@ line, now four slots written in turn and read four cycles later through a
 times (specification, section 19.3). The layout flow builds the grade's
 clock tree balanced, times the output budgets as sign-off does, and keeps
 the post-route delay cells off setup paths (section 19.4). Release 1.8 is
-signed off and is the part: run 34 at commit d9525b2 with `--record` gave
+signed off and was the part until release 1.8.1: run 34 at commit d9525b2 with `--record` gave
 SIGNOFF PASS (28 checks, goals 14 of 14) and the own checks 17 of 17; the
 release run, run 35 at commit ee5ec03 with `--release`, gave SIGNOFF PASS
 (29 checks, record 25 of 25) with the same final DEF (8d67bfb9...), the own
@@ -419,7 +496,7 @@ register files rest on the kit's typical-only view and are estimates.
 | Abstract | pins on their edges, keep-out open on every implant, release 1.3's obstruction layers | 2,478 pins on their edges and layers; keep-out open on LVTN, LVTP, SLVTN, SLVTP and M1 to M5 (since commit 7120461) | `scripts/lef_digest.py` |
 | Releases 1.3 and 1.4 unmoved | final DEFs 353b3051... and 6ee80cd1... | equal, both built from commit c8ce9a0 in run 25's clone | `make check-release-1.3-def`, `check-release-1.4-def` |
 | Responses against release 1.3 | every difference a rule of interface section 3.6 | 92 lines in 5 tests, each explained; random in-order traffic none | `make collision` (run 24) |
-| Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | sign-off coverage, mutants |
+| Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100% without the field package; 30 of 30, 20 of 20 | sign-off coverage, mutants |
 | DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; 145 of 153 windows drawn by 61 passing draws, 8 not reached (keep-out 3, register files 2, encoder strip 3) | sign-off drc, lvs, routing |
 | Scan chains, reset | 16 chains; no control output unknown | 16 chains shift; 0 | `scripts/scan_shift.sh`, `scripts/reset_check.sh` |
 
@@ -554,7 +631,7 @@ every other target is the requirements' and the grade's, as for release 1.3.
 | host_rd_ready on no clock gate enable | 0 | 0 | `scripts/ready_endpoints.tcl` |
 | Abstract | pins on their edges, keep-out open on every implant, release 1.3's obstruction layers | 2,478 pins on their edges and layers; keep-out open on LVTN, LVTP, SLVTN, SLVTP and M1 to M5; release 1.3's obstruction layers (since commit 7f91226) | `scripts/lef_digest.py` |
 | Release 1.3's layout unmoved | final DEF SHA-256 353b3051... | equal, built from commit 665ad4e in run 21's clone | `make check-release-1.3-def` |
-| Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 (19 of 20 by the locked bench alone) | sign-off coverage, mutants |
+| Lines and branches covered, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100% without the field package; 30 of 30, 20 of 20 (19 of 20 by the locked bench alone) | sign-off coverage, mutants |
 | DRC, LVS, routing | no violation; every window drawn | 0, clean, 0; 149 of 162 windows drawn by 28 passing draws, 13 not reached (keep-out, SRAMs) | sign-off drc, lvs, routing |
 | Scan chains, reset | 16 chains; no control output unknown | 16 chains shift; 0 | `scripts/scan_shift.sh`, `scripts/reset_check.sh` |
 
@@ -594,7 +671,7 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 | host_rd_ready on no clock gate enable | 0 | 0 of 132 endpoints | `scripts/ready_endpoints.tcl` |
 | Abstract against release 1.2's | pins and obstructions equal, new implants aside | 2,480 pins equal, obstructions added on SLVTN, SLVTP | `scripts/lef_digest.py` |
 | Spare cells | about 1% of placed cells, every point within 20 um | 512 in 32 sets (1.22%), every point within 17.0 um | `scripts/check_spares.py` |
-| Lines and branches covered | 90% | 100% and 100% | sign-off coverage |
+| Lines and branches covered | 90% | 100% and 100% without the field package | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (20 of 20 with the replay bench) | sign-off mutants |
 | DRC, LVS, routing | no violation; grade: all 180 windows drawn | 0, clean, 0; 168 of 180 windows drawn by 29 passing draws, 12 not reached | sign-off drc, lvs, routing |
 | No control output unknown after reset | 0 | 0 | `scripts/reset_check.sh` |
@@ -603,11 +680,33 @@ SRAMs rest on the kit's typical-only SRAM view and are estimates.
 
 ## Releases
 
-Release 1.8 is built from this checkout with `VARIANT=g1300`; its record
+Releases 1.3.1, 1.4.1, 1.5.1, 1.6.1 and 1.8.1 are built from this
+checkout; their record run is run 36 and their release run is run 37
+(section 5 of run 36's record), and they are tagged `v1.3.1`, `v1.4.1`,
+`v1.5.1`, `v1.6.1` and `v1.8.1`. To rebuild them from a fresh clone beside
+the locked limits:
+
+    make signoff VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+    make signoff VARIANT=col THREADS=8 SIGNOFF_ARGS=--release
+    make signoff VARIANT=rf128 THREADS=8 SIGNOFF_ARGS=--release
+    make signoff VARIANT=inject THREADS=8 SIGNOFF_ARGS=--release
+    make handoff VARIANT=g1300 THREADS=8
+
+and `make handoff` with the other variants for their hand-off sets. The
+first command builds the part to GDS, signs it off and runs its own checks,
+among them `check-release-1.3.1-def` to `check-release-1.6.1-def`, which
+build the other four layouts from this checkout and compare their final
+DEFs with the released ones, and `check-release-1.7-def`, which builds
+release 1.7 in a fresh clone of its release commit. The others sign off
+each layout with its own checks.
+
+Release 1.8 was built from this checkout's history with `VARIANT=g1300`; its record
 run is run 34 at commit d9525b2 and its release run is run 35 at commit
 ee5ec03 (section 8 of run 34's record); it is tagged `v1.8`, and the commits
-after ee5ec03 change only documents, run records and the tools' notes. To
-rebuild it from a fresh clone beside the locked limits:
+after ee5ec03 up to that tag change only documents, run records and the
+tools' notes. To rebuild it, check out ee5ec03 in a fresh clone beside the
+locked limits:
 
     make signoff VARIANT=g1300 THREADS=8 SIGNOFF_ARGS=--release
     make handoff VARIANT=g1300 THREADS=8
@@ -716,7 +815,8 @@ as before, and their run records keep the sign-off they had.
 
 Estimates: the SRAM is the kit's `fakeregfile_64x64`, with an abstract LEF, a
 typical-only Liberty and no layout. Every figure that includes SRAM timing
-(timed with a 10% derate), SRAM power or the SRAM currents of the IR drop is
+(its arcs and, from release 1.3.1 on, its setup and hold checks derated by
+10%), SRAM power or the SRAM currents of the IR drop is
 an estimate, and the SRAMs are empty cells in the GDS.
 
 Open or weak, and listed here rather than in `signoff/pending` because
@@ -863,21 +963,21 @@ layout command below builds release 1.3's layout; with `VARIANT=col` or
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all three layouts through placement with their floorplan and spare checks, early sign-off, scan checks, equivalence of both designs and of release 1.6's ECO netlist against its patched RTL, and the 1.3 GHz grade's bench, mutants and coverage, compare bench against release 1.7, SRAM port activity test, scan shift of its placed netlist and the grade's unit proofs (each with its seen failure), placement and its checks; it prints each step's time |
-| `make signoff VARIANT=g1300` | release 1.8: the grade built to GDS, sign-off, its own checks, releases 1.3 to 1.6 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each against its released DEF |
-| `make grade-compare grade-compare-fault` | release 1.7 (from its release commit's file hashes) and the grade side by side, every output every cycle with `scan_en` at 0, and the compare's seen failure |
+| `make ci` | the test command: model tests, bench and mutants of both designs and of release 1.6's patched copy, the collision bench, the read-priority fault, all four full layouts through placement with their floorplan and spare checks, early sign-off and the equivalence proof of each placed netlist, scan checks, equivalence of release 1.6.1's ECO netlist against its patched RTL, and the 1.3 GHz grade's bench, mutants and coverage, compare bench against release 1.7 with the replay send rule patched in, SRAM port activity test, scan shift of its placed netlist and the grade's unit proofs (each with its seen failure); it prints each step's time |
+| `make signoff VARIANT=g1300` | release 1.8.1: the grade built to GDS, sign-off, its own checks, releases 1.3.1 to 1.6.1 rebuilt from this checkout and release 1.7 in a fresh clone of its release commit, each against its released DEF |
+| `make grade-compare grade-compare-fault` | release 1.7 (from its release commit's file hashes, with the replay send rule of interface section 4.4 patched in) and the grade side by side, every output every cycle with `scan_en` at 0, and the compare's seen failure |
 | `make sram-reads sram-reads-fault` | each SRAM port's reads and writes against those the specification calls for, and the seen failure |
 | `make unit-equiv unit-equiv-fault` | unit proofs of the grade's alignment and encoder units against release 1.6 (the encoder's with `core_reset` held at 0), and their seen failures |
 | `make report-power-breakdown VARIANT=g1300` | after `check-final-power`: power by unit, class, tree level, register group, clock gate and ungated sink in the three windows |
 | `make report-delay-cells report-slvt-slack VARIANT=g1300` | delay cells by class with the hold each keeps without them, and SLVT cells with their setup slack at LVT |
 | `make check-scan-fault` | the scan shift check on a copy with one slot gate's test enable tied low, which must fail |
 | `make report-power-slvt VARIANT=g1300` | the power check's windows with every SLVT cell taken back to LVT |
-| `make signoff VARIANT=inject` | release 1.6: release 1.3 rebuilt and checked, the ECO stages, sign-off and the ECO's own checks |
+| `make signoff VARIANT=inject` | release 1.6.1: release 1.3.1 rebuilt and checked, the ECO stages, sign-off and the ECO's own checks |
 | `make eco-report-layers eco-report-paths eco-report-hold-moved eco-report-gds VARIANT=inject` | the ECO's wiring by layer and DRC windows, paths through the new cells, hold of every endpoint against release 1.3, and the merged GDS layer by layer |
 | `make synth floorplan place cts route eco final gds` | the layout stages, each restarted only when its inputs change (`eco` is the post-route hold stage) |
 | `make signoff` | builds the layout to GDS, runs the whole sign-off and the own checks |
 | `make default-layout-checks column-layout-checks` | in a derivative's release: release 1.3's or the column derivative's layout, sign-off's power and drop on it, and its own checks |
-| `make check-release-1.3-def check-release-1.4-def check-release-1.3-def-fault` | release 1.3's and the column derivative's layouts built from this checkout against their released final DEFs, and the comparison's seen failure |
+| `make check-release-1.3.1-def check-release-1.4.1-def check-release-1.3.1-def-fault` | release 1.3.1's and the column derivative's (release 1.4.1) layouts built from this checkout against their released final DEFs, and the comparison's seen failure |
 | `make collision` | the collision bench on the register-file derivative and release 1.3's RTL, every differing response held to interface section 3.6 |
 | `make fault-read-priority` | the derivative's benches on a copy with its read priority swapped, which must fail |
 | `make handoff` | the hand-off set in the layout's `handoff/` folder |
