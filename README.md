@@ -40,8 +40,17 @@ package's functions that run on live data, and CI runs early sign-off and
 the equivalence proof on every layout's placed netlist.
 
 Every layout was built again from synthesis and signed off (run 36,
-[runs/036_return_mend.rst](runs/036_return_mend.rst)), the figures below;
-the release run in a clean clone is run 37 (section 5 of the same record).
+[runs/036_return_mend.rst](runs/036_return_mend.rst)), the figures below.
+The release run, run 37 in a clean clone (section 5 of the same record),
+gave SIGNOFF PASS with `--release` on all five layouts (record 25 of 25
+each) with the same five final DEFs, and the own checks of the part (17 of
+17, with the other four layouts and release 1.7 rebuilt), release 1.3.1,
+1.4.1 and 1.5.1 (13 of 13 each); release 1.6.1's own checks in that clone
+were still running when this commit was made, and passed 15 of 15 on the
+same DEF in run 36. The hand-off sets of release 1.3.1 and the part were
+built there; the other three were not. CI's new steps passed one by one
+in the working build; the whole of `make ci` was not run in a clean clone
+before this commit.
 
 | Figure | Target | 1.3.1 | 1.4.1 | 1.5.1 | 1.6.1 | 1.8.1 (the part) |
 |---|---|---|---|---|---|---|
